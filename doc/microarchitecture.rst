@@ -1,0 +1,381 @@
+===========================================
+Chilkat-CCE microarchitecture and unit ports
+===========================================
+
+1. Scope
+========
+
+This chapter fixes the unit boundaries, the memory map and the arithmetic
+primitives that every unit shares. The function of each phase is given in
+the specification (``doc/specification.rst``) and by the reference model
+(``model/cce_model.py``). Where the two chapters disagree, the reference model
+decides and both documents are corrected.
+
+2. Units and files
+==================
+
+Each unit is one module in one file under ``rtl/``. Kit-dependent wrappers
+stand in ``rtl/sky130/`` and ``rtl/ihp/`` and have the same ports in both.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - module
+     - clock
+     - content
+   * - ``cce``
+     - clk, ring_clk
+     - top level, parameter ``LANES`` (2 or 3)
+   * - ``cce_pkg``
+     - none
+     - widths, lane command, tags, phase and error codes
+   * - ``cce_ingest``
+     - gated clk
+     - sample link, framing check, double-buffered vector store
+   * - ``cce_lane``, ``cce_cmul``
+     - gated clk
+     - one complex product a cycle, accumulate, round, saturate
+   * - ``cce_pivot``
+     - gated clk
+     - iterative CORDIC and reciprocal square root
+   * - ``cce_xbar``
+     - clk
+     - registered paths between lanes, pivot unit and banks
+   * - ``cce_bank``
+     - clk
+     - two ``cce_sram_512x32`` macros, address, write and capture registers
+   * - ``cce_seq``
+     - clk
+     - phase state machine, address generation, schedules
+   * - ``cce_out``
+     - gated clk
+     - top-K selection, back substitution control, skid buffer, cmp link
+   * - ``cce_regs``
+     - clk (free running)
+     - configuration and status registers, memory window
+   * - ``cce_ring``
+     - ring_clk
+     - register ring node
+   * - ``cce_sync``
+     - any
+     - two-flop synchronizer, no reset on the first stage's data
+   * - ``cce_reset_sync``
+     - any
+     - asynchronous assert, synchronous release, test-mode bypass
+   * - ``cce_sram_512x32``
+     - clk
+     - kit macro wrapper (``rtl/sky130``, ``rtl/ihp``)
+   * - ``cce_clkgate``
+     - clk
+     - kit clock-gate wrapper (``rtl/sky130``, ``rtl/ihp``)
+
+3. Wrapper ports
+================
+
+3.1 Memory
+----------
+
+``cce_sram_512x32`` has a read/write port 0 and a read port 1. A read on
+either port at rising edge *n* gives data in the cycle that ends at edge
+*n+1*, and only then. A write takes address and data at the edge. A read
+and a write of one address in one cycle never happen by schedule, and
+``cce_bank`` asserts it.
+
+.. list-table:: Memory wrapper ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock of both ports
+   * - ``p0_en``, ``p0_we``
+     - in
+     - 1
+     - port 0 access, write when ``p0_we`` is high
+   * - ``p0_addr``, ``p0_wdata``
+     - in
+     - 9, 32
+     - port 0 address and write data
+   * - ``p0_rdata``
+     - out
+     - 32
+     - port 0 read data
+   * - ``p1_en``, ``p1_addr``
+     - in
+     - 1, 9
+     - port 1 read
+   * - ``p1_rdata``
+     - out
+     - 32
+     - port 1 read data
+
+3.2 Clock gate, synchronizer and reset synchronizer
+---------------------------------------------------
+
+.. code-block:: systemverilog
+
+   module cce_clkgate (input logic clk, enable, test_enable, output logic gclk);
+   module cce_sync #(parameter int WIDTH = 1)
+       (input logic clk, rst_n, input logic [WIDTH-1:0] d, output logic [WIDTH-1:0] q);
+   module cce_reset_sync
+       (input logic clk, rst_n_in, test_mode, output logic rst_n_out);
+
+``test_enable`` of every clock gate is ``scan_en``. ``cce_reset_sync``
+asserts ``rst_n_out`` asynchronously with ``rst_n_in`` and releases it after
+two rising edges of its clock; in test mode ``rst_n_out`` follows
+``rst_n_in`` directly, so the tester controls the reset.
+
+4. Memory map of a bank
+=======================
+
+Bank *b* (0 to 3) holds the columns *j* with *j* mod 4 = *b*, column
+*j* = *b* + 4 *m* for *m* = 0 to 7. Its macro 0 holds real parts and macro 1
+imaginary parts of matrix elements, at the same address. Matrix elements are
+32-bit two's complement.
+
+.. list-table:: Regions of a bank (word addresses, each macro)
+   :header-rows: 1
+
+   * - region
+     - base
+     - size
+     - content
+   * - U
+     - 0
+     - 120 + 8 *b*
+     - upper triangle (i <= j) of the working matrix: R, then C, then W
+   * - L
+     - 120 + 8 *b*
+     - 144 - 8 *b*
+     - lower triangle (i >= j) of the Cholesky factor L
+   * - V
+     - 264
+     - 128
+     - eigenvector columns, one complex element a word
+   * - S
+     - 392
+     - 120
+     - spare: whitening temporaries and reciprocal table
+
+Element addresses:
+
+- U: (i, j), i <= j: ``off_u(m) + i`` with ``off_u(m) = m (b + 1) + 2 m (m - 1)``.
+- L: (i, j), i >= j: ``120 + 8 b + off_l(m) + (i - j)`` with
+  ``off_l(m) = m (32 - b) - 2 m (m - 1)``.
+- V: element (r, j) is one word ``{Im[15:0], Re[15:0]}`` (Q1.15) at
+  ``264 + 16 m + (r mod 16)``, in macro 0 for r < 16 and macro 1 for r >= 16.
+- During whitening the lower triangle of Z uses the L layout shifted to
+  base 264 (V and S regions, which are free then); the temporary column of
+  Z is kept at 448 + i of the bank that holds the column. The reciprocal
+  table (one word per pivot) is at 480 + k/4 of bank k mod 4, macro 0.
+
+5. Lane arithmetic
+==================
+
+A lane forms one complex product a cycle and sums one or two products into
+a result. The operation is exact up to the final rounding and saturation.
+
+Operands as the lane receives them:
+
+- A: complex, 24-bit two's complement parts.
+- B: complex, 18-bit two's complement parts, each in [-2^17, 2^17 - 1].
+- Z: complex, 32-bit parts (the addend, or zero).
+
+Result of one lane operation with products k = 1 (and 2):
+
+.. code-block:: text
+
+   S  = sum_k A_k * (b_conj ? conj(B_k) : B_k)          exact complex integer
+   S  = s_conj ? conj(S) : S
+   S  = negate ? -S : S
+   T  = floor((S + 2^(sh-1)) / 2^sh)  per part, sh in 0..31 (T = S for sh = 0)
+   Y  = Z + T                                            exact
+   out = clamp(Y, -2^(w-1), 2^(w-1) - 1) per part, w = 32 (element) or 16 (vector)
+   sat = any part clamped
+
+The multipliers use the three-multiplier form with pre-adds one bit wider:
+with A = a + jb and B = c + jd, k1 = c (a + b) (25 x 18), k2 = a (d - c) and
+k3 = b (c + d) (24 x 19), Re = k1 - k3, Im = k1 + k2. Conjugating B swaps the
+sign of d before the pre-adds, which stays inside 19 bits.
+
+Operand formatting is done where an operand leaves its source, exactly:
+
+.. list-table:: Operand formats
+   :header-rows: 1
+
+   * - name
+     - used as
+     - rule
+   * - ``SAMPLE``
+     - A or B
+     - 16-bit sample part, sign-extended
+   * - ``ELEM8``
+     - A
+     - 32-bit element part shifted right by 8 (floor)
+   * - ``ELEM0``
+     - A
+     - 32-bit element part taken whole; only where it is known to fit 24 bits
+   * - ``VEC``
+     - A
+     - 16-bit eigenvector part shifted left by 8
+   * - ``ELEMB``
+     - B
+     - 32-bit element part shifted right by 14 (floor)
+   * - ``COEF``
+     - B
+     - pivot-unit coefficient, Q2.16
+   * - ``RECIP``
+     - B
+     - reciprocal square-root mantissa, real, unsigned Q1.16 below 2^17
+
+6. Pivot unit
+=============
+
+.. code-block:: systemverilog
+
+   module cce_pivot (
+       input  logic        clk, rst_n,
+       input  logic        start,       // one cycle; operands held until done
+       input  logic        op_rsqrt,    // 0: rotation, 1: reciprocal square root
+       input  logic [31:0] app, aqq,    // real diagonal elements (signed)
+       input  logic [63:0] apq,         // {Im, Re} off-diagonal element
+       output logic        busy, done,  // done: one cycle, results held to next start
+       output logic [35:0] coef_c,      // {Im, Re}, Q2.16, Im = 0
+       output logic [35:0] coef_s,      // {Im, Re}, Q2.16
+       output logic [31:0] diag_p, diag_q,
+       output logic [17:0] rsq_mant,    // Q1.16
+       output logic [5:0]  rsq_shift,   // product shift to use with rsq_mant
+       output logic        rsq_bad      // operand not positive
+   );
+
+The reference model gives the exact iteration count, widths and rounding of
+each result, and the rotation convention. A rotation result is ready in at
+most 110 cycles from ``start``, so the next rotation's coefficients are
+ready before the lanes finish the current one.
+
+7. Timing of one lane operation
+===============================
+
+Counted in rising edges from the edge at which the macro takes the read
+address (edge 0): edge 1 capture register at the macro, edge 2 lane input
+register (crossbar out), edges 3 to 6 lane stages (operand format and
+pre-add, two multiplier stages, sum, round and saturate), edge 7 crossbar
+return register at the bank, edge 8 macro write. A two-product result is
+written at most 9 edges after the earlier of its reads. ``cce_bank`` asserts
+that every element write follows the element's last read by at most 9
+edges in the rotation phase.
+
+8. Register interface between the clock domains
+===============================================
+
+``cce_ring`` (ring_clk) and ``cce_regs`` (clk) exchange one access at a time
+by a four-phase request/acknowledge handshake through ``cce_sync``. Address,
+write data, write flag and read data are held stable while the request or
+acknowledge is up, have no reset, and are only sampled in the receiving
+domain after the synchronized handshake edge.
+
+9. Configuration and status seen by the sequencer
+=================================================
+
+``cce_regs`` gives the sequencer its configuration (``cfg_t``), one-cycle
+start, abort and continue pulses, and memory-window reads, and takes the
+sequencer's status (``status_t``). The register map is in
+``doc/interface.rst``.
+
+.. code-block:: systemverilog
+
+   module cce_regs (
+       input  logic                 clk, rst_n,          // free-running clk
+       // ring side of the crossing (ring_clk domain signals, held)
+       input  logic                 ring_req,            // toggles are not used: level, four-phase
+       input  logic                 ring_we,
+       input  logic [7:0]           ring_addr,
+       input  logic [31:0]          ring_wdata,
+       output logic                 core_ack,
+       output logic [31:0]          core_rdata,
+       output logic                 core_ok,             // 0: access refused (busy window)
+       // sequencer side
+       output cce_pkg::cfg_t        cfg,
+       output logic                 start, abort, resume,
+       input  cce_pkg::status_t     status,
+       output logic                 mem_req,             // memory-window read, held until mem_ack
+       output logic [11:0]          mem_addr,            // {bank[1:0], macro, word[8:0]}
+       input  logic                 mem_ack,
+       input  logic [31:0]          mem_rdata
+   );
+
+The sequencer answers a memory-window read only while no job runs or while
+it is halted at a round boundary, and returns ``mem_ack`` within 8 cycles.
+
+10. Lane, ingest and output unit ports
+======================================
+
+.. code-block:: systemverilog
+
+   module cce_lane (
+       input  logic                 clk, rst_n,          // clk is the lane's gated clock
+       input  logic                 in_valid,
+       input  cce_pkg::lane_op_t    in_op,
+       input  logic [47:0]          in_a,                // {Im, Re}, 24 bit each
+       input  logic [35:0]          in_b,                // {Im, Re}, 18 bit each
+       input  logic [63:0]          in_z,                // {Im, Re}, 32 bit each
+       output logic                 out_valid,
+       output cce_pkg::lane_tag_t   out_tag,
+       output logic [63:0]          out_data,            // {Im, Re}; 16-bit results sign-extended
+       output logic                 out_sat
+   );
+
+The lane registers its inputs (edge 2) and gives the result four edges later
+(edge 6) in ``out_*`` registers. In a two-product sum the first product has
+``first`` set and ``last`` clear, the second follows in the next cycle with
+``first`` clear and ``last`` set, and carries the addend, shift and tag; the
+result appears with the second product's timing. A one-product operation has
+both set.
+
+.. code-block:: systemverilog
+
+   module cce_ingest #(parameter int PORTS = 4) (
+       input  logic                 clk, rst_n,          // clk is the store's gated clock
+       input  logic                 samp_valid, samp_last,
+       input  logic [63:0]          samp_data,
+       output logic                 samp_ready,
+       input  logic                 take,                // a job phase wants vectors
+       input  logic                 clear,               // start or abort: drop every stored beat
+       output logic                 vec_ready,           // a whole vector waits in the read half
+       input  logic                 vec_release,         // the sequencer is done with it
+       input  logic [PORTS*5-1:0]   rd_coil,             // per port: coil index
+       output logic [PORTS*32-1:0]  rd_sample,           // per port: {Q, I}, one cycle after rd_coil
+       output logic                 frame_error          // samp_last on a wrong beat (one cycle)
+   );
+
+While ``take`` is low the link is ready and beats are discarded, so samples
+offered between jobs never enter a later job. ``clear`` empties both halves.
+
+.. code-block:: systemverilog
+
+   module cce_out (
+       input  logic                 clk, rst_n,          // clk is the unit's gated clock
+       input  logic                 word_valid,          // T word from the sequencer
+       input  logic [31:0]          word_data,           // {Im, Re}
+       input  logic                 word_last,
+       output logic [4:0]           space,               // free skid-buffer entries less words in flight
+       input  logic                 clear,
+       output logic                 cmp_valid, cmp_last,
+       output logic [31:0]          cmp_data,
+       input  logic                 cmp_ready,
+       // top-K selection: one pass over the 32 diagonal values a rank
+       input  logic                 sel_start,
+       input  logic                 sel_valid,
+       input  logic [4:0]           sel_index,
+       input  logic [31:0]          sel_value,
+       input  logic                 sel_end,             // the pass is over
+       output logic [4:0]           sel_best,            // largest value not chosen yet, lower index on ties
+       output logic                 sel_done
+   );
+
+The sequencer issues a read for an output word only while ``space`` is not
+zero, so ``cmp_ready`` never stalls a macro read.
