@@ -1,0 +1,634 @@
+=================================
+Chilkat-CCE ports and registers
+=================================
+
+1. Overview
+===========
+
+The block takes 32-coil sample vectors on the sample link (south edge),
+computes the coil compression matrix and sends it on the compression link
+(north edge). It is configured, started and watched through a node on the
+register ring (west to east). The core runs on ``clk`` (80 MHz). The ring
+node runs on ``ring_clk`` (20 MHz), which is asynchronous to ``clk``.
+
+2. Ports
+========
+
+All ports are listed in the table below. Inputs are sampled and outputs
+change at the rising edge of the clock named in the table.
+
+.. list-table:: Top-level ports of ``cce``
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 12.5 ns (50 ns in scan shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``samp_valid``
+     - in
+     - 1
+     - clk
+     - sample beat offered
+   * - ``samp_last``
+     - in
+     - 1
+     - clk
+     - last beat of a vector (beat 15)
+   * - ``samp_data``
+     - in
+     - 64
+     - clk
+     - ``{Q1, I1, Q0, I0}``, 16 bit each, Q1.15, coils 2b and 2b+1 on beat b
+   * - ``samp_ready``
+     - out
+     - 1
+     - clk
+     - sample beat accepted
+   * - ``cmp_valid``
+     - out
+     - 1
+     - clk
+     - compression word offered
+   * - ``cmp_last``
+     - out
+     - 1
+     - clk
+     - last word of the matrix
+   * - ``cmp_data``
+     - out
+     - 32
+     - clk
+     - ``{Im, Re}``, 16 bit each, Q1.15
+   * - ``cmp_ready``
+     - in
+     - 1
+     - clk
+     - compression word accepted
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - ring clock, 50 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring node reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring_clk
+     - ring byte from the previous node
+   * - ``ring_in_frame``
+     - in
+     - 1
+     - ring_clk
+     - high for every byte of a frame
+   * - ``ring_clk_out``
+     - out
+     - 1
+     - 
+     - forwarded ring clock, in phase with ``ring_clk``
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring_clk_out
+     - ring byte to the next node
+   * - ``ring_out_frame``
+     - out
+     - 1
+     - ring_clk_out
+     - high for every byte of a frame
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - bypasses both reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - clk, ring_clk
+     - scan chain inputs (chain 7 is the ring domain)
+   * - ``scan_out``
+     - out
+     - 8
+     - clk, ring_clk
+     - scan chain outputs, held low in the RTL
+
+In functional mode ``scan_en`` and ``test_mode`` are low.
+
+3. Register ring
+================
+
+3.1 Frames
+----------
+
+A frame is eight bytes on ``ring_in_data``, one a ``ring_clk`` cycle, with
+``ring_in_frame`` high for exactly those eight cycles. Frames are separated by
+at least 16 cycles with ``ring_in_frame`` low, so a frame starts at most every
+24 cycles (1.2 us).
+
+.. list-table:: Frame bytes
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - byte
+     - name
+     - content
+   * - 0
+     - NODE
+     - node number of the target; this block is node ``0x0C``
+   * - 1
+     - COMMAND
+     - bit 0: 1 write, 0 read; bits 7:1 are ignored and pass unchanged
+   * - 2
+     - ADDRESS
+     - register address (section 4)
+   * - 3
+     - DATA3
+     - data bits 31:24
+   * - 4
+     - DATA2
+     - data bits 23:16
+   * - 5
+     - DATA1
+     - data bits 15:8
+   * - 6
+     - DATA0
+     - data bits 7:0
+   * - 7
+     - STATUS
+     - answer of the target node; the ring master sends ``0x00``
+
+The node copies every byte to ``ring_out_data`` and ``ring_out_frame`` 12
+``ring_clk`` cycles later: a byte on ``ring_in_data`` in cycle *n* is on
+``ring_out_data`` in cycle *n* + 12. The latency is the same for every frame
+and every idle cycle. Between frames ``ring_out_data`` is ``0x00``.
+
+A frame whose NODE byte is not ``0x0C`` passes unchanged. In a frame for this
+node the node replaces bytes as follows and passes the rest unchanged:
+
+- read: DATA3 to DATA0 carry the register value if the status is OK and
+  ``0x00`` otherwise, and STATUS carries the status;
+- write: DATA3 to DATA0 pass unchanged and STATUS carries the status.
+
+.. list-table:: Status codes
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - code
+     - name
+     - meaning
+   * - ``0x00``
+     - none
+     - no node answered (the byte the master sent)
+   * - ``0x01``
+     - OK
+     - the access was performed
+   * - ``0x02``
+     - NOT_READY
+     - the access was not performed: the core is in reset, or the previous
+       access to this node has not finished
+   * - ``0x03``
+     - REFUSED
+     - the core declined the access and nothing changed (section 5)
+
+3.2 Access timing
+-----------------
+
+The node issues the access to the core at the ``ring_clk`` edge that ends
+the cycle after the byte that completes it arrives: the ADDRESS byte for a
+read, the DATA0 byte for a write. The core's answer must arrive within 10
+``ring_clk`` cycles of that edge to be placed in the frame. At 80 MHz the
+worst case is 7 cycles (a memory window read), so a NOT_READY answer never
+comes from a slow core while ``clk`` runs at its period.
+
+One access is in flight at a time. A new access can be issued once the
+previous one's handshake has returned to idle, which takes at most 11
+``ring_clk`` cycles after its issue at 80 MHz. With the frame spacing of
+section 3.1 consecutive accesses to this node never meet. An access that
+arrives while the previous one is still in flight is answered NOT_READY and
+not performed.
+
+3.3 Crossing to the core
+------------------------
+
+The ring node and the register file exchange one access by a four-phase
+request and acknowledge, each passed through a two-flop synchronizer.
+Address, write flag, write data, read data and the OK bit are held stable
+from before the request rises until the acknowledge has fallen, and these
+holding registers have no reset. A reset of either side therefore never
+turns an access into one with cleared values.
+
+3.4 Forwarded clock
+-------------------
+
+``ring_clk_out`` is the ring node's own clock branch, buffered to the east
+edge, and is in phase with ``ring_clk``. The ring output registers launch at
+the rising edge, and the next node captures at the following rising edge of
+``ring_clk_out``, which leaves 50 - 20 - 0.4 = 29.6 ns for the output path
+against the 20 ns output budget. Because the output registers and
+``ring_clk_out`` are driven by the same branch, their insertion delays cancel
+in that budget. An inverted clock would leave 25 - 20 - 0.4 = 4.6 ns for a
+path that crosses the whole strip. Hold at the east pins is met by the
+register's clock-to-output delay and is repaired by the router if needed.
+
+4. Register map
+===============
+
+Registers are 32 bits wide and addressed by an 8-bit register number.
+Unlisted bits read 0 and are ignored on write. All registers reset to the
+values in the table at core reset.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 8 16 8 10 58
+
+   * - addr
+     - name
+     - access
+     - reset
+     - content
+   * - ``0x00``
+     - ID
+     - R
+     - ``0x0CCE0001``
+     - block identifier
+   * - ``0x01``
+     - CONTROL
+     - W
+     - 0
+     - bit 0 START, bit 1 ABORT, bit 2 RESUME; reads 0
+   * - ``0x02``
+     - STATUS
+     - R
+     - 0
+     - job state, below
+   * - ``0x03``
+     - PROGRESS
+     - R
+     - 0
+     - Jacobi progress, below
+   * - ``0x04``
+     - JACOBI_CYCLES
+     - R
+     - 0
+     - clk cycles spent in the Jacobi phase of the last job
+   * - ``0x05``
+     - ROTATIONS
+     - R
+     - 0
+     - bits 15:0: rotations applied in the last job
+   * - ``0x08``
+     - NOISE_COUNT
+     - RW
+     - 0
+     - bits 15:0: N_noise, vectors of the noise scan
+   * - ``0x09``
+     - CAL_COUNT
+     - RW
+     - 0
+     - bits 15:0: N_cal, vectors of the calibration lines
+   * - ``0x0A``
+     - JOB_CONFIG
+     - RW
+     - 0
+     - job settings, below
+   * - ``0x0B``
+     - THRESHOLD
+     - RW
+     - 0
+     - off-diagonal norm below which the Jacobi phase stops
+   * - ``0x10``
+     - MEM_ADDRESS
+     - RW
+     - 0
+     - bits 8:0 word, bit 9 macro (0 real, 1 imaginary), bits 11:10 bank
+   * - ``0x11``
+     - MEM_DATA
+     - R
+     - 
+     - the macro word at MEM_ADDRESS; a read that is OK then adds 1 to the word field (bits 8:0 wrap, bank and macro unchanged)
+
+The fields of JOB_CONFIG are listed below. Their arithmetic meaning is
+given in the specification.
+
+.. list-table:: JOB_CONFIG fields
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - PRODUCT_SHIFT
+     - right shift of each accumulated product
+   * - 12:8
+     - RANK_MARGIN
+     - m: a Cholesky pivot below its original diagonal times 2^-m is rejected
+   * - 20:16
+     - K
+     - rows of the compression matrix, 4 to 16
+   * - 27:24
+     - MAX_SWEEPS
+     - most Jacobi sweeps
+   * - 31
+     - ROUND_HALT
+     - halt after every Jacobi round until RESUME
+
+The fields of STATUS and PROGRESS are listed below. All fields of one read
+come from the same ``clk`` cycle.
+
+.. list-table:: STATUS and PROGRESS fields
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - register
+     - bits
+     - field
+     - meaning
+   * - STATUS
+     - 0
+     - BUSY
+     - a job runs (also while halted)
+   * - STATUS
+     - 1
+     - DONE
+     - the last job ended normally; cleared by START
+   * - STATUS
+     - 2
+     - ERROR
+     - the last job ended with an error; cleared by START
+   * - STATUS
+     - 3
+     - HALTED
+     - the job waits at a Jacobi round boundary for RESUME
+   * - STATUS
+     - 4
+     - SAT_ACCUM
+     - a sum saturated in an accumulation phase; sticky, cleared by START
+   * - STATUS
+     - 5
+     - SAT_OTHER
+     - a result saturated in any other phase; sticky, cleared by START
+   * - STATUS
+     - 11:8
+     - PHASE
+     - 0 idle, 1 noise, 2 Cholesky, 3 calibration, 4 whitening, 5 Jacobi,
+       6 output, 7 done, 8 error
+   * - STATUS
+     - 15:12
+     - ERR_CODE
+     - 0 none, 1 N_noise below 32, 2 pivot rejected, 3 aborted,
+       4 bad configuration, 5 sample framing
+   * - PROGRESS
+     - 7:0
+     - SWEEPS
+     - Jacobi sweeps completed
+   * - PROGRESS
+     - 12:8
+     - ROUND
+     - Jacobi round within the sweep (0 to 30)
+   * - PROGRESS
+     - 20:16
+     - SCALE
+     - scale exponent of the output matrix
+   * - PROGRESS
+     - 28:24
+     - PIVOT_INDEX
+     - index of the last Cholesky pivot taken, or of the rejected one
+
+5. Register access rules
+========================
+
+The core answers each access with OK or REFUSED. A refused access changes
+nothing. The table below gives the answer for every access.
+
+.. list-table:: Answers of the register file
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - access
+     - condition
+     - answer and effect
+   * - read ID, STATUS, PROGRESS, JACOBI_CYCLES, ROTATIONS, CONTROL
+     - any
+     - OK; CONTROL reads 0
+   * - read NOISE_COUNT, CAL_COUNT, JOB_CONFIG, THRESHOLD, MEM_ADDRESS
+     - any
+     - OK, the register value
+   * - write NOISE_COUNT, CAL_COUNT, JOB_CONFIG, THRESHOLD
+     - BUSY low
+     - OK, the register takes the value
+   * - write NOISE_COUNT, CAL_COUNT, JOB_CONFIG, THRESHOLD
+     - BUSY high
+     - REFUSED; a running job never sees its configuration change
+   * - write MEM_ADDRESS
+     - any
+     - OK
+   * - read MEM_DATA
+     - BUSY low, or HALTED high
+     - OK, the macro word
+   * - read MEM_DATA
+     - BUSY high and HALTED low
+     - REFUSED, and the word field does not advance
+   * - write CONTROL with ABORT set
+     - any
+     - OK; an abort pulse (START and RESUME bits of the same write are ignored)
+   * - write CONTROL with START set, ABORT clear
+     - BUSY low
+     - OK; a start pulse
+   * - write CONTROL with START set, ABORT clear
+     - BUSY high
+     - REFUSED
+   * - write CONTROL with RESUME only
+     - any
+     - OK; a resume pulse, which only acts while HALTED is high
+   * - write CONTROL with no bit set
+     - any
+     - OK, no effect
+   * - write ID, STATUS, PROGRESS, JACOBI_CYCLES, ROTATIONS, MEM_DATA
+     - any
+     - REFUSED
+   * - any access to an unlisted address
+     - any
+     - REFUSED
+
+The register file acts on an access within 16 ``clk`` cycles of its issue,
+so a write's effect (a start, for example) is visible to every later frame.
+BUSY rises in the cycle after the start pulse.
+
+6. Sample link
+==============
+
+A beat is transferred at a rising ``clk`` edge at which ``samp_valid`` and
+``samp_ready`` are both high. The source holds ``samp_valid``,
+``samp_data`` and ``samp_last`` until the beat is transferred, and
+``samp_valid`` must not depend on ``samp_ready``.
+
+A vector is 16 beats. Beat b carries coil 2b in bits 31:0 and coil 2b+1 in
+bits 63:32, each as ``{Q, I}``. ``samp_last`` is high on beat 15 only. After
+core reset, and after every beat transferred with ``samp_last`` high, the
+next beat is beat 0.
+
+The noise phase takes N_noise vectors and the calibration phase N_cal
+vectors, each starting from a beat 0 transferred in that phase; beats of a
+vector begun before the phase started are discarded. While a phase takes
+vectors, ``samp_ready`` is low whenever the double-buffered store is full.
+At all other times, in other phases and between jobs, ``samp_ready`` is high
+and beats are discarded. The source therefore starts the calibration lines
+once STATUS shows the calibration phase.
+
+``samp_ready`` is low during core reset.
+
+7. Compression link
+===================
+
+A word is transferred at a rising ``clk`` edge at which ``cmp_valid`` and
+``cmp_ready`` are both high. Once ``cmp_valid`` is high, it stays high with
+``cmp_data`` and ``cmp_last`` unchanged until the word is transferred. The
+only exception is an abort (section 8).
+
+In the output phase the block sends the K x 32 matrix T row by row, rows in
+descending eigenvalue order and coils 0 to 31 within a row. Word k x 32 + c
+is T[k][c], and ``cmp_last`` is high on the last word only. ``cmp_ready``
+may be low for any number of cycles in any pattern; the block waits and
+never drops or repeats a word. The job ends (DONE) after the last word has
+been transferred.
+
+``cmp_valid`` is low during core reset and outside the output phase.
+
+8. Requests that meet
+=====================
+
+8.1 Register accesses
+---------------------
+
+The ring carries one access at a time (section 3.2), so two ring accesses
+never meet on one register. A read and a write of one address cannot arrive
+together, and an access in flight is answered before the next is issued.
+
+Configuration registers are written only by the ring and only while BUSY
+is low, so the sequencer reads a constant configuration during a job. A
+STATUS, PROGRESS, JACOBI_CYCLES or ROTATIONS read while the job updates
+them returns the values of one ``clk`` cycle. A memory window read meets no
+job access, because it is refused while the job runs and is not halted.
+While halted, the memory holds the state at the end of the last round.
+
+8.2 Jobs
+--------
+
+The job reacts to each event as the table below gives.
+
+.. list-table:: Job events
+   :header-rows: 1
+   :widths: 32 68
+
+   * - event
+     - outcome
+   * - START with N_noise below 32
+     - the job ends at once: BUSY low, ERROR high, ERR_CODE 1, PHASE 8
+   * - START with K outside 4 to 16 or N_cal of 0 (N_noise of 32 or more)
+     - the job ends at once with ERR_CODE 4
+   * - START while BUSY
+     - REFUSED; the running job is unaffected
+   * - ABORT while idle, done or in error
+     - no effect
+   * - ABORT in the noise or calibration phase
+     - the stored beats are dropped, the job ends with ERR_CODE 3 and PHASE 8
+   * - ABORT in the Cholesky, whitening or Jacobi phase, or while halted
+     - the pipeline drains and the job ends with ERR_CODE 3 and PHASE 8
+   * - ABORT in the output phase
+     - the skid buffer is emptied and ``cmp_valid`` falls, whether or not the
+       word offered was taken; no ``cmp_last`` is sent; the job ends with
+       ERR_CODE 3
+   * - ``samp_last`` early (on a beat below 15) or late (low on beat 15), in
+       an accumulation phase
+     - the job ends with ERR_CODE 5; the link goes on discarding beats
+   * - a saturated sum or result
+     - the value is clamped, SAT_ACCUM or SAT_OTHER is set, and the job
+       continues
+   * - a Cholesky pivot below its original diagonal times 2^-m
+     - the job ends with ERR_CODE 2, PIVOT_INDEX holding the pivot, and no
+       word on the compression link
+   * - a pivot element still in the rotate-and-update pipeline
+     - the pivot unit takes it from the write-back path; the result is that
+       of the sequential order of the specification (pivot bypass rule), so
+       the timing is not visible at the ports
+   * - RESUME while not halted
+     - no effect
+
+After an abort or an error BUSY is low within 256 ``clk`` cycles of the
+pulse, which is before the next frame can read STATUS. An abort never sends
+a partial matrix that ends with ``cmp_last``.
+
+9. Resets
+=========
+
+Each clock domain has its own reset, asserted asynchronously and released
+after two rising edges of its clock by its own synchronizer. With
+``test_mode`` high both synchronizers are bypassed and the pins drive the
+resets directly.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - reset
+     - minimum low time
+     - what it must cover
+   * - ``rst_n``
+     - 400 ns, with ``clk`` running
+     - the ring node sees the core in reset (at most 3 ``ring_clk`` cycles)
+       and withdraws a pending request (1 cycle) before the core's request
+       synchronizer leaves reset, so a request from before the reset is never
+       taken after it
+   * - ``ring_rst_n``
+     - 400 ns, with ``ring_clk`` running
+     - the core finishes an access whose request the reset cut (at most 17
+       ``clk`` cycles) and drops its acknowledge before the node leaves reset
+   * - both
+     - 400 ns, both clocks running
+     - as above
+
+9.1 Core reset alone
+--------------------
+
+While ``rst_n`` is low, and for at most 250 ns after it rises, the ring node
+passes every frame with its normal latency and answers accesses to this block
+NOT_READY without performing them. Every register returns to its reset
+value, the job stops, ``samp_ready`` and ``cmp_valid`` are low and the
+compression link is cut off without ``cmp_last``. An access in flight when
+``rst_n`` falls is either completed with its own address and data, and
+answered with the core's answer, or answered NOT_READY. An access issued
+more than 250 ns after ``rst_n`` rises is served normally.
+
+9.2 Ring reset alone
+--------------------
+
+While ``ring_rst_n`` is low the ring outputs are idle (``ring_out_frame``
+low, ``ring_out_data`` 0x00), bytes arriving are dropped, and the core keeps
+running: a job continues and both links work. A frame passing through the
+node when the reset asserts ends early at the output. After the reset the node takes
+no byte until ``ring_in_frame`` has been low for one cycle, so a frame that
+was running when the reset ended is dropped. An access in flight when the
+reset asserts is completed by the core with its own address and data, or not
+at all, and its answer is lost. The first frame that starts after the reset
+ends is served normally.
