@@ -1,0 +1,154 @@
+==============================
+Chilkat-CCE plan review record
+==============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work, against the requirements and the
+plan alone, by working concrete cases through it. Every finding below was
+fixed in the plan before the RTL was written. The table
+gives the failing case, its severity, the fix, and the test or run that
+covers it.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A rotated element is the sum of two products. With rotation (0,1) and
+       the pair W[0,2], W[1,2] in bank 2, reads at edges 0 and 1 and a
+       second product one cycle late put the writes at edges 10 and 11, so
+       a pivot read misses the bypass window and takes a stale element.
+     - high
+     - Redundant bank stage removed (one product in 8 cycles). Reads are
+       ordered so every element is written at most 9 cycles after its own
+       last read, and a pivot read follows the element's last lane read.
+     - RTL assertion on every element's read-to-write latency in the
+       rotation phase; directed cases with a pivot element in each cycle
+       of the bypass window, pair in one bank and in two
+   * - R2
+     - Back substitution with L^H gives X = L^-H V_K = T^H. Sent as
+       computed, the link carries conj(T), and for a random 32-coil case
+       with K = 4 the compressed noise covariance is off by up to 0.3.
+     - low
+     - The word sent for T[k][c] is conj(X[c][k]), in the model too.
+     - model self-check T R T^H = I; testbench compares every cmp word
+       with the model
+   * - R3
+     - A reset during a register access clears data that the other domain
+       still reads: a ring write whose address and data are cleared by
+       ring_rst_n before the core samples them writes 0 to register 0.
+     - high
+     - Held crossing data (address, write data, read data) has no reset.
+       An access in flight when either reset asserts completes with its
+       own data or is answered not-ready.
+     - reset runs at the minimum length, each reset alone and both, in
+       each cycle of a ring transfer, from a random start; crossings check
+   * - R4
+     - The Gauss form's pre-adds overflow 24x18 multipliers: a = b =
+       0x7FFFFF gives a + b = -2, so a full-scale element returns with the
+       wrong sign and no saturation flag.
+     - high
+     - Operands stay 24 x 18. The real multipliers are 25 x 18 for
+       c(a + b) and 24 x 19 for a(d - c) and b(c + d).
+     - lane unit bench at full-scale operands and at theta = phi = pi/4;
+       model comparison in the top-level testbench
+   * - R5
+     - With the whole output unit gated, the register file's synchronizer
+       never sees the ring write that starts a job.
+     - medium
+     - Only cce_out is gated. cce_regs and every synchronizer run on the
+       free clock.
+     - testbench starts every job from reset with all gates closed;
+       crossings check
+   * - R6
+     - A rank-deficient noise covariance passes a test for a positive
+       pivot: with N_noise = 31 about half of random trials factor with a
+       last pivot of a few LSB, and noise becomes the dominant eigenvector.
+     - medium
+     - Abort when a pivot is at or below its original diagonal times
+       2^-m (m set over the ring). A start with N_noise < 32 is refused.
+     - directed runs with N_noise = 31, a duplicated coil and N_noise = 32
+   * - R7
+     - The sky130 memory model drives X after every rising edge. A
+       capture register held by a cmp_ready stall captures X on sky130 and
+       the right word on IHP, and the IHP equivalence proof cannot see it.
+     - low
+     - The capture register loads on every edge after a read. Stalls act
+       only where reads are issued, behind a skid buffer at least as deep
+       as the read-to-cmp_data latency.
+     - testbench with random cmp_ready back-pressure, K = 4 and K = 16
+   * - R8
+     - A 4:1 core of 4,863.6 x 1,215.9 um with a 10 um margin gives a die
+       of 3.951:1, outside 3.96 to 4.04.
+     - low
+     - The die is sized 4:1 first and the core derived inside it.
+     - floorplan check script in CI; sign-off goal die_aspect
+   * - R9
+     - Budget correction: the macro's read data leaves about 4.3 ns to the
+       capture register at ss, not 5.5 ns.
+     - none
+     - Budget corrected; the capture register stands beside the pins.
+     - placed and signed-off timing of the bank read paths
+
+2. Cases from a second reading of the plan
+==========================================
+
+A second reading of the plan and requirements, without any run, gave four
+more cases. Each was checked against the design as it stood and is listed
+with its outcome.
+
+.. list-table:: Second-reading cases
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A quiet coil (every sample 7 + 7j, product shift 8) rounds every
+       product to 0, so R(7,7) = 0 and its limit is 0 x 2^-m = 0. A rule
+       that aborts only below the limit lets rsqrt(0) through, and the
+       quiet coil gets the largest whitening gain.
+     - high
+     - A pivot that is zero or negative, or at or below its limit, aborts
+       the job with the pivot error.
+     - directed runs with a zero diagonal and with a limit that rounds to
+       zero
+   * - S2
+     - After an abort, calibration vectors still held by the ingest, or
+       still offered by the receiver, would count as the next job's first
+       noise vectors.
+     - medium
+     - While no job runs the link is ready and samples are discarded. The
+       store is cleared at start and on abort, and a job counts only
+       vectors whose first beat arrives after its start.
+     - testbench offers samples between jobs and after an abort, and the
+       next job's result must equal the model's
+   * - S3
+     - Strongly correlated coils make W close to g g^H. Jacobi gathers the
+       whole trace in one diagonal element, which can pass 2^31 - 1 while
+       every element of W fits, and the clipped element corrupts the
+       dominant eigenvector.
+     - high
+     - The block chooses a power-of-two scale of C so that Z and the trace
+       of W fit in 32 bits, and reports it in STATUS.
+     - model case that overflows without the scale; testbench run of it
+   * - S4
+     - Macro read data becomes invalid after the next rising edge, at which
+       the capture register loads. Clock skew of up to 0.6 ns lets the
+       register's clock arrive after the macro's, and timing analysis,
+       which launches dout from the falling edge, does not see the race.
+     - high
+     - A flow check at every corner holds the capture register's clock
+       lag plus its hold time below the macro's output hold after the
+       rising edge, and the clock tree is built to meet it.
+     - flow check on the final layout, run by make signoff
