@@ -1,0 +1,4 @@
+../../rtl/cce_pkg.sv
+../../rtl/cce_cmul.sv
+../../rtl/cce_lane.sv
+cce_lane_tb.sv
