@@ -358,7 +358,9 @@ module cce_lane_tb;
         int unsigned seed;
         if (!$value$plusargs("seed=%d", seed))
             seed = $urandom;
-        rand_state = seed | 1;
+        rand_state = (seed * 32'h9e37_79b9) ^ 32'h5bd1_e995;
+        if (rand_state == 0)
+            rand_state = 1;
         $display("cce_lane_tb: seed %0d", seed);
         cycle     = 0;
         checked   = 0;

@@ -1,0 +1,2 @@
+../../rtl/cce_ingest.sv
+cce_ingest_tb.sv
