@@ -231,6 +231,15 @@ Operand formatting is done where an operand leaves its source, exactly:
    * - ``RECIP``
      - B
      - reciprocal square-root mantissa, real, unsigned Q1.16 below 2^17
+   * - ``ELEM8C``
+     - A
+     - ``ELEM8`` with the imaginary part bitwise inverted (-1 - floor(Im / 2^8))
+   * - ``COEFN``
+     - B
+     - pivot coefficient negated, exact because every part is within 2^16
+   * - ``ONE``
+     - B
+     - the constant 2^16 + j0
 
 6. Pivot unit
 =============
@@ -247,15 +256,18 @@ Operand formatting is done where an operand leaves its source, exactly:
        output logic [35:0] coef_c,      // {Im, Re}, Q2.16, Im = 0
        output logic [35:0] coef_s,      // {Im, Re}, Q2.16
        output logic [31:0] diag_p, diag_q,
+       output logic [31:0] mag,         // |apq|, unsigned
        output logic [17:0] rsq_mant,    // Q1.16
        output logic [5:0]  rsq_shift,   // product shift to use with rsq_mant
-       output logic        rsq_bad      // operand not positive
+       output logic        rsq_bad      // operand below 2^12, zero or negative
    );
 
-The reference model gives the exact iteration count, widths and rounding of
-each result, and the rotation convention. A rotation result is ready in at
-most 110 cycles from ``start``, so the next rotation's coefficients are
-ready before the lanes finish the current one.
+The specification (section 6) gives the algorithm, iteration count, widths
+and rounding of each result, and the rotation convention; the reference
+model implements it bit for bit. ``mag`` feeds the convergence test. A
+result is ready in at most 110 cycles from ``start``, so the next rotation's
+coefficients are ready before the lanes finish the current one. The
+operands must be held from ``start`` to ``done``.
 
 7. Timing of one lane operation
 ===============================
