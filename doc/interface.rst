@@ -189,6 +189,13 @@ node the node replaces bytes as follows and passes the rest unchanged:
   ``0x00`` otherwise, and STATUS carries the status;
 - write: DATA3 to DATA0 pass unchanged and STATUS carries the status.
 
+A frame of another length passes with its own length and the same latency.
+Bytes after the eighth pass unchanged. In a shorter frame for this node, a
+read is issued once its ADDRESS byte has arrived and a write once its DATA0
+byte has arrived, and the answer is lost with the missing bytes. No register
+has a side effect on read other than MEM_DATA (section 4), so a cut read
+frame changes nothing else.
+
 .. list-table:: Status codes
    :header-rows: 1
    :widths: 10 16 74
@@ -626,9 +633,15 @@ more than 250 ns after ``rst_n`` rises is served normally.
 While ``ring_rst_n`` is low the ring outputs are idle (``ring_out_frame``
 low, ``ring_out_data`` 0x00), bytes arriving are dropped, and the core keeps
 running: a job continues and both links work. A frame passing through the
-node when the reset asserts ends early at the output. After the reset the node takes
-no byte until ``ring_in_frame`` has been low for one cycle, so a frame that
-was running when the reset ended is dropped. An access in flight when the
-reset asserts is completed by the core with its own address and data, or not
-at all, and its answer is lost. The first frame that starts after the reset
-ends is served normally.
+node when the reset asserts ends early at the output. An access in flight
+when the reset asserts is completed by the core with its own address and
+data, or not at all, and its answer is lost.
+
+After the reset the node takes a frame only if ``ring_in_frame`` was low in
+the cycle before its first byte while the node was out of reset. Counting
+the cycle that begins at the first rising edge of ``ring_clk`` after
+``ring_rst_n`` rises as cycle 1, a frame whose first byte arrives in cycle 1
+or 2 is dropped whole, and one that starts in cycle 4 or later is served
+normally. A frame that starts in cycle 3 is either dropped whole or served,
+depending on when the synchronizer resolves. A frame is never taken from
+its middle.

@@ -1,0 +1,6 @@
+rtl/cce_pkg.sv
+rtl/cce_sync.sv
+rtl/cce_reset_sync.sv
+rtl/cce_ring.sv
+rtl/cce_regs.sv
+tb/unit/cce_ring_tb.sv
