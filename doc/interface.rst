@@ -577,8 +577,8 @@ The job reacts to each event as the table below gives.
        word on the compression link
    * - a pivot element still in the rotate-and-update pipeline
      - the pivot unit takes it from the write-back path; the result is that
-       of the sequential order of the specification (pivot bypass rule), so
-       the timing is not visible at the ports
+       of the sequential rotation order of the specification (section 5.5),
+       so the timing is not visible at the ports
    * - RESUME while not halted
      - no effect
 
