@@ -166,7 +166,7 @@ module cce_ingest #(
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-        if (rst_n && vec_release) begin
+        if (running && vec_release) begin
             assert (vec_ready)
             else $error("cce_ingest: vec_release without a vector");
         end

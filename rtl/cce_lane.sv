@@ -175,7 +175,7 @@ module cce_lane (
 `ifndef SYNTHESIS
     // A later product of a sum must follow its predecessor in the next cycle
     always_ff @(posedge clk) begin
-        if (rst_n && valid_in && !op_in.first) begin
+        if (valid_in && !op_in.first) begin
             assert (valid_pre && !op_pre.last)
             else $error("cce_lane: product without first follows no open sum");
         end

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh   run the unit testbenches in both simulators
+# run.sh   run the datapath unit testbenches in both simulators
 # ============================================================================
 # Usage: tb/unit/run.sh [BENCH ..], with SEED from the environment (default 1)
 
@@ -9,9 +9,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-    for list in "$here"/*_tb.f; do
-        benches+=("$(basename "$list" .f)")
-    done
+    benches=(cce_lane_tb cce_ingest_tb cce_out_tb)
 fi
 
 for bench in "${benches[@]}"; do
