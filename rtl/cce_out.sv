@@ -63,6 +63,7 @@ module cce_out #(
             count     <= '0;
             mute      <= '0;
             cmp_valid <= 1'b0;
+            cmp_last  <= 1'b0;
         end else if (clear) begin
             write_ptr <= '0;
             read_ptr  <= '0;
@@ -82,6 +83,7 @@ module cce_out #(
             count <= count + COUNT_W'(push) - COUNT_W'(pop);
             if (pop) begin
                 cmp_valid <= 1'b1;
+                cmp_last  <= entry[read_ptr][32];
             end else if (cmp_ready) begin
                 cmp_valid <= 1'b0;
             end
@@ -93,7 +95,7 @@ module cce_out #(
             entry[write_ptr] <= {word_last, word_data};
         end
         if (pop) begin
-            {cmp_last, cmp_data} <= entry[read_ptr];
+            cmp_data <= entry[read_ptr][31:0];
         end
     end
 
