@@ -200,7 +200,8 @@ Result of one lane operation with products k = 1 (and 2):
 The multipliers use the three-multiplier form with pre-adds one bit wider:
 with A = a + jb and B = c + jd, k1 = c (a + b) (25 x 18), k2 = a (d - c) and
 k3 = b (c + d) (24 x 19), Re = k1 - k3, Im = k1 + k2. Conjugating B swaps the
-sign of d before the pre-adds, which stays inside 19 bits.
+sign of d before the pre-adds. With c = d = -2^17 a conjugated pre-add
+reaches +2^18, so the pre-add registers are 20 bits wide.
 
 Operand formatting is done where an operand leaves its source, exactly:
 
