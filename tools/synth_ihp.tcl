@@ -1,0 +1,55 @@
+# ============================================================================
+# synth_ihp.tcl   gatesyn script for the IHP reference netlist
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+set out $::env(IHP_OUT)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+# The standard cells set the time unit; the macro's view comes last.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# Registers keep the names, count and polarity of the RTL, so that the
+# netlist pairs with the RTL register by register in both comparisons.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top cce {*}$::env(RTL_FILES)
+link_design cce
+
+# Clock gates stay as instantiated, enabled or not.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"]
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+read_sdc -read_dir /opt/signoff $::env(IHP_SDC)
+
+# ----------------------------------------------------------------------------
+# Build and report
+# ----------------------------------------------------------------------------
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+write_netlist -flat $out/cce_ihp.v
+
+report_results
+report_design_area
+report_cell_usage -flat
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_count 5
