@@ -63,14 +63,18 @@ for, where R and C are taken in their own integer units.
      - V x 2^15 (Q1.15)
    * - X = L^-H V_K
      - 32 + 32 bit, X column
-     - X x 2^44
+     - X x 2^(44 - x_shift)
    * - T word
      - 16 + 16 bit on ``cmp_data``
-     - T x 2^28
+     - T x 2^(44 - out_shift)
 
 C' is C divided by 2^s, where s is the whitening scale that the block
 chooses itself (section 5.4). W, and so every eigenvalue, carries the same
-factor 2^-s. V, X and T do not depend on s.
+factor 2^-s. V, X and T do not depend on s. The output exponent
+``out_shift`` is chosen per job from the largest entry of T (section 5.7)
+and reported in the status, because the entries of T grow as
+1/sqrt(lambda_min(R)) and no fixed format holds both a well-conditioned and
+a poorly conditioned noise covariance.
 
 3. Lane operations
 ==================
@@ -615,10 +619,11 @@ eigenvalue order.
 5.7 Back substitution and output
 --------------------------------
 
-For each rank n with index i_n, X = L^-H V(:, i_n) is formed by backward
+For a rank n with index i_n, X = L^-H V(:, i_n) is formed by backward
 substitution for c = 31 down to 0, with a chain over i = 31 down to c + 1
 taken two products an operation in descending i (the last operation has
-one product when 31 - c is odd):
+one product when 31 - c is odd). The start shift h is 22 in the measuring
+pass and 10 + x_shift in the output pass.
 
 .. list-table:: Back substitution operations
    :header-rows: 1
@@ -639,7 +644,7 @@ one product when 31 - c is odd):
      -
      - 0
      - 0
-     - 10
+     - h
      - none
    * - chain
      - ``ELEM8`` X(i)
@@ -660,28 +665,43 @@ one product when 31 - c is odd):
      - ``rsq_shift`` of row c
      - none
 
-All are 32 bit. When X of rank n is complete, its 32 words go out for
-c = 0 to 31 in order:
+All are 32 bit. The phase runs two passes over the ranks n = 0 to K - 1:
 
-.. list-table:: Output word
-   :header-rows: 1
+1. Measuring pass, h = 22 (X x 2^32). No word goes out and saturation is
+   not recorded. M is the largest magnitude of any part of any X(c) of any
+   rank. Then
 
-   * - result
-     - A1
-     - B1
-     - s_conj
-     - shift
-     - width
-   * - T(n,c) on ``cmp_data``
-     - ``ELEM8`` X(c)
-     - ``ONE``
-     - 1
-     - 24
-     - 16
+   .. code-block:: text
 
-The word is {Im[15:0], Re[15:0]}, and so T(n,c) = conj(X(c)) rounded half up
-to 2^-16 of X and saturated to 16 bits. ``cmp_last`` is set on the word of
-rank K - 1, c = 31. Saturation sets ``sat_other``.
+      out_shift  = max(0, bitlength(M) - 2)
+      x_shift    = max(0, bitlength(M) - 18)
+      word_shift = out_shift - x_shift
+
+2. Output pass, h = 10 + x_shift. X is formed again, and when X of rank n
+   is complete its 32 words go out for c = 0 to 31 in order:
+
+   .. list-table:: Output word
+      :header-rows: 1
+
+      * - result
+        - A1
+        - B1
+        - s_conj
+        - shift
+        - width
+      * - T(n,c) on ``cmp_data``
+        - ``ELEM8`` X(c)
+        - ``ONE``
+        - 1
+        - 8 + word_shift
+        - 16
+
+The largest part of X in the output pass then has about 30 bits and the
+largest word about 14, one bit below the limit. The word is
+{Im[15:0], Re[15:0]}, so T(n,c) = conj(X(c)) rounded half up and saturated
+to 16 bits, and T = word x 2^-(44 - out_shift). ``cmp_last`` is set on the
+word of rank K - 1, c = 31. Saturation in the output pass sets
+``sat_other``.
 
 6. Pivot unit
 =============
@@ -783,12 +803,15 @@ The status fields of ``status_t`` that this chapter defines are these.
      - the step k of a rejected pivot
    * - ``scale``
      - s = s_z + e_w (section 5.4)
+   * - ``out_shift``
+     - output exponent, T = word x 2^-(44 - out_shift) (section 5.7)
    * - ``sweeps``, ``rotations``
      - sweeps done and rotations applied (section 5.5.1)
    * - ``sat_accum``
      - a saturation in 5.1 or 5.3
    * - ``sat_other``
-     - a saturation in 5.2, an accepted pass of 5.4, 5.5 or 5.7
+     - a saturation in 5.2, an accepted pass of 5.4, 5.5 or the output
+       pass of 5.7
 
 8. Sizes and margins
 ====================
@@ -838,11 +861,16 @@ does, although every element of W fits. The scale of 5.4 prevents this.
 8.4 Back substitution and output
 --------------------------------
 
-X x 2^44 and T x 2^28 fit when the entries of T stay below 2^3. For
-R(i,i) of 2^26 or more and eigenvector components below 1, the entries of
-T are below 2^-13 and the words below 2^15. A smaller R saturates the
-words and sets ``sat_other``. The eigenvectors carry about 15 bits, so the
-compressed noise covariance T R T^H differs from I by about 10^-3.
+A row t of T satisfies t R t^H = 1, so its entries are bounded by
+1/sqrt(lambda_min(R)). With R near 2^30 and a condition number of 10 they
+are near 2^-14, and with the condition number of a 32-vector noise scan
+(often above 1000) up to 2^-10. The measuring pass works at X x 2^32, which
+holds any entry below 1/2, and the output pass then places the largest part
+of X near 2^30, where the chain keeps about 22 bits. The words keep 14 bits
+of the largest entry. With a well-conditioned R the compressed noise
+covariance T R T^H differs from I by a few 10^-4, and the error grows with
+the condition number of R because L carries about 15 bits in its ``ELEMB``
+form.
 
 8.5 Cycles
 ----------
@@ -875,8 +903,8 @@ leave out pipeline fill and pivot latency.
    * - one sweep
      - 496 rotations
      - about 65,000
-   * - back substitution and output, one rank
-     - 32 + 496 + 32 + 32 = 592
+   * - back substitution, one rank and pass
+     - 32 + 496 + 32 = 560, and 32 words in the output pass
      - about 300, more where a chain waits for its last input
 
 A job with 32 noise and 32 calibration vectors, one sweep and no whitening
