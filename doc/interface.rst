@@ -227,22 +227,23 @@ read, the DATA0 byte for a write. The core's answer must arrive within 10
 worst case is 7 cycles (a memory window read), so a NOT_READY answer never
 comes from a slow core while ``clk`` runs at its period.
 
-One access is in flight at a time. A new access can be issued once the
-previous one's handshake has returned to idle, which takes at most 11
-``ring_clk`` cycles after its issue at 80 MHz. With the frame spacing of
-section 3.1 consecutive accesses to this node never meet. An access that
-arrives while the previous one is still in flight is answered NOT_READY and
-not performed.
+One access is in flight at a time. A new access can be issued no earlier
+than 16 ``ring_clk`` cycles after the previous one, when the previous
+answer has left the node, and only once the previous handshake has returned
+to idle, which takes at most 11 cycles after its issue at 80 MHz. With the
+frame spacing of section 3.1 consecutive accesses to this node never meet.
+An access that arrives earlier is answered NOT_READY and not performed.
 
 3.3 Crossing to the core
 ------------------------
 
 The ring node and the register file exchange one access by a four-phase
 request and acknowledge, each passed through a two-flop synchronizer.
-Address, write flag, write data, read data and the OK bit are held stable
-from before the request rises until the acknowledge has fallen, and these
-holding registers have no reset. A reset of either side therefore never
-turns an access into one with cleared values.
+Address, write flag and write data are held stable from before the request
+rises until the acknowledge has fallen. Read data and the OK bit are held
+from before the acknowledge rises until the next request. These holding
+registers have no reset, so a reset of either side never turns an access
+into one with cleared values.
 
 3.4 Forwarded clock
 -------------------
@@ -322,7 +323,8 @@ values in the table at core reset.
      - THRESHOLD
      - RW
      - 0
-     - off-diagonal norm below which the Jacobi phase stops
+     - the Jacobi phase stops after a sweep whose largest pivot magnitude is
+       below this value (unsigned)
    * - ``0x10``
      - MEM_ADDRESS
      - RW
