@@ -249,7 +249,7 @@ Operand formatting is done where an operand leaves its source, exactly:
 
    module cce_pivot (
        input  logic        clk, rst_n,
-       input  logic        start,       // one cycle; operands held until done
+       input  logic        start,       // one cycle; operands sampled with it
        input  logic        op_rsqrt,    // 0: rotation, 1: reciprocal square root
        input  logic [31:0] app, aqq,    // real diagonal elements (signed)
        input  logic [63:0] apq,         // {Im, Re} off-diagonal element
@@ -266,9 +266,9 @@ Operand formatting is done where an operand leaves its source, exactly:
 The specification (section 6) gives the algorithm, iteration count, widths
 and rounding of each result, and the rotation convention; the reference
 model implements it bit for bit. ``mag`` feeds the convergence test. A
-result is ready in at most 110 cycles from ``start``, so the next rotation's
-coefficients are ready before the lanes finish the current one. The
-operands must be held from ``start`` to ``done``.
+result is ready in at most 110 cycles from ``start`` (76 for a rotation),
+so the next rotation's coefficients are ready before the lanes finish the
+current one. The operands are sampled with ``start``.
 
 7. Timing of one lane operation
 ===============================

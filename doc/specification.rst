@@ -724,21 +724,22 @@ scaler that multiplies by a constant while a CORDIC run goes on.
    scale(v, C):  acc = 0; for (sign, e) in terms(C): acc = acc + sign (v >>> e)
    terms(C):     non-adjacent form of round(C x 2^22), most significant first
 
-``>>>`` is an arithmetic right shift (floor). G = 18-iteration CORDIC gain
-(about 1.64676). The sequence is:
+``>>>`` is an arithmetic right shift (floor) and ``~`` the bitwise
+inverse (-v - 1), which turns a vector by half a turn without an adder.
+G is the gain of 18 iterations (about 1.64676). The sequence is:
 
 .. code-block:: text
 
-   V1:  x = 4 Re w, y = 4 Im w, z = 0; if x < 0: x, y, z = -x, -y, 2^23
+   V1:  x = 4 Re w, y = 4 Im w, z = 0; if x < 0: x, y, z = ~x, ~y, 2^23
         18 vectoring iterations                  -> rho1 = x, phi = z
         scaler: u = 2 scale(4 (a - b), G/2)
-   V2:  x = u, y = 2 rho1, z = 0, sgn = +1; if x < 0: x, y, sgn = -x, -y, -1
+   V2:  x = u, y = 2 rho1, z = 0, sgn = +1; if x < 0: x, y, sgn = ~x, ~y, -1
         18 vectoring iterations                  -> rho2 = x, two_theta = z
         scaler: m4 = scale(rho1, 1/G)
    R1:  x = round(2^24 / G^2), y = 0, z = two_theta >>> 1
         18 rotation iterations                   -> cg = x, sg = y
         scaler: p4 = scale(rho2, 1/G^2)
-   R2:  x = sg, y = 0, z = phi; if z[23] != z[22]: x, z = -x, z + 2^23
+   R2:  x = sg, y = 0, z = phi; if z[23] != z[22]: x, z = ~x, z + 2^23
         18 rotation iterations                   -> sigma_re = x, sigma_im = y
         scaler: c24 = 2 scale(cg, G/2)
 
@@ -780,8 +781,15 @@ square root (floor).
 6.3 Timing
 ----------
 
-``done`` rises at most 110 cycles after ``start`` for both operations. An
+The unit samples its operands in the cycle of ``start``, so they need not
+be held. A rotation gives ``done`` 76 cycles after ``start`` (18
+iterations and a set-up cycle for each of the four runs, and a rounding
+cycle). A reciprocal square root takes 55 + n cycles (normalization,
+35 division steps, 18 root steps), or 2 for an operand below 2^12.
+``busy`` is high from the cycle after ``start`` until ``done``. An
 operation updates only its own results and the others keep their values.
+With the lanes' 124 cycles a rotation, the next rotation's coefficients
+are ready before the current rotation ends.
 
 7. Status and errors
 ====================

@@ -216,7 +216,7 @@ def pivot_rotation(app, aqq, apq):
     y = 4 * w_im
     z = 0
     if x < 0:
-        x, y, z = -x, -y, wrap(HALF_TURN, ANGLE)
+        x, y, z = ~x, ~y, wrap(HALF_TURN, ANGLE)
     rho1, _, phi = vectoring(x, y, z)
     u = 2 * scale(4 * (app - aqq), HALF_GAIN_TERMS)
 
@@ -225,7 +225,7 @@ def pivot_rotation(app, aqq, apq):
     y = 2 * rho1
     sign = 1
     if x < 0:
-        x, y, sign = -x, -y, -1
+        x, y, sign = ~x, ~y, -1
     rho2, _, two_theta = vectoring(x, y, 0)
     mag4 = scale(rho1, INV_GAIN_TERMS)
 
@@ -237,7 +237,7 @@ def pivot_rotation(app, aqq, apq):
     x = sg
     z = phi
     if ((z >> 23) & 1) != ((z >> 22) & 1):
-        x = -x
+        x = ~x
         z = wrap(z + HALF_TURN, ANGLE)
     sigma_re, sigma_im, _ = rotation(x, 0, z)
     c24 = 2 * scale(cg, HALF_GAIN_TERMS)

@@ -1,0 +1,2 @@
+../../rtl/cce_pivot.sv
+cce_pivot_tb.sv

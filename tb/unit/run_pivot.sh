@@ -1,0 +1,12 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_pivot.sh   pivot unit testbench against fresh model vectors
+# ============================================================================
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+python3 model/gen_pivot_vectors.py build/pivot/pivot_vectors.hex
+tools/unit_sim.sh cce_pivot_tb "${SEED:-1}"
