@@ -92,9 +92,9 @@ A lane operation is written as one row of a table with the fields of
 ``round_sh`` is floor((S + 2^(sh-1)) / 2^sh) per part (round half up),
 ``clamp_w`` saturates each part to w bits (32, or 16 with ``narrow``) and
 sets the operation's saturation flag. A one-product operation has no A2,
-B2. A missing addend is zero (``add_z`` clear). ``b_conj`` applies to both
-products of an operation. Every operation used here has real B1 when it
-has two products and ``b_conj`` set, so conjugating B1 never changes it.
+B2. A missing addend is zero (``add_z`` clear). ``b_conj`` conjugates both
+B operands of an operation. In the rotation tables B1 is the real c, which
+conjugation leaves unchanged, so there it acts on B2 alone.
 
 3.2 Operand formats
 -------------------
@@ -723,6 +723,8 @@ scaler that multiplies by a constant while a CORDIC run goes on.
    atan_i = round(atan(2^-i) x 2^24 / (2 pi))
    scale(v, C):  acc = 0; for (sign, e) in terms(C): acc = acc + sign (v >>> e)
    terms(C):     non-adjacent form of round(C x 2^22), most significant first
+   round(G/2 x 2^22) = 3453507, round(2^22 / G) = 2547003,
+   round(2^22 / G^2) = 1546675, round(2^24 / G^2) = 6186701
 
 ``>>>`` is an arithmetic right shift (floor) and ``~`` the bitwise
 inverse (-v - 1), which turns a vector by half a turn without an adder.
@@ -915,8 +917,10 @@ leave out pipeline fill and pivot latency.
      - 32 + 496 + 32 = 560, and 32 words in the output pass
      - about 300, more where a chain waits for its last input
 
-A job with 32 noise and 32 calibration vectors, one sweep and no whitening
-repeat takes about 100,000 cycles, and each further sweep about 65,000.
+A job with 32 noise and 32 calibration vectors, K = 4, one sweep and no
+whitening repeat takes about 105,000 cycles (17,000 accumulation, 5,000
+factorization, 12,500 whitening, 65,000 Jacobi, 2,500 output), each further
+sweep about 65,000, and K = 16 adds about 7,000.
 
 9. Verification
 ===============

@@ -699,29 +699,36 @@ def self_check(job, verbose=True):
     return errors
 
 
-if __name__ == '__main__':
-    import random
-    generator = random.Random(1)
-    gains = [0.6 + 0.8 * generator.random() for _ in range(COILS)]
+def read_case(folder):
+    """Configuration, vectors, words and status of a generated case."""
+    import os
 
-    def draw(power, signal=0.0, steer=None):
-        common = complex(generator.gauss(0, 1), generator.gauss(0, 1))
-        vector = []
-        for c in range(COILS):
-            value = complex(generator.gauss(0, power), generator.gauss(0, power)) * gains[c]
-            if steer is not None:
-                value += signal * steer[c] * common
-            vector.append((max(-32768, min(32767, round(value.real))),
-                           max(-32768, min(32767, round(value.imag)))))
-        return vector
+    def lines(name):
+        with open(os.path.join(folder, name)) as handle:
+            return [line.split() for line in handle if line.strip() and not line.startswith('//')]
 
-    steer = [complex(generator.gauss(0, 1), generator.gauss(0, 1)) for _ in range(COILS)]
-    noise = [draw(1000.0) for _ in range(32)]
-    cal = [draw(1000.0, 1000.0, steer) for _ in range(32)]
-    config = {'n_noise': 32, 'n_cal': 32, 'prod_shift': 0, 'rank_margin': 8,
-              'k': 4, 'max_sweeps': 2, 'threshold': 0}
+    config = {name: int(value, 0) for name, value in lines('config.txt') if name != 'job_config'}
+    beats = [int(fields[0], 16) for fields in lines('beats.hex')]
+    vectors = [beats_vector(beats[n:n + 16]) for n in range(0, len(beats), 16)]
+    noise = vectors[:config['n_noise']]
+    cal = vectors[config['n_noise']:config['n_noise'] + config['n_cal']]
+    words = [int(fields[0], 16) for fields in lines('words.hex')]
+    status = {name: int(value) for name, value in lines('status.txt')}
+    return config, noise, cal, words, status
+
+
+def replay(folder):
+    """Runs a case from its files and compares with its expected results."""
+    config, noise, cal, words, status = read_case(folder)
     job = run_job(config, noise, cal)
-    print('status', job.status)
-    print('sweep peaks', job.sweep_peaks)
-    print('whitening passes', job.whiten_passes)
+    print('%s: status %s' % (folder, job.status))
+    same = job.words == words and all(job.status[name] == value for name, value in status.items())
+    print('  words and status %s the files' % ('match' if same else 'DIFFER FROM'))
     self_check(job)
+    return same
+
+
+if __name__ == '__main__':
+    import sys
+    results = [replay(folder) for folder in sys.argv[1:]]
+    sys.exit(0 if all(results) else 1)
