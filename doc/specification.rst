@@ -788,8 +788,9 @@ be held. A rotation gives ``done`` 76 cycles after ``start`` (18
 iterations and a set-up cycle for each of the four runs, and a rounding
 cycle). A reciprocal square root takes 55 + n cycles (normalization,
 35 division steps, 18 root steps), or 2 for an operand below 2^12.
-``busy`` is high from the cycle after ``start`` until ``done``. An
-operation updates only its own results and the others keep their values.
+``busy`` is high from the cycle after ``start`` until ``done``, and a
+``start`` while ``busy`` is high is ignored. An operation updates only its
+own results and the others keep their values.
 With the lanes' 124 cycles a rotation, the next rotation's coefficients
 are ready before the current rotation ends.
 
