@@ -109,11 +109,15 @@ module cce_pivot_tb;
         aqq = next_rand();
         apq = {next_rand(), next_rand()};
 
+        // Every seventh operation also sees a start while busy, which must be ignored
         cycles = 1;
         while (!done && cycles <= MAX_LATENCY) begin
+            start = (index % 7 == 0) && (cycles == 10);
+            op_rsqrt = next_rand() % 2 == 1;
             @(negedge clk);
             cycles++;
         end
+        start = 1'b0;
         if (!done) begin
             errors++;
             $display("MISMATCH vector %0d: no done within %0d cycles", index, MAX_LATENCY);
