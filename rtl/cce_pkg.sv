@@ -82,6 +82,7 @@ package cce_pkg;
         logic [7:0]  sweeps;
         logic [4:0]  round;
         logic [4:0]  scale;
+        logic [4:0]  out_shift;
         logic [4:0]  pivot_index;
         logic [31:0] jacobi_cycles;
         logic [15:0] rotations;
