@@ -1,0 +1,187 @@
+# ============================================================================
+# Makefile   sky130 flow from RTL to GDS, views and sign-off
+# ============================================================================
+
+SHELL        := /bin/bash
+THREADS      ?= 8
+PYTHON       ?= python3
+
+BUILD        ?= build/flow
+KIT          := $(BUILD)/kit
+LOGS         := $(BUILD)/logs
+STAMPS       := $(BUILD)/stamps
+
+include tools/tools.mk
+-include tools/ihp.mk
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIBS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
+RCX_DIR      := $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+export THREADS PLATFORM_DIR FLOW_HOOKS
+export FLOW_BUILD    := $(BUILD)
+export TECH_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+export LIB_SS        := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_TT        := $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+export LIB_FF        := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export SRAM_LEF      := $(KIT)/$(SRAM).lef
+export SRAM_LIB      := $(KIT)/$(SRAM)_TT_1p8V_25C.lib
+export SRAM_GDS      := $(SRAM_DIR)/gds/$(SRAM).gds
+export RCX_MAX       := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_NOM       := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+export RCX_MIN       := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+RTL_FILES    ?= rtl/cce_pkg.sv $(filter-out rtl/cce_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                $(sort $(wildcard rtl/sky130/*.sv))
+SDC_FILES    := constraints/cce_func.sdc constraints/cce_shift.sdc constraints/cce_common.sdc
+FLOW_COMMON  := flow/common.tcl flow/settings/common.tcl $(SDC_FILES) $(TOOL_FILES)
+
+export RTL_FILES
+export FLOW_SDC      := constraints/cce_func.sdc
+export SYNTH_NETLIST := $(BUILD)/synth.v
+export SYNTH_EFFORT  ?= medium
+export DONT_USE      := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__dl* \
+                        sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dfbb* \
+                        sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dfrbp* sky130_fd_sc_hd__dfsbp* \
+                        sky130_fd_sc_hd__dfxbp*
+
+stamp = @mkdir -p $(STAMPS) $(LOGS) && $(PYTHON) scripts/stamp.py $@ $(1)
+
+.PHONY: all synth floorplan place cts route final views picture ci-flow early signoff \
+        check-floorplan check-clocks check-macro-hold clean-flow FORCE
+FORCE:
+
+all: final views picture
+
+# ----------------------------------------------------------------------------
+# Run-time copies of the SRAM views
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/kit.hash: FORCE
+	$(call stamp,scripts/macro_views.py $(SRAM_DIR)/lef/$(SRAM).lef $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib)
+
+$(SRAM_LIB) $(SRAM_LEF) &: $(STAMPS)/kit.hash
+	$(PYTHON) scripts/macro_views.py --out $(KIT) \
+	    --lef $(SRAM_DIR)/lef/$(SRAM).lef --lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/synth.v
+
+$(STAMPS)/synth.hash: $(SRAM_LIB) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) $(SRAM_LIB) $(SRAM_LEF) value:$(SYNTH_EFFORT))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.hash
+	export SDC=$(FLOW_SDC); $(call run_synth,$(LOGS)/synth.log)
+	$(PYTHON) scripts/count_cells.py $@ > $(BUILD)/synth_cells.rpt
+	cat $(BUILD)/synth_cells.rpt
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+floorplan: $(BUILD)/floorplan.odb
+place:     $(BUILD)/place.odb
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
+final:     $(BUILD)/final.gds
+
+$(STAMPS)/floorplan.hash: $(BUILD)/synth.v $(SRAM_LEF) FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/settings/floorplan.tcl flow/scan.tcl \
+	    flow/power_grid.tcl $(FLOW_COMMON))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call run_pnr,flow/floorplan.tcl,$(LOGS)/floorplan.log)
+
+$(STAMPS)/place.hash: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/macros.tcl $(FLOW_COMMON))
+
+$(BUILD)/place.odb: $(STAMPS)/place.hash
+	$(call run_pnr,flow/place.tcl,$(LOGS)/place.log)
+
+$(STAMPS)/cts.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/settings/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.hash
+	$(call run_pnr,flow/cts.tcl,$(LOGS)/cts.log)
+
+$(STAMPS)/route.hash: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/settings/route.tcl $(FLOW_COMMON))
+
+$(BUILD)/route.odb: $(STAMPS)/route.hash
+	$(call run_pnr,flow/route.tcl,$(LOGS)/route.log)
+
+$(STAMPS)/final.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/final.tcl flow/gds.py $(FLOW_COMMON))
+
+$(BUILD)/final.gds: $(STAMPS)/final.hash
+	$(call run_pnr,flow/final.tcl,$(LOGS)/final.log)
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) > $(LOGS)/gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off views and picture
+# ----------------------------------------------------------------------------
+
+views: $(BUILD)/views/cce.lef
+
+$(STAMPS)/views.hash: $(BUILD)/final.gds FORCE
+	$(call stamp,$(BUILD)/route.odb flow/views.tcl $(FLOW_COMMON))
+
+$(BUILD)/views/cce.lef: $(STAMPS)/views.hash
+	mkdir -p $(BUILD)/views
+	$(call run_pnr,flow/views.tcl,$(LOGS)/views.log)
+	for corner in ss tt ff; do \
+	    VIEW_CORNER=$$corner $(PNR_TOOL) -exit -no_splash -threads $(THREADS) flow/view_liberty.tcl \
+	        > $(LOGS)/view_$$corner.log 2>&1 || exit 1; \
+	done
+
+picture: $(BUILD)/cce.png
+
+$(BUILD)/cce.png: $(BUILD)/final.gds flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Through global placement: the flow's own checks on the placed design.
+ci-flow: $(BUILD)/place.odb
+	$(PYTHON) scripts/check_placed.py --def $(BUILD)/place.def --sdc $(FLOW_SDC)
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings
+
+check-floorplan: $(BUILD)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings
+
+early: $(BUILD)/place.odb
+	signoff run signoff/cce.toml --early $(BUILD)/place.def
+
+check-clocks: $(BUILD)/final.gds
+	$(PYTHON) scripts/check_clocks.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef
+
+check-macro-hold: $(BUILD)/final.gds
+	$(PYTHON) scripts/check_macro_hold.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef
+
+signoff: final views picture
+	$(MAKE) check-floorplan check-clocks check-macro-hold
+	signoff run signoff/cce.toml
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,59 @@
+# ============================================================================
+# common.tcl   kit, corners and checkpoints shared by every stage
+# ============================================================================
+
+source flow/settings/common.tcl
+
+set build_dir $::env(FLOW_BUILD)
+set_thread_count $::env(THREADS)
+
+proc hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)]} {
+        set file [file join $::env(FLOW_HOOKS) $name.tcl]
+        if {[file exists $file]} { uplevel #0 [list source $file] }
+    }
+}
+
+proc read_kit {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    read_lef $::env(SRAM_LEF)
+
+    define_corners ss tt ff
+    read_liberty -corner ss $::env(LIB_SS)
+    read_liberty -corner tt $::env(LIB_TT)
+    read_liberty -corner ff $::env(LIB_FF)
+    foreach corner {ss tt ff} { read_liberty -corner $corner $::env(SRAM_LIB) }
+}
+
+proc read_constraints {} {
+    set ::cce_test_free 1
+    read_sdc $::env(FLOW_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+proc open_stage {stage} {
+    read_kit
+    read_db [file join $::build_dir $stage.odb]
+    read_constraints
+}
+
+proc save_stage {stage} {
+    write_db  [file join $::build_dir $stage.odb]
+    write_def [file join $::build_dir $stage.def]
+}
+
+proc report_stage {stage} {
+    set report [file join $::build_dir reports $stage.rpt]
+    file mkdir [file dirname $report]
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+        -digits 3 -corner ss > $report
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 -corner ff >> $report
+    report_wns -digits 3 >> $report
+    report_tns -digits 3 >> $report
+    report_worst_slack -max -digits 3 >> $report
+    report_worst_slack -min -digits 3 >> $report
+    report_design_area >> $report
+    report_check_types -max_slew -max_capacitance -violators >> $report
+}

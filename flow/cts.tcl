@@ -1,0 +1,194 @@
+# ============================================================================
+# cts.tcl   clock trunk, leaf trees, balance, post-tree repair
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings/cts.tcl
+source flow/clock_tree.tcl
+hook cts_start
+
+open_stage place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_w  [expr {$core_x1 - $core_x0}]
+set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# Macro columns and rows by query: the trunk runs along the centre channel
+# between the rows, the centre region lies between banks 1 and 2.
+set columns {}
+set north_y0 1e9
+set south_y1 -1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    lappend columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    if {[$inst getOrient] eq "R0"} {
+        set north_y0 [expr {min($north_y0, [$box yMin] / double($dbu))}]
+    } else {
+        set south_y1 [expr {max($south_y1, [$box yMax] / double($dbu))}]
+    }
+}
+set columns [lsort -unique -real -index 0 $columns]
+set north_y1 -1e9
+set south_y0 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    set north_y1 [expr {max($north_y1, [$box yMax] / double($dbu))}]
+    set south_y0 [expr {min($south_y0, [$box yMin] / double($dbu))}]
+}
+set trunk_y  [expr {($north_y0 + $south_y1) / 2.0}]
+set region_x0 [lindex $columns 1 1]
+set region_x1 [lindex $columns 2 0]
+set core_y1  [expr {[$core yMax] / double($dbu)}]
+set north_band_y [expr {($north_y1 + $core_y1) / 2.0}]
+set south_band_y [expr {($core_y0 + $south_y0) / 2.0}]
+
+# Root beside the pin and a segment up to the channel at the centre. There
+# the clock splits into hubs for the west and east trunk, the north and
+# south branches of the centre region and the clock gates, to keep the load
+# on each driver light.
+set clk_net [[$block findBTerm clk] getNet]
+set root_sinks {}
+foreach iterm [$clk_net getITerms] { if {[$iterm isInputSignal]} { lappend root_sinks $iterm } }
+set root   [trunk_buffer clk_root $clk_net $centre_x [expr {$core_y0 + 4.0}] $cts_root_master]
+dict set trunk_parity $root 1
+set centre [trunk_segment clk_centre $root $centre_x $trunk_y any]
+
+set hub_west  [trunk_segment clk_hub_west  $centre [expr {$centre_x - 20.0}] $trunk_y any]
+set hub_east  [trunk_segment clk_hub_east  $centre [expr {$centre_x + 20.0}] $trunk_y any]
+set hub_north [trunk_segment clk_hub_north $centre $centre_x [expr {$trunk_y + 20.0}] any]
+set hub_south [trunk_segment clk_hub_south $centre $centre_x [expr {$trunk_y - 20.0}] any]
+
+# Centre region: taps at the quarter points of its north and south halves;
+# the lanes, pivot unit and sequencer hang on these.
+set region_q [expr {($region_x1 - $region_x0) / 4.0}]
+set north_y [expr {($trunk_y + $core_y1) / 2.0}]
+set south_y [expr {($trunk_y + $core_y0) / 2.0}]
+set taps {}
+foreach {tap hub x y} [list \
+        clk_tap_nw $hub_north [expr {$region_x0 + $region_q}] $north_y \
+        clk_tap_ne $hub_north [expr {$region_x1 - $region_q}] $north_y \
+        clk_tap_sw $hub_south [expr {$region_x0 + $region_q}] $south_y \
+        clk_tap_se $hub_south [expr {$region_x1 - $region_q}] $south_y] {
+    lappend taps [trunk_segment $tap $hub $x $y even] $x $y
+}
+
+# Banks: the trunk runs west and east along the channel to a tap at the
+# middle of each macro column, symmetric about the centre. Each column
+# also gets a tap in the north and south bands, reached through the gap
+# on the macro's side toward the centre, for the port 1 registers.
+set bank_taps {}
+foreach column $columns {
+    lassign $column x0 x1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set bank [lsearch -exact $columns $column]
+    set hub [expr {$x < $centre_x ? $hub_west : $hub_east}]
+    set gap_x [expr {$x < $centre_x ? $x1 + $cts_gap_offset : $x0 - $cts_gap_offset}]
+    set channel_tap [trunk_segment clk_tap_bank${bank}_channel $hub $x $trunk_y even]
+    set north_tap [trunk_route clk_tap_bank${bank}_north $hub \
+        [list [list $gap_x $trunk_y] [list $gap_x $north_band_y] [list $x $north_band_y]] even]
+    set south_tap [trunk_route clk_tap_bank${bank}_south $hub \
+        [list [list $gap_x $trunk_y] [list $gap_x $south_band_y] [list $x $south_band_y]] even]
+    dict set bank_taps $bank [list $x0 $x1 $channel_tap $north_tap $south_tap]
+}
+
+# Each clock gate gets a branch of its own from a hub at the centre, so
+# that it sees a sharp edge and its group can be balanced apart.
+set hub_gates [trunk_segment clk_hub_gates $centre $centre_x [expr {$trunk_y + 40.0}] any]
+
+# Sinks in the centre region go to the nearest of its taps. Elsewhere a
+# sink goes to its macro column's north band, channel or south band tap.
+set groups [dict create]
+foreach iterm $root_sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $clock_gate_master} {
+        lassign [iterm_centre $iterm] x y
+        set branch [trunk_segment clk_gate_[llength [dict keys $groups]] $hub_gates $x $y even]
+        move_sink $iterm [output_net $branch]
+        dict lappend groups [[output_net $inst] getName] {*}[gated_sinks $inst]
+        continue
+    }
+    lassign [iterm_centre $iterm] x y
+    if {$x >= $region_x0 && $x <= $region_x1} {
+        set best ""
+        set best_d 1e12
+        foreach {tap tx ty} $taps {
+            set d [expr {abs($x - $tx) + abs($y - $ty)}]
+            if {$d < $best_d} { set best $tap; set best_d $d }
+        }
+    } else {
+        set best_d 1e12
+        dict for {bank entry} $bank_taps {
+            lassign $entry x0 x1 channel_tap north_tap south_tap
+            set d [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+            if {$d < $best_d} { set best_d $d; set column_taps [lrange $entry 2 4] }
+        }
+        lassign $column_taps channel_tap north_tap south_tap
+        set best [expr {$y >= $north_y0 ? $north_tap : ($y <= $south_y1 ? $south_tap : $channel_tap)}]
+    }
+    move_sink $iterm [output_net $best]
+    dict lappend groups [[output_net $best] getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+}
+detailed_placement
+foreach inst [trunk_instances] { $inst setPlacementStatus FIRM }
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+
+# A tap or gate with few sinks drives them itself; the tree builder takes
+# the larger groups and the ring clock.
+set leaf_nets {}
+dict for {net pins} $groups {
+    if {[llength $pins] > $cts_direct_sinks} { lappend leaf_nets $net }
+}
+lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
+utl::report "Clock tree: leaf trees on [llength $leaf_nets] nets"
+
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+report_groups $groups ss
+balance_groups $groups ss $cts_balance_tolerance $cts_delay_masters $cts_balance_rounds
+detailed_placement
+estimate_parasitics -placement
+report_groups $groups ss
+
+# ----------------------------------------------------------------------------
+# Repair with the built tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold  -hold_margin  $cts_hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew >> [file join $build_dir reports cts.rpt]
+report_clock_latency >> [file join $build_dir reports cts.rpt]
+hook cts_end
+save_stage cts

@@ -1,0 +1,53 @@
+# ============================================================================
+# place.tcl   global placement, scan stitch, timing-driven placement, repair
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings/place.tcl
+source flow/macros.tcl
+source flow/scan.tcl
+hook place_start
+
+open_stage floorplan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# First placement and scan stitch
+# ----------------------------------------------------------------------------
+
+global_placement -density $pl_density -skip_io
+
+scan_stitch clk ring_clk $scan_core_chains $scan_ring_chain $scan_lockup_master
+
+# Read capture registers go beside their data pins and stay there.
+set captures [place_capture_flops $sram_master $pl_macro_halo]
+detailed_placement
+foreach flop $captures { $flop setPlacementStatus FIRM }
+utl::report "Placement: [llength $captures] read capture registers fixed beside their pins"
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -density $pl_density -timing_driven -routability_driven -incremental
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_tie_fanout -separation 1 $tie_master/LO
+repair_tie_fanout -separation 1 $tie_master/HI
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+hook place_end
+save_stage place

@@ -1,0 +1,11 @@
+# ============================================================================
+# place.tcl   placement and scan settings
+# ============================================================================
+
+set pl_density           0.55
+set pl_macro_halo        6.0      ;# as the floorplan's row cut around macros, um
+
+# Scan
+set scan_core_chains     7
+set scan_ring_chain      7
+set scan_lockup_master   sky130_fd_sc_hd__dlxtn_1
