@@ -407,6 +407,10 @@ come from the same ``clk`` cycle.
      - ERR_CODE
      - 0 none, 1 N_noise below 32, 2 pivot rejected, 3 aborted,
        4 bad configuration, 5 sample framing
+   * - STATUS
+     - 20:16
+     - OUT_SHIFT
+     - output exponent of the last job: T = word x 2^-(44 - OUT_SHIFT)
    * - PROGRESS
      - 7:0
      - SWEEPS

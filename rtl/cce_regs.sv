@@ -94,7 +94,7 @@ module cce_regs
         case (ring_addr)
             ADDR_ID:            read_value = BLOCK_ID;
             ADDR_CONTROL:       read_value = 32'd0;
-            ADDR_STATUS:        read_value = {16'd0, status.err_code, status.phase, 2'd0,
+            ADDR_STATUS:        read_value = {11'd0, status.out_shift, status.err_code, status.phase, 2'd0,
                                               status.sat_other, status.sat_accum, status.halted,
                                               status.error, status.done, status.busy};
             ADDR_PROGRESS:      read_value = {3'd0, status.pivot_index, 3'd0, status.scale,
