@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_clocks.py   insertion, skew and clock-tree slew on the final layout
+# ============================================================================
+
+import argparse
+import pathlib
+
+import flowcheck
+
+# Every register and macro clock pin of each clock, and every pin of the
+# clock tree found by walking it from its port, with arrivals and slews.
+SESSION = r"""
+proc clock_cell {inst} {
+    set cell [get_property $inst ref_name]
+    expr {[string match *clkbuf* $cell] || [string match *clkinv* $cell] || [string match *clkdlybuf* $cell]
+          || [string match *sdlclkp* $cell] || [string match *__buf_* $cell] || [string match *__inv_* $cell]
+          || [string match *bufinv* $cell]}
+}
+
+foreach port {clk ring_clk} {
+    set nets [get_nets $port]
+    set seen {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                set inst [get_cells -of_objects $pin]
+                set name [get_full_name $pin]
+                if {[dict exists $seen $name]} continue
+                dict set seen $name 1
+                puts "SLEW $port $name [get_property $pin slew_max]"
+                if {[clock_cell $inst]} {
+                    foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+                        puts "SLEW $port [get_full_name $out] [get_property $out slew_max]"
+                        lappend next [get_nets -of_objects $out]
+                    }
+                } else {
+                    puts "SINK $port $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+                }
+            }
+        }
+        set nets $next
+    }
+}
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--spef-dir", required=True)
+    parser.add_argument("--out", default="build/flow/reports/clocks.rpt")
+    parser.add_argument("--max-insertion", type=float, default=3.5)
+    parser.add_argument("--max-skew", type=float, default=0.6)
+    args = parser.parse_args()
+
+    slew_limit = flowcheck.sdc_clock_slew_limit()
+    lines = [f"{'mode':<6} {'corner':<6} {'clock':<9} {'sinks':>6} {'insertion':>10} {'skew':>7} "
+             f"{'slew':>7}  result"]
+    failed = []
+    for mode in flowcheck.MODES:
+        for corner in flowcheck.CORNERS:
+            spef = pathlib.Path(args.spef_dir) / f"{corner}.spef"
+            script = flowcheck.session_head(args.def_file, corner, mode, spef) + SESSION
+            text = flowcheck.run_timer(script, pathlib.Path(args.out).parent / "clocks" / f"{mode}_{corner}.log")
+            for clock in ("clk", "ring_clk"):
+                sinks = [(float(early), float(late)) for port, _, early, late in flowcheck.records(text, "SINK")
+                         if port == clock]
+                slews = [float(slew) for port, _, slew in flowcheck.records(text, "SLEW") if port == clock]
+                if not sinks:
+                    flowcheck.fail(f"{mode} {corner}: no clock pins found on {clock}")
+                # Skew is taken between arrivals midway between early and
+                # late, as the budgets count them; insertion is the latest.
+                middle = [(early + late) / 2 for early, late in sinks]
+                insertion = max(late for _, late in sinks)
+                skew = max(middle) - min(middle)
+                slew = max(slews)
+                bad = []
+                if insertion > args.max_insertion:
+                    bad.append("insertion")
+                if skew > args.max_skew:
+                    bad.append("skew")
+                if slew_limit is not None and slew > slew_limit:
+                    bad.append("slew")
+                result = "pass" if not bad else "FAIL " + ",".join(bad)
+                if bad:
+                    failed.append(f"{mode} {corner} {clock}: {', '.join(bad)}")
+                lines.append(f"{mode:<6} {corner:<6} {clock:<9} {len(sinks):>6} {insertion:>10.3f} {skew:>7.3f} "
+                             f"{slew:>7.3f}  {result}")
+
+    report = "\n".join(lines) + "\n"
+    pathlib.Path(args.out).write_text(report)
+    print(report, end="")
+    print(f"limits: insertion {args.max_insertion} ns, skew {args.max_skew} ns, clock-tree slew {slew_limit} ns")
+    if failed:
+        flowcheck.fail("; ".join(failed))
+    print("PASS: clock insertion, skew and slew")
+
+
+if __name__ == "__main__":
+    main()
