@@ -1,0 +1,265 @@
+==========================================
+Chilkat-CCE sky130 floorplan and clocking
+==========================================
+
+1. Outline
+==========
+
+The block is a strip between the receiver bank to the south and the
+reconstruction engine to the north. Its die is a 4:1 rectangle with the
+long edges north and south, and the core sits inside it with a margin of
+about 10 um. The die is sized first, because a 4:1 core with a margin of
+more than 8 um gives a die outside 4:1 by more than 1%.
+
+With a die of width 4h and height h and a margin m, the core area is
+(4h - 2m)(h - 2m). It must hold the standard cells after scan insertion
+and the eight macros at the starting utilization u = 0.45, so h is the
+positive root of
+
+.. code-block:: text
+
+   4 h^2 - 10 m h + 4 m^2 - (A_cells + A_macros) / u = 0
+
+The floorplan step takes A_cells from the netlist after the scan flops are
+swapped in, so taps, the clock tree and repair come on top of 45%. The
+core edges are then snapped to the site (0.46 um) and row (2.72 um) grid.
+The table below gives the figures of the first full synthesis (two lanes).
+
+.. list-table:: Outline from the first full synthesis
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells after scan swap
+     - 535,068 um2
+   * - macros, 8 x 683.1 x 416.54 um
+     - 2,276,308 um2
+   * - die
+     - 5049.12 x 1262.28 um (4.000)
+   * - core
+     - 5028.72 x 1240.32 um, from (10.12, 10.88)
+   * - utilization at the floorplan, taps included
+     - 46.1%
+
+2. Macro placement
+==================
+
+Each bank has two macros at the same x: the real part (macro 0) in the
+north row, unrotated (R0), and the imaginary part (macro 1) in the south
+row, mirrored about x (MX). Neither is rotated, because the macros' supply
+pins are vertical met4 stripes that the horizontal met5 straps must cross.
+Port 0 (din0, dout0 and most of addr0) lies on the macro's bottom edge in
+R0 and its top edge in MX, so both rows face port 0 onto the centre
+channel. Port 1's read data (dout1) faces the band between each row and
+the core edge.
+
+Banks 0 and 1 lie west of the centre region and banks 2 and 3 east of it.
+Banks 0 and 3 are flush with the core's short edges, since rows shorter
+than 14 um beside a macro would get no tap. Banks 1 and 2 border the
+centre region, so that the crossbar paths from the nearer banks are short;
+the gap between the two banks of a half takes what the strip leaves over.
+The flow finds the macros by their master and reads the bank and macro
+index from the instance name (g_bank[b] and g_macro[m]).
+
+The table below derives the widths across the strip.
+
+.. list-table:: Widths along x
+   :header-rows: 1
+
+   * - region
+     - rule
+     - width (um)
+   * - macro column
+     - macro width
+     - 683.1
+   * - centre region
+     - lanes, pivot unit, sequencer, ingest and output unit at about 40%
+       local density
+     - 1100
+   * - gap between the banks of a half
+     - (core width - 4 x 683.1 - 1100) / 2, at least 60
+     - 598.0
+
+Heights follow from the core height. A band of at least 80 um between
+each row and the core edge holds the port 1 capture registers (32 per
+macro, 64 with the address and enable registers) with their buffers. The
+macro's top edge sits 0.8 um above a multiple of 6.9 um, where the pins
+on the track grid route cleanly. The centre channel takes the rest.
+
+.. list-table:: Heights along y
+   :header-rows: 1
+
+   * - region
+     - rule
+     - height (um)
+   * - north and south bands
+     - at least 80, then the track grid
+     - 84.3 and 84.0
+   * - macro rows
+     - macro height
+     - 2 x 416.54
+   * - centre channel
+     - the rest, at least 60
+     - 239.0
+
+Rows stop 6 um short of every macro, which keeps the pins reachable and
+the macro's supply ring clear. The ring node is fenced into the west end
+of the centre channel (300 um long) next to the ring clock pin, so that
+its clock tree stays local.
+
+3. Read capture registers
+=========================
+
+The macro's read data comes after the falling edge and is valid for one
+cycle. At ss, 6.25 - 0.58 (0.529 ns with the 10% derate) - 0.4 - setup -
+skew leaves about 4.3 ns from dout to the capture register, and dout may
+load no more than 27.5 fF. After the first global placement every capture
+register is moved to the first row outside the macro's halo, centred on
+its data pin, and fixed there. The read data then leaves the macro on a
+wire of a few microns, and the register's output carries the crossbar
+path toward the lanes.
+
+4. Pins
+=======
+
+Pins are on met2 (north and south edges) and met3 (west and east edges).
+The core clock pin is at the centre of the south edge. The table below
+gives the edge and range of each group.
+
+.. list-table:: Pin plan
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - range
+   * - clk, rst_n, samp_*
+     - south
+     - centre +- 400 um
+   * - cmp_*
+     - north
+     - centre +- 400 um
+   * - ring_clk, ring_rst_n, ring_in_*, scan_in*, scan_en, test_mode
+     - west
+     - full height less 20 um at each end
+   * - ring_clk_out, ring_out_*, scan_out*
+     - east
+     - full height less 20 um at each end
+
+5. Power grid
+=============
+
+The grid has met1 rails on every row, vertical met4 straps over the cell
+area and horizontal met5 straps over the whole core. The met5 straps cross
+the macros' vertical met4 vccd1 and vssd1 rings, where vias join them, and
+reach the die's west and east edges as the block's supply pins for the
+chip's grid. Signals use met1 to met4 only.
+
+.. list-table:: Straps
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+   * - met1
+     - horizontal, rails
+     - 0.48
+     - 2.72
+   * - met4
+     - vertical, cell area only
+     - 1.6
+     - 54.4
+   * - met5
+     - horizontal, whole core
+     - 3.2
+     - 54.4
+
+The static drop is budgeted as follows. With an estimated 100 mW at the
+typical corner (logic plus 4 mW for each of the eight macros), the supply
+carries about 56 mA. The 22 met5 straps of each net are fed at both ends,
+each carrying about 2.5 mA over 5.03 mm at about 0.009 ohm/um, so the
+worst drop in a strap is I R / 8, about 14 mV (0.8% of 1.8 V). The met4
+straps, rails and vias add about as much again, well inside 3% per rail.
+Sign-off models the chip's feed points as sources at both ends of each
+met5 strap, not as the whole strap set.
+
+6. Clock tree
+=============
+
+6.1 Core clock
+--------------
+
+The tree is built from the data flow. The clock enters at the centre of
+the south edge, where a root inverter drives a repeated route up to the
+centre channel. From the centre point four hubs split the clock: west and
+east along the channel, north and south into the centre region. Every
+trunk stage is a clkinv_16, at most 800 um from the last; each route has
+an even number of them.
+
+.. list-table:: Taps of the trunk
+   :header-rows: 1
+
+   * - tap
+     - place
+     - sinks
+   * - clk_tap_nw, _ne, _sw, _se
+     - quarter points of the centre region's north and south halves
+     - free registers of the centre region
+   * - clk_tap_bank<b>_channel
+     - middle of the macro column, in the channel
+     - clk0 pins and port 0 registers of bank column b
+   * - clk_tap_bank<b>_north, _south
+     - middle of the column, in the band, reached through the gap on the
+       side toward the centre
+     - clk1 pins and port 1 registers
+   * - clk_gate_<n>
+     - each clock gate, moved to the middle of its registers
+     - one clock gate
+
+A tap with at most 48 sinks drives them itself. The tree builder makes
+the leaf trees below the larger taps, below each clock gate and for the
+ring clock. The flow then measures the mean latency of every group at ss
+and puts a delay cell in front of the earlier groups' tap or clock gate
+until all lie within 0.12 ns of the latest.
+
+Targets at ss are at most 3.5 ns of insertion and 0.6 ns of skew over
+every register and macro clock pin. Skew is taken between arrivals midway
+between early and late. The macro read hold condition of section 7 also
+binds the tree.
+
+6.2 Ring clock
+--------------
+
+The ring clock's tree stays inside the ring node at the west end of the
+channel. ring_clk_out leaves from that branch: its buffer sits at the ring
+node and drives the east pin through a repeated route along the channel,
+as the ring output data does, so both arrive at the east edge together.
+
+7. SRAM read hold at the capturing edge
+=======================================
+
+The macro's dout goes invalid after the rising edge that follows the
+read, which is the edge at which the capture register loads. The timing
+analysis launches dout from the falling edge, so its hold check cannot
+see this. The flow's own check requires at every corner, for every
+capture register
+
+.. code-block:: text
+
+   capture clock (late) - macro clock (early) + register hold + 0.05 < hold after rise
+
+The Liberty has only falling-edge arcs on dout, so the hold after the
+rising edge comes from the macro's simulation model (1.0 ns, a value the
+model itself calls arbitrary). The figure is therefore an estimate.
+
+8. Scan
+=======
+
+Every flop is swapped for its scan twin after the floorplan. After the
+first global placement the flops are stitched by location into eight
+chains. Chains 0 to 6 take the core clock's flops, grouped by clock gate,
+ordered west to east and in alternating 200 um columns within a group,
+and cut into equal lengths. Chain 7 takes the ring clock's flops. A
+dlxtn lockup latch, clocked by the launching flop's clock, joins two
+clock gates' branches. No chain ends on a synchronizer's first stage.
+scan_en reaches every scan enable through a buffer tree built by repair.
