@@ -230,18 +230,20 @@ module cce_seq
     pivot_read_t pivot_read;
 
     // Read of one word for a slot: port 1 unless the bank's port 1 is taken
+    function automatic logic [2:0] read_sel(input issue_t bundle, input logic [1:0] bank);
+        return {bundle.rd1[bank], bank};
+    endfunction
+
     function automatic issue_t add_read(input issue_t bundle, input logic [1:0] bank,
-                                        input logic [8:0] word, output logic [2:0] sel);
+                                        input logic [8:0] word);
         issue_t result;
         result = bundle;
         if (!bundle.rd1[bank]) begin
             result.rd1[bank]      = 1'b1;
             result.rd1_word[bank] = word;
-            sel                   = {1'b0, bank};
         end else begin
             result.rd0[bank]      = 1'b1;
             result.rd0_word[bank] = word;
-            sel                   = {1'b1, bank};
         end
         return result;
     endfunction
@@ -677,7 +679,8 @@ module cce_seq
             case (ch_state)
                 CH_COPY: begin
                     if (ch_count != 6'd32) begin
-                        ch_issue = add_read(ch_issue, ch_count[1:0], base_u(ch_count[4:0]) + 9'(ch_count[4:0]), sel_a);
+                        sel_a = read_sel(ch_issue, ch_count[1:0]);
+                        ch_issue = add_read(ch_issue, ch_count[1:0], base_u(ch_count[4:0]) + 9'(ch_count[4:0]));
                         ch_issue.side.peek     = PK_COPY;
                         ch_issue.side.peek_sel = sel_a;
                     end
@@ -691,12 +694,14 @@ module cce_seq
                 end
                 CH_PIVOT: begin
                     if (ch_count == 6'd0) begin
-                        ch_issue = add_read(ch_issue, ch_bank, base_u(ch_k) + 9'(ch_k), sel_a);
+                        sel_a = read_sel(ch_issue, ch_bank);
+                        ch_issue = add_read(ch_issue, ch_bank, base_u(ch_k) + 9'(ch_k));
                         ch_pivot_read.load  = 3'b001;
                         ch_pivot_read.where = {sel_a, base_u(ch_k) + 9'(ch_k)};
                     end
                     if (ch_count == 6'd1) begin
-                        ch_issue = add_read(ch_issue, ch_bank, base_l(ch_k), sel_a);
+                        sel_a = read_sel(ch_issue, ch_bank);
+                        ch_issue = add_read(ch_issue, ch_bank, base_l(ch_k));
                         ch_issue.side.peek     = PK_LIMIT;
                         ch_issue.side.peek_sel = sel_a;
                     end
@@ -713,8 +718,10 @@ module cce_seq
                     // takes two cycles with a zero second product.
                     if (!ch_pass) begin
                         if (!ch_half) begin
-                            ch_issue = add_read(ch_issue, ch_bank, base_u(ch_i) + 9'(ch_k), sel_a);
-                            ch_issue = add_read(ch_issue, ch_bank, 9'(RECIP_BASE) + 9'(ch_k[4:2]), sel_b);
+                            sel_a = read_sel(ch_issue, ch_bank);
+                            ch_issue = add_read(ch_issue, ch_bank, base_u(ch_i) + 9'(ch_k));
+                            sel_b = read_sel(ch_issue, ch_bank);
+                            ch_issue = add_read(ch_issue, ch_bank, 9'(RECIP_BASE) + 9'(ch_k[4:2]));
                             ch_issue.slot[0].valid = 1'b1;
                             ch_issue.slot[0].op    = make_op(1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 5'd0, 1'b0, '0);
                             ch_issue.slot[0].a_sel = sel_a;
@@ -731,8 +738,10 @@ module cce_seq
                             ch_issue.slot[0].b_fmt = FB_ONE;
                         end
                     end else begin
-                        ch_issue = add_read(ch_issue, ch_i[1:0], base_u(ch_i) + 9'(ch_k), sel_a);
-                        ch_issue = add_read(ch_issue, ch_bank, 9'(RECIP_BASE) + 9'(ch_k[4:2]), sel_b);
+                        sel_a = read_sel(ch_issue, ch_i[1:0]);
+                        ch_issue = add_read(ch_issue, ch_i[1:0], base_u(ch_i) + 9'(ch_k));
+                        sel_b = read_sel(ch_issue, ch_bank);
+                        ch_issue = add_read(ch_issue, ch_bank, 9'(RECIP_BASE) + 9'(ch_k[4:2]));
                         ch_issue.slot[0].valid = 1'b1;
                         ch_issue.slot[0].op    = make_op(1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 5'd0, 1'b0,
                                                          make_tag(ch_bank, base_l(ch_k) + 9'(ch_i - ch_k),
@@ -747,8 +756,10 @@ module cce_seq
                     // U(i,j) -= L(i,k) conj(L(j,k)); columns in bank k mod 4
                     // take two cycles with a zero second product.
                     if (!ch_pass || !ch_half) begin
-                        ch_issue = add_read(ch_issue, ch_bank, base_l(ch_k) + 9'(ch_i - ch_k), sel_a);
-                        ch_issue = add_read(ch_issue, ch_bank, base_l(ch_k) + 9'(ch_j - ch_k), sel_b);
+                        sel_a = read_sel(ch_issue, ch_bank);
+                        ch_issue = add_read(ch_issue, ch_bank, base_l(ch_k) + 9'(ch_i - ch_k));
+                        sel_b = read_sel(ch_issue, ch_bank);
+                        ch_issue = add_read(ch_issue, ch_bank, base_l(ch_k) + 9'(ch_j - ch_k));
                         ch_issue.slot[0].valid = 1'b1;
                         ch_issue.slot[0].a_sel = sel_a;
                         ch_issue.slot[0].a_fmt = FA_ELEM8;
@@ -760,7 +771,8 @@ module cce_seq
                         ch_issue.slot[0].b_fmt = FB_ONE;
                     end
                     if (!ch_pass || ch_half) begin
-                        ch_issue = add_read(ch_issue, ch_j[1:0], base_u(ch_j) + 9'(ch_i), sel_z);
+                        sel_z = read_sel(ch_issue, ch_j[1:0]);
+                        ch_issue = add_read(ch_issue, ch_j[1:0], base_u(ch_j) + 9'(ch_i));
                         ch_issue.slot[0].z_sel = {1'b0, sel_z};
                         ch_issue.slot[0].op    = make_op(!ch_pass, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 5'd8, 1'b0,
                                                          make_tag(ch_j[1:0], base_u(ch_j) + 9'(ch_i),
@@ -945,8 +957,10 @@ module cce_seq
                     endcase
                 end
                 if (active) begin
-                    if (ce_kind != CE_FINAL)
-                        ce_issue = add_read(ce_issue, read_bank, read_word, sel_lane[l]);
+                    if (ce_kind != CE_FINAL) begin
+                        sel_lane[l] = read_sel(ce_issue, read_bank);
+                        ce_issue    = add_read(ce_issue, read_bank, read_word);
+                    end
                     ce_issue.slot[l].valid = 1'b1;
                     ce_issue.slot[l].a_sel = sel_lane[l];
                     case (ce_kind)
@@ -987,12 +1001,16 @@ module cce_seq
 
             // Factor element or reciprocal shared by both lanes
             if (ce_kind == CE_CHAIN) begin
-                if (ce_mode == CE_BACK)
-                    ce_issue = add_read(ce_issue, ce_row[1:0], base_l(ce_row) + 9'(kk - ce_row), sel_shared);
-                else
-                    ce_issue = add_read(ce_issue, kk[1:0], base_l(kk) + 9'(ce_row - kk), sel_shared);
+                if (ce_mode == CE_BACK) begin
+                    sel_shared = read_sel(ce_issue, ce_row[1:0]);
+                    ce_issue   = add_read(ce_issue, ce_row[1:0], base_l(ce_row) + 9'(kk - ce_row));
+                end else begin
+                    sel_shared = read_sel(ce_issue, kk[1:0]);
+                    ce_issue   = add_read(ce_issue, kk[1:0], base_l(kk) + 9'(ce_row - kk));
+                end
             end else if (ce_kind == CE_FINAL) begin
-                ce_issue = add_read(ce_issue, ce_row[1:0], 9'(RECIP_BASE) + 9'(ce_row[4:2]), sel_shared);
+                sel_shared = read_sel(ce_issue, ce_row[1:0]);
+                ce_issue = add_read(ce_issue, ce_row[1:0], 9'(RECIP_BASE) + 9'(ce_row[4:2]));
             end
             for (int l = 0; l < 2; l++)
                 ce_issue.slot[l].b_sel = sel_shared;
@@ -1373,17 +1391,20 @@ module cce_seq
                 step = jr_rotating ? jr_time[1:0] : jr_count[1:0];
                 case (step)
                     2'd0: begin
-                        jr_issue = add_read(jr_issue, r[1:0], base_u(r) + 9'(r), sel);
+                        sel = read_sel(jr_issue, r[1:0]);
+                        jr_issue = add_read(jr_issue, r[1:0], base_u(r) + 9'(r));
                         jr_pivot_read.load  = 3'b001;
                         jr_pivot_read.where = {sel, base_u(r) + 9'(r)};
                     end
                     2'd1: begin
-                        jr_issue = add_read(jr_issue, s[1:0], base_u(s) + 9'(s), sel);
+                        sel = read_sel(jr_issue, s[1:0]);
+                        jr_issue = add_read(jr_issue, s[1:0], base_u(s) + 9'(s));
                         jr_pivot_read.load  = 3'b010;
                         jr_pivot_read.where = {sel, base_u(s) + 9'(s)};
                     end
                     default: begin
-                        jr_issue = add_read(jr_issue, s[1:0], base_u(s) + 9'(r), sel);
+                        sel = read_sel(jr_issue, s[1:0]);
+                        jr_issue = add_read(jr_issue, s[1:0], base_u(s) + 9'(r));
                         jr_pivot_read.load  = 3'b100;
                         jr_pivot_read.where = {sel, base_u(s) + 9'(r)};
                     end
@@ -1395,7 +1416,8 @@ module cce_seq
                 logic vector;
                 vector = (jr_time >= T_V);
                 if (jr_time[0]) begin
-                    jr_issue = add_read(jr_issue, p_bank, p_word, sel);
+                    sel = read_sel(jr_issue, p_bank);
+                    jr_issue = add_read(jr_issue, p_bank, p_word);
                     jr_issue.slot[0].op    = make_op(1'b1, 1'b0, vector || low, 1'b0, 1'b0, 1'b0, 5'd0, 1'b0, '0);
                     jr_issue.slot[0].a_fmt = vector ? v_fmt : FA_ELEM8;
                     jr_issue.slot[0].b_fmt = FB_COEF_C;
@@ -1403,7 +1425,8 @@ module cce_seq
                     jr_issue.slot[1].a_fmt = vector ? v_fmt : (middle ? FA_ELEM8C : FA_ELEM8);
                     jr_issue.slot[1].b_fmt = FB_COEFN;
                 end else begin
-                    jr_issue = add_read(jr_issue, q_bank, q_word, sel);
+                    sel = read_sel(jr_issue, q_bank);
+                    jr_issue = add_read(jr_issue, q_bank, q_word);
                     jr_issue.slot[0].op    = make_op(1'b0, 1'b1, vector || low, 1'b0, 1'b0, 1'b0,
                                                      vector ? 5'd24 : 5'd8, vector,
                                                      make_tag(p_bank, p_word, vector ? v_mask : 2'b11,
@@ -1627,15 +1650,16 @@ module cce_seq
         case (os_state)
             OS_SELECT: begin
                 if (os_count != 6'd32 && !stopping) begin
-                    os_issue = add_read(os_issue, os_count[1:0], base_u(os_count[4:0]) + 9'(os_count[4:0]), sel);
+                    sel = read_sel(os_issue, os_count[1:0]);
+                    os_issue = add_read(os_issue, os_count[1:0], base_u(os_count[4:0]) + 9'(os_count[4:0]));
                     os_issue.side.peek     = PK_SELECT;
                     os_issue.side.peek_sel = sel;
                 end
             end
             OS_WORDS: begin
                 if (os_word_go) begin
-                    os_issue = add_read(os_issue, 2'(os_c) + {os_chain[1], 1'b0},
-                                        9'(ZTMP_BASE) + {4'd0, os_chain, 3'd0} + 9'(os_c[4:2]), sel);
+                    sel = read_sel(os_issue, 2'(os_c) + {os_chain[1], 1'b0});
+                    os_issue = add_read(os_issue, 2'(os_c) + {os_chain[1], 1'b0}, 9'(ZTMP_BASE) + {4'd0, os_chain, 3'd0} + 9'(os_c[4:2]));
                     os_issue.slot[0].valid = 1'b1;
                     os_issue.slot[0].op    = make_op(1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0,
                                                      5'd8 + os_word_shift, 1'b1,
@@ -1773,15 +1797,21 @@ module cce_seq
 
     // The ingest is emptied at a start, at a stop, and after each
     // accumulation phase so that no later phase counts a leftover vector.
+    // The start clears it in the start cycle itself, so a beat 0 taken in
+    // the first cycle of the noise phase is kept.
+    logic clear_late;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            clear     <= 1'b0;
-            out_clear <= 1'b0;
+            clear_late <= 1'b0;
+            out_clear  <= 1'b0;
         end else begin
-            clear     <= (start && !busy) || stop_request || (accumulating && phase_done);
-            out_clear <= (start && !busy) || stop_request;
+            clear_late <= stop_request || (accumulating && phase_done);
+            out_clear  <= (start && !busy) || stop_request;
         end
     end
+
+    assign clear = (start && !busy) || clear_late;
 
     assign take = accumulating && !stopping;
 
@@ -1905,7 +1935,8 @@ module cce_seq
             default:     issue = '0;
         endcase
         if (mem_issue) begin
-            issue = add_read(issue, mem_addr[11:10], mem_addr[8:0], sel);
+            sel = read_sel(issue, mem_addr[11:10]);
+            issue = add_read(issue, mem_addr[11:10], mem_addr[8:0]);
             issue.side.peek     = PK_MEMORY;
             issue.side.peek_sel = sel;
         end

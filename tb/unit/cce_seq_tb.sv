@@ -1,0 +1,448 @@
+// ============================================================================
+// cce_seq_tb.sv   sequencer schedules against model memory images
+// ============================================================================
+
+module cce_seq_tb;
+
+    import cce_pkg::*;
+
+    // ------------------------------------------------------------------------
+    // Clocks and device
+    // ------------------------------------------------------------------------
+
+    logic        clk;
+    logic        rst_n;
+    logic        ring_clk;
+    logic        ring_rst_n;
+    logic        samp_valid;
+    logic        samp_last;
+    logic [63:0] samp_data;
+    logic        samp_ready;
+    logic        cmp_valid;
+    logic        cmp_last;
+    logic [31:0] cmp_data;
+    logic        cmp_ready;
+    logic [7:0]  ring_in_data;
+    logic        ring_in_frame;
+    logic        ring_clk_out;
+    logic [7:0]  ring_out_data;
+    logic        ring_out_frame;
+    logic [7:0]  scan_out;
+
+    initial clk = 1'b0;
+    always #6.25 clk = ~clk;
+
+    initial ring_clk = 1'b0;
+    always #25 ring_clk = ~ring_clk;
+
+    cce dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .samp_valid     (samp_valid),
+        .samp_last      (samp_last),
+        .samp_data      (samp_data),
+        .samp_ready     (samp_ready),
+        .cmp_valid      (cmp_valid),
+        .cmp_last       (cmp_last),
+        .cmp_data       (cmp_data),
+        .cmp_ready      (cmp_ready),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_data   (ring_in_data),
+        .ring_in_frame  (ring_in_frame),
+        .ring_clk_out   (ring_clk_out),
+        .ring_out_data  (ring_out_data),
+        .ring_out_frame (ring_out_frame),
+        .scan_en        (1'b0),
+        .test_mode      (1'b0),
+        .scan_in        (8'd0),
+        .scan_out       (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Memory images
+    // ------------------------------------------------------------------------
+
+    // Image index: bank * 1024 + macro * 512 + word
+    logic [31:0] image [4096];
+    event        take_image;
+
+    for (genvar b = 0; b < 4; b++) begin : g_peek
+        for (genvar m = 0; m < 2; m++) begin : g_macro
+            always @(take_image) begin
+                for (int a = 0; a < 512; a++)
+                    image[b * 1024 + m * 512 + a] = dut.g_bank[b].u_bank.g_macro[m].u_sram.u_macro.mem[a];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Ring access
+    // ------------------------------------------------------------------------
+
+    logic [7:0] ring_seen [8];
+    int         ring_seen_count;
+
+    task automatic ring_frame(input logic write, input logic [7:0] addr, input logic [31:0] data);
+        logic [7:0] bytes [8];
+        bytes[0] = 8'h0C;
+        bytes[1] = {7'd0, write};
+        bytes[2] = addr;
+        bytes[3] = data[31:24];
+        bytes[4] = data[23:16];
+        bytes[5] = data[15:8];
+        bytes[6] = data[7:0];
+        bytes[7] = 8'h00;
+        for (int n = 0; n < 8; n++) begin
+            @(negedge ring_clk);
+            ring_in_frame = 1'b1;
+            ring_in_data  = bytes[n];
+        end
+        @(negedge ring_clk);
+        ring_in_frame = 1'b0;
+        ring_in_data  = 8'h00;
+        repeat (24) @(negedge ring_clk);
+    endtask
+
+    always @(posedge ring_clk_out) begin
+        if (ring_out_frame) begin
+            ring_seen[ring_seen_count % 8] <= ring_out_data;
+            ring_seen_count <= ring_seen_count + 1;
+        end else begin
+            ring_seen_count <= 0;
+        end
+    end
+
+    task automatic ring_write(input logic [7:0] addr, input logic [31:0] data);
+        ring_frame(1'b1, addr, data);
+        if (ring_seen[7] != 8'h01)
+            $error("ring write to %h answered %h", addr, ring_seen[7]);
+    endtask
+
+    task automatic ring_read(input logic [7:0] addr, output logic [31:0] data);
+        ring_frame(1'b0, addr, 32'd0);
+        if (ring_seen[7] != 8'h01)
+            $error("ring read of %h answered %h", addr, ring_seen[7]);
+        data = {ring_seen[3], ring_seen[4], ring_seen[5], ring_seen[6]};
+    endtask
+
+
+    // ------------------------------------------------------------------------
+    // Case files
+    // ------------------------------------------------------------------------
+
+    string       case_dir;
+    string       image_dir;
+    int          cfg_n_noise;
+    int          cfg_n_cal;
+    int          cfg_k;
+    int          cfg_max_sweeps;
+    int          cfg_threshold;
+    logic [31:0] cfg_job;
+    int          round_halt;
+    int          stall_percent;
+    logic [63:0] beats [$];
+    logic [31:0] words [$];
+    int          expect_status [string];
+    int          errors;
+    int          checked;
+
+    function automatic void read_pairs(input string path, ref int values [string]);
+        int    fd;
+        string name;
+        string text;
+        int    value;
+        fd = $fopen(path, "r");
+        if (fd == 0) begin
+            $error("cannot open %s", path);
+            return;
+        end
+        while (!$feof(fd)) begin
+            void'($fgets(text, fd));
+            if (text.len() < 3 || text.substr(0, 1) == "//")
+                continue;
+            if ($sscanf(text, "%s %d", name, value) == 2)
+                values[name] = value;
+        end
+        $fclose(fd);
+    endfunction
+
+    function automatic void read_hex(input string path, input int width, ref logic [63:0] list [$]);
+        int          fd;
+        string       text;
+        logic [63:0] value;
+        fd = $fopen(path, "r");
+        if (fd == 0) begin
+            $error("cannot open %s", path);
+            return;
+        end
+        while (!$feof(fd)) begin
+            void'($fgets(text, fd));
+            if (text.len() < 2 || text.substr(0, 1) == "//")
+                continue;
+            if ($sscanf(text, "%h", value) == 1)
+                list.push_back(value);
+        end
+        $fclose(fd);
+    endfunction
+
+    // Compare the banks with an image file written from the model
+    task automatic check_image(input string name);
+        int          fd;
+        string       text;
+        int          bank;
+        int          macro;
+        int          word;
+        logic [31:0] value;
+        int          bad;
+        int          count;
+        fd = $fopen({image_dir, "/image_", name, ".txt"}, "r");
+        if (fd == 0)
+            return;
+        -> take_image;
+        #1;
+        bad   = 0;
+        count = 0;
+        while (!$feof(fd)) begin
+            void'($fgets(text, fd));
+            if ($sscanf(text, "%h %h %h %h", bank, macro, word, value) != 4)
+                continue;
+            count++;
+            if (image[bank * 1024 + macro * 512 + word] !== value) begin
+                if (bad < 8)
+                    $display("  %s: bank %0d macro %0d word %0d is %h, model %h", name, bank, macro,
+                             word, image[bank * 1024 + macro * 512 + word], value);
+                bad++;
+            end
+        end
+        $fclose(fd);
+        if ($test$plusargs("dump")) begin
+            fd = $fopen({image_dir, "/dump_", name, ".txt"}, "w");
+            for (int n = 0; n < 4096; n++)
+                $fdisplay(fd, "%0d %0d %0d %h", n / 1024, (n / 512) % 2, n % 512, image[n]);
+            $fclose(fd);
+        end
+        checked++;
+        if (bad != 0) begin
+            errors++;
+            $display("ERROR image %s: %0d of %0d words differ", name, bad, count);
+        end else begin
+            $display("image %s: %0d words equal the model", name, count);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sample link
+    // ------------------------------------------------------------------------
+
+    int feed_next;
+    int feed_end;
+    int cal_first;
+
+    always @(posedge clk) begin
+        if (samp_valid && samp_ready) begin
+            feed_next <= feed_next + 1;
+        end
+    end
+
+    always @(negedge clk) begin
+        phase_t phase;
+        phase = phase_t'(dut.u_seq.phase);
+        if (phase == PH_NOISE && feed_next < cfg_n_noise * 16)
+            feed_end = cfg_n_noise * 16;
+        else if (phase == PH_CAL && feed_next >= cal_first && feed_next < cal_first + cfg_n_cal * 16)
+            feed_end = cal_first + cfg_n_cal * 16;
+        else
+            feed_end = 0;
+        if (feed_next < feed_end && feed_next < beats.size()) begin
+            samp_valid = 1'b1;
+            samp_data  = beats[feed_next];
+            samp_last  = (feed_next % 16) == 15;
+        end else begin
+            samp_valid = 1'b0;
+            samp_last  = 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Compression link
+    // ------------------------------------------------------------------------
+
+    int          word_count;
+    int          word_bad;
+    int unsigned stall_seed;
+
+    always @(negedge clk) begin
+        stall_seed = stall_seed * 1103515245 + 12345;
+        cmp_ready  = ((stall_seed >> 16) % 100) >= stall_percent;
+    end
+
+    always @(posedge clk) begin
+        if (cmp_valid && cmp_ready) begin
+            if (word_count >= words.size() || cmp_data !== words[word_count][31:0]) begin
+                if (word_bad < 8)
+                    $display("  word %0d is %h, model %h", word_count, cmp_data,
+                             word_count < words.size() ? words[word_count][31:0] : 32'hx);
+                word_bad++;
+            end
+            if (cmp_last != (word_count == words.size() - 1)) begin
+                if (word_bad < 8)
+                    $display("  cmp_last %b on word %0d", cmp_last, word_count);
+                word_bad++;
+            end
+            word_count++;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Phase ends
+    // ------------------------------------------------------------------------
+
+    phase_t      last_phase;
+    longint      cycle;
+    longint      noise_start;
+    longint      noise_end;
+
+    always @(posedge clk) begin
+        cycle++;
+    end
+
+    always @(posedge clk) begin
+        phase_t phase;
+        phase = phase_t'(dut.u_seq.phase);
+        if (phase != last_phase) begin
+            case (last_phase)
+                PH_NOISE:    check_image("noise");
+                PH_CHOLESKY: check_image("cholesky");
+                PH_CAL:      check_image("calibration");
+                PH_WHITEN:   check_image("whiten");
+                PH_JACOBI:   check_image("jacobi");
+                PH_OUTPUT:   check_image("output");
+                default: ;
+            endcase
+            if (phase == PH_NOISE)
+                noise_start = cycle;
+            if (last_phase == PH_NOISE)
+                noise_end = cycle;
+            if (phase == PH_CAL)
+                cal_first = feed_next + (16 - feed_next % 16) % 16;
+            $display("%0d: phase %s", cycle, phase.name());
+            last_phase = phase;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+
+    initial begin
+        int          config_values [string];
+        logic [63:0] word_list [$];
+        logic [31:0] value;
+
+        errors        = 0;
+        checked       = 0;
+        word_count    = 0;
+        word_bad      = 0;
+        feed_next     = 0;
+        cal_first     = 0;
+        cycle         = 0;
+        last_phase    = PH_IDLE;
+        stall_seed    = 1;
+        samp_valid    = 1'b0;
+        samp_last     = 1'b0;
+        samp_data     = '0;
+        cmp_ready     = 1'b1;
+        ring_in_data  = 8'h00;
+        ring_in_frame = 1'b0;
+        ring_seen_count = 0;
+        if (!$value$plusargs("case=%s", case_dir))
+            case_dir = "tests/cases/job_k4";
+        if (!$value$plusargs("images=%s", image_dir))
+            image_dir = "build/core/cases/job_k4";
+        if (!$value$plusargs("halt=%d", round_halt))
+            round_halt = 0;
+        if (!$value$plusargs("stall=%d", stall_percent))
+            stall_percent = 0;
+
+        read_pairs({case_dir, "/config.txt"}, config_values);
+        read_pairs({case_dir, "/status.txt"}, expect_status);
+        read_hex({case_dir, "/beats.hex"}, 64, beats);
+        read_hex({case_dir, "/words.hex"}, 32, word_list);
+        foreach (word_list[n])
+            words.push_back(word_list[n][31:0]);
+        cfg_n_noise    = config_values["n_noise"];
+        cfg_n_cal      = config_values["n_cal"];
+        cfg_k          = config_values["k"];
+        cfg_max_sweeps = config_values["max_sweeps"];
+        cfg_threshold  = config_values["threshold"];
+        cfg_job        = {round_halt[0], 3'd0, 4'(cfg_max_sweeps), 3'd0, 5'(cfg_k), 3'd0,
+                          5'(config_values["rank_margin"]), 4'd0, 4'(config_values["prod_shift"])};
+        $display("case %s: %0d beats, %0d words", case_dir, beats.size(), words.size());
+
+        rst_n      = 1'b0;
+        ring_rst_n = 1'b0;
+        repeat (40) @(posedge clk);
+        rst_n      = 1'b1;
+        ring_rst_n = 1'b1;
+        repeat (40) @(posedge clk);
+
+        ring_write(8'h08, 32'(cfg_n_noise));
+        ring_write(8'h09, 32'(cfg_n_cal));
+        ring_write(8'h0A, cfg_job);
+        ring_write(8'h0B, 32'(cfg_threshold));
+        ring_write(8'h01, 32'h1);
+
+        forever begin
+            @(posedge clk);
+            if (dut.u_seq.phase == PH_DONE || dut.u_seq.phase == PH_ERROR)
+                break;
+            if (dut.u_seq.halted) begin
+                repeat (20) @(posedge clk);
+                ring_write(8'h01, 32'h4);
+            end
+        end
+        repeat (20) @(posedge clk);
+
+        // Results
+        if (word_bad != 0 || word_count != words.size()) begin
+            errors++;
+            $display("ERROR %0d of %0d words wrong, %0d received", word_bad, words.size(), word_count);
+        end else begin
+            $display("words: %0d equal the model", word_count);
+        end
+        check_status("done",        dut.u_seq.status.done);
+        check_status("error",       dut.u_seq.status.error);
+        check_status("err_code",    dut.u_seq.status.err_code);
+        check_status("pivot_index", dut.u_seq.status.pivot_index);
+        check_status("scale",       dut.u_seq.status.scale);
+        check_status("out_shift",   dut.u_seq.out_shift);
+        check_status("sweeps",      dut.u_seq.status.sweeps);
+        check_status("rotations",   dut.u_seq.status.rotations);
+        check_status("sat_accum",   dut.u_seq.status.sat_accum);
+        check_status("sat_other",   dut.u_seq.status.sat_other);
+        ring_read(8'h02, value);
+        $display("STATUS register %h", value);
+        if (noise_end > noise_start)
+            $display("noise phase %0d cycles for %0d vectors", noise_end - noise_start, cfg_n_noise);
+        if (dut.u_seq.status.rotations != 0)
+            $display("jacobi %0d cycles, %0d rotations, %0.2f a rotation",
+                     dut.u_seq.status.jacobi_cycles, dut.u_seq.status.rotations,
+                     real'(dut.u_seq.status.jacobi_cycles) / real'(dut.u_seq.status.rotations));
+        if (errors == 0)
+            $display("PASS cce_seq_tb %s (%0d images)", case_dir, checked);
+        else
+            $error("FAIL cce_seq_tb %s: %0d errors", case_dir, errors);
+        $finish;
+    end
+
+    task automatic check_status(input string name, input int value);
+        if (!expect_status.exists(name))
+            return;
+        if (expect_status[name] != value) begin
+            errors++;
+            $display("ERROR status %s is %0d, model %0d", name, value, expect_status[name]);
+        end
+    endtask
+
+endmodule
