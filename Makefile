@@ -45,8 +45,7 @@ export RCX_MIN       := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 # Design
 # ----------------------------------------------------------------------------
 
-RTL_FILES    ?= rtl/cce_pkg.sv $(filter-out rtl/cce_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-                $(sort $(wildcard rtl/sky130/*.sv))
+RTL_FILES    ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES    := constraints/cce_func.sdc constraints/cce_shift.sdc constraints/cce_common.sdc
 FLOW_COMMON  := flow/common.tcl flow/settings/common.tcl $(SDC_FILES) $(TOOL_FILES)
 
@@ -157,6 +156,12 @@ picture: $(BUILD)/cce.png
 $(BUILD)/cce.png: $(BUILD)/final.gds flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	test -s $@
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(LOGS)/picture_place.log 2>&1
+	test -s $@
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -164,24 +169,33 @@ $(BUILD)/cce.png: $(BUILD)/final.gds flow/picture.tcl
 
 # Through global placement: the flow's own checks on the placed design.
 ci-flow: $(BUILD)/place.odb
-	$(PYTHON) scripts/check_placed.py --def $(BUILD)/place.def --sdc $(FLOW_SDC)
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings
+	$(PYTHON) scripts/check_placed.py --def $(BUILD)/place.def --out $(BUILD)/reports/placed_check.rpt
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings \
+	    --out $(BUILD)/reports/floorplan_check.rpt
 
-check-floorplan: $(BUILD)/place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings
+check-floorplan: $(BUILD)/final.gds
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings \
+	    --out $(BUILD)/reports/floorplan_final.rpt
 
 early: $(BUILD)/place.odb
 	signoff run signoff/cce.toml --early $(BUILD)/place.def
 
 check-clocks: $(BUILD)/final.gds
-	$(PYTHON) scripts/check_clocks.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef
+	$(PYTHON) scripts/check_clocks.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
+	    --out $(BUILD)/reports/clocks.rpt
 
 check-macro-hold: $(BUILD)/final.gds
-	$(PYTHON) scripts/check_macro_hold.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef
+	$(PYTHON) scripts/check_macro_hold.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
+	    --out $(BUILD)/reports/macro_hold.rpt
 
+# Every check runs; the target fails if any of them failed.
 signoff: final views picture
-	$(MAKE) check-floorplan check-clocks check-macro-hold
-	signoff run signoff/cce.toml
+	status=0; \
+	$(MAKE) check-floorplan   || status=1; \
+	$(MAKE) check-clocks      || status=1; \
+	$(MAKE) check-macro-hold  || status=1; \
+	signoff run signoff/cce.toml || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -21,14 +21,15 @@ proc iterm_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# A trunk buffer at (x, y) um, fed from the given net, with a new net of
-# its own name on its output.
+# A trunk buffer at (x, y) um, fed from the given net, with a new net on
+# its output. Net and instance names differ, since parasitics files name
+# an instance's pin and a net's node alike (name:index).
 proc trunk_buffer {name input x y master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $input
-    [output_iterm $inst] connect [odb::dbNet_create $block $name]
+    [output_iterm $inst] connect [odb::dbNet_create $block ${name}_net]
     set half_w [expr {[$master getWidth] / 2}]
     $inst setLocation [expr {round($x * $::dbu) - $half_w}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
@@ -157,7 +158,7 @@ proc balance_groups {groups scene tolerance delay_masters rounds} {
             set input [expr {[[$driver getMaster] getName] eq $::clock_gate_master ? "CLK" : "A"}]
             set name "clk_balance_${round}_[llength $inserted]"
             insert_buffer -buffer_cell $master -load_pins [get_pins "[$driver getName]/$input"] \
-                -buffer_name $name -net_name $name
+                -buffer_name $name -net_name ${name}_net
             lappend inserted [list $net $master $mean]
         }
         utl::report [format "Clock tree: balance round %d, latest group %.3f ns, %d delays" \

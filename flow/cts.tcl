@@ -104,9 +104,25 @@ foreach column $columns {
     dict set bank_taps $bank [list $x0 $x1 $channel_tap $north_tap $south_tap]
 }
 
-# Each clock gate gets a branch of its own from a hub at the centre, so
-# that it sees a sharp edge and its group can be balanced apart.
-set hub_gates [trunk_segment clk_hub_gates $centre $centre_x [expr {$trunk_y + 40.0}] any]
+# Each clock gate moves to the middle of the registers it drives, where the
+# tree builder puts its root, and gets a branch of its own from the centre,
+# so that it sees a sharp edge and its group can be balanced apart.
+foreach iterm $root_sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+    set xs {}
+    set ys {}
+    foreach load [[output_net $inst] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [iterm_centre $load] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+detailed_placement
 
 # Sinks in the centre region go to the nearest of its taps. Elsewhere a
 # sink goes to its macro column's north band, channel or south band tap.
@@ -115,7 +131,7 @@ foreach iterm $root_sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $clock_gate_master} {
         lassign [iterm_centre $iterm] x y
-        set branch [trunk_segment clk_gate_[llength [dict keys $groups]] $hub_gates $x $y even]
+        set branch [trunk_segment clk_gate_[llength [dict keys $groups]] $centre $x $y even]
         move_sink $iterm [output_net $branch]
         dict lappend groups [[output_net $inst] getName] {*}[gated_sinks $inst]
         continue
@@ -163,6 +179,35 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Forwarded ring clock
+# ----------------------------------------------------------------------------
+
+# ring_clk_out leaves from the ring clock's branch at the ring node; its
+# buffer moves there and drives the east port through a repeated route
+# along the channel, as the ring output data does.
+set out_port [$block findBTerm ring_clk_out]
+set forward ""
+foreach iterm [[$out_port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set forward [$iterm getInst] }
+}
+if {$forward eq ""} { utl::error FLW 20 "Clock tree: ring_clk_out has no driver" }
+$forward swapMaster [[ord::get_db] findMaster $cts_forward_master]
+set ring_box [lindex [[$block findRegion ring_node] getBoundaries] 0]
+$forward setLocation [$ring_box xMax] [expr {round($trunk_y * $dbu)}]
+$forward setPlacementStatus PLACED
+dict set trunk_parity $forward 0
+
+set port_box [$out_port getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set turn_x [expr {[$core xMax] / double($dbu) - 10.0}]
+$out_port disconnect
+set last [trunk_route ring_clk_forward $forward [list [list $turn_x $trunk_y] [list $turn_x $port_y]] even]
+$out_port connect [output_net $last]
+detailed_placement
+foreach inst [trunk_instances] { $inst setPlacementStatus FIRM }
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
@@ -186,6 +231,7 @@ repair_timing -hold  -hold_margin  $cts_hold_margin
 detailed_placement
 check_placement -verbose
 
+global_connect
 estimate_parasitics -placement
 report_stage cts
 report_clock_skew >> [file join $build_dir reports cts.rpt]

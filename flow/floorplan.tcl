@@ -117,6 +117,16 @@ foreach inst $macros {
 }
 if {$placed != 8} { utl::error FLW 3 "Floorplan: $placed macros placed, 8 expected" }
 
+# The gaps between the two banks of a half get soft blockages: left open,
+# the placer fills them with centre logic, whose wires then crowd the
+# channel past the inner banks.
+foreach {left right} {0 1 2 3} {
+    set x0 [expr {round(([lindex $column_x $left] + $macro_w + $fp_macro_halo) * $dbu)}]
+    set x1 [expr {round(([lindex $column_x $right] - $fp_macro_halo) * $dbu)}]
+    set blockage [odb::dbBlockage_create $block $x0 [$core yMin] $x1 [$core yMax]]
+    $blockage setSoft
+}
+
 # The ring node sits at the west end of the centre channel, next to the
 # ring clock pin, so that its clock tree stays inside it.
 set ring_flops {}

@@ -7,13 +7,12 @@ read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Power"  visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+# The picture covers the die; without an area the offscreen view is empty.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+save_image -width $::env(PICTURE_WIDTH) \
+    -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    $::env(PICTURE_PNG)

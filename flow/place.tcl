@@ -19,6 +19,7 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 global_placement -density $pl_density -skip_io
 
 scan_stitch clk ring_clk $scan_core_chains $scan_ring_chain $scan_lockup_master
+global_connect
 
 # Read capture registers go beside their data pins and stay there.
 set captures [place_capture_flops $sram_master $pl_macro_halo]
@@ -47,6 +48,7 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+global_connect
 estimate_parasitics -placement
 report_stage place
 hook place_end

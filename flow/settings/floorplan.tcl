@@ -5,7 +5,7 @@
 set fp_utilization       0.45     ;# (standard cells after scan + macros) / core
 set fp_die_aspect        4.0      ;# die width / die height
 set fp_core_margin       10.0     ;# die edge to core edge, um
-set fp_band              80.0     ;# macro row to core edge, port 1 capture registers
+set fp_band              30.0     ;# macro row to core edge, port 1 capture registers
 set fp_centre_width      1100.0   ;# macro-free centre region, um
 set fp_min_channel       60.0     ;# least gap between macros, um
 set fp_macro_halo        6.0      ;# placement keep-out around each macro, um

@@ -2,7 +2,7 @@
 # route.tcl   routing settings
 # ============================================================================
 
-set rt_adjustment        {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
+set rt_adjustment        {met1 0.15 met2 0.15 met3 0.05 met4 0.05}
 set rt_setup_margin      0.05
 set rt_hold_margin       0.10
 set rt_diode_master      sky130_fd_sc_hd__diode_2
