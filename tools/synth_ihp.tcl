@@ -47,6 +47,7 @@ synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_netlist -flat $out/cce_ihp.v
 
 report_results
+report_estimate -path_count 2
 report_design_area
 report_cell_usage -flat
 report_worst_slack -max
