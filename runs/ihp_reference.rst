@@ -1,0 +1,129 @@
+=======================================
+IHP SG13G2 reference synthesis and proof
+=======================================
+
+1. Result
+=========
+
+The RTL of commit acb4d1d, with the IHP wrappers of ``rtl/ihp``, was
+synthesized flat at 8.333 ns (120 MHz) with the slow_1p08V_125C standard
+cells and the slow view of RM_IHPSG13_2P_512x32_c2_bm_bist, using the
+technology and cell LEF for the wire estimate and the constraints of
+``constraints/cce_ihp.sdc``. Registers keep the names, count and polarity of
+the RTL. ``make ihp-synth`` took 35 s of CPU on four threads and
+``make ihp-equiv`` proved the netlist equal to the RTL.
+
+The figures of the synthesized netlist are listed below.
+
+.. list-table:: IHP reference netlist
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells, macros included
+     - 70,422
+   * - registers
+     - 8,512
+   * - SRAM macros
+     - 8, 1,205,201 um2
+   * - total area
+     - 2,204,929 um2
+   * - standard-cell area
+     - 999,728 um2 (sequential 417,143 um2)
+   * - worst slack, netlist as mapped
+     - -1.284 ns (total -209.3 ns)
+   * - worst slack, synthesis layout estimate
+     - +0.15 ns
+   * - equivalence with the RTL
+     - proved
+
+The two slack figures differ in what they time. The netlist figure uses
+ideal clocks, wires by fan-out and the cells as first mapped, before any
+sizing or buffering. The estimate adds wires, a clock tree and port buffers
+and takes repair into account. Neither is a layout, and no IHP layout is
+made, so the reference has no signed-off slack. The sky130 figures stand in
+the flow's own run records.
+
+The worst mapped path is the 32-bit increment of the sequencer's Jacobi
+cycle counter, built as a ripple chain of single-strength cells::
+
+   Endpoint u_seq.jr_cycles[31]$_DFFE_PP0P_/D, slack -1.2839
+   Startpoint u_seq.jr_cycles[0]$_DFFE_PP0P_/CLK, rising edge of clk
+       0.4374     0.4374 ^  u_seq.jr_cycles[0]$_DFFE_PP0P_/CLK -> Q (sg13g2_dfrbpq_1)
+       0.3174     8.0280 v  _116239_/A -> Y (sg13g2_nand2_1)
+       0.1696     8.9966 v  _119476_/A2 -> Y (sg13g2_o21ai_1)
+                  8.9966    arrival at u_seq.jr_cycles[31]$_DFFE_PP0P_/D
+                  7.7127    required
+                 -1.2839    slack (violated)
+
+The next are the pivot unit's CORDIC step (-1.253 ns to ``u_pivot.z_q``) and
+the same counter's upper bits. The estimate's latest paths are the phase
+decode to ``samp_ready`` (+0.149 ns) and the lane output to the
+sequencer's peak register ``u_seq.os_peak`` (+0.153 ns).
+
+2. Equivalence runs
+===================
+
+The proof compares the netlist with a word-level reference written from the
+same RTL, with the eight macros compared at their pins, both clocks listed
+and glitch checks off because there are two clocks. Only a pass counts. It
+took three runs, each on four threads.
+
+.. list-table:: Equivalence runs
+   :header-rows: 1
+
+   * - run
+     - setting
+     - result
+     - time
+   * - 1
+     - no reset named
+     - no answer: no relation between the registers was found
+     - 7.5 min
+   * - 2
+     - both resets named, unknown reference values taken as free inputs
+     - no answer: search budget used up at 2,688 s, 85 points open
+     - 45 min
+   * - 3
+     - as 2, unknown reference values taken as don't-care
+     - equivalent
+     - 21 s
+
+In run 1 the checker could not relate the registers because the netlist
+may power up in states that the RTL never reaches. Naming ``rst_n`` and
+``ring_rst_n`` (both low for four cycles) fixed that. In run 2 the open
+points were next-state functions of the sequencer that read
+``out_index[{ce_group, chain}]`` in ``rtl/cce_seq.sv``: the index can pass
+the end of the 16-entry array, where the RTL gives an unknown value and the
+netlist a fixed one, and a netlist cannot match every value of a free
+unknown. The reference lists those unknowns in its findings (an index and a
+constant). Run 3 lets the netlist take any value there, which is what the
+RTL allows, and the proof closed at once.
+
+The proof holds from a reset of both domains, lets the RTL power up in any
+state, and does not look for glitches on clocks or resets. Crossings
+between the two clocks are therefore not covered by it.
+
+3. Open and unchecked
+=====================
+
+- The mapped netlist has negative slack (-1.284 ns). Only the synthesis
+  estimate meets 120 MHz. Widening the cycle counter's adder or registering
+  its carry would remove the worst path.
+- The out-of-range read of ``out_index`` should be bounded in the RTL. The
+  proof then needs no don't-care for it.
+- The IHP library marks sg13g2_slgcp_1 as not for use by synthesis. The
+  five clock gates are kept as instantiated, but the cell's timing and
+  characterization carry that caveat.
+- The reset synchronizer's test-mode select is built of gates, not of a
+  multiplexer cell, so it can glitch when ``test_mode`` and the reset change
+  together. ``test_mode`` is static in each mode.
+- ``signoff run signoff/cce_ihp.toml --only design,bench,size`` gave design
+  PASS, size PASS (70,414 cells without macros against a ceiling of 150,000)
+  and bench FAIL: the workload run ends at 8 us with STATUS 0x00004804
+  (error, configuration rejected). The same run fails in the same way with
+  the sky130 wrappers at 12.5 ns, so the cause lies in the shared RTL or the
+  testbench, not in the IHP view. The top-level testbench was not yet
+  committed when this was run.
+- Not run for the reference: gate-level simulation, the sign-off
+  comparison of the netlist with the RTL, structure and crossing checks.
