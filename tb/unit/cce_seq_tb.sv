@@ -141,6 +141,10 @@ module cce_seq_tb;
     logic [31:0] cfg_job;
     int          round_halt;
     int          stall_percent;
+    int          abort_phase;
+    int          abort_delay;
+    longint      abort_cycle;
+    longint      idle_cycle;
     logic [63:0] beats [$];
     logic [31:0] words [$];
     int          expect_status [string];
@@ -231,11 +235,76 @@ module cce_seq_tb;
         end
     endtask
 
+    // Compare the banks at a round boundary with the model's W and V after
+    // that round, and read a few words through the memory window
+    logic [63:0] snapshot [$];
+    int          halts;
+
+    function automatic int base_u(input int j);
+        return (j / 4) * (j % 4 + 1) + 2 * (j / 4) * (j / 4 - 1);
+    endfunction
+
+    task automatic check_snapshot(input int round);
+        int          at;
+        int          bad;
+        logic [31:0] value;
+        logic [31:0] seen;
+        -> take_image;
+        #1;
+        at  = round * 2080;
+        bad = 0;
+        for (int j = 0; j < 32; j++) begin
+            for (int i = 0; i <= j; i++) begin
+                for (int m = 0; m < 2; m++) begin
+                    if (image[(j % 4) * 1024 + m * 512 + base_u(j) + i] !== snapshot[at][31:0])
+                        bad++;
+                    at++;
+                end
+            end
+        end
+        for (int j = 0; j < 32; j++) begin
+            for (int r = 0; r < 32; r++) begin
+                if (image[(j % 4) * 1024 + (r / 16) * 512 + 264 + 16 * (j / 4) + r % 16] !== snapshot[at][31:0])
+                    bad++;
+                at++;
+            end
+        end
+        checked++;
+        if (bad != 0) begin
+            errors++;
+            $display("ERROR round %0d: %0d of 2080 words of W and V differ", round, bad);
+        end else begin
+            $display("round %0d: W and V equal the model", round);
+        end
+
+        // Window reads of the diagonal of W and a column of V
+        for (int n = 0; n < 8; n++) begin
+            int bank;
+            int word;
+            int macro;
+            bank  = n % 4;
+            macro = n / 4;
+            word  = (n < 4) ? base_u(n) + n : 264 + n;
+            ring_write(8'h10, 32'(bank * 1024 + macro * 512 + word));
+            ring_read(8'h11, seen);
+            value = image[bank * 1024 + macro * 512 + word];
+            if (seen !== value) begin
+                errors++;
+                $display("ERROR window read of bank %0d macro %0d word %0d gave %h, memory %h",
+                         bank, macro, word, seen, value);
+            end
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Sample link
     // ------------------------------------------------------------------------
 
+    // Beats are counted from feed_base, the first beat of the running job.
+    // After an abort the vector under way is completed, into a link that
+    // discards it, so that the next job starts on a vector boundary.
     int feed_next;
+    int feed_base;
     int feed_end;
     int cal_first;
 
@@ -247,17 +316,23 @@ module cce_seq_tb;
 
     always @(negedge clk) begin
         phase_t phase;
+        int     beat;
         phase = phase_t'(dut.u_seq.phase);
-        if (phase == PH_NOISE && feed_next < cfg_n_noise * 16)
+        beat  = feed_next - feed_base;
+        if (phase == PH_NOISE && beat < cfg_n_noise * 16)
             feed_end = cfg_n_noise * 16;
-        else if (phase == PH_CAL && feed_next >= cal_first && feed_next < cal_first + cfg_n_cal * 16)
+        else if (phase == PH_CAL && beat >= cal_first && beat < cal_first + cfg_n_cal * 16)
             feed_end = cal_first + cfg_n_cal * 16;
         else
             feed_end = 0;
-        if (feed_next < feed_end && feed_next < beats.size()) begin
+        if (beat < 0) begin
             samp_valid = 1'b1;
-            samp_data  = beats[feed_next];
-            samp_last  = (feed_next % 16) == 15;
+            samp_data  = '0;
+            samp_last  = beat == -1;
+        end else if (beat < feed_end && beat < beats.size()) begin
+            samp_valid = 1'b1;
+            samp_data  = beats[beat];
+            samp_last  = (beat % 16) == 15;
         end else begin
             samp_valid = 1'b0;
             samp_last  = 1'b0;
@@ -311,21 +386,24 @@ module cce_seq_tb;
         phase_t phase;
         phase = phase_t'(dut.u_seq.phase);
         if (phase != last_phase) begin
-            case (last_phase)
-                PH_NOISE:    check_image("noise");
-                PH_CHOLESKY: check_image("cholesky");
-                PH_CAL:      check_image("calibration");
-                PH_WHITEN:   check_image("whiten");
-                PH_JACOBI:   check_image("jacobi");
-                PH_OUTPUT:   check_image("output");
-                default: ;
-            endcase
+            // A phase that ends in an error has no image
+            if (phase != PH_ERROR) begin
+                case (last_phase)
+                    PH_NOISE:    check_image("noise");
+                    PH_CHOLESKY: check_image("cholesky");
+                    PH_CAL:      check_image("calibration");
+                    PH_WHITEN:   check_image("whiten");
+                    PH_JACOBI:   check_image("jacobi");
+                    PH_OUTPUT:   check_image("output");
+                    default: ;
+                endcase
+            end
             if (phase == PH_NOISE)
                 noise_start = cycle;
             if (last_phase == PH_NOISE)
                 noise_end = cycle;
             if (phase == PH_CAL)
-                cal_first = feed_next + (16 - feed_next % 16) % 16;
+                cal_first = (feed_next - feed_base + 15) / 16 * 16;
             $display("%0d: phase %s", cycle, phase.name());
             last_phase = phase;
         end
@@ -345,7 +423,8 @@ module cce_seq_tb;
         word_count    = 0;
         word_bad      = 0;
         feed_next     = 0;
-        cal_first     = 0;
+        feed_base     = 0;
+        cal_first     = 1 << 30;
         cycle         = 0;
         last_phase    = PH_IDLE;
         stall_seed    = 1;
@@ -364,11 +443,18 @@ module cce_seq_tb;
             round_halt = 0;
         if (!$value$plusargs("stall=%d", stall_percent))
             stall_percent = 0;
+        if (!$value$plusargs("abort=%d", abort_phase))
+            abort_phase = -1;
+        if (!$value$plusargs("abort_delay=%d", abort_delay))
+            abort_delay = 100;
 
         read_pairs({case_dir, "/config.txt"}, config_values);
         read_pairs({case_dir, "/status.txt"}, expect_status);
         read_hex({case_dir, "/beats.hex"}, 64, beats);
         read_hex({case_dir, "/words.hex"}, 32, word_list);
+        if (round_halt != 0)
+            read_hex({case_dir, "/snapshot.hex"}, 32, snapshot);
+        halts = 0;
         foreach (word_list[n])
             words.push_back(word_list[n][31:0]);
         cfg_n_noise    = config_values["n_noise"];
@@ -397,8 +483,16 @@ module cce_seq_tb;
             @(posedge clk);
             if (dut.u_seq.phase == PH_DONE || dut.u_seq.phase == PH_ERROR)
                 break;
+            if (int'(dut.u_seq.phase) == abort_phase) begin
+                repeat (abort_delay) @(posedge clk);
+                abort_job();
+                abort_phase = -1;
+                ring_write(8'h01, 32'h1);
+            end
             if (dut.u_seq.halted) begin
-                repeat (20) @(posedge clk);
+                if (halts < 2 && snapshot.size() >= 2 * 2080)
+                    check_snapshot(halts);
+                halts++;
                 ring_write(8'h01, 32'h4);
             end
         end
@@ -435,6 +529,43 @@ module cce_seq_tb;
             $error("FAIL cce_seq_tb %s: %0d errors", case_dir, errors);
         $finish;
     end
+
+    // Abort the running job, check that it ends cleanly, and prepare the
+    // links for the job that follows
+    always @(posedge clk) begin
+        if (dut.u_regs.abort)
+            abort_cycle <= cycle;
+        if (dut.u_seq.busy)
+            idle_cycle <= cycle + 1;
+    end
+
+    task automatic abort_job();
+        phase_t phase;
+        phase = phase_t'(dut.u_seq.phase);
+        ring_write(8'h01, 32'h2);
+        while (dut.u_seq.busy)
+            @(posedge clk);
+        repeat (40) @(posedge clk);
+        if (dut.u_seq.status.err_code != ERR_ABORT || !dut.u_seq.status.error) begin
+            errors++;
+            $display("ERROR abort in %s: status %h", phase.name(), dut.u_seq.status);
+        end
+        if (idle_cycle - abort_cycle > 256) begin
+            errors++;
+            $display("ERROR abort in %s: busy fell %0d cycles after the pulse", phase.name(),
+                     idle_cycle - abort_cycle);
+        end
+        if (cmp_valid || dut.u_out.count != 0) begin
+            errors++;
+            $display("ERROR abort in %s: compression link not empty", phase.name());
+        end
+        $display("abort in %s: busy low %0d cycles after the pulse, %0d words had gone out",
+                 phase.name(), idle_cycle - abort_cycle, word_count);
+        word_count = 0;
+        word_bad   = 0;
+        feed_base  = (feed_next + 15) / 16 * 16;
+        cal_first  = 1 << 30;
+    endtask
 
     task automatic check_status(input string name, input int value);
         if (!expect_status.exists(name))
