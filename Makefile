@@ -13,6 +13,7 @@ STAMPS       := $(BUILD)/stamps
 
 include tools/tools.mk
 -include tools/ihp.mk
+-include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Kit

@@ -23,9 +23,9 @@ positive root of
 The floorplan step takes A_cells from the netlist after the scan flops are
 swapped in, so taps, the clock tree and repair come on top of 45%. The
 core edges are then snapped to the site (0.46 um) and row (2.72 um) grid.
-The table below gives the figures of the first full synthesis (two lanes).
+The table below gives the figures of the current synthesis (two lanes).
 
-.. list-table:: Outline from the first full synthesis
+.. list-table:: Outline from the current synthesis
    :header-rows: 1
 
    * - figure
@@ -78,13 +78,16 @@ The table below derives the widths across the strip.
      - 1100
    * - gap between the banks of a half
      - (core width - 4 x 683.1 - 1100) / 2, at least 60
-     - 598.0
+     - 597.1
 
-Heights follow from the core height. A band of at least 80 um between
-each row and the core edge holds the port 1 capture registers (32 per
-macro, 64 with the address and enable registers) with their buffers. The
-macro's top edge sits 0.8 um above a multiple of 6.9 um, where the pins
-on the track grid route cleanly. The centre channel takes the rest.
+Heights follow from the core height. Across a macro column only the
+bands and the centre channel carry horizontal wires, since the macros
+block met1 to met4, and everything that the west banks exchange with the
+centre region must pass bank 1's column (bank 2's in the east). The bands
+are therefore kept to 30 um, which still holds the port 1 capture
+registers in the first row beside their pins, and the centre channel
+takes the rest (runs 04). The macro's top edge sits 0.8 um above a
+multiple of 6.9 um, where the pins on the track grid route cleanly.
 
 .. list-table:: Heights along y
    :header-rows: 1
@@ -93,17 +96,19 @@ on the track grid route cleanly. The centre channel takes the rest.
      - rule
      - height (um)
    * - north and south bands
-     - at least 80, then the track grid
-     - 84.3 and 84.0
+     - at least 30, then the track grid
+     - 33.3 and 35.7
    * - macro rows
      - macro height
      - 2 x 416.54
    * - centre channel
      - the rest, at least 60
-     - 239.0
+     - 335.6
 
 Rows stop 6 um short of every macro, which keeps the pins reachable and
-the macro's supply ring clear. The ring node is fenced into the west end
+the macro's supply ring clear. The gaps between the two banks of a half
+carry soft placement blockages, so that centre logic does not spread
+into them and their wires stay free. The ring node is fenced into the west end
 of the centre channel (300 um long) next to the ring clock pin, so that
 its clock tree stays local.
 
@@ -213,14 +218,16 @@ an even number of them.
        side toward the centre
      - clk1 pins and port 1 registers
    * - clk_gate_<n>
-     - each clock gate, moved to the middle of its registers
+     - each clock gate, moved to the middle of its registers, fed from a
+       hub of its own at the centre
      - one clock gate
 
 A tap with at most 48 sinks drives them itself. The tree builder makes
 the leaf trees below the larger taps, below each clock gate and for the
 ring clock. The flow then measures the mean latency of every group at ss
 and puts a delay cell in front of the earlier groups' tap or clock gate
-until all lie within 0.12 ns of the latest.
+until all lie within 0.12 ns of the latest. The trunk's nets are then
+marked dont_touch, so that later repairs leave them as built.
 
 Targets at ss are at most 3.5 ns of insertion and 0.6 ns of skew over
 every register and macro clock pin. Skew is taken between arrivals midway

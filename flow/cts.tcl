@@ -105,8 +105,9 @@ foreach column $columns {
 }
 
 # Each clock gate moves to the middle of the registers it drives, where the
-# tree builder puts its root, and gets a branch of its own from the centre,
-# so that it sees a sharp edge and its group can be balanced apart.
+# tree builder puts its root, and gets a branch of its own from a hub at the
+# centre, so that it sees a sharp edge and its group can be balanced apart.
+# The hub keeps the centre inverter's load light.
 foreach iterm $root_sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] ne $clock_gate_master} continue
@@ -122,6 +123,7 @@ foreach iterm $root_sinks {
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
+set hub_gates [trunk_segment clk_hub_gates $centre [expr {$centre_x + 40.0}] $trunk_y any]
 detailed_placement
 
 # Sinks in the centre region go to the nearest of its taps. Elsewhere a
@@ -131,7 +133,7 @@ foreach iterm $root_sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $clock_gate_master} {
         lassign [iterm_centre $iterm] x y
-        set branch [trunk_segment clk_gate_[llength [dict keys $groups]] $centre $x $y even]
+        set branch [trunk_segment clk_gate_[llength [dict keys $groups]] $hub_gates $x $y even]
         move_sink $iterm [output_net $branch]
         dict lappend groups [[output_net $inst] getName] {*}[gated_sinks $inst]
         continue
@@ -216,6 +218,14 @@ balance_groups $groups ss $cts_balance_tolerance $cts_delay_masters $cts_balance
 detailed_placement
 estimate_parasitics -placement
 report_groups $groups ss
+
+# Later repairs leave the trunk alone: a buffer put into a trunk net for
+# wire length slowed the clock gates' branches to a 0.9 ns slew.
+set trunk_nets {}
+foreach inst [$block getInsts] {
+    if {[string match clk_* [$inst getName]]} { lappend trunk_nets [[output_net $inst] getName] }
+}
+set_dont_touch [get_nets $trunk_nets]
 
 # ----------------------------------------------------------------------------
 # Repair with the built tree
