@@ -159,6 +159,10 @@ module cce_tb_ring (
         return pos >= 3 && pos <= 6 && !frame_in[id % FRAMES][1][0];
     endfunction
 
+    function automatic bit read_data_byte(input int id, input int pos);
+        return answer_byte(id, pos) && pos != 7;
+    endfunction
+
     always @(negedge ring_clk) begin
         #(sample_offset);
         if (check_enable && edge_count >= LATENCY) begin
@@ -180,8 +184,11 @@ module cce_tb_ring (
             if (ring_rst_n !== 1'b1 && id >= 0 && frame_class[id % FRAMES] != DROPPED)
                 frame_class[id % FRAMES] = CUT;
 
+            // Read data may be unknown where it comes from a memory word
+            // never written; the frame bit and every other byte may not.
             idle_out = (ring_out_frame === 1'b0 && ring_out_data === 8'h00);
-            if ($isunknown(ring_out_frame) || $isunknown(ring_out_data)) begin
+            if ($isunknown(ring_out_frame) ||
+                ($isunknown(ring_out_data) && !(in_frame[slot] && read_data_byte(id, pos)))) begin
                 error($sformatf("unknown output (frame %b data %h)", ring_out_frame, ring_out_data));
             end else if (!in_frame[slot]) begin
                 if (!idle_out)

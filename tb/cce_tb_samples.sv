@@ -135,15 +135,17 @@ module cce_tb_samples (
                 @(negedge clk);
             end
 
-            // Valid drops just after the taking edge and rises again at the
-            // next falling edge if another beat follows, so a caller that
-            // pauses never repeats a beat.
+            // Valid drops 1 ps after the taking edge, so that a caller that
+            // pauses never repeats a beat, and rises again at the next
+            // falling edge if another beat follows. Changing it at the edge
+            // itself would race the design's gated flops.
             if (!taken) begin
                 samp_valid = 1'b0;
             end else begin
                 @(posedge clk);
-                samp_valid <= 1'b0;
-                samp_last  <= 1'b0;
+                #0.001;
+                samp_valid = 1'b0;
+                samp_last  = 1'b0;
                 if (beats_taken == 0)
                     first_beat_cycle = cycle;
                 beats_taken++;
