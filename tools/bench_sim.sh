@@ -65,7 +65,7 @@ for plusargs in "${runs[@]}"; do
             --seed 1 $plusargs +period_ns=12.5 > "$log" 2>&1 || true
     fi
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
-    last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -1)
+    last=$(grep -v '^\s*$' "$log" | grep -v '^- \|^poppy: ' | tail -1)
     if [[ $last == "BENCH PASS" ]] && ! grep -q "BENCH FAIL\|%Error\|Error:" "$log"; then
         verdict=pass
     else
