@@ -173,6 +173,31 @@ Element addresses:
   Z is kept at 448 + i of the bank that holds the column. The reciprocal
   table (one word per pivot) is at 480 + k/4 of bank k mod 4, macro 0.
 
+The sequencer places the other working words of each phase as the table
+below gives. Z(i, j) with i >= j lies at ``264 + off_l(m) + (i - j)``, the
+factor layout without its 120 + 8 *b* offset. During back substitution the
+four chains of a group keep their X columns apart, so that the two lanes
+never read X from the same bank in one cycle.
+
+.. list-table:: Working words of the sequencer
+   :header-rows: 1
+
+   * - phase
+     - words
+     - content
+   * - Cholesky
+     - L (k, k)
+     - R(k, k) as accumulated, copied before step 0; the rank rule reads it
+   * - Cholesky
+     - 480 + k/4 of bank k mod 4, macro 0
+     - reciprocal word ``{8'b0, rsq_shift[5:0], rsq_mant[17:0]}``
+   * - whitening
+     - 448 + i of bank j mod 4
+     - Z(i, j), i < j, while column j is formed
+   * - output
+     - 448 + 8 n + c/4 of bank (c + 2 (n div 2)) mod 4
+     - X(c) of chain n (0 to 3) of the running group of four ranks
+
 5. Lane arithmetic
 ==================
 
@@ -282,6 +307,76 @@ written at most 9 edges after the earlier of its reads. ``cce_bank`` asserts
 that every element write follows the element's last read by at most 9
 edges in the rotation phase.
 
+7.1 Issue pipeline
+------------------
+
+The sequencer issues a product of each lane and the bank reads that feed
+it in one cycle, from edge -3 to edge -2. Its read registers drive the
+banks' address registers (edge -1), and its operation registers reach the
+crossbar selects and the lane command in the cycle before edge 2, beside
+the capture registers. Sample addresses reach the ingest one cycle
+earlier. A direct write of the sequencer (pivot results, reciprocal word,
+copied diagonal, identity of V) enters the crossbar return register like a
+lane result. No bank has more than one writer in a cycle, a read and a
+write of one word never meet, and port 0 never takes a read and a write
+together; ``cce_bank`` and ``cce_xbar`` assert all three.
+
+The lane carries the destination of its result in the tag, which the
+crossbar decodes.
+
+.. list-table:: Result tag
+   :header-rows: 1
+
+   * - bits
+     - meaning
+   * - 8:0
+     - word
+   * - 10:9
+     - bank
+   * - 12:11
+     - macro write mask; 00 sends the result to the sequencer only
+   * - 13
+     - late: the crossbar holds the result one cycle before its bank
+   * - 14
+     - rotation element (latency checked); in other phases a result that the
+       sequencer collects (trace, X magnitude, last output word)
+   * - 15
+     - V word (16 + 16 bit packed into the masked macro); with mask 00 an
+       output word for ``cce_out``
+
+7.2 Rotation schedule
+---------------------
+
+A rotation takes 127 issue cycles with two lanes. The first three read the
+pivot elements of the next rotation; 30 pairs of W and then 32 pairs of V
+follow, two cycles each. Both lanes take the two reads of a pair, x_p and
+then x_q: lane 0 forms the new x_p, lane 1 the new x_q, and lane 1's result
+is held one cycle in the crossbar, so each element is written exactly 9
+edges after its own last read and the pair's writes use one bank port in
+consecutive cycles. Rows r and r + 16 of one V word are two pairs that
+follow each other. The three cycles without lane reads leave three write
+slots 12 cycles later, which take the new diagonal values and the zero of
+the running rotation.
+
+The pivot operands enter their registers through a bypass that replaces
+them with every write-back to the same word in the 9 cycles after their
+read. The pivot unit starts 14 cycles into the rotation, when the last
+window has closed, and is done within 124 cycles. In the round order of the
+specification two consecutive rotations never share a column, so no pivot
+element of the next rotation is in flight when it is read and the bypass
+only guards the order.
+
+7.3 Chains
+----------
+
+Whitening and back substitution run four dependent chains in lockstep, two
+on each lane, in frames of five cycles: a lane serves its first chain in
+cycles 0 and 1 and its second in cycles 2 and 3. A chain's running value
+goes from the lane's output register straight to the same lane's addend or
+A operand, five cycles after the product that made it, so no partial sum
+is stored. Each chain works on one column of a group of four (one column
+in each bank) or on one rank of a group of four ranks.
+
 8. Register interface between the clock domains
 ===============================================
 
@@ -341,6 +436,11 @@ it is halted at a round boundary, and returns ``mem_ack`` within 8 cycles.
        output logic [63:0]          out_data,            // {Im, Re}; 16-bit results sign-extended
        output logic                 out_sat
    );
+
+The sequencer's lane command reaches the lane through ``cce_xbar``, which
+replaces the shift field by the reciprocal word's ``rsq_shift`` when B is a
+``RECIP`` operand. Each lane's clock gate opens on ``in_valid`` or the
+lane's ``busy``; the ingest store and ``cce_out`` open their own gates.
 
 The lane registers its inputs (edge 2) and gives the result four edges later
 (edge 6) in ``out_*`` registers. In a two-product sum the first product has

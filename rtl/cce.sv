@@ -134,7 +134,7 @@ module cce
     logic [LANES-1:0][2:0]  a_fmt;
     logic [LANES-1:0][2:0]  b_sel;
     logic [LANES-1:0][2:0]  b_fmt;
-    logic [LANES-1:0][3:0]  z_sel;
+    logic [LANES-1:0][2:0]  z_sel;
 
     logic [LANES-1:0]       res_valid;
     lane_tag_t [LANES-1:0]  res_tag;
@@ -149,12 +149,12 @@ module cce
     logic                   check_en;
 
     logic                   peek_load;
-    logic [2:0]             peek_sel;
+    logic [1:0]             peek_sel;
     logic [63:0]            peek;
 
     logic                   coef_load;
     logic [2:0]             pv_load;
-    logic [11:0]            pv_where;
+    logic [10:0]            pv_where;
     logic [31:0]            pv_app;
     logic [31:0]            pv_aqq;
     logic [63:0]            pv_apq;

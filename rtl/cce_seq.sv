@@ -46,7 +46,7 @@ module cce_seq
     output logic [LANES-1:0][2:0]    a_fmt,
     output logic [LANES-1:0][2:0]    b_sel,
     output logic [LANES-1:0][2:0]    b_fmt,
-    output logic [LANES-1:0][3:0]    z_sel,
+    output logic [LANES-1:0][2:0]    z_sel,
 
     // lane results
     input  logic [LANES-1:0]         res_valid,
@@ -64,10 +64,10 @@ module cce_seq
 
     // words taken from the banks
     output logic                     peek_load,
-    output logic [2:0]               peek_sel,
+    output logic [1:0]               peek_sel,
     input  logic [63:0]              peek,
     output logic [2:0]               pv_load,
-    output logic [11:0]              pv_where,
+    output logic [10:0]              pv_where,
     input  logic [31:0]              pv_app,
 
     // pivot unit
@@ -198,7 +198,7 @@ module cce_seq
     // Beside the slots: a word taken to the sequencer, and vector bounds
     typedef struct packed {
         logic [2:0] peek;
-        logic [2:0] peek_sel;
+        logic [1:0] peek_sel;
         logic       vec_first;
         logic       vec_last;
     } side_t;
@@ -222,7 +222,7 @@ module cce_seq
 
     typedef struct packed {
         logic [2:0]  load;
-        logic [11:0] where;
+        logic [10:0] where;
     } pivot_read_t;
 
     issue_t      issue;
@@ -300,7 +300,7 @@ module cce_seq
     logic [2:0]        side4_peek;
     logic              vec_kill;
     logic [2:0]        pv_stage;
-    logic [11:0]       pv_stage_where;
+    logic [10:0]       pv_stage_where;
 
     // A vector start is issued two cycles before its ready flag can be seen,
     // so it is taken back when the vector turns out to be missing.
@@ -363,8 +363,22 @@ module cce_seq
         assign a_fmt[l]    = slot3[l].a_fmt;
         assign b_sel[l]    = slot3[l].b_sel;
         assign b_fmt[l]    = slot3[l].b_fmt;
-        assign z_sel[l]    = slot3[l].z_sel;
+        assign z_sel[l]    = {slot3[l].z_sel[3], slot3[l].z_sel[1:0]};
     end
+
+    // Reads for the addend, the pivot operands, the peek register and lane
+    // 0's A operand always take port 1, the only port wired there.
+    for (genvar l = 0; l < LANES; l++) begin : g_port_check
+        a_addend_port : assert property (@(posedge clk) disable iff (!rst_n)
+            !(slot3[l].valid && slot3[l].op.add_z && slot3[l].op.last && !slot3[l].z_sel[3] && slot3[l].z_sel[2]));
+    end
+
+    a_lane0_port : assert property (@(posedge clk) disable iff (!rst_n)
+        !(slot3[0].valid && slot3[0].a_fmt != FA_FWD8 && slot3[0].a_fmt != FA_ZERO
+          && slot3[0].a_fmt != FA_SAMPLE && slot3[0].a_sel[2]));
+
+    a_single_read : assert property (@(posedge clk) disable iff (!rst_n)
+        !((issue.side.peek != PK_NONE || pivot_read.load != 3'd0) && issue.rd0 != 4'd0));
 
     assign rd_coil     = {slot2[1].coil_b, slot2[1].coil_a, slot2[0].coil_b, slot2[0].coil_a};
     assign peek_load   = (side3.peek != PK_NONE);
@@ -682,7 +696,7 @@ module cce_seq
                         sel_a = read_sel(ch_issue, ch_count[1:0]);
                         ch_issue = add_read(ch_issue, ch_count[1:0], base_u(ch_count[4:0]) + 9'(ch_count[4:0]));
                         ch_issue.side.peek     = PK_COPY;
-                        ch_issue.side.peek_sel = sel_a;
+                        ch_issue.side.peek_sel = sel_a[1:0];
                     end
                     if (side4_peek == PK_COPY) begin
                         ch_direct.valid = 1'b1;
@@ -697,13 +711,13 @@ module cce_seq
                         sel_a = read_sel(ch_issue, ch_bank);
                         ch_issue = add_read(ch_issue, ch_bank, base_u(ch_k) + 9'(ch_k));
                         ch_pivot_read.load  = 3'b001;
-                        ch_pivot_read.where = {sel_a, base_u(ch_k) + 9'(ch_k)};
+                        ch_pivot_read.where = {sel_a[1:0], base_u(ch_k) + 9'(ch_k)};
                     end
                     if (ch_count == 6'd1) begin
                         sel_a = read_sel(ch_issue, ch_bank);
                         ch_issue = add_read(ch_issue, ch_bank, base_l(ch_k));
                         ch_issue.side.peek     = PK_LIMIT;
-                        ch_issue.side.peek_sel = sel_a;
+                        ch_issue.side.peek_sel = sel_a[1:0];
                     end
                 end
                 CH_RECIP: begin
@@ -1039,9 +1053,16 @@ module cce_seq
     logic [4:0]         wh_room;
     logic signed [1:0][36:0] wh_diag;
 
-    // Diagonal results of a W pass, flagged in their tag
+    // Diagonal results of a W pass, flagged in their tag, are summed one
+    // cycle after they leave the lanes.
+    logic signed [36:0] wh_diag_sum;
+
     for (genvar l = 0; l < 2; l++) begin : g_diag
         assign wh_diag[l] = (res_valid[l] && res_tag[l][14]) ? 37'(signed'(res_data[l][31:0])) : 37'sd0;
+    end
+
+    always_ff @(posedge clk) begin
+        wh_diag_sum <= wh_diag[0] + wh_diag[1];
     end
 
     // Bit length of a trace at or above 2^30, which is below 2^37
@@ -1079,7 +1100,7 @@ module cce_seq
             if (|(res_valid[1:0] & res_sat[1:0]))
                 wh_sat <= 1'b1;
             if (wh_state == WH_W_RUN)
-                wh_trace <= wh_trace + wh_diag[0] + wh_diag[1];
+                wh_trace <= wh_trace + wh_diag_sum;
             case (wh_state)
                 WH_Z_START: begin
                     wh_state <= WH_Z_RUN;
@@ -1328,18 +1349,31 @@ module cce_seq
         end
     end
 
-    // Sweep progress, rotations and Jacobi cycles of the last job
+    // Rotations and Jacobi cycles of the last job. The cycle count is two
+    // halves, the upper one stepped by a flag that the lower one sets a
+    // cycle ahead, to keep the carry chain short.
+    logic jr_count_on;
+    logic jr_low_full;
+
+    assign jr_count_on = (phase == PH_JACOBI) && (jr_state != JR_HALTED);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             jr_rotations <= 16'd0;
             jr_cycles    <= 32'd0;
+            jr_low_full  <= 1'b0;
         end else if (start && !busy) begin
             jr_rotations <= 16'd0;
             jr_cycles    <= 32'd0;
-        end else if (phase == PH_JACOBI) begin
-            if (jr_state != JR_HALTED)
-                jr_cycles <= jr_cycles + 32'd1;
-            if (jr_rotating && jr_time == T_LAST)
+            jr_low_full  <= 1'b0;
+        end else begin
+            if (jr_count_on) begin
+                jr_cycles[15:0] <= jr_cycles[15:0] + 16'd1;
+                if (jr_low_full)
+                    jr_cycles[31:16] <= jr_cycles[31:16] + 16'd1;
+            end
+            jr_low_full <= jr_count_on ? (jr_cycles[15:0] == 16'hfffe) : (jr_cycles[15:0] == 16'hffff);
+            if (phase == PH_JACOBI && jr_rotating && jr_time == T_LAST)
                 jr_rotations <= jr_rotations + 16'd1;
         end
     end
@@ -1394,19 +1428,19 @@ module cce_seq
                         sel = read_sel(jr_issue, r[1:0]);
                         jr_issue = add_read(jr_issue, r[1:0], base_u(r) + 9'(r));
                         jr_pivot_read.load  = 3'b001;
-                        jr_pivot_read.where = {sel, base_u(r) + 9'(r)};
+                        jr_pivot_read.where = {sel[1:0], base_u(r) + 9'(r)};
                     end
                     2'd1: begin
                         sel = read_sel(jr_issue, s[1:0]);
                         jr_issue = add_read(jr_issue, s[1:0], base_u(s) + 9'(s));
                         jr_pivot_read.load  = 3'b010;
-                        jr_pivot_read.where = {sel, base_u(s) + 9'(s)};
+                        jr_pivot_read.where = {sel[1:0], base_u(s) + 9'(s)};
                     end
                     default: begin
                         sel = read_sel(jr_issue, s[1:0]);
                         jr_issue = add_read(jr_issue, s[1:0], base_u(s) + 9'(r));
                         jr_pivot_read.load  = 3'b100;
-                        jr_pivot_read.where = {sel, base_u(s) + 9'(r)};
+                        jr_pivot_read.where = {sel[1:0], base_u(s) + 9'(r)};
                     end
                 endcase
             end
@@ -1507,6 +1541,7 @@ module cce_seq
     logic        os_measure;
     logic [31:0] os_peak;
     logic [31:0] os_part;
+    logic [31:0] os_part_q;
     logic [5:0]  os_length;
     logic [4:0]  os_x_shift;
     logic [4:0]  os_word_shift;
@@ -1533,6 +1568,11 @@ module cce_seq
                     os_part = part;
             end
         end
+    end
+
+    // The comparison with the running peak waits a cycle for timing.
+    always_ff @(posedge clk) begin
+        os_part_q <= os_part;
     end
 
     // Bit length of the largest part of X in the measuring pass
@@ -1583,8 +1623,8 @@ module cce_seq
                     os_state <= OS_MEASURE;
                 end
                 OS_MEASURE: begin
-                    if (os_part > os_peak)
-                        os_peak <= os_part;
+                    if (os_part_q > os_peak)
+                        os_peak <= os_part_q;
                     if (!ce_run && quiet) begin
                         out_shift     <= (os_length > 6'd2) ? 5'(os_length - 6'd2) : 5'd0;
                         os_x_shift    <= (os_length > 6'd18) ? 5'(os_length - 6'd18) : 5'd0;
@@ -1653,7 +1693,7 @@ module cce_seq
                     sel = read_sel(os_issue, os_count[1:0]);
                     os_issue = add_read(os_issue, os_count[1:0], base_u(os_count[4:0]) + 9'(os_count[4:0]));
                     os_issue.side.peek     = PK_SELECT;
-                    os_issue.side.peek_sel = sel;
+                    os_issue.side.peek_sel = sel[1:0];
                 end
             end
             OS_WORDS: begin
@@ -1938,7 +1978,7 @@ module cce_seq
             sel = read_sel(issue, mem_addr[11:10]);
             issue = add_read(issue, mem_addr[11:10], mem_addr[8:0]);
             issue.side.peek     = PK_MEMORY;
-            issue.side.peek_sel = sel;
+            issue.side.peek_sel = sel[1:0];
         end
     end
 

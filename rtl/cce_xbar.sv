@@ -20,12 +20,14 @@ module cce_xbar
     // ingest samples, two ports for each of lanes 0 and 1
     input  logic [127:0]            sample,
 
-    // operand selects, valid in the cycle before the lane input register
+    // operand selects, valid in the cycle before the lane input register;
+    // the addend, lane 0's A operand, the peek register and the pivot
+    // operands come from port 1 only
     input  logic [LANES-1:0][2:0]   a_sel,
     input  logic [LANES-1:0][2:0]   a_fmt,
     input  logic [LANES-1:0][2:0]   b_sel,
     input  logic [LANES-1:0][2:0]   b_fmt,
-    input  logic [LANES-1:0][3:0]   z_sel,
+    input  logic [LANES-1:0][2:0]   z_sel,
     input  lane_op_t [LANES-1:0]    op_in,
 
     // lane inputs
@@ -55,7 +57,7 @@ module cce_xbar
 
     // word taken to the sequencer
     input  logic                    peek_load,
-    input  logic [2:0]              peek_sel,
+    input  logic [1:0]              peek_sel,
     output logic [63:0]             peek,
 
     // rotation coefficients
@@ -65,7 +67,7 @@ module cce_xbar
 
     // pivot operands with write-back bypass
     input  logic [2:0]              pv_load,
-    input  logic [11:0]             pv_where,
+    input  logic [10:0]             pv_where,
     output logic [31:0]             pv_app,
     output logic [31:0]             pv_aqq,
     output logic [63:0]             pv_apq
@@ -121,9 +123,13 @@ module cce_xbar
         logic [31:0] samp_a;
         logic [31:0] samp_b;
 
-        assign word_a = capture(a_sel[l], cap1, cap0);
+        if (l == 0) begin : g_a_port1
+            assign word_a = cap1[a_sel[l][1:0]];
+        end else begin : g_a_both
+            assign word_a = capture(a_sel[l], cap1, cap0);
+        end
         assign word_b = capture(b_sel[l], cap1, cap0);
-        assign word_z = capture(z_sel[l][2:0], cap1, cap0);
+        assign word_z = cap1[z_sel[l][1:0]];
 
         // Lanes 0 and 1 own the four sample ports; a third lane takes none.
         if (l < 2) begin : g_sample
@@ -158,7 +164,7 @@ module cce_xbar
             endcase
         end
 
-        assign lane_z[l] = z_sel[l][3] ? res_data[l] : word_z;
+        assign lane_z[l] = z_sel[l][2] ? res_data[l] : word_z;
 
         // A reciprocal word carries its own shift
         always_comb begin
@@ -237,7 +243,7 @@ module cce_xbar
 
     always_ff @(posedge clk) begin
         if (peek_load)
-            peek <= capture(peek_sel, cap1, cap0);
+            peek <= cap1[peek_sel];
     end
 
     // ------------------------------------------------------------------------
@@ -247,7 +253,7 @@ module cce_xbar
     // An operand is loaded from its capture register and then replaced by
     // every write-back to the same word in the 9 cycles after its read, so
     // it holds the value that the sequential order would give.
-    logic [2:0][11:0] pv_word;
+    logic [2:0][10:0] pv_word;
     logic [2:0][3:0]  pv_window;
     logic [2:0][63:0] pv_value;
     logic [2:0]       pv_early;
@@ -280,7 +286,7 @@ module cce_xbar
             if (hit)
                 pv_value[o] <= wb_data[bank];
             else if (pv_window[o] == 4'd8 && !pv_early[o])
-                pv_value[o] <= capture(pv_word[o][11:9], cap1, cap0);
+                pv_value[o] <= cap1[bank];
         end
     end
 

@@ -2,7 +2,7 @@
 # ============================================================================
 # core_sim.sh   build and run the bank and sequencer unit testbenches
 # ============================================================================
-# Usage: tb/unit/core_sim.sh bank | seq [CASE ...] [-- PLUSARGS]
+# Usage: tb/unit/core_sim.sh bank | xbar | seq [CASE ...] [-- PLUSARGS]
 # CASE names a folder of tests/cases (default: every case in index.txt).
 
 set -euo pipefail
@@ -29,6 +29,12 @@ bank)
         "$root/rtl/cce_bank.sv" "$root/tb/unit/cce_bank_tb.sv" > "$build/bank.log" 2>&1 \
         || { cat "$build/bank.log"; exit 1; }
     "$build/bank/Vcce_bank_tb"
+    ;;
+xbar)
+    verilator "${common[@]}" --top-module cce_xbar_tb -Mdir "$build/xbar" \
+        "$root/rtl/cce_pkg.sv" "$root/rtl/cce_xbar.sv" "$root/tb/unit/cce_xbar_tb.sv" \
+        > "$build/xbar.log" 2>&1 || { cat "$build/xbar.log"; exit 1; }
+    "$build/xbar/Vcce_xbar_tb"
     ;;
 seq)
     cases=()
