@@ -1,0 +1,69 @@
+=========
+Flow runs
+=========
+
+Each run that decided something is listed below with the furthest stage
+it reached. Slacks are the flow's own figures at ss in the functional
+mode (setup) and at ff (hold), with scan_en free and estimated or
+extracted parasitics; none is a sign-off figure. Area is the standard
+cell and macro area from the layout tool's report, without fill.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01 scratch netlist, clock trunk
+     - clock tree
+     - 0.000
+     - 0.000
+     - +0.100
+     - not run
+     - not run
+     - 2,530,430
+   * - 02 first full placement
+     - placement
+     - 0.000
+     - 0.000
+     - -0.004
+     - not run
+     - not run
+     - 2,964,819
+   * - 03 gated clock branches
+     - clock tree
+     - 0.000
+     - 0.000
+     - +0.102
+     - not run
+     - not run
+     - 2,968,380
+   * - 04a bands 80 um
+     - global route
+     - 
+     - 
+     - 
+     - 235% peak, stopped
+     - not run
+     - 2,969,267
+   * - 04b bands 30 um, lower reserve
+     - GDS
+     - 0.000 (-0.942 before repair)
+     - 0.000 (-23.953)
+     - +0.099
+     - 1978 tracks over reserve, none over capacity
+     - 0
+     - 2,969,267
+   * - 06 current RTL, same flow
+     - GDS
+     - 0.000 (-0.420 before repair)
+     - 0.000 (-3.293)
+     - +0.106
+     - 642 tracks over reserve, none over capacity
+     - 0
+     - 2,967,167
