@@ -1183,6 +1183,9 @@ module cce_tb;
         logic [31:0] progress;
         int          halts;
 
+        // Back-pressure on the compression link as well, for K = 4
+        u_cmp.ready_percent = 60;
+        u_cmp.stall_max     = 16;
         configure(u_case.n_noise, u_case.n_cal, u_case.job_config | 32'h8000_0000, u_case.threshold);
         start_job();
         children += 1;
