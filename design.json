@@ -58,8 +58,16 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +case=job_k4 +seed=1",
+      "+test=stalls +case=job_k16 +seed=2",
+      "+test=rounds +case=pivot45 +seed=3",
+      "+test=reset_sweep +seed=4",
+      "+test=resets +case=correlated +seed=5",
+      "+test=errors +seed=6",
+      "+test=aborts +case=sat_accum +seed=7",
+      "+test=pivots +cases=dup_coil,near_dup_coil,quiet_coil,limit_zero +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
@@ -81,7 +89,7 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "Abstraction-function correspondence checking",
+      "Abstraction Function",
       "Flush-point proofs to stuttering simulation"
     ]
   }
