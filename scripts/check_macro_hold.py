@@ -17,11 +17,12 @@ import flowcheck
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 SESSION = r"""
-# Data pins of flops reached from a pin through at most two gates
+# Data pins of flops reached from a pin through at most five gates and
+# buffers
 proc capture_ends {pin} {
     set ends {}
     set pins [list $pin]
-    for {set depth 0} {$depth < 3 && [llength $pins]} {incr depth} {
+    for {set depth 0} {$depth < 6 && [llength $pins]} {incr depth} {
         set next {}
         foreach from $pins {
             foreach load [get_pins -of_objects [get_nets -of_objects $from] -filter "direction == input"] {
@@ -45,7 +46,10 @@ foreach macro [get_cells * -filter "ref_name == %(macro)s"] {
         set clock_pin [get_pins $name/clk$port]
         set macro_early [get_property $clock_pin arrival_min_rise]
         foreach dout [get_pins $name/dout$port*] {
-            foreach end [capture_ends $dout] {
+            set loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $dout] -filter "direction == input"]]
+            set ends [capture_ends $dout]
+            puts "DOUT [get_full_name $dout] $loads [llength $ends]"
+            foreach end $ends {
                 set flop [get_full_name [get_cells -of_objects $end]]
                 set capture_late [get_property [get_pins $flop/CLK] arrival_max_rise]
                 report_checks -path_delay min -to $end -format full -digits 4 > $report_file
@@ -102,8 +106,14 @@ def main():
             "macro": MACRO, "scratch": str(pathlib.Path(args.out).parent / "macro_hold" / f"{corner}.path")}
         text = flowcheck.run_timer(script, pathlib.Path(args.out).parent / "macro_hold" / f"{corner}.log")
         captures = flowcheck.records(text, "CAPTURE")
-        if len(captures) < 8 * 2 * 32:
-            flowcheck.fail(f"{corner}: {len(captures)} capture registers found, {8 * 2 * 32} expected")
+        pins = flowcheck.records(text, "DOUT")
+        # A read data pin that nothing reads needs no capture register;
+        # one that is read must reach one.
+        uncaptured = [pin for pin, loads, ends in pins if int(loads) > 0 and int(ends) == 0]
+        unread = sum(1 for _, loads, _ in pins if int(loads) == 0)
+        if len(pins) != 8 * 2 * 32 or uncaptured:
+            flowcheck.fail(f"{corner}: {len(pins)} read data pins, {len(uncaptured)} read but not captured "
+                           f"{uncaptured[:3]}")
         worst = None
         for macro, port, end, macro_early, capture_late, hold in captures:
             if hold == "":
@@ -116,7 +126,7 @@ def main():
             margin = limit - need
             if worst is None or margin < worst[0]:
                 worst = (margin, end)
-        lines.append(f"{corner:<7} {len(captures):>8} {worst[0]:>13.3f}  {worst[1]}")
+        lines.append(f"{corner:<7} {len(captures):>8} {worst[0]:>13.3f}  {worst[1]} ({unread} data pins unread)")
         if worst[0] <= 0:
             failed.append(f"{corner} {worst[1]} short by {-worst[0]:.3f} ns")
 
