@@ -1999,6 +1999,7 @@ module cce_seq
         status.sweeps        = jr_sweeps;
         status.round         = jr_round;
         status.scale         = scale;
+        status.out_shift     = out_shift;
         status.pivot_index   = ch_index;
         status.jacobi_cycles = jr_cycles;
         status.rotations     = jr_rotations;
