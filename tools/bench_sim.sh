@@ -16,9 +16,9 @@ build=$root/build/bench/$simulator
 mkdir -p "$build"
 cd "$root"
 
-# Sources: the design, the bench, the kit's SRAM model
+# Sources: the design, the bench, the quiet SRAM model
 # and the clock-gate cell with its primitives
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+sram=$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 list=$build/files.f
 # The bench entry comes from tb/bench.json, the design's files from design.json
