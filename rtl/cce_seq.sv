@@ -269,21 +269,6 @@ module cce_seq
     assign accumulating = (phase == PH_NOISE) || (phase == PH_CAL);
     assign quiet        = (quiet_count == 5'd20);
 
-    always_comb begin
-        issue_any = direct.valid || (pivot_read.load != 3'd0) || (issue.rd1 != 4'd0)
-                  || (issue.rd0 != 4'd0);
-        for (int l = 0; l < LANES; l++)
-            issue_any = issue_any || issue.slot[l].valid;
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            quiet_count <= 5'd0;
-        else if (issue_any)
-            quiet_count <= 5'd0;
-        else if (!quiet)
-            quiet_count <= quiet_count + 5'd1;
-    end
 
     // ------------------------------------------------------------------------
     // Slot pipeline
@@ -401,6 +386,22 @@ module cce_seq
         dw_mask <= direct.mask;
         dw_addr <= direct.word;
         dw_data <= direct.data;
+    end
+
+    always_comb begin
+        issue_any = direct.valid || (pivot_read.load != 3'd0) || (issue.rd1 != 4'd0)
+                  || (issue.rd0 != 4'd0);
+        for (int l = 0; l < LANES; l++)
+            issue_any = issue_any || issue.slot[l].valid;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            quiet_count <= 5'd0;
+        else if (issue_any)
+            quiet_count <= 5'd0;
+        else if (!quiet)
+            quiet_count <= quiet_count + 5'd1;
     end
 
     // ------------------------------------------------------------------------

@@ -493,7 +493,12 @@ module cce_seq_tb;
                 if (halts < 2 && snapshot.size() >= 2 * 2080)
                     check_snapshot(halts);
                 halts++;
-                ring_write(8'h01, 32'h4);
+                if ($test$plusargs("abort_halted") && halts == 2) begin
+                    abort_job();
+                    ring_write(8'h01, 32'h1);
+                end else begin
+                    ring_write(8'h01, 32'h4);
+                end
             end
         end
         repeat (20) @(posedge clk);
