@@ -36,6 +36,10 @@ centre inverter.
      - 0.782
      - 0.619
 
+On the RTL of 49,462 cells, routed with the same flow, the figures were
+4.229 ns insertion, 0.811 ns skew and 0.596 ns slew for the core clock at
+ss, and the ring clock's forwarded route reached 0.510 ns of slew.
+
 The typical and fast corners pass all three limits, and the ring clock
 passes everywhere (1.663 ns insertion, 0.043 ns skew at ss). At ss the
 core clock misses insertion (3.5 ns), skew (0.6 ns) and the SDC's 0.5 ns
@@ -45,6 +49,6 @@ register (3.29 ns) and the latest a lockup latch (4.07 ns). These misses
 stay open; the next attempt is a trunk spacing of 600 um and a split of
 the largest gated groups.
 
-check_macro_hold.py passed at every corner on this layout, with a worst
-margin of 0.576 ns at ss (g_bank[2].u_bank.cap0[2]) against the model's
-1.0 ns.
+check_macro_hold.py passed at every corner, with a worst margin of
+0.576 ns at ss on the first layout and 0.423 ns on the second
+(g_bank[1].u_bank.cap0[63]) against the model's 1.0 ns.

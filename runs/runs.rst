@@ -59,11 +59,11 @@ cell and macro area from the layout tool's report, without fill.
      - 1978 tracks over reserve, none over capacity
      - 0
      - 2,969,267
-   * - 06 current RTL, same flow
+   * - 06 RTL of 49,462 cells, trunk dont_touch
      - GDS
-     - 0.000 (-0.420 before repair)
-     - 0.000 (-3.293)
-     - +0.106
-     - 642 tracks over reserve, none over capacity
+     - 0.000 (+0.205 at global route)
+     - 0.000
+     - +0.110
+     - 959 tracks over reserve, none over capacity
      - 0
-     - 2,967,167
+     - 2,959,317

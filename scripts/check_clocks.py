@@ -35,7 +35,8 @@ foreach port {clk ring_clk} {
                         puts "SLEW $port [get_full_name $out] [get_property $out slew_max]"
                         lappend next [get_nets -of_objects $out]
                     }
-                } else {
+                } elseif {![string match *diode* [get_property $inst ref_name]]} {
+                    # Antenna diodes on a clock net are loads, not sinks.
                     puts "SINK $port $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
                 }
             }
