@@ -101,8 +101,8 @@ Both netlists of the failed sign-off run (RTL before commit 02d41cb) were
 simulated as the sign-off command does, with the bench of commit db028b6,
 the kit's SRAM model, no delays, and each of the eight bench runs from
 all ones and from random starts with seeds 1 to 3. The runs went three at
-a time on a machine busy with other jobs. The table below gives the outcome, which was
-the same from every start.
+a time on a machine busy with other jobs. The table below gives the
+outcome, which was the same from every start.
 
 .. list-table:: Gate-level runs with the fixed bench
    :header-rows: 1
