@@ -2,7 +2,9 @@
 // cce_seq_tb.sv   sequencer schedules against model memory images
 // ============================================================================
 
-module cce_seq_tb;
+module cce_seq_tb #(
+    parameter int LANES = 2
+);
 
     import cce_pkg::*;
 
@@ -35,7 +37,9 @@ module cce_seq_tb;
     initial ring_clk = 1'b0;
     always #25 ring_clk = ~ring_clk;
 
-    cce dut (
+    cce #(
+        .LANES (LANES)
+    ) dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .samp_valid     (samp_valid),

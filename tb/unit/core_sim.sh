@@ -3,7 +3,8 @@
 # core_sim.sh   build and run the bank and sequencer unit testbenches
 # ============================================================================
 # Usage: tb/unit/core_sim.sh bank | xbar | seq [CASE ...] [-- PLUSARGS]
-# CASE names a folder of tests/cases (default: every case in index.txt).
+# CASE names a folder of tests/cases (default: every case in index.txt);
+# LANES from the environment sets the lane count of the sequencer bench.
 
 set -euo pipefail
 
@@ -51,7 +52,7 @@ seq)
     if [ ${#cases[@]} -eq 0 ]; then
         mapfile -t cases < <(awk 'NF && $1 !~ /^(Generated|\/\/)/ {print $1}' "$root/tests/cases/index.txt")
     fi
-    verilator "${common[@]}" --top-module cce_seq_tb -Mdir "$build/seq" \
+    verilator "${common[@]}" -GLANES="${LANES:-2}" --top-module cce_seq_tb -Mdir "$build/seq" \
         "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
         "$root/rtl/sky130/cce_sram_512x32.sv" "$root/rtl/sky130/cce_clkgate.sv" "$build/sram_quiet.v" \
         "$root/rtl/cce_pkg.sv" "$root/rtl/cce_sync.sv" "$root/rtl/cce_reset_sync.sv" \
