@@ -36,11 +36,9 @@ proc trunk_buffer {name input x y master_name} {
     return $inst
 }
 
-# Inverters from the parent's output along the given points, at most the
-# trunk spacing apart, so many that the clock at the last point has the
-# parity asked for: even (as at the root), odd or any. The last one takes
-# the name given.
-proc trunk_route {name parent points parity} {
+# Points along the path from the parent's centre through the given points,
+# split into at most trunk spacing long steps, and the number of steps.
+proc route_steps {parent points} {
     set box [$parent getBBox]
     set path [list [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
                          [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]]
@@ -55,23 +53,49 @@ proc trunk_route {name parent points parity} {
         set length [expr {$length + $leg}]
     }
     set steps [expr {max(1, int(ceil($length / $::cts_trunk_spacing)))}]
+    list $legs $length $steps
+}
+
+# Point at the given distance along the legs.
+proc route_point {legs at} {
+    foreach leg $legs {
+        lassign $leg xa ya xb yb leg_length
+        if {$at <= $leg_length || $leg eq [lindex $legs end]} break
+        set at [expr {$at - $leg_length}]
+    }
+    set share [expr {$leg_length > 0 ? min(1.0, $at / $leg_length) : 1.0}]
+    list [expr {$xa + ($xb - $xa) * $share}] [expr {$ya + ($yb - $ya) * $share}]
+}
+
+# Inverters from the parent's output along the given points, at most the
+# trunk spacing apart, so many that the clock at the last point has the
+# parity asked for: even (as at the root), odd or any. The last one takes
+# the name given.
+proc trunk_route {name parent points parity} {
+    lassign [route_steps $parent $points] legs length steps
     set start [dict get $::trunk_parity $parent]
     if {$parity ne "any" && ($start + $steps) % 2 != ($parity eq "odd")} { incr steps }
 
     set driver $parent
     for {set step 1} {$step <= $steps} {incr step} {
-        set at [expr {$length * $step / $steps}]
-        foreach leg $legs {
-            lassign $leg xa ya xb yb leg_length
-            if {$at <= $leg_length || $leg eq [lindex $legs end]} break
-            set at [expr {$at - $leg_length}]
-        }
-        set share [expr {$leg_length > 0 ? min(1.0, $at / $leg_length) : 1.0}]
+        lassign [route_point $legs [expr {$length * $step / $steps}]] x y
         set label [expr {$step == $steps ? $name : "${name}_r$step"}]
-        set driver [trunk_buffer $label [output_net $driver] \
-            [expr {$xa + ($xb - $xa) * $share}] [expr {$ya + ($yb - $ya) * $share}] $::cts_trunk_master]
+        set driver [trunk_buffer $label [output_net $driver] $x $y $::cts_trunk_master]
     }
     dict set ::trunk_parity $driver [expr {($start + $steps) % 2}]
+    return $driver
+}
+
+# Buffers of the given master from the parent's output along the points,
+# at most the trunk spacing apart. The last one takes the name given.
+proc repeater_route {name parent points master} {
+    lassign [route_steps $parent $points] legs length steps
+    set driver $parent
+    for {set step 1} {$step <= $steps} {incr step} {
+        lassign [route_point $legs [expr {$length * $step / $steps}]] x y
+        set label [expr {$step == $steps ? $name : "${name}_r$step"}]
+        set driver [trunk_buffer $label [output_net $driver] $x $y $master]
+    }
     return $driver
 }
 

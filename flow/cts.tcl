@@ -184,12 +184,14 @@ estimate_parasitics -placement
 # Forwarded ring clock
 # ----------------------------------------------------------------------------
 
-# ring_clk_out leaves from the ring clock's branch at the ring node; its
-# buffer moves there and drives the east port through a repeated route
-# along the channel, as the ring output data does.
+# ring_clk_out leaves from the ring clock at the ring node: its buffer moves
+# there and drives the east port through a chain of buffers along the
+# channel, as the ring output data does. The port keeps its own net, which
+# only the last buffer drives, so the netlist has no second driver on it.
 set out_port [$block findBTerm ring_clk_out]
+set out_net  [$out_port getNet]
 set forward ""
-foreach iterm [[$out_port getNet] getITerms] {
+foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} { set forward [$iterm getInst] }
 }
 if {$forward eq ""} { utl::error FLW 20 "Clock tree: ring_clk_out has no driver" }
@@ -197,14 +199,21 @@ $forward swapMaster [[ord::get_db] findMaster $cts_forward_master]
 set ring_box [lindex [[$block findRegion ring_node] getBoundaries] 0]
 $forward setLocation [$ring_box xMax] [expr {round($trunk_y * $dbu)}]
 $forward setPlacementStatus PLACED
-dict set trunk_parity $forward 0
+
+set forward_out [output_iterm $forward]
+$forward_out disconnect
+$forward_out connect [odb::dbNet_create $block ring_clk_forward_r0_net]
 
 set port_box [$out_port getBBox]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set turn_x [expr {[$core xMax] / double($dbu) - 10.0}]
-$out_port disconnect
-set last [trunk_route ring_clk_forward $forward [list [list $turn_x $trunk_y] [list $turn_x $port_y]] even]
-$out_port connect [output_net $last]
+set last [repeater_route ring_clk_forward $forward \
+    [list [list $turn_x $trunk_y] [list $turn_x $port_y]] $cts_forward_master]
+set last_out [output_iterm $last]
+set spare [$last_out getNet]
+$last_out disconnect
+$last_out connect $out_net
+odb::dbNet_destroy $spare
 detailed_placement
 foreach inst [trunk_instances] { $inst setPlacementStatus FIRM }
 estimate_parasitics -placement
