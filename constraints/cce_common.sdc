@@ -59,6 +59,10 @@ if {$cce_mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: the tester holds test_mode high for the whole test.
     set_case_analysis 1 [get_ports test_mode]
+    # Shift mode: the tester holds both resets released. With the
+    # synchronizers bypassed, rst_n would otherwise reach the ring node's
+    # core-ready synchronizer as unclocked data.
+    set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 }
 
 # ----------------------------------------------------------------------------

@@ -18,6 +18,14 @@ puts SETUP_BEGIN
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 puts SETUP_END
 
+# Output ports that carry a generated clock
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    foreach pin [get_property $clock sources] {
+        if {[get_ports -quiet [get_full_name $pin]] ne ""} { puts "FORWARDED [get_full_name $pin]" }
+    }
+}
+
 # Macros: fixed, on the grid, inside the core, unrotated, apart
 set core [$block getCoreArea]
 set boxes {}
@@ -65,6 +73,22 @@ foreach name {VDD VSS} {
 """
 
 
+def forwarded_ports_off(findings, forwarded):
+    """Drops forwarded clock ports from check_setup's unconstrained
+    endpoints. Such a port has no output delay of its own: it is timed as
+    the source of its generated clock, and the data counts from it."""
+    kept, group = [], []
+    for line in findings + ["Warning: end"]:
+        if line.startswith("Warning:"):
+            if group and (len(group) == 1 or any(item.strip() not in forwarded for item in group[1:])):
+                members = [item for item in group[1:] if item.strip() not in forwarded]
+                kept += ([group[0]] + members) if len(group) > 1 else group
+            group = [line]
+        else:
+            group.append(line)
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -86,6 +110,10 @@ def main():
             failed.append(f"{mode} constraints")
 
         setup = [line for line in text.split("SETUP_BEGIN")[1].split("SETUP_END")[0].splitlines() if line.strip()]
+        forwarded = {record[0] for record in flowcheck.records(text, "FORWARDED")}
+        setup = forwarded_ports_off(setup, forwarded)
+        if forwarded:
+            lines.append(f"{mode}: forwarded clock ports, timed as clocks: {' '.join(sorted(forwarded))}")
         lines.append(f"{mode}: check_setup findings: {len(setup)}")
         lines += [f"    {line}" for line in setup[:20]]
         if setup:
