@@ -270,3 +270,9 @@ and cut into equal lengths. Chain 7 takes the ring clock's flops. A
 dlxtn lockup latch, clocked by the launching flop's clock, joins two
 clock gates' branches. No chain ends on a synchronizer's first stage.
 scan_en reaches every scan enable through a buffer tree built by repair.
+
+The last flop of a chain drives its scan_out port through an AND2 cell
+with scan_en, one cell per chain (scan_out_gate_0 to scan_out_gate_7).
+The last flop may have no reset, so without the gate the port would be
+unknown in functional mode until the first clock. With the gate every
+scan_out is 0 while scan_en is low, as the RTL has it.

@@ -222,13 +222,28 @@ proc stitch_chain {chain members lockup_master} {
     return $lockups
 }
 
-# The RTL ties scan_out low; the chain's last flop drives it now, and the
-# tie cells and buffers that served it go.
+# The RTL ties scan_out low. The chain's last flop now drives it through
+# an AND with scan_en, so the port stays 0 in functional mode as in the
+# RTL: the last flop of a chain may have no reset and is unknown until the
+# first clock. The tie cells and buffers that served the port go.
 proc reconnect_scan_out {chain net} {
-    set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+    set block [ord::get_db_block]
+    set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     $port disconnect
-    $port connect $net
+
+    set name "scan_out_gate_$chain"
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_gate_master] $name]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [$block findNet scan_en]
+    set gate_out [odb::dbNet_create $block "${name}_out"]
+    [$gate findITerm X] connect $gate_out
+    $port connect $gate_out
+    set box  [$port getBBox]
+    set core [$block getCoreArea]
+    $gate setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 5000)}] \
+                      [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 5000)}]
+    $gate setPlacementStatus PLACED
     remove_unloaded $old
 }
 

@@ -58,6 +58,10 @@ def trace_chain(graph, chain, limit):
             raise ValueError(f"chain {chain} breaks at {where}: its scan data comes from {kind} {name}")
         inst, pin = name
         cell = graph.master(inst)
+        if inst.startswith("scan_out_gate_") and pin in cell.outputs:
+            net = graph.pin_net(inst, "A")
+            where = f"{inst}.A"
+            continue
         if inst in seen or len(stages) > limit:
             raise ValueError(f"chain {chain} closes a loop at {inst}")
         seen.add(inst)

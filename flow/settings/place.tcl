@@ -9,3 +9,4 @@ set pl_macro_halo        6.0      ;# as the floorplan's row cut around macros, u
 set scan_core_chains     7
 set scan_ring_chain      7
 set scan_lockup_master   sky130_fd_sc_hd__dlxtn_1
+set scan_gate_master     sky130_fd_sc_hd__and2_2
