@@ -21,6 +21,10 @@ global_placement -density $pl_density -skip_io
 scan_stitch clk ring_clk $scan_core_chains $scan_ring_chain $scan_lockup_master
 global_connect
 
+# Port buffers
+buffer_ports -inputs -outputs
+global_connect
+
 # Read capture registers go beside their data pins and stay there.
 set captures [place_capture_flops $sram_master $pl_macro_halo]
 detailed_placement

@@ -24,10 +24,13 @@ global_route -congestion_report_file [file join $build_dir reports congestion.rp
 estimate_parasitics -global_routing
 report_stage global_route
 
+# Slew is repaired again after hold repair, whose buffers sit on long nets
+# and slowed their own inputs past the limit at the slow corner.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $rt_slew_margin -cap_margin $rt_slew_margin
 repair_timing -setup -setup_margin $rt_setup_margin
 repair_timing -hold  -hold_margin  $rt_hold_margin
+repair_design -slew_margin $rt_slew_margin -cap_margin $rt_slew_margin
 detailed_placement
 global_route -end_incremental
 
