@@ -156,7 +156,7 @@ place_pin -pin_name clk -layer $fp_pin_ver_layer -location [list $centre_x 0] \
     -pin_size {0.28 2.0} -force_to_die_boundary
 
 proc edge_range {edge from to} { format "%s:%.2f-%.2f" $edge $from $to }
-set half 400.0
+set half 390.0     ;# inside the 400 um that the floorplan check allows
 set_io_pin_constraint -pin_names [concat rst_n [get_ports {samp_*}]] \
     -region [edge_range bottom [expr {$centre_x - $half}] [expr {$centre_x + $half}]]
 set_io_pin_constraint -pin_names [get_ports {cmp_*}] \

@@ -199,7 +199,8 @@ def main():
             if inst != "PIN":
                 loads[net].append((inst, pin))
     # Each scan input is traced back through the buffers and inverters that
-    # repair put in to the flop, latch or port that feeds it.
+    # repair put in to the flop, latch or port that feeds it. A scan_out
+    # port is also traced through its scan_en gate.
     passing = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|inv|clkinv|bufinv)_")
 
     def source_of(net):
@@ -212,6 +213,9 @@ def main():
             if driver is None:
                 return None, inversions
             master = design.components[driver]["master"]
+            if driver.startswith("scan_out_gate_"):
+                net = design.pin_net.get((driver, "A"))
+                continue
             if not passing.search(master):
                 return (driver, "Q"), inversions
             if "inv" in master:
