@@ -7,7 +7,7 @@ set cts_trunk_master     sky130_fd_sc_hd__clkinv_16
 set cts_forward_master   sky130_fd_sc_hd__clkbuf_8
 set cts_trunk_spacing    800.0    ;# um between trunk inverters
 set cts_gap_offset       30.0     ;# band taps' route past the macro edge, um
-set cts_direct_sinks     48       ;# a tap drives at most this many sinks itself
+set cts_direct_sinks     16       ;# a tap drives at most this many sinks itself
 set cts_cluster_size     30
 set cts_cluster_diameter 200.0
 set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
