@@ -43,7 +43,10 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # Build and report
 # ----------------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Inner stages guide the equivalence checker and leave the netlist as it is.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)]} { set stages [list -stages $::env(SYNTH_STAGES)] }
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 write_netlist -flat $::env(SYNTH_NETLIST)
 
 report_results
