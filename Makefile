@@ -14,6 +14,7 @@ STAMPS       := $(BUILD)/stamps
 include tools/tools.mk
 -include tools/ihp.mk
 -include tools/checks.mk
+include tools/equiv.mk
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -200,3 +201,43 @@ signoff: final views picture
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_OUT      := build/ci
+CI_THREADS  ?= 4
+CI_STEPS    := ci-function ci-flow equiv-place ci-early ci-unit ci-pivot ci-ring ci-ihp
+
+.PHONY: ci ci-function ci-early ci-unit ci-pivot ci-ring ci-ihp
+
+# Stops at the first failing step. CI reads the last line.
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory THREADS=$(CI_THREADS) $$step && result=PASS || result=FAIL; \
+	    echo "$$result  $$step  $$(( $$(date +%s) - start )) s"; \
+	    if [ $$result = FAIL ]; then echo "$$passed passed, 1 failed"; exit 1; fi; \
+	    passed=$$((passed + 1)); \
+	done; \
+	echo "$$passed passed, 0 failed"
+
+ci-function:
+	signoff run signoff/cce.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
+
+ci-early: $(BUILD)/place.odb
+	signoff run signoff/cce.toml --early $(BUILD)/place.def -j $(CI_THREADS) --out $(CI_OUT)/early
+
+ci-unit:
+	tb/unit/run.sh
+
+ci-pivot:
+	tb/unit/run_pivot.sh
+
+ci-ring:
+	tools/sim_ring_unit.sh
+
+ci-ihp: ihp-synth
+	signoff run signoff/cce_ihp.toml --only design,bench,size -j $(CI_THREADS) --out $(CI_OUT)/ihp
