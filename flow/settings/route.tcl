@@ -3,7 +3,7 @@
 # ============================================================================
 
 set rt_adjustment        {met1 0.15 met2 0.15 met3 0.05 met4 0.05}
-set rt_setup_margin      0.05
+set rt_setup_margin      0.30     ;# ns, the gap to sign-off extraction at ss
 set rt_hold_margin       0.10
 set rt_slew_margin       20       ;# % below the slew and capacitance limits
 set rt_diode_master      sky130_fd_sc_hd__diode_2
