@@ -5,10 +5,14 @@
 include = "signoff/cce.limits.toml"
 design  = "design.json"
 
+# Layout folder; a frozen copy can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -28,13 +32,13 @@ sdc  = ["constraints/cce_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "$flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [macro.lib]
-slow    = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
-typical = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
-fast    = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+slow    = "$flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+typical = "$flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+fast    = "$flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
