@@ -176,7 +176,8 @@ lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
 utl::report "Clock tree: leaf trees on [llength $leaf_nets] nets"
 
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

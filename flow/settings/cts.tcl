@@ -10,6 +10,8 @@ set cts_gap_offset       30.0     ;# band taps' route past the macro edge, um
 set cts_direct_sinks     16       ;# a tap drives at most this many sinks itself
 set cts_cluster_size     30
 set cts_cluster_diameter 200.0
+set cts_max_sink_slew    0.18     ;# ns at ss, about 0.12 ns at tt
+set cts_max_skew         0.10     ;# ns within each leaf tree
 set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_balance_tolerance 0.12    ;# ns between group means
 set cts_balance_rounds   6
