@@ -67,3 +67,19 @@ cell and macro area from the layout tool's report, without fill.
      - 959 tracks over reserve, none over capacity
      - 0
      - 2,959,317
+   * - 08 RTL of 49,203 cells, forwarding, scan gates, port buffers
+     - GDS
+     - -19.304 (scan_en to scan_out[7], flow analysis only)
+     - -26.451
+     - +0.123
+     - 362 congested edges in the report, none left at detailed route
+     - 0
+     - 2,952,397
+   * - 08 leaf trees bounded in slew and skew
+     - GDS
+     - -19.798 (scan_en to scan_out[7], flow analysis only)
+     - -33.100
+     - +0.138
+     - 352 congested edges in the report, none left at detailed route
+     - 0
+     - 2,959,952
