@@ -900,6 +900,37 @@ module cce_seq
         end
     end
 
+    // The second index of a chain operation and the factor words of both
+    // products are registered as the chain index is loaded, to keep the
+    // factor address arithmetic off the read path.
+    logic             ce_k_load_en;
+    logic [4:0]       ce_k_load;
+    logic [4:0]       ce_k_second;
+    logic [1:0][1:0]  ce_factor_bank;
+    logic [1:0][8:0]  ce_factor_word;
+
+    assign ce_k_load_en = ce_go && (ce_slot == 3'd4) && (ce_kind != CE_FINAL);
+    assign ce_k_load    = (ce_kind == CE_START) ? ce_k_first : ce_k_next;
+
+    always_ff @(posedge clk) begin
+        if (ce_k_load_en) begin
+            logic [4:0] second;
+            second      = (ce_mode == CE_BACK) ? ce_k_load - 5'd1 : ce_k_load + 5'd1;
+            ce_k_second <= second;
+            if (ce_mode == CE_BACK) begin
+                ce_factor_bank[0] <= ce_row[1:0];
+                ce_factor_bank[1] <= ce_row[1:0];
+                ce_factor_word[0] <= base_l(ce_row) + 9'(ce_k_load - ce_row);
+                ce_factor_word[1] <= base_l(ce_row) + 9'(second - ce_row);
+            end else begin
+                ce_factor_bank[0] <= ce_k_load[1:0];
+                ce_factor_bank[1] <= second[1:0];
+                ce_factor_word[0] <= base_l(ce_k_load) + 9'(ce_row - ce_k_load);
+                ce_factor_word[1] <= base_l(second) + 9'(ce_row - second);
+            end
+        end
+    end
+
     // Frame contents
     always_comb begin
         logic [2:0] sel_lane [2];
@@ -907,13 +938,14 @@ module cce_seq
         logic [4:0] kk;
         logic       product;
         logic       pair;
+        logic       second;
         ce_issue   = '0;
         sel_lane   = '{3'd0, 3'd0};
         sel_shared = 3'd0;
         pair       = ce_slot[1];
         product    = ce_slot[0];
-        kk         = (ce_kind == CE_CHAIN && product && ce_two)
-                   ? ((ce_mode == CE_BACK) ? ce_k - 5'd1 : ce_k + 5'd1) : ce_k;
+        second     = (ce_kind == CE_CHAIN) && product && ce_two;
+        kk         = second ? ce_k_second : ce_k;
         if (ce_go && ce_slot != 3'd4 && (product || (ce_kind == CE_CHAIN && ce_two))) begin
             for (int l = 0; l < 2; l++) begin
                 logic [1:0] chain;
@@ -1016,13 +1048,8 @@ module cce_seq
 
             // Factor element or reciprocal shared by both lanes
             if (ce_kind == CE_CHAIN) begin
-                if (ce_mode == CE_BACK) begin
-                    sel_shared = read_sel(ce_issue, ce_row[1:0]);
-                    ce_issue   = add_read(ce_issue, ce_row[1:0], base_l(ce_row) + 9'(kk - ce_row));
-                end else begin
-                    sel_shared = read_sel(ce_issue, kk[1:0]);
-                    ce_issue   = add_read(ce_issue, kk[1:0], base_l(kk) + 9'(ce_row - kk));
-                end
+                sel_shared = read_sel(ce_issue, ce_factor_bank[second]);
+                ce_issue   = add_read(ce_issue, ce_factor_bank[second], ce_factor_word[second]);
             end else if (ce_kind == CE_FINAL) begin
                 sel_shared = read_sel(ce_issue, ce_row[1:0]);
                 ce_issue = add_read(ce_issue, ce_row[1:0], 9'(RECIP_BASE) + 9'(ce_row[4:2]));
