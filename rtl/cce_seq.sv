@@ -931,6 +931,22 @@ module cce_seq
         end
     end
 
+    // Column bases of the row, registered as the row loads
+    logic       ce_row_load_en;
+    logic [4:0] ce_row_load;
+    logic [8:0] ce_row_base_u;
+    logic [8:0] ce_row_base_z;
+
+    assign ce_row_load_en = ce_start || (ce_go && ce_slot == 3'd4 && ce_kind == CE_FINAL);
+    assign ce_row_load    = (ce_start || ce_row_last) ? ce_row_first : ce_row_next;
+
+    always_ff @(posedge clk) begin
+        if (ce_row_load_en) begin
+            ce_row_base_u <= base_u(ce_row_load);
+            ce_row_base_z <= base_z(ce_row_load);
+        end
+    end
+
     // Frame contents
     always_comb begin
         logic [2:0] sel_lane [2];
@@ -974,12 +990,12 @@ module cce_seq
                                 read_word = base_u(column) + 9'(ce_row);
                             end else begin
                                 read_bank = ce_row[1:0];
-                                read_word = base_u(ce_row) + 9'(column);
+                                read_word = ce_row_base_u + 9'(column);
                             end
                         end
                         CE_W: begin
                             read_bank = ce_row[1:0];
-                            read_word = base_z(ce_row) + 9'(column - ce_row);
+                            read_word = ce_row_base_z + 9'(column - ce_row);
                         end
                         default: begin
                             read_bank = out_index[{ce_group, chain}][1:0];
@@ -1076,6 +1092,9 @@ module cce_seq
     logic [4:0]         wh_extra;
     logic               wh_sat;
     logic signed [36:0] wh_trace;
+    logic [18:0]        wh_trace_low;
+    logic [17:0]        wh_trace_high;
+    logic               wh_carry;
     logic [5:0]         wh_length;
     logic [4:0]         wh_step;
     logic [4:0]         wh_room;
@@ -1092,6 +1111,8 @@ module cce_seq
     always_ff @(posedge clk) begin
         wh_diag_sum <= wh_diag[0] + wh_diag[1];
     end
+
+    assign wh_trace = {wh_trace_high, wh_trace_low};
 
     // Bit length of a trace at or above 2^30, which is below 2^37
     always_comb begin
@@ -1119,7 +1140,9 @@ module cce_seq
             wh_scale_z <= 5'd0;
             wh_extra   <= 5'd0;
             wh_sat     <= 1'b0;
-            wh_trace   <= '0;
+            wh_trace_low  <= '0;
+            wh_trace_high <= '0;
+            wh_carry      <= 1'b0;
         end else if (phase != PH_WHITEN || stopping) begin
             wh_state   <= WH_Z_START;
             wh_scale_z <= 5'd0;
@@ -1127,8 +1150,13 @@ module cce_seq
         end else begin
             if (|(res_valid[1:0] & res_sat[1:0]))
                 wh_sat <= 1'b1;
-            if (wh_state == WH_W_RUN)
-                wh_trace <= wh_trace + wh_diag_sum;
+            // The sum is taken in two halves, the upper half a cycle behind
+            // with the carry of the lower one; it settles long before the
+            // pass ends.
+            if (wh_state == WH_W_RUN) begin
+                {wh_carry, wh_trace_low} <= 20'(wh_trace_low) + 20'(wh_diag_sum[18:0]);
+                wh_trace_high <= wh_trace_high + wh_diag_sum[36:19] + 18'(wh_carry);
+            end
             case (wh_state)
                 WH_Z_START: begin
                     wh_state <= WH_Z_RUN;
@@ -1147,7 +1175,9 @@ module cce_seq
                 WH_W_START: begin
                     wh_state <= WH_W_RUN;
                     wh_sat   <= 1'b0;
-                    wh_trace <= '0;
+                    wh_trace_low  <= '0;
+                    wh_trace_high <= '0;
+                    wh_carry      <= 1'b0;
                 end
                 WH_W_RUN: begin
                     if (!ce_run && !ce_start && quiet) begin
