@@ -1098,19 +1098,24 @@ module cce_seq
     logic [5:0]         wh_length;
     logic [4:0]         wh_step;
     logic [4:0]         wh_room;
-    logic signed [1:0][36:0] wh_diag;
 
-    // Diagonal results of a W pass, flagged in their tag, are summed one
-    // cycle after they leave the lanes.
+    // Diagonal results of a W pass are flagged in their tag and taken one
+    // cycle after they leave the lanes. Lane 0 holds the chains of columns
+    // 4g and 4g+1 and lane 1 those of 4g+2 and 4g+3, whose diagonals lie on
+    // different rows, so the two lanes never give one in the same cycle.
     logic signed [36:0] wh_diag_sum;
 
-    for (genvar l = 0; l < 2; l++) begin : g_diag
-        assign wh_diag[l] = (res_valid[l] && res_tag[l][14]) ? 37'(signed'(res_data[l][31:0])) : 37'sd0;
+    always_ff @(posedge clk) begin
+        if (res_valid[0] && res_tag[0][14])
+            wh_diag_sum <= 37'(signed'(res_data[0][31:0]));
+        else if (res_valid[1] && res_tag[1][14])
+            wh_diag_sum <= 37'(signed'(res_data[1][31:0]));
+        else
+            wh_diag_sum <= 37'sd0;
     end
 
-    always_ff @(posedge clk) begin
-        wh_diag_sum <= wh_diag[0] + wh_diag[1];
-    end
+    a_one_diagonal : assert property (@(posedge clk) disable iff (!rst_n)
+        !(phase == PH_WHITEN && res_valid[0] && res_tag[0][14] && res_valid[1] && res_tag[1][14]));
 
     assign wh_trace = {wh_trace_high, wh_trace_low};
 

@@ -166,7 +166,8 @@ module cce_seq_tb #(
             return;
         end
         while (!$feof(fd)) begin
-            void'($fgets(text, fd));
+            if ($fgets(text, fd) == 0)
+                break;
             if (text.len() < 3 || text.substr(0, 1) == "//")
                 continue;
             if ($sscanf(text, "%s %d", name, value) == 2)
@@ -185,7 +186,8 @@ module cce_seq_tb #(
             return;
         end
         while (!$feof(fd)) begin
-            void'($fgets(text, fd));
+            if ($fgets(text, fd) == 0)
+                break;
             if (text.len() < 2 || text.substr(0, 1) == "//")
                 continue;
             if ($sscanf(text, "%h", value) == 1)
@@ -212,7 +214,8 @@ module cce_seq_tb #(
         bad   = 0;
         count = 0;
         while (!$feof(fd)) begin
-            void'($fgets(text, fd));
+            if ($fgets(text, fd) == 0)
+                break;
             if ($sscanf(text, "%h %h %h %h", bank, macro, word, value) != 4)
                 continue;
             count++;
@@ -524,6 +527,11 @@ module cce_seq_tb #(
         check_status("rotations",   dut.u_seq.status.rotations);
         check_status("sat_accum",   dut.u_seq.status.sat_accum);
         check_status("sat_other",   dut.u_seq.status.sat_other);
+        ring_read(8'h00, value);
+        if (value != 32'h0cce_0001) begin
+            errors++;
+            $display("ERROR ID register read as %h", value);
+        end
         ring_read(8'h02, value);
         $display("STATUS register %h", value);
         if (noise_end > noise_start)
