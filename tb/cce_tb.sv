@@ -712,6 +712,21 @@ module cce_tb;
         reg_expect(REG_NOISE_COUNT, 32'h0000_1234);
     endtask
 
+    // Answer codes with the ring clock drifting against clk. The two clocks
+    // are asynchronous, but the nominal periods are an exact 4:1 ratio, so
+    // without the drift every answer crosses at one fixed phase.
+    task automatic test_answer_drift();
+        ring_period = RING_PERIOD_NS + 0.3;
+        for (int n = 0; n < 16; n++) begin
+            reg_expect(REG_ID, ID_VALUE);
+            read_refused(8'h07);
+            reg_write(REG_THRESHOLD, 32'(n), ST_OK);
+            reg_write(REG_STATUS, 32'h1, ST_REFUSED);
+        end
+        reg_expect(REG_THRESHOLD, 32'd15);
+        ring_period = RING_PERIOD_NS;
+    endtask
+
     // ------------------------------------------------------------------------
     // Resets across a register access
     // ------------------------------------------------------------------------
@@ -1718,6 +1733,7 @@ module cce_tb;
 
     task automatic test_errors();
         test_registers();
+        test_answer_drift();
         test_start_checks();
         run_case_list("few_noise");
         test_busy_requests();
