@@ -225,7 +225,7 @@ ci:
 	echo "$$passed passed, 0 failed"
 
 ci-function:
-	signoff run signoff/cce.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
+	signoff run signoff/cce.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
 
 ci-early: $(BUILD)/place.odb
 	signoff run signoff/cce.toml --early $(BUILD)/place.def -j $(CI_THREADS) --out $(CI_OUT)/early
