@@ -121,8 +121,8 @@ with its outcome.
      - high
      - A pivot that is zero or negative, or at or below its limit, aborts
        the job with the pivot error.
-     - directed runs with a zero diagonal and with a limit that rounds to
-       zero
+     - model cases quiet_coil and limit_zero in the testbench's pivots
+       run, which passes
    * - S2
      - After an abort, calibration vectors still held by the ingest, or
        still offered by the receiver, would count as the next job's first
@@ -131,8 +131,8 @@ with its outcome.
      - While no job runs the link is ready and samples are discarded. The
        store is cleared at start and on abort, and a job counts only
        vectors whose first beat arrives after its start.
-     - testbench offers samples between jobs and after an abort, and the
-       next job's result must equal the model's
+     - testbench aborts run offers samples after every abort, and the
+       next job's result equals the model's (passes)
    * - S3
      - Strongly correlated coils make W close to g g^H. Jacobi gathers the
        whole trace in one diagonal element, which can pass 2^31 - 1 while
@@ -141,7 +141,8 @@ with its outcome.
      - high
      - The block chooses a power-of-two scale of C so that Z and the trace
        of W fit in 32 bits, and reports it in STATUS.
-     - model case that overflows without the scale; testbench run of it
+     - model case correlated (saturates without the scale, scale 5 with
+       it) in the testbench's resets run, which passes
    * - S4
      - Macro read data becomes invalid after the next rising edge, at which
        the capture register loads. Clock skew of up to 0.6 ns lets the
@@ -151,4 +152,6 @@ with its outcome.
      - A flow check at every corner holds the capture register's clock
        lag plus its hold time below the macro's output hold after the
        rising edge, and the clock tree is built to meet it.
-     - flow check on the final layout, run by make signoff
+     - flow check on the final layout, run by make signoff; passes at
+       every corner, worst margin 0.40 ns at ss, against the model's
+       1.0 ns output hold, which the kit calls arbitrary (estimate)
