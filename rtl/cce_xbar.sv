@@ -178,10 +178,10 @@ module cce_xbar
     // Write-back
     // ------------------------------------------------------------------------
 
-    // Tag: 15 output or packed vector, 14 checked, 13 late, 12:11 macro
-    // mask, 10:9 bank, 8:0 word. A result tagged late is held one cycle
-    // here, so the second result of a rotated pair reaches its bank one
-    // cycle after the first.
+    // Tag: 15 output word or packed vector, 14 rotation element (checked)
+    // or flag, 13 late, 12:11 macro mask, 10:9 bank, 8:0 word. A result
+    // tagged late is held one cycle here, so the second result of a rotated
+    // pair reaches its bank one cycle after the first.
     logic [LANES-1:0]        late_valid;
     lane_tag_t [LANES-1:0]   late_tag;
     logic [LANES-1:0][63:0]  late_data;
