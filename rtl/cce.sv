@@ -113,7 +113,6 @@ module cce
     // ------------------------------------------------------------------------
 
     logic                   pivot_gate;
-    logic [4:0]             out_shift;
 
     logic                   take;
     logic                   ingest_clear;
@@ -197,7 +196,6 @@ module cce
         .abort         (abort),
         .resume        (resume),
         .status        (status),
-        .out_shift     (out_shift),
         .mem_req       (mem_req),
         .mem_addr      (mem_addr),
         .mem_ack       (mem_ack),

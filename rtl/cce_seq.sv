@@ -16,7 +16,6 @@ module cce_seq
     input  logic                     abort,
     input  logic                     resume,
     output status_t                  status,
-    output logic [4:0]               out_shift,
     input  logic                     mem_req,
     input  logic [11:0]              mem_addr,
     output logic                     mem_ack,
@@ -1603,6 +1602,7 @@ module cce_seq
     logic [4:0]  os_c;
     logic        os_measure;
     logic [31:0] os_peak;
+    logic [4:0]  out_shift;
     logic [31:0] os_part;
     logic [31:0] os_part_q;
     logic [5:0]  os_length;
