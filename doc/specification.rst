@@ -236,8 +236,8 @@ same address, except for V and the reciprocal table.
      - V (r,j)
      - 5.5
      - 5.7
-   * - X(c) of rank k
-     - word 448 + 8 (k mod 2) + c div 4 of bank c mod 4
+   * - X(c) of chain n
+     - word 448 + 8 n + c div 4 of bank (c + 2 (n div 2)) mod 4
      - 5.7
      - 5.7
 
