@@ -2,7 +2,7 @@
 09 Second whole sign-off, with --record
 ======================================
 
-The layout of commit f4b3966 (RTL of commit d7d8cf7, 51,091 cells after
+The layout of commit f4b3966 (RTL of commit d7d8cf7, 49,195 cells after
 synthesis) was copied to a frozen folder and judged whole with
 ``signoff run signoff/cce.toml -D flow=build/frozen --record`` at commit
 cb673ea, while the flow went on. Against run 07 the bench, gatesim,
@@ -47,6 +47,11 @@ the layout:
      - open; bounded leaf trees (run 08) cleared it on a later layout but
        moved the slow-corner insertion from 4.18 to 4.58 ns and left one
        setup path 25 ps short, so that layout was not judged whole
+
+DRC found no marker (68 minutes) and the goals passed (vector 264 cycles,
+rotation 128). The run's last line::
+
+   SIGNOFF FAIL cce (not signed off): 25 passed; failed: mutants, crossings, ir, clocks
 
 The flow's own checks on the same layout: floorplan and scan targets pass,
 the SRAM read hold at the capturing edge passes at every corner (worst

@@ -83,3 +83,22 @@ cell and macro area from the layout tool's report, without fill.
      - 352 congested edges in the report, none left at detailed route
      - 0
      - 2,959,952
+   * - 07 first whole sign-off (layout of 00:15)
+     - sign-off
+     - +0.776 (sign-off, all modes and corners)
+     - 0.000
+     - +0.097
+     - none left at detailed route
+     - 0 (KLayout deck)
+     - cells 629,860 (sign-off figure, macros apart)
+   * - 09 second whole sign-off (layout of f4b3966)
+     - sign-off
+     - +0.855 (sign-off, all modes and corners)
+     - 0.000
+     - +0.120
+     - none left at detailed route
+     - 0 (KLayout deck)
+     - cells 626,247 (sign-off figure, macros apart)
+
+Records 07 and 09 are whole sign-off runs; their slack is sign-off's, with
+extracted parasitics at every mode and corner.
