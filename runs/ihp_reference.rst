@@ -127,3 +127,16 @@ between the two clocks are therefore not covered by it.
   committed when this was run.
 - Not run for the reference: gate-level simulation, the sign-off
   comparison of the netlist with the RTL, structure and crossing checks.
+
+4. Rerun on the RTL of the sky130 layout
+=======================================
+
+``make ihp-synth ihp-equiv`` was run again on the RTL of commit d7d8cf7,
+the RTL of the sky130 layout of whole sign-off run 09. The netlist has
+68,603 cells (8,566 registers) and 2,186,799 um2. Its worst slack as mapped
+is -1.324 ns (total -170.9 ns), now in the pivot unit's scale accumulator,
+and the synthesis layout estimate meets 8.333 ns with 0.29 ns to spare.
+The equivalence checker again proved the netlist equal to the RTL (exit 0),
+under the same settings as above. Beside it, sky130 has 49,195 cells and
+626,247 um2 of standard cells with a signed-off setup slack of +0.855 ns at
+12.5 ns (run 09).
