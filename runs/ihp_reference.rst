@@ -129,7 +129,7 @@ between the two clocks are therefore not covered by it.
   comparison of the netlist with the RTL, structure and crossing checks.
 
 4. Rerun on the RTL of the sky130 layout
-=======================================
+========================================
 
 ``make ihp-synth ihp-equiv`` was run again on the RTL of commit d7d8cf7,
 the RTL of the sky130 layout of whole sign-off run 09. The netlist has
