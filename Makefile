@@ -15,6 +15,7 @@ include tools/tools.mk
 -include tools/ihp.mk
 -include tools/checks.mk
 include tools/equiv.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Kit
