@@ -965,6 +965,7 @@ module cce_seq
             for (int l = 0; l < 2; l++) begin
                 logic [1:0] chain;
                 logic [4:0] column;
+                logic [3:0] rank;
                 logic       active;
                 logic [1:0] read_bank;
                 logic [8:0] read_word;
@@ -972,6 +973,7 @@ module cce_seq
                 logic [8:0] x_word;
                 chain  = {l[0], pair};
                 column = {ce_group[2:0], chain};
+                rank   = {ce_group[1:0], chain};
                 x_bank = 2'(ce_row) + {l[0], 1'b0};
                 x_word = 9'(ZTMP_BASE) + {4'd0, chain, 3'd0} + 9'(ce_row[4:2]);
                 case (ce_mode)
@@ -997,8 +999,8 @@ module cce_seq
                             read_word = ce_row_base_z + 9'(column - ce_row);
                         end
                         default: begin
-                            read_bank = out_index[{ce_group, chain}][1:0];
-                            read_word = 9'(V_BASE) + {2'd0, out_index[{ce_group, chain}][4:2], ce_row[3:0]};
+                            read_bank = out_index[rank][1:0];
+                            read_word = 9'(V_BASE) + {2'd0, out_index[rank][4:2], ce_row[3:0]};
                         end
                     endcase
                 end else if (ce_kind == CE_CHAIN) begin
@@ -1073,6 +1075,11 @@ module cce_seq
                 ce_issue.slot[l].b_sel = sel_shared;
         end
     end
+
+    // Back substitution runs over ranks, at most 16, so its group never
+    // passes 3 and the rank index above drops the group's top bit.
+    a_rank_range : assert property (@(posedge clk) disable iff (!rst_n)
+        !(ce_go && ce_mode == CE_BACK && ce_kind == CE_START && ce_group[2]));
 
     // ------------------------------------------------------------------------
     // Whitening with scale selection
@@ -1597,7 +1604,7 @@ module cce_seq
     logic [3:0]  os_rank;
     logic [5:0]  os_count;
     logic [4:0]  os_arrive;
-    logic [2:0]  os_group;
+    logic [1:0]  os_group;
     logic [1:0]  os_chain;
     logic [4:0]  os_c;
     logic        os_measure;
@@ -1615,8 +1622,8 @@ module cce_seq
 
     assign os_measure   = (os_state == OS_MEASURE_START) || (os_state == OS_MEASURE);
     assign os_word_go   = (os_state == OS_WORDS) && (space != 5'd0) && !stopping;
-    assign os_word_last = ({os_group, os_chain} == 5'(cfg.k - 5'd1)) && (os_c == 5'd31);
-    assign os_chain_end = (os_chain == 2'd3) || ({os_group, os_chain} == 5'(cfg.k - 5'd1));
+    assign os_word_last = ({os_group, os_chain} == 4'(cfg.k - 5'd1)) && (os_c == 5'd31);
+    assign os_chain_end = (os_chain == 2'd3) || ({os_group, os_chain} == 4'(cfg.k - 5'd1));
 
     // Largest part magnitude among this cycle's results of X
     always_comb begin
@@ -1652,7 +1659,7 @@ module cce_seq
             os_rank       <= 4'd0;
             os_count      <= 6'd0;
             os_arrive     <= 5'd0;
-            os_group      <= 3'd0;
+            os_group      <= 2'd0;
             os_chain      <= 2'd0;
             os_c          <= 5'd0;
             os_peak       <= 32'd0;
@@ -1664,7 +1671,7 @@ module cce_seq
             os_rank   <= 4'd0;
             os_count  <= 6'd0;
             os_arrive <= 5'd0;
-            os_group  <= 3'd0;
+            os_group  <= 2'd0;
             os_peak   <= 32'd0;
             if (start && !busy)
                 out_shift <= 5'd0;
@@ -1694,7 +1701,7 @@ module cce_seq
                         os_word_shift <= (os_length > 6'd18) ? 5'd16
                                        : (os_length > 6'd2) ? 5'(os_length - 6'd2) : 5'd0;
                         os_state      <= OS_PASS_START;
-                        os_group      <= 3'd0;
+                        os_group      <= 2'd0;
                     end
                 end
                 OS_PASS_START: begin
@@ -1717,7 +1724,7 @@ module cce_seq
                                     os_state <= OS_WAIT;
                                 end else begin
                                     os_state <= OS_PASS_START;
-                                    os_group <= os_group + 3'd1;
+                                    os_group <= os_group + 2'd1;
                                 end
                             end
                         end
@@ -1784,8 +1791,8 @@ module cce_seq
         ce_start       = 1'b0;
         ce_mode        = CE_BACK;
         ce_shift       = os_measure ? 5'd22 : 5'd10 + os_x_shift;
-        ce_first_group = os_group;
-        ce_last_group  = os_measure ? 3'((cfg.k - 5'd1) >> 2) : os_group;
+        ce_first_group = {1'b0, os_group};
+        ce_last_group  = {1'b0, os_measure ? 2'((cfg.k - 5'd1) >> 2) : os_group};
         if (phase == PH_WHITEN) begin
             ce_first_group = 3'd0;
             ce_last_group  = 3'd7;
