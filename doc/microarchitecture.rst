@@ -25,7 +25,7 @@ stand in ``rtl/sky130/`` and ``rtl/ihp/`` and have the same ports in both.
      - content
    * - ``cce``
      - clk, ring_clk
-     - top level, parameter ``LANES`` (2 or 3)
+     - top level, parameter ``LANES`` (2 only)
    * - ``cce_pkg``
      - none
      - widths, lane command, tags, phase and error codes
@@ -376,6 +376,12 @@ goes from the lane's output register straight to the same lane's addend or
 A operand, five cycles after the product that made it, so no partial sum
 is stored. Each chain works on one column of a group of four (one column
 in each bank) or on one rank of a group of four ranks.
+
+The rotation schedule and the chains are written for two lanes, which is
+why ``LANES`` is refused at elaboration for any other value. Back
+substitution has at most 16 ranks in four groups, so the sequencer indexes
+the rank table with the low two bits of the group and asserts that the top
+bit is clear.
 
 8. Register interface between the clock domains
 ===============================================

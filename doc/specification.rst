@@ -143,6 +143,17 @@ product of the same sum must not be conjugated (Jacobi, p < k < q). It
 differs from an exact conjugate by one unit of 2^8 in the imaginary part,
 which is below the floor of ``ELEM8`` and costs only inverters.
 
+3.3 Lane count
+--------------
+
+The block has two lanes, and this specification admits no other count.
+Every schedule of the sequencer is built for one lane pair per bank pair:
+the two results of a rotation pair come from lanes 0 and 1, and the four
+chains of whitening and back substitution run two on each lane. A third
+lane would be given no operation and would be removed by synthesis. The
+top-level parameter ``LANES`` therefore accepts the value 2 alone, and any
+other value stops elaboration with a message that names it.
+
 4. Job
 ======
 

@@ -98,6 +98,19 @@ module cce_seq
 );
 
     // ------------------------------------------------------------------------
+    // Lane count
+    // ------------------------------------------------------------------------
+
+    // Every schedule issues to one lane pair per bank pair. A third lane would
+    // elaborate, stay idle and be removed by synthesis, so it is refused. The
+    // instance of a module that does not exist stops Verilator, which reports
+    // an elaboration $fatal only as a warning under -Wno-fatal.
+    if (LANES != 2) begin : g_lanes_check
+        $fatal(1, "cce: LANES = %0d is not supported, the schedules are built for two lanes only", LANES);
+        cce_lanes_must_be_two u_refused ();
+    end
+
+    // ------------------------------------------------------------------------
     // Codes and word addresses
     // ------------------------------------------------------------------------
 
