@@ -3,7 +3,7 @@
 # ============================================================================
 
 HANDOFF            ?= build/handoff
-HANDOFF_WORK       ?= build/h3-handoff
+HANDOFF_WORK       ?= build/h3-work-$(notdir $(HANDOFF))
 HANDOFF_THREADS    ?= 2
 HANDOFF_TOLERANCE  ?= 0.020
 HANDOFF_SIGNOFF    ?= build/signoff/cce
@@ -17,7 +17,7 @@ HANDOFF_IHP_NETLIST ?= build/ihp/synth/cce_ihp.v
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
-HANDOFF_CHECK   := $(HANDOFF_WORK)/check-$(notdir $(HANDOFF))
+HANDOFF_CHECK   := $(HANDOFF_WORK)/check
 HANDOFF_ENV     := HANDOFF_DIR=$(HANDOFF) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
 
 .PHONY: handoff handoff-check handoff-check-faults
@@ -27,8 +27,8 @@ HANDOFF_ENV     := HANDOFF_DIR=$(HANDOFF) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
 # ----------------------------------------------------------------------------
 
 # The router's own extraction (build/flow/spef) reads about 5% more wire
-# capacitance than the sign-off's, and its setup slack at ss is 0.35 ns
-# short of the sign-off's. The hand-off therefore carries the sign-off's
+# capacitance than the sign-off's, and setup at ss read from it fell 0.33
+# to 0.35 ns short of the sign-off's figures. The hand-off therefore carries the sign-off's
 # extraction of the same layout; HANDOFF_EXTRACTION=flow takes the
 # router's.
 corner_name_ss := ss_100C_1v60
@@ -52,7 +52,7 @@ HANDOFF_WRAPPERS := $(sort $(wildcard rtl/sky130/*.sv rtl/ihp/*.sv))
 HANDOFF_FILES := $(HANDOFF)/cce.gds $(HANDOFF)/cce.lef $(HANDOFF)/cce.v $(HANDOFF)/cce_lvs.v \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cce_$(corner).lib $(HANDOFF)/cce_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/cce_$(mode).sdc) \
-                 $(HANDOFF)/cce_scan_chains.rpt \
+                 $(HANDOFF)/cce_scan_chains.rpt $(HANDOFF)/cce_scan_chains.json \
                  $(addprefix $(HANDOFF)/,$(HANDOFF_WRAPPERS)) \
                  $(HANDOFF)/ihp/cce_ihp.v $(HANDOFF)/ihp/cce_ihp.sdc
 
@@ -93,10 +93,12 @@ $(HANDOFF)/cce_%.sdc: constraints/cce_%.sdc constraints/cce_common.sdc flow/hand
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) HANDOFF_MODE=$* $(call run_pnr,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
 
-$(HANDOFF)/cce_scan_chains.rpt: $(HANDOFF)/cce.v scripts/scan_chains.py
+$(HANDOFF)/cce_scan_chains.rpt $(HANDOFF)/cce_scan_chains.json &: $(HANDOFF)/cce.v scripts/scan_chains.py
+	mkdir -p $(HANDOFF_WORK)
 	$(PYTHON) scripts/scan_chains.py trace --netlist $< --liberty $(LIB_TT) --out $(HANDOFF_WORK)/scan \
 	    > $(HANDOFF_WORK)/scan.log 2>&1 || { tail -5 $(HANDOFF_WORK)/scan.log; exit 1; }
-	cp $(HANDOFF_WORK)/scan/chains.rpt $@
+	cp $(HANDOFF_WORK)/scan/chains.rpt $(HANDOFF)/cce_scan_chains.rpt
+	cp $(HANDOFF_WORK)/scan/chains.json $(HANDOFF)/cce_scan_chains.json
 
 $(HANDOFF)/rtl/%.sv: rtl/%.sv
 	mkdir -p $(@D)
@@ -142,7 +144,7 @@ handoff-check:
 
 # The read-back must fail on a copy of the folder whose ss SPEF is cut to
 # half its length.
-HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
+HANDOFF_FAULTS := build/h3-faults
 
 handoff-check-faults:
 	rm -rf $(HANDOFF_FAULTS)
@@ -150,7 +152,7 @@ handoff-check-faults:
 	for file in $(HANDOFF)/*; do ln -s $$(readlink -f $$file) $(HANDOFF_FAULTS)/; done
 	rm $(HANDOFF_FAULTS)/cce_ss.spef
 	head -c $$(( $$(stat -c %s $(HANDOFF)/cce_ss.spef) / 2 )) $(HANDOFF)/cce_ss.spef > $(HANDOFF_FAULTS)/cce_ss.spef
-	if $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_FAULTS) > $(HANDOFF_WORK)/faults.log 2>&1; then \
+	if $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_FAULTS) > $(HANDOFF_FAULTS).log 2>&1; then \
 	    echo "FAIL  the read-back passed on a truncated SPEF"; exit 1; fi
-	grep -m1 "syntax error" $(HANDOFF_WORK)/faults.log
+	grep -m1 "syntax error" $(HANDOFF_FAULTS).log
 	@echo "PASS  the read-back failed on the truncated SPEF"

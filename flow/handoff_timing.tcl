@@ -20,3 +20,13 @@ report_parasitic_annotation > $result
 report_worst_slack -max -digits 4 >> $result
 report_worst_slack -min -digits 4 >> $result
 report_tns -digits 4 >> $result
+
+# Forwarded ring clock and ring output data, for the datasheet
+foreach port [get_ports {ring_clk_out ring_out_frame ring_out_data[*]}] {
+    set handle [open $result a]
+    puts $handle "arrival [get_full_name $port]"
+    close $handle
+    sta::redirect_file_append_begin $result
+    report_arrival -digits 4 $port
+    sta::redirect_file_end
+}
