@@ -6,7 +6,7 @@
 # is one, so every IHP path is taken through its real folder.
 IHP_BUILD     := $(shell readlink -f build)/ihp
 IHP_THREADS   ?= 4
-IHP_EFFORT    ?= medium
+IHP_EFFORT    ?= high
 
 IHP_RTL       := rtl/cce_pkg.sv $(filter-out rtl/cce_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                  $(sort $(wildcard rtl/ihp/*.sv))
@@ -16,7 +16,7 @@ IHP_STD_LIB   := $(IHP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 IHP_SRAM_LIB  := $(IHP_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 IHP_NETLIST   := $(IHP_BUILD)/synth/cce_ihp.v
 
-.PHONY: ihp-synth ihp-equiv
+.PHONY: ihp-synth ihp-equiv ihp-sta
 
 # ----------------------------------------------------------------------------
 # Synthesis at 120 MHz, slow_1p08V_125C
@@ -49,3 +49,20 @@ ihp-equiv: $(IHP_NETLIST)
 	sed -e 's|@STDCELL_LIB@|$(IHP_STD_LIB)|' -e 's|@SRAM_LIB@|$(IHP_SRAM_LIB)|' \
 	    tools/ihp_equiv.yaml > $(IHP_BUILD)/equiv/job.yaml
 	cd $(IHP_BUILD)/equiv && eqcheck --config job.yaml
+
+# ----------------------------------------------------------------------------
+# Static timing of the netlist, slow_1p08V_125C, ideal clocks
+# ----------------------------------------------------------------------------
+
+# IHP_WIRE is none (pin loads alone) or a wire load model of the library.
+IHP_WIRE      ?= none
+IHP_STA_OUT   := $(IHP_BUILD)/sta/$(IHP_WIRE)
+
+ihp-sta: $(IHP_NETLIST)
+	rm -rf $(IHP_STA_OUT)
+	mkdir -p $(IHP_STA_OUT)
+	IHP_STA_OUT=$(IHP_STA_OUT) IHP_NETLIST=$(IHP_NETLIST) IHP_SDC=$(IHP_SDC) IHP_WIRE=$(IHP_WIRE) \
+	IHP_STD_LIB=$(IHP_STD_LIB) IHP_SRAM_LIB=$(IHP_SRAM_LIB) \
+	    sta -no_init -no_splash -threads $(IHP_THREADS) -exit scripts/ihp_sta.tcl > $(IHP_STA_OUT)/sta.log 2>&1 \
+	    || { tail -n 30 $(IHP_STA_OUT)/sta.log; exit 1; }
+	cat $(IHP_STA_OUT)/summary.txt

@@ -18,6 +18,15 @@ read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 # ----------------------------------------------------------------------------
+# Wires and layout estimate
+# ----------------------------------------------------------------------------
+
+# No IHP layout follows, so synthesis builds the buffer trees of wide nets
+# and sizes their drivers itself, with the wire values of the IHP platform.
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_layout_estimate -no_port_buffers -figures {pin_trees 4 hand_over 0}
+
+# ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 
