@@ -20,7 +20,7 @@ HANDOFF_MODES   := func shift
 HANDOFF_CHECK   := $(HANDOFF_WORK)/check
 HANDOFF_ENV     := HANDOFF_DIR=$(HANDOFF) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
 
-.PHONY: handoff handoff-check handoff-check-faults
+.PHONY: handoff handoff-check handoff-check-faults handoff-tables
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -156,3 +156,18 @@ handoff-check-faults:
 	    echo "FAIL  the read-back passed on a truncated SPEF"; exit 1; fi
 	grep -m1 "syntax error" $(HANDOFF_FAULTS).log
 	@echo "PASS  the read-back failed on the truncated SPEF"
+
+# ----------------------------------------------------------------------------
+# Datasheet tables
+# ----------------------------------------------------------------------------
+
+# The drop comes from the sign-off run that ran the ir check, which may be
+# an earlier one than the run that judged the timing.
+HANDOFF_IR ?= $(HANDOFF_SIGNOFF)
+
+handoff-tables:
+	$(PYTHON) scripts/pin_map.py --def $(HANDOFF_LAYOUT)/final.def --doc doc/integration.rst
+	$(PYTHON) scripts/handoff_tables.py --doc doc/integration.rst --handoff $(HANDOFF) --check $(HANDOFF_CHECK) \
+	    --def $(HANDOFF_LAYOUT)/final.def --clocks $(HANDOFF_LAYOUT)/reports/clocks.rpt \
+	    --macro-hold $(HANDOFF_LAYOUT)/reports/macro_hold.rpt --signoff $(HANDOFF_SIGNOFF)/report.json \
+	    --ir $(HANDOFF_IR)/report.json --limits signoff/cce.limits.toml

@@ -102,14 +102,16 @@ def write(arguments):
                   if re.search(r"__(diode|fill|decap|tap)", master))
 
     commit = git("rev-parse", "HEAD")
-    sources = ["flow/handoff.mk", "flow", "scripts", "constraints", "rtl/sky130", "rtl/ihp", "tools/tools.mk"]
+    sources = ["flow/handoff.mk", "flow/handoff_views.tcl", "flow/handoff_liberty.tcl", "flow/handoff_sdc.tcl",
+               "flow/handoff_ihp_sdc.tcl", "scripts/handoff_manifest.py", "scripts/scan_chains.py",
+               "scripts/netlist.py", "constraints", "rtl/sky130", "rtl/ihp", "tools/tools.mk"]
     changed = git("status", "--porcelain", "--untracked-files=no", "--", *sources)
 
     width = max(len(row[0]) for row in rows)
     lines = [
         "Chilkat-CCE hand-off",
         "",
-        f"commit      {commit}{'  (uncommitted changes in the flow or sources)' if changed else ''}",
+        f"commit      {commit}{'  (with uncommitted changes to the files it was built from)' if changed else ''}",
         f"layout      {layout_def}  sha256 {layout_sha}",
         f"parasitics  {arguments.extraction} extraction",
         "",
