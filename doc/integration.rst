@@ -1,101 +1,675 @@
-=====================================
-Chilkat-CCE integration notes (sky130)
-=====================================
+==========================================
+Chilkat-CCE integration datasheet (sky130)
+==========================================
 
 1. Block
 ========
 
-``cce`` is a flat hard block for the strip between the receiver bank to
-the south and the reconstruction engine to the north. Its die is a 4:1
-rectangle of about 5,038 x 1,260 um with eight SRAM macros inside. The
-ports, register map and link rules are in ``doc/interface.rst``, the
-function in ``doc/specification.rst``, and the floorplan, power grid and
-clock tree in ``doc/floorplan.rst``.
+``cce`` is a flat hard block on sky130_fd_sc_hd for the strip between the
+receiver bank to the south and the reconstruction engine to the north. Its
+die is a 4:1 rectangle with eight 512 x 32 SRAM macros inside. The core runs
+on ``clk`` at 80 MHz and the register ring node on ``ring_clk`` at 20 MHz,
+asynchronous to ``clk``. Ports, registers and link rules are given in
+*Chilkat-CCE ports and registers*, and the floorplan, grid and clock tree
+in *Chilkat-CCE sky130 floorplan and clocking*.
+
+Every table below marked as written by a script is generated from the
+layout and its reports, and its title names the generator and the layout
+by the first digits of the final DEF's SHA-256. The tables are refreshed
+for a new layout with ``make handoff handoff-check handoff-tables``. The
+block is not signed off. The state of each sign-off check is given in
+*Chilkat-CCE*, section 3.
+
+The outline of the layout is summarized in the table below.
+
+.. begin generated outline
+.. Written by a script; do not edit by hand.
+
+.. table:: Outline (scripts/pin_map.py, final.def 85e19b2e63ec)
+
+   =======================  =====================================================
+   figure                   value
+   =======================  =====================================================
+   die                      5039.24 x 1259.81 um, origin at the south-west corner
+   signal pins, south edge  69
+   signal pins, north edge  35
+   signal pins, west edge   21
+   signal pins, east edge   18
+   =======================  =====================================================
+
+.. end generated outline
 
 2. Hand-off views
 =================
 
-``make all`` builds the layout from the committed sources, and the views
-below come from it. Nothing in the table is committed, because every file
-is rebuilt by ``make``.
+2.1 Files
+---------
 
-.. list-table:: Hand-off views
+``make handoff`` writes the folder ``build/handoff`` from the committed
+sources and the final layout. The folder is never committed. Its
+``manifest.txt`` gives each file with its SHA-256, its generator, the commit
+it was built from and the layout's DEF checksum. The files are listed
+below.
+
+.. begin generated files
+.. Written by a script; do not edit by hand.
+
+.. table:: Hand-off files (scripts/handoff_tables.py, build/handoff/manifest.txt)
+
+   =============================  ===========================================  ===================================================================================
+   file                           content                                      generator
+   =============================  ===========================================  ===================================================================================
+   cce.gds                        layout GDS                                   final stage of the flow (flow/final.tcl, flow/gds.py), copied
+   cce.lef                        abstract                                     flow/handoff_views.tcl (write_abstract_lef)
+   cce.v                          gate netlist                                 flow/handoff_views.tcl (write_verilog -remove_cells)
+   cce_ff.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_ff.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff-flowcheck/parasitics), copied
+   cce_func.sdc                   constraints, resolved on the layout          flow/handoff_sdc.tcl (write_sdc)
+   cce_lvs.v                      netlist with every cell and supply, for LVS  flow/handoff_views.tcl (write_verilog -include_pwr_gnd)
+   cce_scan_chains.json           order of every scan chain, scan_in first     scripts/scan_chains.py trace
+   cce_scan_chains.rpt            scan chains of the gate netlist              scripts/scan_chains.py trace
+   cce_shift.sdc                  constraints, resolved on the layout          flow/handoff_sdc.tcl (write_sdc)
+   cce_ss.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_ss.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff-flowcheck/parasitics), copied
+   cce_tt.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_tt.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff-flowcheck/parasitics), copied
+   ihp/cce_ihp.sdc                IHP reference constraints, resolved          flow/handoff_ihp_sdc.tcl (write_sdc)
+   ihp/cce_ihp.v                  IHP reference netlist                        make ihp-synth (tools/synth_ihp.tcl), copied
+   rtl/ihp/cce_clkgate.sv         kit wrapper                                  committed source, copied
+   rtl/ihp/cce_sram_512x32.sv     kit wrapper                                  committed source, copied
+   rtl/sky130/cce_clkgate.sv      kit wrapper                                  committed source, copied
+   rtl/sky130/cce_sram_512x32.sv  kit wrapper                                  committed source, copied
+   =============================  ===========================================  ===================================================================================
+
+.. end generated files
+
+The gate netlist ``cce.v`` leaves out the fill, decap and tap cells, which
+have no logic function. The antenna diodes stay in it, because they sit on
+signal nets that the SPEF names. ``cce_lvs.v`` holds every cell with its
+supply pins, and the manifest counts the cells of each master that only it
+contains.
+
+The parasitics are the sign-off's own extraction of the same layout, and
+the build fails if the sign-off report names another DEF. The router's
+extraction reads about 5% more wire capacitance, and on the layout of
+final.def 85e19b2e63ec setup at ss taken from it was 0.33 to 0.35 ns short
+of the sign-off's figures (``HANDOFF_EXTRACTION=flow`` builds such a folder).
+
+Each timing view is written by write_timing_model in a session with only
+its corner's Liberty loaded, from the functional constraints without port
+drivers, so that the fast view keeps its own clock-to-output times. The
+views cover the functional mode only, so the scan ports carry no arcs in
+them. write_timing_model leaves out exceptions given with ``-through`` or
+``-to``, which can make the views tighter than the block.
+
+Each SDC is the mode's constraints resolved on the final layout with all
+three corners loaded. The port budgets then refer to one register near the
+clock tree's mean latency at every corner, and the file needs none of the
+project's helper scripts. The input drivers name no library, so that each
+corner takes its own buf_4.
+
+2.2 Read-back
+-------------
+
+``make handoff-check`` reads the folder back as an integrator would. LEF
+and the three Liberty views are loaded in one session, which fails on any
+error or on a pin that differs between them. The open timer then reads the
+netlist, one corner's SPEF and one mode's SDC per session, with the kit's
+Liberty of that corner, and gives the worst setup slack at ss and the worst
+hold slack at ff of each mode. Each must agree with the figure of the
+sign-off run on the same layout within 20 ps. The results are given
+below.
+
+.. begin generated readback
+.. Written by a script; do not edit by hand.
+
+.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def 85e19b2e63ec, build/signoff-flowcheck/report.json)
+
+   =====  ======  =====  ==============  =============  ===============  ======
+   mode   corner  check  read-back (ns)  sign-off (ns)  difference (ns)  result
+   =====  ======  =====  ==============  =============  ===============  ======
+   func   ss      setup  -0.0249         -0.0249        +0.0000          pass
+   func   ff      hold   0.1300          0.1300         -0.0000          pass
+   shift  ss      setup  14.3909         14.3909        -0.0000          pass
+   shift  ff      hold   0.1300          0.1300         -0.0000          pass
+   =====  ======  =====  ==============  =============  ===============  ======
+
+.. end generated readback
+
+The check has been seen to fail on a bad input. ``make
+handoff-check-faults`` copies the folder with the ss SPEF cut to half its
+length and passes only if the read-back fails with the timer's syntax
+error on that file.
+
+3. Pins
+=======
+
+Signal pins are on met2 on the north and south edges and on met3 on the
+west and east edges. The abstract obstructs every layer over the whole die,
+so the chip routes no wire across the block. The coordinates below are the
+centres of the pin shapes, measured from the die's south-west corner, and
+the tables are written by ``scripts/pin_map.py`` from the final DEF. The
+south edge carries the core clock, the core reset and the sample link.
+
+.. begin generated pins-south
+.. Written by a script; do not edit by hand.
+
+.. table:: South edge pins (scripts/pin_map.py, final.def 85e19b2e63ec)
+
+   =============  ===  =====  ========  ======  ===================
+   port           dir  layer  x (um)    y (um)  width x height (um)
+   =============  ===  =====  ========  ======  ===================
+   rst_n          in   met2   2129.570  0.242   0.140 x 0.485
+   samp_last      in   met2   2130.490  0.242   0.140 x 0.485
+   samp_ready     out  met2   2131.410  0.242   0.140 x 0.485
+   samp_valid     in   met2   2132.330  0.242   0.140 x 0.485
+   samp_data[11]  in   met2   2136.010  0.242   0.140 x 0.485
+   samp_data[14]  in   met2   2137.850  0.242   0.140 x 0.485
+   samp_data[63]  in   met2   2139.690  0.242   0.140 x 0.485
+   samp_data[38]  in   met2   2146.130  0.242   0.140 x 0.485
+   samp_data[31]  in   met2   2147.970  0.242   0.140 x 0.485
+   samp_data[27]  in   met2   2148.890  0.242   0.140 x 0.485
+   samp_data[61]  in   met2   2152.570  0.242   0.140 x 0.485
+   samp_data[1]   in   met2   2157.170  0.242   0.140 x 0.485
+   samp_data[58]  in   met2   2158.090  0.242   0.140 x 0.485
+   samp_data[26]  in   met2   2159.930  0.242   0.140 x 0.485
+   samp_data[8]   in   met2   2162.690  0.242   0.140 x 0.485
+   samp_data[17]  in   met2   2166.370  0.242   0.140 x 0.485
+   samp_data[28]  in   met2   2169.130  0.242   0.140 x 0.485
+   samp_data[42]  in   met2   2170.050  0.242   0.140 x 0.485
+   samp_data[16]  in   met2   2170.970  0.242   0.140 x 0.485
+   samp_data[9]   in   met2   2172.810  0.242   0.140 x 0.485
+   samp_data[52]  in   met2   2174.650  0.242   0.140 x 0.485
+   samp_data[60]  in   met2   2175.570  0.242   0.140 x 0.485
+   samp_data[20]  in   met2   2179.250  0.242   0.140 x 0.485
+   samp_data[2]   in   met2   2182.010  0.242   0.140 x 0.485
+   samp_data[36]  in   met2   2183.850  0.242   0.140 x 0.485
+   samp_data[48]  in   met2   2191.210  0.242   0.140 x 0.485
+   samp_data[35]  in   met2   2192.130  0.242   0.140 x 0.485
+   samp_data[30]  in   met2   2193.970  0.242   0.140 x 0.485
+   samp_data[4]   in   met2   2198.570  0.242   0.140 x 0.485
+   samp_data[32]  in   met2   2201.330  0.242   0.140 x 0.485
+   samp_data[39]  in   met2   2204.090  0.242   0.140 x 0.485
+   samp_data[5]   in   met2   2206.850  0.242   0.140 x 0.485
+   samp_data[13]  in   met2   2211.450  0.242   0.140 x 0.485
+   samp_data[10]  in   met2   2215.130  0.242   0.140 x 0.485
+   samp_data[0]   in   met2   2217.890  0.242   0.140 x 0.485
+   samp_data[33]  in   met2   2236.290  0.242   0.140 x 0.485
+   samp_data[41]  in   met2   2261.130  0.242   0.140 x 0.485
+   samp_data[6]   in   met2   2332.890  0.242   0.140 x 0.485
+   samp_data[7]   in   met2   2336.570  0.242   0.140 x 0.485
+   samp_data[45]  in   met2   2342.090  0.242   0.140 x 0.485
+   samp_data[37]  in   met2   2344.850  0.242   0.140 x 0.485
+   samp_data[46]  in   met2   2352.210  0.242   0.140 x 0.485
+   samp_data[34]  in   met2   2359.570  0.242   0.140 x 0.485
+   samp_data[15]  in   met2   2375.210  0.242   0.140 x 0.485
+   samp_data[47]  in   met2   2392.690  0.242   0.140 x 0.485
+   samp_data[44]  in   met2   2404.650  0.242   0.140 x 0.485
+   samp_data[12]  in   met2   2416.610  0.242   0.140 x 0.485
+   samp_data[43]  in   met2   2425.810  0.242   0.140 x 0.485
+   samp_data[40]  in   met2   2430.410  0.242   0.140 x 0.485
+   samp_data[3]   in   met2   2442.370  0.242   0.140 x 0.485
+   samp_data[54]  in   met2   2461.690  0.242   0.140 x 0.485
+   samp_data[22]  in   met2   2470.890  0.242   0.140 x 0.485
+   samp_data[62]  in   met2   2485.610  0.242   0.140 x 0.485
+   samp_data[19]  in   met2   2498.490  0.242   0.140 x 0.485
+   samp_data[51]  in   met2   2510.450  0.242   0.140 x 0.485
+   samp_data[23]  in   met2   2516.890  0.242   0.140 x 0.485
+   clk            in   met2   2519.650  1.000   0.280 x 2.000
+   samp_data[18]  in   met2   2520.570  0.242   0.140 x 0.485
+   samp_data[21]  in   met2   2524.250  0.242   0.140 x 0.485
+   samp_data[57]  in   met2   2525.170  0.242   0.140 x 0.485
+   samp_data[49]  in   met2   2530.690  0.242   0.140 x 0.485
+   samp_data[53]  in   met2   2532.530  0.242   0.140 x 0.485
+   samp_data[50]  in   met2   2536.210  0.242   0.140 x 0.485
+   samp_data[55]  in   met2   2537.130  0.242   0.140 x 0.485
+   samp_data[56]  in   met2   2543.570  0.242   0.140 x 0.485
+   samp_data[25]  in   met2   2544.490  0.242   0.140 x 0.485
+   samp_data[59]  in   met2   2548.170  0.242   0.140 x 0.485
+   samp_data[24]  in   met2   2550.010  0.242   0.140 x 0.485
+   samp_data[29]  in   met2   2551.850  0.242   0.140 x 0.485
+   =============  ===  =====  ========  ======  ===================
+
+.. end generated pins-south
+
+The north edge carries the compression link.
+
+.. begin generated pins-north
+.. Written by a script; do not edit by hand.
+
+.. table:: North edge pins (scripts/pin_map.py, final.def 85e19b2e63ec)
+
+   ============  ===  =====  ========  ========  ===================
+   port          dir  layer  x (um)    y (um)    width x height (um)
+   ============  ===  =====  ========  ========  ===================
+   cmp_ready     in   met2   2129.570  1259.568  0.140 x 0.485
+   cmp_valid     out  met2   2130.490  1259.568  0.140 x 0.485
+   cmp_last      out  met2   2131.410  1259.568  0.140 x 0.485
+   cmp_data[19]  out  met2   2282.290  1259.568  0.140 x 0.485
+   cmp_data[30]  out  met2   2285.970  1259.568  0.140 x 0.485
+   cmp_data[17]  out  met2   2289.650  1259.568  0.140 x 0.485
+   cmp_data[14]  out  met2   2290.570  1259.568  0.140 x 0.485
+   cmp_data[11]  out  met2   2293.330  1259.568  0.140 x 0.485
+   cmp_data[16]  out  met2   2295.170  1259.568  0.140 x 0.485
+   cmp_data[20]  out  met2   2298.850  1259.568  0.140 x 0.485
+   cmp_data[27]  out  met2   2300.690  1259.568  0.140 x 0.485
+   cmp_data[8]   out  met2   2301.610  1259.568  0.140 x 0.485
+   cmp_data[1]   out  met2   2306.210  1259.568  0.140 x 0.485
+   cmp_data[15]  out  met2   2307.130  1259.568  0.140 x 0.485
+   cmp_data[24]  out  met2   2310.810  1259.568  0.140 x 0.485
+   cmp_data[4]   out  met2   2311.730  1259.568  0.140 x 0.485
+   cmp_data[22]  out  met2   2314.490  1259.568  0.140 x 0.485
+   cmp_data[0]   out  met2   2318.170  1259.568  0.140 x 0.485
+   cmp_data[7]   out  met2   2320.930  1259.568  0.140 x 0.485
+   cmp_data[25]  out  met2   2321.850  1259.568  0.140 x 0.485
+   cmp_data[6]   out  met2   2324.610  1259.568  0.140 x 0.485
+   cmp_data[21]  out  met2   2326.450  1259.568  0.140 x 0.485
+   cmp_data[12]  out  met2   2331.050  1259.568  0.140 x 0.485
+   cmp_data[18]  out  met2   2333.810  1259.568  0.140 x 0.485
+   cmp_data[3]   out  met2   2334.730  1259.568  0.140 x 0.485
+   cmp_data[5]   out  met2   2340.250  1259.568  0.140 x 0.485
+   cmp_data[2]   out  met2   2343.010  1259.568  0.140 x 0.485
+   cmp_data[13]  out  met2   2343.930  1259.568  0.140 x 0.485
+   cmp_data[23]  out  met2   2344.850  1259.568  0.140 x 0.485
+   cmp_data[9]   out  met2   2347.610  1259.568  0.140 x 0.485
+   cmp_data[10]  out  met2   2352.210  1259.568  0.140 x 0.485
+   cmp_data[28]  out  met2   2353.130  1259.568  0.140 x 0.485
+   cmp_data[26]  out  met2   2354.050  1259.568  0.140 x 0.485
+   cmp_data[29]  out  met2   2354.970  1259.568  0.140 x 0.485
+   cmp_data[31]  out  met2   2355.890  1259.568  0.140 x 0.485
+   ============  ===  =====  ========  ========  ===================
+
+.. end generated pins-north
+
+The west edge carries the ring input with its clock and reset, the scan
+inputs and the test controls.
+
+.. begin generated pins-west
+.. Written by a script; do not edit by hand.
+
+.. table:: West edge pins (scripts/pin_map.py, final.def 85e19b2e63ec)
+
+   ===============  ===  =====  ======  ========  ===================
+   port             dir  layer  x (um)  y (um)    width x height (um)
+   ===============  ===  =====  ======  ========  ===================
+   scan_in[7]       in   met3   0.400   32.980    0.800 x 0.300
+   scan_in[6]       in   met3   0.400   34.340    0.800 x 0.300
+   scan_in[5]       in   met3   0.400   35.700    0.800 x 0.300
+   scan_in[4]       in   met3   0.400   37.060    0.800 x 0.300
+   scan_in[3]       in   met3   0.400   38.420    0.800 x 0.300
+   scan_in[2]       in   met3   0.400   39.780    0.800 x 0.300
+   test_mode        in   met3   0.400   559.300   0.800 x 0.300
+   ring_rst_n       in   met3   0.400   594.660   0.800 x 0.300
+   scan_en          in   met3   0.400   600.100   0.800 x 0.300
+   ring_clk         in   met3   0.400   662.660   0.800 x 0.300
+   ring_in_frame    in   met3   0.400   676.260   0.800 x 0.300
+   ring_in_data[0]  in   met3   0.400   683.060   0.800 x 0.300
+   ring_in_data[1]  in   met3   0.400   684.420   0.800 x 0.300
+   ring_in_data[3]  in   met3   0.400   685.780   0.800 x 0.300
+   ring_in_data[4]  in   met3   0.400   687.140   0.800 x 0.300
+   ring_in_data[5]  in   met3   0.400   688.500   0.800 x 0.300
+   ring_in_data[2]  in   met3   0.400   689.860   0.800 x 0.300
+   ring_in_data[7]  in   met3   0.400   691.220   0.800 x 0.300
+   ring_in_data[6]  in   met3   0.400   692.580   0.800 x 0.300
+   scan_in[1]       in   met3   0.400   1227.060  0.800 x 0.300
+   scan_in[0]       in   met3   0.400   1228.420  0.800 x 0.300
+   ===============  ===  =====  ======  ========  ===================
+
+.. end generated pins-west
+
+The east edge carries the ring output with its forwarded clock and the
+scan outputs.
+
+.. begin generated pins-east
+.. Written by a script; do not edit by hand.
+
+.. table:: East edge pins (scripts/pin_map.py, final.def 85e19b2e63ec)
+
+   ================  ===  =====  ========  =======  ===================
+   port              dir  layer  x (um)    y (um)   width x height (um)
+   ================  ===  =====  ========  =======  ===================
+   ring_out_data[0]  out  met3   5038.840  594.660  0.800 x 0.300
+   ring_out_frame    out  met3   5038.840  596.020  0.800 x 0.300
+   ring_out_data[1]  out  met3   5038.840  597.380  0.800 x 0.300
+   ring_out_data[3]  out  met3   5038.840  605.540  0.800 x 0.300
+   ring_out_data[4]  out  met3   5038.840  606.900  0.800 x 0.300
+   ring_out_data[5]  out  met3   5038.840  608.260  0.800 x 0.300
+   ring_out_data[2]  out  met3   5038.840  609.620  0.800 x 0.300
+   ring_out_data[6]  out  met3   5038.840  610.980  0.800 x 0.300
+   ring_out_data[7]  out  met3   5038.840  613.700  0.800 x 0.300
+   ring_clk_out      out  met3   5038.840  619.140  0.800 x 0.300
+   scan_out[3]       out  met3   5038.840  649.060  0.800 x 0.300
+   scan_out[5]       out  met3   5038.840  650.420  0.800 x 0.300
+   scan_out[1]       out  met3   5038.840  651.780  0.800 x 0.300
+   scan_out[6]       out  met3   5038.840  653.140  0.800 x 0.300
+   scan_out[0]       out  met3   5038.840  654.500  0.800 x 0.300
+   scan_out[7]       out  met3   5038.840  655.860  0.800 x 0.300
+   scan_out[2]       out  met3   5038.840  657.220  0.800 x 0.300
+   scan_out[4]       out  met3   5038.840  658.580  0.800 x 0.300
+   ================  ===  =====  ========  =======  ===================
+
+.. end generated pins-east
+
+4. Clocks
+=========
+
+4.1 Core clock
+--------------
+
+The core clock enters at the centre of the south edge. The latency from
+the ``clk`` pin to the register clock pins at each corner is given below.
+The mean latency is the sign-off's figure, taken midway between early and
+late arrival over every register, and the port budgets of section 5 are
+taken at the register nearest it. The latest latency, skew and tree slew
+come from the project's clock check (``make check-clocks``).
+
+.. begin generated clocks
+.. Written by a script; do not edit by hand.
+
+.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def 85e19b2e63ec, build/signoff-flowcheck/report.json)
+
+   ========  ============  =====  =================  ===================  =========  ==============
+   clock     corner        sinks  mean latency (ns)  latest latency (ns)  skew (ns)  tree slew (ns)
+   ========  ============  =====  =================  ===================  =========  ==============
+   clk       ss_100C_1v60  8320   4.205              4.575                0.684      0.526
+   clk       tt_025C_1v80  8320   2.332              2.543                0.339      0.316
+   clk       ff_n40C_1v95  8320   1.566              1.701                0.203      0.230
+   ring_clk  ss_100C_1v60  267    1.280              1.346                0.019      0.313
+   ring_clk  tt_025C_1v80  267    0.727              0.748                0.011      0.199
+   ring_clk  ff_n40C_1v95  267    0.489              0.504                0.008      0.144
+   ========  ============  =====  =================  ===================  =========  ==============
+
+.. end generated clocks
+
+The chip should balance the registers that drive or capture the sample and
+compression links to the block's mean latency at each corner. The clock
+check's own targets at ss are 3.5 ns of latency and 0.6 ns of skew.
+
+4.2 Forwarded ring clock
+------------------------
+
+``ring_clk_out`` is the ring node's clock branch, buffered along the centre
+channel to the east edge, and is in phase with ``ring_clk``. The ring
+output registers launch at the rising edge of ``ring_clk`` and the next
+node captures at the following rising edge of ``ring_clk_out``. The output
+budget is 20 ns against ``ring_clk_out`` at the east pins, which leaves
+50 - 20 - 0.4 = 29.6 ns for the output path. An inverted clock would leave
+4.6 ns for a path across the whole strip. The arrivals at the east pins
+after a rising edge at the ``ring_clk`` pin are given below, with the
+sign-off's 5% derate and the SDC's 15 fF load.
+
+.. begin generated forwarding
+.. Written by a script; do not edit by hand.
+
+.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def 85e19b2e63ec)
+
+   ============  ================================  ==============================  ==================================
+   corner        ring_clk_out after ring_clk (ns)  ring_out_* after ring_clk (ns)  ring_out_* after ring_clk_out (ns)
+   ============  ================================  ==============================  ==================================
+   ss_100C_1v60  6.07 to 6.71                      12.39 to 16.72                  5.69 to 10.65
+   ff_n40C_1v95  2.23 to 2.47                      4.34 to 5.71                    1.87 to 3.47
+   ============  ================================  ==============================  ==================================
+
+.. end generated forwarding
+
+The last column is the window in which ``ring_out_data`` and
+``ring_out_frame`` change after the rising edge of ``ring_clk_out``. The
+next node has its lower end for hold, less its own hold time and the skew
+between the two nodes' clock pins, and 50 ns less its upper end for setup.
+
+5. Port budgets
+===============
+
+The budgets of each mode are those of the resolved SDC files and are given
+below. A budget is the time outside the block, so the block meets every
+path within the rest of the period. Core-clock budgets are taken at the
+register nearest the clock tree's mean latency (section 4.1). The ring
+budgets are taken at the ``ring_clk`` and ``ring_clk_out`` pins. The
+asynchronous resets are bounded from the pin to every register they reach.
+
+.. begin generated budgets
+.. Written by a script; do not edit by hand.
+
+.. table:: Port budgets (scripts/handoff_tables.py, final.def 85e19b2e63ec)
+
+   ======================================  ==================  ============  =============  ===================  ====================
+   ports                                   budget              clock         edge taken at  func min / max (ns)  shift min / max (ns)
+   ======================================  ==================  ============  =============  ===================  ====================
+   cmp_ready                               input delay         clk           mean latency   0 / 5.6              0 / 5.6
+   ring_in_data[7:0], ring_in_frame        input delay         ring_clk      pin            0 / 20               0 / 20
+   samp_data[63:0], samp_last, samp_valid  input delay         clk           mean latency   0 / 5                0 / 5
+   scan_en, scan_in[6:0], test_mode        input delay         clk           mean latency   0 / 5                0 / 20
+   scan_in[7]                              input delay         ring_clk      mean latency   0 / 20               0 / 20
+   cmp_data[31:0], cmp_last, cmp_valid     output delay        clk           mean latency   0 / 5.6              0 / 5.6
+   ring_out_data[7:0], ring_out_frame      output delay        ring_clk_out  pin            0 / 20               0 / 20
+   samp_ready                              output delay        clk           mean latency   0 / 5                0 / 5
+   scan_out[6:0]                           output delay        clk           mean latency   0 / 5                0 / 20
+   scan_out[7]                             output delay        ring_clk      mean latency   0 / 20               0 / 20
+   ring_rst_n                              max delay from pin  -             -              50                   50
+   rst_n                                   max delay from pin  -             -              12.5                 50
+   ======================================  ==================  ============  =============  ===================  ====================
+
+.. end generated budgets
+
+The test controls are static in each mode and are held as below. In
+functional mode both are low. In scan shift the tester holds both high and
+holds both resets released.
+
+.. begin generated static
+.. Written by a script; do not edit by hand.
+
+.. table:: Static test ports (scripts/handoff_tables.py, resolved SDC)
+
+   ==========  ========  =====
+   port        func      shift
+   ==========  ========  =====
+   ring_rst_n  not held  1
+   rst_n       not held  1
+   scan_en     0         1
+   test_mode   0         1
+   ==========  ========  =====
+
+.. end generated static
+
+Every input, the clocks included, is driven by a buf_4 of the corner's
+library, and every output carries 15 fF, as listed below.
+
+.. begin generated environment
+.. Written by a script; do not edit by hand.
+
+.. table:: Drivers and loads (scripts/handoff_tables.py, resolved SDC)
+
+   =======================  ==========================  =====
+   ports                    driver or load              ports
+   =======================  ==========================  =====
+   inputs, clocks included  sky130_fd_sc_hd__buf_4 (X)  90
+   outputs                  15 fF                       53
+   =======================  ==========================  =====
+
+.. end generated environment
+
+6. Power
+========
+
+The block's supplies are ``VDD`` and ``VSS``. Each is a set of horizontal
+met5 straps that run the whole width of the die, over the met4 straps and
+the macros' met4 rings, and reach the die's west and east edges. The chip's
+met5 grid meets the block there, at both ends of every strap. Signals use
+met1 to met4 only. The straps are listed below.
+
+.. begin generated straps
+.. Written by a script; do not edit by hand.
+
+.. table:: Supply straps (scripts/pin_map.py, final.def 85e19b2e63ec)
+
+   ===  =====  ======  ==========  =============  ==============  ==========  ===================
+   net  layer  straps  width (um)  lowest y (um)  highest y (um)  pitch (um)  reach
+   ===  =====  ======  ==========  =============  ==============  ==========  ===================
+   VDD  met5   22      3.20        65.28          1207.68         54.40       west and east edges
+   VSS  met5   23      3.20        38.08          1234.88         54.40       west and east edges
+   ===  =====  ======  ==========  =============  ==============  ==========  ===================
+
+.. end generated straps
+
+The static drop is judged by the sign-off with ideal sources at both ends
+of every strap. The drop limit of the requirements is 3% of the supply per
+rail, which the chip shares between its grid and the block. The block's
+drop, its share of that limit and what it leaves for the chip's grid down
+to the strap ends are given below. The macro power in that analysis is the
+specification's estimate of 4 mW each.
+
+.. begin generated ir
+.. Written by a script; do not edit by hand.
+
+.. table:: Static drop (scripts/handoff_tables.py, final.def c2195822b1bb, not the layout of the timing tables, build/signoff-ir/report.json)
+
+   ===  ========  =========  =============================  =========  ==============  =====================
+   net  drop (%)  drop (mV)  worst point                    limit (%)  share of limit  left for the chip (%)
+   ===  ========  =========  =============================  =========  ==============  =====================
+   VDD  0.90      16.2       clk_hub_east (2541.5, 633.76)  3          30%             2.10 (38 mV)
+   VSS  0.83      14.9       _048649_ (2558.29, 631.04)     3          28%             2.17 (39 mV)
+   ===  ========  =========  =============================  =========  ==============  =====================
+
+.. end generated ir
+
+The table's title names the layout the drop was measured on. In this
+edition that is the layout of sign-off run 09, after its feed points were
+corrected, and the drop must be measured again on the closure layout.
+
+7. Resets
+=========
+
+Each clock domain has its own active-low reset, asserted asynchronously
+and released through a two-flop synchronizer of its own. The minimum
+lengths are given below.
+
+.. list-table:: Minimum reset lengths
    :header-rows: 1
 
-   * - view
-     - file under ``build/flow``
-     - target
-   * - GDS
-     - ``final.gds``
-     - ``make final``
-   * - DEF and netlist
-     - ``final.def``, ``final.v``
-     - ``make final``
-   * - abstract
-     - ``views/cce.lef``
-     - ``make views``
-   * - timing views, one per corner
-     - ``views/cce_ss.lib``, ``views/cce_tt.lib``, ``views/cce_ff.lib``
-     - ``make views``
-   * - parasitics
-     - ``spef/*.spef``
-     - ``make final``
-   * - constraints
-     - ``constraints/cce_func.sdc``, ``constraints/cce_shift.sdc``
-     - committed
+   * - reset
+     - minimum low time
+     - condition
+   * - ``rst_n``
+     - 400 ns
+     - ``clk`` running
+   * - ``ring_rst_n``
+     - 400 ns
+     - ``ring_clk`` running
+   * - both together
+     - 400 ns
+     - both clocks running
 
-Each timing view is written in a session with one corner loaded, from the
-constraints without the drivers that name the slow library, so that the
-fast view keeps its own clock-to-output times.
+At power-up both resets are asserted together with both clocks running and
+may be released in either order. The ring master must not issue an access
+to this node until 250 ns after ``rst_n`` rises, since until then the node
+answers NOT_READY. After ``ring_rst_n`` rises, a frame that starts in the
+fourth ``ring_clk`` cycle or later is served, and one that starts in the
+first three may be dropped whole. Either reset may also be asserted alone
+while the other domain runs, with the behaviour given in *Chilkat-CCE ports
+and registers*, section 9.
 
-3. Placement at the top
-=======================
+With ``test_mode`` high both synchronizers are bypassed and the pins drive
+the resets directly.
 
-The sample link (``samp_*``) leaves the centre of the south edge and the
-compression link (``cmp_*``) the centre of the north edge. ``clk`` and
-``rst_n`` enter at the centre of the south edge. The ring enters on the
-west edge and leaves on the east edge with its forwarded clock, so blocks
-on the ring abut in a chain. Scan inputs are on the west edge and scan
-outputs on the east edge.
+8. Scan
+=======
 
-Signals use met1 to met4 only. The block's supplies ``vccd1`` and
-``vssd1`` are horizontal met5 straps over the whole core, which the chip's
-grid joins from above. The static drop inside the block is part of the
-3% budget per rail that the chip shares between its levels.
+Every flop is a scan flop on one of eight chains. Chains 0 to 6 hold the
+core clock's flops and chain 7 the ring clock's. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. For a shift, ``scan_en`` and
+``test_mode`` are held high and both resets high, and both clocks run at
+the shift mode's period. The chains are listed below, with the shift
+frequency of the scan SDC and the polarity at ``scan_out`` against the bit
+shifted in.
 
-4. Clocks and modes
-===================
+.. begin generated scan
+.. Written by a script; do not edit by hand.
 
-.. list-table:: Clocks
+.. table:: Scan chains (scripts/handoff_tables.py, final.def 85e19b2e63ec)
+
+   =====  ==========  ===========  ========  ===========  =====  ==============  ========================
+   chain  input       output       clock     shift (MHz)  flops  lockup latches  scan_out against scan_in
+   =====  ==========  ===========  ========  ===========  =====  ==============  ========================
+   0      scan_in[0]  scan_out[0]  clk       20           1185   0               not inverted
+   1      scan_in[1]  scan_out[1]  clk       20           1186   0               not inverted
+   2      scan_in[2]  scan_out[2]  clk       20           1185   1               not inverted
+   3      scan_in[3]  scan_out[3]  clk       20           1186   2               not inverted
+   4      scan_in[4]  scan_out[4]  clk       20           1185   0               not inverted
+   5      scan_in[5]  scan_out[5]  clk       20           1186   1               not inverted
+   6      scan_in[6]  scan_out[6]  clk       20           1186   1               not inverted
+   7      scan_in[7]  scan_out[7]  ring_clk  20           267    0               not inverted
+   =====  ==========  ===========  ========  ===========  =====  ==============  ========================
+
+.. end generated scan
+
+Within the core clock's chains the flops are grouped by clock gate,
+ordered west to east and in alternating 200 um columns within a group, and
+cut into equal lengths. A dlxtn lockup latch, clocked by the launching
+flop's clock, joins two clock gates' branches. No chain ends on the first
+stage of a synchronizer. The order of every chain, from ``scan_in``, is in
+``cce_scan_chains.json`` of the hand-off folder.
+
+The last flop of each chain drives its ``scan_out`` through an AND2 with
+``scan_en``, so every ``scan_out`` is 0 while ``scan_en`` is low. A shift
+through all eight chains with a random pattern matched at every ``scan_out``
+in the project's simulation (*Scan shift and four-state reset checks*,
+section 1). No capture mode is constrained, so at-speed capture is not
+timed.
+
+9. Kit wrappers
+===============
+
+The RTL is the same for both kits except two wrappers, which instantiate
+the kit's cells. The IHP reference netlist of the hand-off folder is
+synthesized with the IHP wrappers at 120 MHz (``make ihp-synth``) and has
+no layout. The wrappers are listed below.
+
+.. list-table:: Wrappers that change with the kit
    :header-rows: 1
 
-   * - clock
-     - functional mode
-     - scan shift
-     - relation
-   * - ``clk``
-     - 12.5 ns
-     - 50 ns
-     - asynchronous to the ring clock
-   * - ``ring_clk``
-     - 50 ns
-     - 50 ns
-     - asynchronous to ``clk``
-   * - ``ring_clk_out``
-     - generated, in phase with ``ring_clk``
-     - the same
-     - forwarded to the next ring node
+   * - wrapper
+     - sky130 (``rtl/sky130``)
+     - IHP SG13G2 (``rtl/ihp``)
+   * - ``cce_sram_512x32``
+     - sky130_sram_2kbyte_1rw1r_32x512_8, one read-write and one read port
+     - RM_IHPSG13_2P_512x32_c2_bm_bist, port A read-write, port B read, delay
+       inputs tied high, self-test port unused
+   * - ``cce_clkgate``
+     - sky130_fd_sc_hd__sdlclkp_4
+     - sg13g2_slgcp_1
 
-In functional mode ``scan_en`` and ``test_mode`` are held low. In scan
-shift both are high, both clocks run at 20 MHz, and the reset
-synchronizers are bypassed so that the tester controls both resets. The
-eight scan chains (seven on ``clk``, one on ``ring_clk``) end in an AND
-gate with ``scan_en``, so ``scan_out`` is low in functional mode.
+10. Caveats
+===========
 
-5. What is signed off
-=====================
+- The SRAM has a typical timing view only. Every path through a macro is
+  timed with it at every corner, with a 10% derate either way, so those
+  figures are estimates.
+- The Liberty of the SRAM gives only falling-edge arcs on ``dout``. The read
+  hold at the capturing rising edge uses the output hold of the macro's
+  simulation model, 1.0 ns, a value the model itself calls arbitrary. The
+  margins of the project's check (``make check-macro-hold``) are listed
+  below.
 
-The sign-off state of each check is in the README and in
-``signoff/pending``, and the run records are in ``runs/``. Timing of paths
-into and out of the SRAMs rests on the macros' typical-only views with a
-10% derate, so those figures are estimates.
+.. begin generated macro-hold
+.. Written by a script; do not edit by hand.
+
+.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def 85e19b2e63ec)
+
+   ============  =================  =================  =====================================  ====================
+   corner        capture registers  worst margin (ns)  worst register                         hold after rise (ns)
+   ============  =================  =================  =====================================  ====================
+   ss_100C_1v60  512                0.192              g_bank[1].u_bank.cap0[23]$_DFFE_PP_/D  1.0
+   tt_025C_1v80  512                0.540              g_bank[1].u_bank.cap0[23]$_DFFE_PP_/D  1.0
+   ff_n40C_1v95  512                0.676              g_bank[1].u_bank.cap0[30]$_DFFE_PP_/D  1.0
+   ============  =================  =================  =====================================  ====================
+
+.. end generated macro-hold
+
+- The IHP kit marks sg13g2_slgcp_1, the clock gate of the IHP wrapper, as
+  not for use by synthesis (``dont_use`` in its Liberty). The reference
+  netlist keeps the five instantiated gates, but their timing carries that
+  caveat. Whether the kit has a clock gate cell meant for use is to be
+  confirmed.
+- The timing views and SDC files are of the layout named in the tables.
+  The closure layout will replace it, and every table must be refreshed
+  then.
