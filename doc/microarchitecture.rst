@@ -1,6 +1,6 @@
-===========================================
+============================================
 Chilkat-CCE microarchitecture and unit ports
-===========================================
+============================================
 
 1. Scope
 ========

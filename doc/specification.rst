@@ -934,6 +934,108 @@ whitening repeat takes about 105,000 cycles (17,000 accumulation, 5,000
 factorization, 12,500 whitening, 65,000 Jacobi, 2,500 output), each further
 sweep about 65,000, and K = 16 adds about 7,000.
 
+8.6 Cells
+---------
+
+The flat netlists have 49,047 cells on sky130_fd_sc_hd (80 MHz, medium
+effort) and 66,354 on IHP SG13G2 (120 MHz, high effort), eight SRAM macros
+included, against the plan's estimate of about 35,000 and the ceiling of
+70,000 on sky130. The counts by unit below come from a synthesis of each
+kit with the same settings, every module kept and logic optimized across
+the module borders. Its totals are 49,047 and 66,660 cells. Each unit
+counts with the modules below it, and the bank without its macros.
+
+.. list-table:: Cells by unit, two lanes
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - registers
+     - sky130 cells
+     - IHP cells
+   * - ``cce_lane`` with ``cce_cmul``
+     - 2
+     - 1,980
+     - 17,754
+     - 25,905
+   * - ``cce_seq``
+     - 1
+     - 1,341
+     - 8,595
+     - 9,915
+   * - ``cce_ingest``
+     - 1
+     - 2,259
+     - 8,581
+     - 13,140
+   * - ``cce_pivot``
+     - 1
+     - 634
+     - 5,470
+     - 6,382
+   * - ``cce_out``
+     - 1
+     - 657
+     - 2,279
+     - 3,009
+   * - ``cce_bank``
+     - 4
+     - 864
+     - 2,162
+     - 3,207
+   * - ``cce_xbar``
+     - 1
+     - 470
+     - 1,877
+     - 2,385
+   * - ``cce`` (top-level logic)
+     - 1
+     - 0
+     - 1,283
+     - 1,340
+   * - ``cce_regs`` with its synchronizer
+     - 1
+     - 137
+     - 523
+     - 706
+   * - ``cce_ring`` with its synchronizer
+     - 1
+     - 267
+     - 501
+     - 649
+   * - ``cce_clkgate``
+     - 5
+     - 0
+     - 12
+     - 12
+   * - ``cce_reset_sync``
+     - 1
+     - 2
+     - 2
+     - 2
+   * - standard cells
+     -
+     - 8,611
+     - 49,039
+     - 66,652
+   * - SRAM macros
+     - 8
+     -
+     - 8
+     - 8
+
+The estimate left out three large items. The two lanes take about 8,900
+cells each on sky130, most of them in the complex multiplier and its
+accumulator. The sequencer holds 1,341 registers of schedule, address and
+chain state, and about 8,600 cells (9,900 on IHP) of address arithmetic
+and operand selection. The ingest store keeps two vectors of 32 coils in
+2,048 register bits, each of which needs a write-enable multiplexer
+because the enable flip-flops of sky130 are barred in synthesis and IHP has
+none, and it reads four samples a cycle through 64-to-1 multiplexers. IHP
+needs more cells than sky130 for the same logic, mainly because its
+library has no two-by-two AND-OR cell with a true output (sky130's a22o),
+so a multiplexer bit takes an inverting cell and an inverter.
+
 9. Verification
 ===============
 

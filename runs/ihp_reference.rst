@@ -1,6 +1,6 @@
-=======================================
+========================================
 IHP SG13G2 reference synthesis and proof
-=======================================
+========================================
 
 1. Result
 =========
@@ -107,14 +107,18 @@ between the two clocks are therefore not covered by it.
 3. Open and unchecked
 =====================
 
+The items below were written after the first run. Section 5 gives the
+state of each on the RTL of commit d1d5131.
+
 - The mapped netlist has negative slack (-1.284 ns). Only the synthesis
   estimate meets 120 MHz. Widening the cycle counter's adder or registering
-  its carry would remove the worst path.
+  its carry would remove the worst path. Closed in section 5 without an
+  RTL change: the static timing of the data paths meets 120 MHz.
 - The out-of-range read of ``out_index`` should be bounded in the RTL. The
-  proof then needs no don't-care for it.
+  proof then needs no don't-care for it. Closed in section 5.
 - The IHP library marks sg13g2_slgcp_1 as not for use by synthesis. The
   five clock gates are kept as instantiated, but the cell's timing and
-  characterization carry that caveat.
+  characterization carry that caveat. Still open (section 5.4).
 - The reset synchronizer's test-mode select is built of gates, not of a
   multiplexer cell, so it can glitch when ``test_mode`` and the reset change
   together. ``test_mode`` is static in each mode.
@@ -140,3 +144,144 @@ The equivalence checker again proved the netlist equal to the RTL (exit 0),
 under the same settings as above. Beside it, sky130 has 49,195 cells and
 626,247 um2 of standard cells with a signed-off setup slack of +0.855 ns at
 12.5 ns (run 09).
+
+5. Rerun on the bounded RTL
+===========================
+
+The RTL of commit d1d5131 reads ``out_index`` with a four-bit rank, and the
+output group of back substitution is two bits wide, so the read can no
+longer pass the 16 entries. It also refuses any ``LANES`` other than 2.
+Synthesis was changed for a reference that no layout follows: high effort,
+the wire values of the IHP platform, and buffer trees of wide data nets
+built and sized in synthesis (``tools/synth_ihp.tcl``). ``make ihp-synth``
+took 70 s (125 s of CPU on four threads), ``make ihp-sta`` 6 s and
+``make ihp-equiv`` about 20 s.
+
+5.1 Netlist
+-----------
+
+The figures of the netlist beside those of section 4 are listed below.
+
+.. list-table:: IHP reference netlist before and after
+   :header-rows: 1
+
+   * - figure
+     - RTL d7d8cf7 (section 4)
+     - RTL d1d5131
+   * - cells, macros included
+     - 68,603
+     - 66,354
+   * - registers
+     - 8,566
+     - 8,611
+   * - standard-cell area
+     - 981,598 um2
+     - 949,145 um2
+   * - sequential area
+     - not recorded
+     - 421,853 um2
+   * - SRAM macros
+     - 8, 1,205,201 um2
+     - 8, 1,205,201 um2
+   * - total area
+     - 2,186,799 um2
+     - 2,154,346 um2
+   * - slack, synthesis report (ideal clocks, wires by fan-out)
+     - -1.324 ns
+     - -1.615 ns
+   * - slack, synthesis layout estimate
+     - +0.29 ns
+     - +0.007 ns
+   * - setup slack of the data paths of clk, static timing
+     - not run
+     - +0.478 ns (no wire), -0.170 ns (wire load 1k)
+   * - equivalence with the RTL
+     - proved, unknowns as don't-care
+     - proved, unknowns free (exit 0)
+
+The 45 more registers come from the RTL commits after d7d8cf7, which
+register address and trace arithmetic for timing, less the bit that the
+output group lost.
+
+5.2 Static timing
+-----------------
+
+``make ihp-sta`` times the netlist as written with OpenROAD's timer at
+slow_1p08V_125C (both the cells and the macro view), with the constraints
+of ``constraints/cce_ihp.sdc``: 8.333 ns, 0.4 ns setup uncertainty, 5% late
+derate and ideal clocks. An unplaced netlist has no wire parasitics. The
+stated model is no wire (pin loads alone, ``IHP_WIRE=none``), and the
+library's wire load model 1k (``IHP_WIRE=1k``) is given beside it as a
+pessimistic bound.
+
+With no wire the data paths of clk meet 120 MHz with 0.478 ns to spare.
+The worst runs from the ``cmp_ready`` port, which leaves 2.7 ns of the
+period after its 5.6 ns input budget, into the skid buffer's count. The latest register paths start at
+the macros, whose read takes 6.89 ns, and end in the banks' capture
+registers (+0.571 ns). The paths that failed as mapped before now have
+room: the pivot unit's scale accumulator +1.992 ns, its CORDIC step
+(``u_pivot.z_q``) +1.809 ns and the sequencer's cycle counter +4.699 ns::
+
+   Startpoint: cmp_ready (input port clocked by clk)
+   Endpoint: u_out.count[4]$_DFF_PP0_
+        5.606 v cmp_ready (in)
+        7.259 v u_out.count[4]$_DFF_PP0_/D (sg13g2_dfrbpq_1)
+        7.737   data required time
+        0.478   slack (MET)
+
+With the wire load model 1k three endpoints miss: the same port path by
+0.170 ns, ``u_pivot.z_q[23]`` by 0.133 ns and ``u_out.count[3]`` by
+0.065 ns. No RTL was changed for timing, because no path fails by logic
+depth under the stated model. The CORDIC step is the first register path
+to watch once wires are known.
+
+The worst setup slack of the whole netlist is -26.405 ns, and it is not a
+data path. Synthesis leaves clock and asynchronous reset nets to layout,
+so the core reset leaves its synchronizer through one sg13g2_mux2_1 that
+drives 1,122 reset pins unbuffered (36.95 ns slew). Every recovery check
+of the asynchronous group and the one reset path into the ring domain
+(``u_ring.u_core_ready_sync``, -25.208 ns) fail on that net alone::
+
+   Startpoint: u_core_reset.stage[1]$_DFF_PN0_
+   Endpoint: g_bank[0].u_bank.rd0_q$_DFF_PP0_ (recovery check)
+     1122   36.950   27.221   27.473 ^ _072742_/X (sg13g2_mux2_1)
+                             -26.405   slack (VIOLATED)
+
+A layout would build that tree. No IHP layout is made, so the reset
+timing of the reference stays unchecked.
+
+5.3 Equivalence
+---------------
+
+Both equivalence jobs (``tools/ihp_equiv.yaml`` and
+``tools/equiv_place.yaml``) now take the reference's unknown values as
+free inputs, the checker's default. ``make ihp-equiv`` proved the new
+netlist equal to the RTL (exit 0) under the settings of section 2 apart
+from that. The placed sky130 proof was not run, since it waits for a
+placement of the new RTL.
+
+The reference still lists two kinds of unknown (``ref_findings.txt``,
+kind x). The first is the default arm of 43 parallel multiplexers, which
+the RTL's case statements leave open and which the next multiplexer never
+passes when no select is active. The second is the indexed reads, which
+give x only for an unknown index; every one of them is now within its
+array, ``out_index`` included. The proof closed with both free, so no
+unknown reaches a compared point.
+
+5.4 Clock gate
+--------------
+
+Both clock gates of the IHP library, sg13g2_lgcp_1 and sg13g2_slgcp_1 (the
+one with a test enable), carry ``dont_use : true`` in all six corner files,
+so the kit offers none meant for synthesis. The five instances of
+sg13g2_slgcp_1 in ``rtl/ihp/cce_clkgate.sv`` stay, and the caveat stands:
+the cell's timing and characterization are not released for use.
+
+5.5 Not run
+-----------
+
+- The testbench on the IHP wrappers: ``signoff run signoff/cce_ihp.toml
+  --only design,size`` gave design PASS and size PASS (66,346 cells
+  without macros), and its bench was not run.
+- Hold timing, gate-level simulation, structure and crossing checks of the
+  reference.
