@@ -63,7 +63,7 @@ export DONT_USE      := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_
 
 stamp = @mkdir -p $(STAMPS) $(LOGS) && $(PYTHON) scripts/stamp.py $@ $(1)
 
-.PHONY: all synth floorplan place cts route final views picture ci-flow early signoff \
+.PHONY: all synth floorplan place cts route eco final views picture ci-flow early signoff \
         check-floorplan check-clocks check-macro-hold clean-flow FORCE
 FORCE:
 
@@ -102,6 +102,7 @@ floorplan: $(BUILD)/floorplan.odb
 place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/route.odb
+eco:       $(BUILD)/eco.odb
 final:     $(BUILD)/final.gds
 
 $(STAMPS)/floorplan.hash: $(BUILD)/synth.v $(SRAM_LEF) FORCE
@@ -129,7 +130,13 @@ $(STAMPS)/route.hash: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(STAMPS)/route.hash
 	$(call run_pnr,flow/route.tcl,$(LOGS)/route.log)
 
-$(STAMPS)/final.hash: $(BUILD)/route.odb FORCE
+$(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl $(FLOW_COMMON))
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.hash
+	$(call run_pnr,flow/eco.tcl,$(LOGS)/eco.log)
+
+$(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/gds.py $(FLOW_COMMON))
 
 $(BUILD)/final.gds: $(STAMPS)/final.hash
