@@ -16,7 +16,9 @@ in *Chilkat-CCE sky130 floorplan and clocking*.
 Every table below marked as written by a script is generated from the
 layout and its reports, and its title names the generator and the layout
 by the first digits of the final DEF's SHA-256. The tables are refreshed
-for a new layout with ``make handoff handoff-check handoff-tables``. The
+for a new layout with ``make handoff handoff-check handoff-tables``, with
+``HANDOFF_SIGNOFF`` naming the output folder of the sign-off run that judged
+the layout and ``HANDOFF_IR`` that of the run with the drop check. The
 block is not signed off. The state of each sign-off check is given in
 *Chilkat-CCE*, section 3.
 

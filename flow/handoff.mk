@@ -28,9 +28,9 @@ HANDOFF_ENV     := HANDOFF_DIR=$(HANDOFF) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
 
 # The router's own extraction (build/flow/spef) reads about 5% more wire
 # capacitance than the sign-off's, and setup at ss read from it fell 0.33
-# to 0.35 ns short of the sign-off's figures. The hand-off therefore carries the sign-off's
-# extraction of the same layout; HANDOFF_EXTRACTION=flow takes the
-# router's.
+# to 0.35 ns short of the sign-off's figures. The hand-off therefore
+# carries the sign-off's extraction of the same layout, and
+# HANDOFF_EXTRACTION=flow takes the router's.
 corner_name_ss := ss_100C_1v60
 corner_name_tt := tt_025C_1v80
 corner_name_ff := ff_n40C_1v95
@@ -132,6 +132,8 @@ define handoff_timing
 endef
 
 handoff-check:
+	$(PYTHON) scripts/handoff_manifest.py same-layout --report $(HANDOFF_SIGNOFF)/report.json \
+	    --def $(HANDOFF_LAYOUT)/final.def
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)
 	$(HANDOFF_ENV) $(call run_pnr,flow/handoff_load.tcl,$(HANDOFF_CHECK)/load.log)
