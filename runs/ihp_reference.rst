@@ -277,11 +277,11 @@ so the kit offers none meant for synthesis. The five instances of
 sg13g2_slgcp_1 in ``rtl/ihp/cce_clkgate.sv`` stay, and the caveat stands:
 the cell's timing and characterization are not released for use.
 
-5.5 Not run
------------
+5.5 Checks run and not run
+--------------------------
 
-- The testbench on the IHP wrappers: ``signoff run signoff/cce_ihp.toml
-  --only design,size`` gave design PASS and size PASS (66,346 cells
-  without macros), and its bench was not run.
-- Hold timing, gate-level simulation, structure and crossing checks of the
-  reference.
+``signoff run signoff/cce_ihp.toml --only design,bench,size`` gave design
+PASS, size PASS (66,346 cells without macros) and bench PASS (5 of 5 items,
+264 cycles a vector, 128 a rotation), so the failure of section 3 no
+longer shows. Hold timing, gate-level simulation, structure and crossing
+checks of the reference were not run.
