@@ -125,3 +125,11 @@ max    = 264
 [[goal]]
 figure = "bench_rotation_cycles"
 max    = 135
+
+# Outline from the 45% starting utilization at RTL freeze (49,195 cells after
+# synthesis, eight macros): 5039.24 x 1259.81 um, 6.35e6 um2. The die neither
+# grows to ease closure nor shrinks to raise utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 6200000
+max    = 6500000
