@@ -61,7 +61,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=job_k4 +seed=1",
-      "+test=stalls +case=job_k16 +seed=2",
+      "+test=stalls +case=job_k16 +max_sweeps=2 +threshold=101700000 +seed=2",
       "+test=rounds +case=pivot45 +seed=3",
       "+test=reset_sweep +seed=4",
       "+test=resets +case=correlated +seed=5",

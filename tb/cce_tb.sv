@@ -1071,6 +1071,18 @@ module cce_tb;
             if (!taken)
                 fail($sformatf("%s: beat %0d of the bad vector not taken", label, b));
         end
+
+        // The good vector still fills one half. The bad one is dropped, so
+        // the store is never full and samp_ready stays high.
+        for (int c = 1; c <= 16; c++) begin
+            @(negedge clk);
+            #(clk_sample);
+            checks++;
+            if (samp_ready !== 1'b1) begin
+                fail($sformatf("%s: samp_ready low %0d cycles after the bad vector", label, c));
+                break;
+            end
+        end
         u_samples.idle();
         expect_job_error(label, ERR_FRAME, PH_ERROR);
         feed_random(40, 1'b0);

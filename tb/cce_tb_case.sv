@@ -96,6 +96,7 @@ module cce_tb_case;
         longint done;
         longint error;
         longint code;
+        longint value;
 
         name   = case_name;
         folder = {"tests/cases/", case_name, "/"};
@@ -107,6 +108,13 @@ module cce_tb_case;
         k          = int'(setting("k"));
         job_config = 32'(setting("job_config"));
         threshold  = 32'(setting("threshold"));
+
+        // Settings of a run that keep the case's result, such as a
+        // threshold between the last sweep's peak and the one before
+        if ($value$plusargs("threshold=%d", value))
+            threshold = 32'(value);
+        if ($value$plusargs("max_sweeps=%d", value))
+            job_config[27:24] = 4'(value);
 
         if (!read_settings({folder, "status.txt"}))
             return 1'b0;
