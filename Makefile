@@ -151,7 +151,7 @@ $(BUILD)/final.gds: $(STAMPS)/final.hash
 views: $(BUILD)/views/cce.lef
 
 $(STAMPS)/views.hash: $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/route.odb flow/views.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/eco.odb flow/views.tcl flow/view_liberty.tcl $(FLOW_COMMON))
 
 $(BUILD)/views/cce.lef: $(STAMPS)/views.hash
 	mkdir -p $(BUILD)/views
@@ -198,13 +198,18 @@ check-macro-hold: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_macro_hold.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
 	    --out $(BUILD)/reports/macro_hold.rpt
 
-# Every check runs; the target fails if any of them failed.
+# Every check runs; the target fails if any of them failed. A release run
+# records its figures with SIGNOFF_ARGS=--record.
+SIGNOFF_ARGS ?=
+
 signoff: final views picture
 	status=0; \
 	$(MAKE) check-floorplan   || status=1; \
 	$(MAKE) check-clocks      || status=1; \
 	$(MAKE) check-macro-hold  || status=1; \
-	signoff run signoff/cce.toml || status=1; \
+	$(MAKE) check-scan        || status=1; \
+	$(MAKE) check-xprop       || status=1; \
+	signoff run signoff/cce.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean-flow:

@@ -16,8 +16,22 @@ proc output_net {inst} {
     return NULL
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# A macro's clock pins lie on its edges, hundreds of um apart: take the
+# pin itself there, and the cell's middle elsewhere.
 proc iterm_centre {iterm} {
-    set box [[$iterm getInst] getBBox]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] }
+    }
+    set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
@@ -109,6 +123,81 @@ proc trunk_instances {} {
     }
 }
 
+# Middle of a list of clock pins, um.
+proc sinks_centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [iterm_centre $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# Clock pins cut at the middle of the longer side of their box until each
+# part holds at most limit pins and spans at most span um. A cut at the
+# median instead gave the outlying registers of a gate one wide part.
+proc split_sinks {iterms limit span} {
+    set points [lmap iterm $iterms { list $iterm {*}[iterm_centre $iterm] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - $x0}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - $y0}]
+    if {[llength $iterms] <= $limit && max($width, $height) <= $span} { return [list $iterms] }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set cut [expr {$axis == 1 ? $x0 + $width / 2.0 : $y0 + $height / 2.0}]
+    set half 0
+    while {$half < [llength $points] - 1 && [lindex $points $half $axis] <= $cut} { incr half }
+    if {$half == 0 || max($width, $height) < 1.0} { set half [expr {[llength $points] / 2}] }
+    set lower [lmap point [lrange $points 0 [expr {$half - 1}]] { lindex $point 0 }]
+    set upper [lmap point [lrange $points $half end] { lindex $point 0 }]
+    concat [split_sinks $lower $limit $span] [split_sinks $upper $limit $span]
+}
+
+# Copy of a clock gate on the same enable and test enable, with its output
+# left open.
+proc clone_gate {gate name} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "CLK" || [$net getSigType] in {POWER GROUND}} continue
+        [$inst findITerm $pin] connect $net
+    }
+    return $inst
+}
+
+# Tree under a clock net: a buffer at the middle of each cluster of at most
+# leaf_sinks pins, then levels of buffers over at most fanout children, so
+# that a group of a thousand registers is two levels deep. A buffered net
+# gets the leaf level however few its pins.
+proc build_leaf_tree {net leaf_sinks leaf_span fanout span master {buffered 0}} {
+    set block [ord::get_db_block]
+    set children [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set size $leaf_sinks
+    set reach $leaf_span
+    while {[llength $children] > $size || $buffered} {
+        set buffered 0
+        set next {}
+        foreach cluster [split_sinks $children $size $reach] {
+            set name "clk_leaf_[incr ::clock_leaf_count]"
+            lassign [sinks_centre $cluster] x y
+            set buffer [trunk_buffer $name $net $x $y $master]
+            foreach iterm $cluster { move_sink $iterm [output_net $buffer] }
+            lappend next [$buffer findITerm A]
+        }
+        set children $next
+        set size $fanout
+        set reach $span
+    }
+}
+
 proc move_sink {iterm net} {
     $iterm disconnect
     $iterm connect $net
@@ -153,38 +242,95 @@ proc report_groups {groups scene} {
     }
 }
 
-# Delays the early groups to the latest one, by a delay cell in front of
-# the group's tap or clock gate, where it drives a single trunk input. The
-# cells' delays are measured as they go in and replace the starting guess.
-proc balance_groups {groups scene tolerance delay_masters rounds} {
+# One round of balance: a delay cell in front of the tap or clock gate of
+# each group that lies more than tolerance before the latest. The cell is
+# the longest whose delay fits inside the deficit, or with closest set,
+# the one whose delay comes nearest to it. Returns the latest mean and
+# the cells put in, each as {net master mean}.
+proc insert_group_delays {groups scene tolerance delays prefix {closest 0}} {
     set block [ord::get_db_block]
-    set delays [dict create {*}$delay_masters]
-    for {set round 0} {$round < $rounds} {incr round} {
-        set means [dict create]
-        dict for {net pins} $groups {
-            set mean [group_mean $pins $scene]
-            if {$mean ne ""} { dict set means $net $mean }
-        }
-        set latest [tcl::mathfunc::max {*}[dict values $means]]
-        set inserted {}
-        dict for {net mean} $means {
-            set deficit [expr {$latest - $mean}]
-            if {$deficit <= $tolerance} continue
-            set master ""
-            dict for {cell delay} $delays {
-                if {$delay <= $deficit && ($master eq "" || $delay > [dict get $delays $master])} {
+    set nets [dict create]
+    foreach object [$block getNets] { dict set nets [$object getName] $object }
+    set means [dict create]
+    dict for {net pins} $groups {
+        set mean [group_mean $pins $scene]
+        if {$mean ne ""} { dict set means $net $mean }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set inserted {}
+    dict for {net mean} $means {
+        set deficit [expr {$latest - $mean}]
+        if {$deficit <= $tolerance} continue
+        set master ""
+        dict for {cell delay} $delays {
+            if {$closest} {
+                set miss [expr {abs($deficit - $delay)}]
+                if {$miss < $deficit && ($master eq "" || $miss < abs($deficit - [dict get $delays $master]))} {
                     set master $cell
                 }
+            } elseif {$delay <= $deficit && ($master eq "" || $delay > [dict get $delays $master])} {
+                set master $cell
             }
-            if {$master eq ""} continue
-            set driver [lindex [lmap iterm [[$block findNet $net] getITerms] {
-                expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-            set input [expr {[[$driver getMaster] getName] eq $::clock_gate_master ? "CLK" : "A"}]
-            set name "clk_balance_${round}_[llength $inserted]"
-            insert_buffer -buffer_cell $master -load_pins [get_pins "[$driver getName]/$input"] \
-                -buffer_name $name -net_name ${name}_net
-            lappend inserted [list $net $master $mean]
         }
+        if {$master eq ""} continue
+        set driver [net_driver [dict get $nets $net]]
+        set input [expr {[[$driver getMaster] getName] eq $::clock_gate_master ? "CLK" : "A"}]
+        set input_net [[$driver findITerm $input] getNet]
+        set held [$input_net isDoNotTouch]
+        $input_net setDoNotTouch 0
+        set name "${prefix}_[llength $inserted]"
+        insert_buffer -buffer_cell $master -load_pins [get_pins "[$driver getName]/$input"] \
+            -buffer_name $name -net_name ${name}_net
+        # The new cell goes beside the pin it drives, so that the long wire
+        # stays on the trunk's driver: left where it was put, a clkbuf_2
+        # drove 300 um and added twice its own delay.
+        set delay_cell [net_driver [[$driver findITerm $input] getNet]]
+        $delay_cell setLocation {*}[$driver getLocation]
+        $delay_cell setPlacementStatus PLACED
+        if {$held} {
+            $input_net setDoNotTouch 1
+            [[$driver findITerm $input] getNet] setDoNotTouch 1
+        }
+        lappend inserted [list $net $master $mean]
+    }
+    list $latest $inserted
+}
+
+# Groups of the core clock on a built tree: each tap and clock gate with
+# the clock pins below it, through the leaf buffers.
+proc clock_groups {} {
+    set groups [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set tap [expr {[regexp {^clk_tap_[a-z0-9_]+$} $name] && ![regexp {_r[0-9]+$} $name]}]
+        if {!$tap && [[$inst getMaster] getName] ne $::clock_gate_master} continue
+        set net [output_net $inst]
+        dict set groups [$net getName] [tree_sinks $net]
+    }
+    return $groups
+}
+
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clk_leaf_* [$inst getName]]} {
+            lappend sinks {*}[tree_sinks [output_net $inst]]
+        } else {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+# Delays the early groups to the latest one, in rounds on estimated wires.
+# The cells' delays are measured as they go in and replace the starting
+# guess.
+proc balance_groups {groups scene tolerance delay_masters rounds} {
+    set delays [dict create {*}$delay_masters]
+    for {set round 0} {$round < $rounds} {incr round} {
+        lassign [insert_group_delays $groups $scene $tolerance $delays clk_balance_$round] latest inserted
         utl::report [format "Clock tree: balance round %d, latest group %.3f ns, %d delays" \
             $round $latest [llength $inserted]]
         if {![llength $inserted]} break

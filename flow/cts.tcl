@@ -104,40 +104,77 @@ foreach column $columns {
     dict set bank_taps $bank [list $x0 $x1 $channel_tap $north_tap $south_tap]
 }
 
-# Each clock gate moves to the middle of the registers it drives, where the
-# tree builder puts its root, and gets a branch of its own from a hub at the
-# centre, so that it sees a sharp edge and its group can be balanced apart.
-# The hub keeps the centre inverter's load light.
+# Clock gates with more than cts_gate_sinks registers are split: the
+# registers are cut in halves across the longer side until each part fits,
+# and each part gets its own copy of the gate at its middle. One gate over
+# the whole ingest store needed a six-level tree and set the insertion.
+set gate_parts {}
 foreach iterm $root_sinks {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne $clock_gate_master} continue
-    set xs {}
-    set ys {}
-    foreach load [[output_net $inst] getITerms] {
-        if {![$load isInputSignal]} continue
-        lassign [iterm_centre $load] x y
-        lappend xs $x
-        lappend ys $y
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ne $clock_gate_master} continue
+    set loads [lmap load [[output_net $gate] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    set parts [split_sinks $loads $cts_gate_sinks $cts_gate_span]
+    set copy 0
+    foreach part $parts {
+        if {$copy == 0} {
+            set inst $gate
+        } else {
+            set base [string trim [regsub -all {[^A-Za-z0-9]+} [$gate getName] _] _]
+            set inst [clone_gate $gate ${base}_copy$copy]
+            set net [odb::dbNet_create $block ${base}_copy${copy}_gclk]
+            [output_iterm $inst] connect $net
+            foreach load $part { move_sink $load $net }
+        }
+        lassign [sinks_centre $part] x y
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        lappend gate_parts $inst
+        incr copy
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    utl::report "Clock tree: [$gate getName] drives [llength $loads] registers in [llength $parts] parts"
 }
-set hub_gates [trunk_segment clk_hub_gates $centre [expr {$centre_x + 40.0}] $trunk_y any]
+
+# Gate hubs in four columns across each half of the centre region feed
+# the gates around them directly, so that each gate sees the same short
+# path from the centre. With one hub a quarter, 19 gates on a hub gave a
+# 0.47 ns edge.
+set gate_hubs {}
+foreach {half parent y} [list north $hub_north [expr {$north_y + $cts_gate_hub_offset}] \
+                             south $hub_south [expr {$south_y - $cts_gate_hub_offset}]] {
+    for {set column 0} {$column < 4} {incr column} {
+        set x [expr {$region_x0 + $region_q * ($column + 0.5)}]
+        lappend gate_hubs [trunk_segment clk_gate_hub_${half}_$column $parent $x $y even] $x $y
+    }
+}
 detailed_placement
+
+# Each gate joins the nearest gate hub; its registers form its group. A
+# hub reaches its gates through a clustered tree of its own: the ingest
+# store's gates crowd two hubs, and 21 gates on one gave a 0.53 ns edge.
+set groups [dict create]
+foreach gate $gate_parts {
+    set iterm [$gate findITerm CLK]
+    lassign [iterm_centre $iterm] x y
+    set best ""
+    set best_d 1e12
+    foreach {hub hx hy} $gate_hubs {
+        set d [expr {abs($x - $hx) + abs($y - $hy)}]
+        if {$d < $best_d} { set best $hub; set best_d $d }
+    }
+    move_sink $iterm [output_net $best]
+    dict set groups [[output_net $gate] getName] [gated_sinks $gate]
+}
+set ::clock_leaf_count 0
+foreach {hub hx hy} $gate_hubs {
+    build_leaf_tree [output_net $hub] $cts_gate_hub_loads $cts_gate_hub_span $cts_gate_hub_loads $cts_gate_hub_span \
+        $cts_leaf_master
+}
 
 # Sinks in the centre region go to the nearest of its taps. Elsewhere a
 # sink goes to its macro column's north band, channel or south band tap.
-set groups [dict create]
 foreach iterm $root_sinks {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $clock_gate_master} {
-        lassign [iterm_centre $iterm] x y
-        set branch [trunk_segment clk_gate_[llength [dict keys $groups]] $hub_gates $x $y even]
-        move_sink $iterm [output_net $branch]
-        dict lappend groups [[output_net $inst] getName] {*}[gated_sinks $inst]
-        continue
-    }
+    if {[[$inst getMaster] getName] eq $clock_gate_master} continue
     lassign [iterm_centre $iterm] x y
     if {$x >= $region_x0 && $x <= $region_x1} {
         set best ""
@@ -166,18 +203,23 @@ foreach inst [trunk_instances] { $inst setPlacementStatus FIRM }
 # Leaf trees
 # ----------------------------------------------------------------------------
 
-# A tap or gate with few sinks drives them itself; the tree builder takes
-# the larger groups and the ring clock.
-set leaf_nets {}
-dict for {net pins} $groups {
-    if {[llength $pins] > $cts_direct_sinks} { lappend leaf_nets $net }
-}
-lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
-utl::report "Clock tree: leaf trees on [llength $leaf_nets] nets"
+# The ring clock gets the tree builder's tree. Every group of the core
+# clock gets a clustered tree of its own, two levels at most below a tap
+# and one below a gate: the builder's trees were four to six levels deep,
+# 1.7 ns at ss even for the 34 registers of a band tap.
+clock_tree_synthesis -clk_nets [list [[[$block findBTerm ring_clk] getNet] getName]] -buf_list $cts_buffers \
+    -root_buf [lindex $cts_buffers end] -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew
 
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew
+# A clock gate drives only leaf buffers: straight onto 28 registers its
+# clock pins saw 0.54 ns of slew at ss.
+dict for {net pins} $groups {
+    set object [$block findNet $net]
+    set gated [expr {[[[net_driver $object] getMaster] getName] eq $clock_gate_master}]
+    build_leaf_tree $object $cts_leaf_sinks $cts_leaf_span $cts_leaf_fanout $cts_tree_span $cts_leaf_master $gated
+}
+utl::report "Clock tree: $::clock_leaf_count leaf buffers on [dict size $groups] groups"
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -229,13 +271,14 @@ detailed_placement
 estimate_parasitics -placement
 report_groups $groups ss
 
-# Later repairs leave the trunk alone: a buffer put into a trunk net for
-# wire length slowed the clock gates' branches to a 0.9 ns slew.
-set trunk_nets {}
+# Later repairs leave the tree alone: a buffer put into a trunk net for
+# wire length slowed the clock gates' branches to a 0.9 ns slew, and one
+# put behind a clock gate hid the gate's registers from the balance.
 foreach inst [$block getInsts] {
-    if {[string match clk_* [$inst getName]]} { lappend trunk_nets [[output_net $inst] getName] }
+    if {[string match clk_* [$inst getName]] || [[$inst getMaster] getName] eq $clock_gate_master} {
+        [output_net $inst] setDoNotTouch 1
+    }
 }
-set_dont_touch [get_nets $trunk_nets]
 
 # ----------------------------------------------------------------------------
 # Repair with the built tree

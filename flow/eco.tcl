@@ -5,6 +5,8 @@
 source flow/common.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
+source flow/settings/cts.tcl
+source flow/clock_tree.tcl
 hook eco_start
 
 open_stage route
@@ -160,6 +162,48 @@ read_extraction
 report_items "Before repair, extracted wires, setup from $eco_held_inputs not timed"
 
 # ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+
+remove_fillers
+# remove_fillers leaves the decap cells, whose LEF class is CORE.
+foreach inst [$block getInsts] {
+    if {[is_fill [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+}
+
+# The tree was balanced on estimated wires, which priced the long trunk
+# routes up to 0.26 ns slow and the leaf nets up to 0.18 ns fast against
+# extraction. On extracted wires each group that lies more than the
+# tolerance before the latest gets the delay cell whose delay comes nearest
+# to its deficit, in front of its tap or clock gate, and is routed and
+# extracted again. A second round measured the first round's cells as
+# absent and doubled them, so one round is run.
+set balance_count 0
+set clock_groups [clock_groups]
+for {set round 0} {$round < $eco_clock_rounds} {incr round} {
+    set cells_before [cell_states]
+    set nets_before  [net_pins]
+    global_route -start_incremental
+    lassign [insert_group_delays $clock_groups ss $eco_clock_tolerance [dict create {*}$eco_clock_delays] \
+        clk_eco_balance_$round 1] latest inserted
+    utl::report [format "ECO: clock balance round %d, latest group %.3f ns, %d delays" \
+        $round $latest [llength $inserted]]
+    if {![llength $inserted]} {
+        global_route -end_incremental
+        break
+    }
+    incr balance_count [llength $inserted]
+    place_changed $cells_before
+    rewire $cells_before $nets_before
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 0
+    read_extraction
+}
+set out [open $eco_report a]
+puts $out "Clock balance: $balance_count delay cells in front of taps and clock gates\n"
+close $out
+
+# ----------------------------------------------------------------------------
 # Clock network
 # ----------------------------------------------------------------------------
 
@@ -187,12 +231,6 @@ utl::report "ECO: [dict size $clock_nets] clock nets and [dict size $clock_cells
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-
-remove_fillers
-# remove_fillers leaves the decap cells, whose LEF class is CORE.
-foreach inst [$block getInsts] {
-    if {[is_fill [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
-}
 
 set cells_before [cell_states]
 set nets_before  [net_pins]
@@ -231,7 +269,7 @@ utl::report "ECO: $changed_count cells new or resized, wires of $touched_count n
 
 # With no cell changed the route checkpoint is copied as this stage's, so
 # that the layout keeps its fill and every name as it was.
-if {$changed_count == 0 && $touched_count == 0} {
+if {$changed_count == 0 && $touched_count == 0 && $balance_count == 0} {
     global_route -end_incremental
     utl::report "ECO: no cell changed, routing skipped, route checkpoint kept"
     set out [open $eco_report a]

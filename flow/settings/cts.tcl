@@ -8,6 +8,16 @@ set cts_forward_master   sky130_fd_sc_hd__clkbuf_8
 set cts_trunk_spacing    800.0    ;# um between trunk inverters
 set cts_gap_offset       30.0     ;# band taps' route past the macro edge, um
 set cts_direct_sinks     16       ;# a tap drives at most this many sinks itself
+set cts_gate_sinks       96       ;# registers behind one copy of a clock gate
+set cts_gate_span        160.0    ;# um, largest side of one gate's registers
+set cts_leaf_sinks       28       ;# clock pins on one leaf buffer
+set cts_leaf_span        120.0    ;# um, largest side of one leaf cluster
+set cts_leaf_fanout      6        ;# buffers below one buffer of the clustered trees
+set cts_tree_span        300.0    ;# um, largest side of the buffers below one buffer
+set cts_leaf_master      sky130_fd_sc_hd__clkbuf_16
+set cts_gate_hub_offset  40.0     ;# gate hubs beside the centre taps, um
+set cts_gate_hub_loads   6        ;# clock gates on one buffer below a gate hub
+set cts_gate_hub_span    200.0    ;# um, largest side of the gates on one buffer
 set cts_cluster_size     30
 set cts_cluster_diameter 200.0
 set cts_max_sink_slew    0.18     ;# ns at ss, about 0.12 ns at tt

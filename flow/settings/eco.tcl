@@ -6,6 +6,21 @@ set eco_setup_margin     0.05     ;# ns, on extracted wires
 set eco_hold_margin      0.05
 set eco_slew_margin      10       ;# % below the slew and capacitance limits
 set eco_antenna_rounds   3
+set eco_clock_rounds     1
+set eco_clock_tolerance  0.12     ;# ns between a clock group's mean and the latest
+
+# Delay cells for the clock balance and their delay at ss driving one
+# clkinv_16 from a 0.15 ns edge, from the slow corner's Liberty, ns
+set eco_clock_delays     {sky130_fd_sc_hd__clkbuf_16       0.29
+                          sky130_fd_sc_hd__clkbuf_8        0.32
+                          sky130_fd_sc_hd__clkbuf_4        0.39
+                          sky130_fd_sc_hd__clkbuf_2        0.43
+                          sky130_fd_sc_hd__clkdlybuf4s18_2 0.56
+                          sky130_fd_sc_hd__clkdlybuf4s15_2 0.61
+                          sky130_fd_sc_hd__clkbuf_1        0.68
+                          sky130_fd_sc_hd__clkdlybuf4s25_2 0.72
+                          sky130_fd_sc_hd__clkdlybuf4s25_1 0.92
+                          sky130_fd_sc_hd__clkdlybuf4s50_2 1.14}
 
 # Inputs that both sign-off modes hold by case analysis. The flow leaves
 # them free for hold repair of the shift paths, and their setup paths are
