@@ -80,13 +80,17 @@ set sram [[ord::get_db] findMaster $sram_master]
 set macro_w [expr {[$sram getWidth]  / double($dbu)}]
 set macro_h [expr {[$sram getHeight] / double($dbu)}]
 set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
-proc on_site {x} { expr {$::core_x0 + round(($x - $::core_x0) / $::site_w) * $::site_w} }
+# The inner columns snap away from the centre, so that the centre region
+# is never narrower than asked: rounding left it 0.4 um short once.
+proc on_site {x direction} {
+    expr {$::core_x0 + [tcl::mathfunc::$direction [expr {($x - $::core_x0) / $::site_w}]] * $::site_w}
+}
 set centre_half [expr {$fp_centre_width / 2.0}]
 
 set column_x [list \
     $core_x0 \
-    [on_site [expr {$centre_x - $centre_half - $macro_w}]] \
-    [on_site [expr {$centre_x + $centre_half}]] \
+    [on_site [expr {$centre_x - $centre_half - $macro_w}] floor] \
+    [on_site [expr {$centre_x + $centre_half}] ceil] \
     [expr {$core_x1 - $macro_w}]]
 
 proc on_grid {value} { expr {round($value / 0.005) * 0.005} }
