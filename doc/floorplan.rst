@@ -194,12 +194,12 @@ met5 strap, not as the whole strap set.
 6.1 Core clock
 --------------
 
-The tree is built from the data flow. The clock enters at the centre of
-the south edge, where a root inverter drives a repeated route up to the
-centre channel. From the centre point four hubs split the clock: west and
-east along the channel, north and south into the centre region. Every
-trunk stage is a clkinv_16, at most 800 um from the last; each route has
-an even number of them.
+The clock enters at the centre of the south edge. A root inverter drives
+a repeated route up to the centre channel, where the centre inverter
+feeds four hubs: west and east along the channel, north and south into
+the centre region. Every trunk stage is a clkinv_16, at most 800 um from
+the last, and each route has an even number of them. The trunk runs on
+met3 and met4, the layers of every clock net.
 
 .. list-table:: Taps of the trunk
    :header-rows: 1
@@ -212,27 +212,127 @@ an even number of them.
      - free registers of the centre region
    * - clk_tap_bank<b>_channel
      - middle of the macro column, in the channel
-     - clk0 pins and port 0 registers of bank column b
+     - port 0 registers of bank column b in the channel
    * - clk_tap_bank<b>_north, _south
      - middle of the column, in the band, reached through the gap on the
        side toward the centre
-     - clk1 pins and port 1 registers
-   * - clk_gate_<n>
-     - each clock gate, moved to the middle of its registers, fed from a
-       hub of its own at the centre
-     - one clock gate
+     - macro clock pins and port 1 registers of the column
+   * - clk_gate_hub_north_<c>, _south_<c>
+     - four columns across each half of the centre region
+     - clock gates, at most 14 a hub, nearest first
 
-A tap with at most 48 sinks drives them itself. The tree builder makes
-the leaf trees below the larger taps, below each clock gate and for the
-ring clock. The flow then measures the mean latency of every group at ss
-and puts a delay cell in front of the earlier groups' tap or clock gate
-until all lie within 0.12 ns of the latest. The trunk's nets are then
-marked dont_touch, so that later repairs leave them as built.
+Each clock gate of the RTL is split by the flow. Its registers are cut
+at the middle of the longer side of their box until each part holds at
+most 96 registers within 160 um, and each part gets its own copy of the
+gate at its middle, on the same enable and test enable. The five gates of
+the RTL become about a hundred copies, none of which spans more than
+160 um. Signoff's equivalence check proves the copies.
 
-Targets at ss are at most 3.5 ns of insertion and 0.6 ns of skew over
-every register and macro clock pin. Skew is taken between arrivals midway
-between early and late. The macro read hold condition of section 7 also
-binds the tree.
+Below every tap and gate copy the flow builds a clustered tree of
+clkbuf_16 cells: one leaf buffer per cluster of at most 28 clock pins
+within 120 um, and above them buffers over at most six children within
+300 um, so that the largest group (963 registers) is two levels deep. A
+gate copy always drives leaf buffers, never registers. The ring clock's
+tree is left to the tree builder.
+
+The groups are balanced twice. After the tree is built, the mean latency
+of every group is measured at ss on estimated wires, and delay cells go
+in front of the early groups' taps or gates until all lie within 0.12 ns
+of the latest. The estimate prices the long trunk routes up to 0.26 ns
+slow and the short clock nets up to 0.18 ns fast against extraction, so
+the ECO stage measures the groups again on extracted wires and puts the
+delay cell whose delay comes nearest to each remaining deficit beside
+the tap or gate. Every clock net is then marked dont_touch, so later
+repairs leave the tree as built.
+
+The targets at ss are at most 3.5 ns of insertion and 0.6 ns of skew over
+every register and macro clock pin, and the SDC's 0.5 ns slew limit on
+every pin of the tree. Skew is taken between arrivals midway between
+early and late. The macro read hold condition of section 7 also binds the
+tree.
+
+The budget below splits the insertion of the latest path at ss. The
+measured figures are read off the extracted layout of run 08 (its third
+rebuild, 4.575 ns) and of the closure layout. The layout of run 09
+(4.176 ns) was not kept; it had the same trunk and gate branches as run
+08 with the tree builder's leaf trees unbounded.
+
+.. list-table:: Insertion budget of the latest path at ss, ns
+   :header-rows: 1
+
+   * - stage
+     - budget
+     - run 08
+     - closure layout
+   * - clock pin to root input
+     - 0.20
+     - 0.16
+     - 0.16
+   * - root and route up to the centre inverter (615 um, two stages)
+     - 0.55
+     - 0.53
+     - 0.50
+   * - hub driving four to six routes
+     - 0.35
+     - 0.32
+     - 0.32
+   * - channel and band route to the farthest tap (four stages)
+     - 1.05
+     - 0.45 (nearer tap)
+     - not on the path (centre tap)
+   * - tap inverter
+     - 0.15
+     - 0.29
+     - 0.31
+   * - balance delay on the latest path
+     - 0.30
+     - 1.05
+     - 0.72
+   * - clock gate (gated groups only, in place of route and tap)
+     - 0.50
+     - not on the path
+     - not on the path
+   * - tree below the tap or gate
+     - 0.80
+     - 1.77 (five levels)
+     - 1.23 (three levels)
+   * - total
+     - 3.40
+     - 4.575
+     - 3.236
+
+In run 08 the latest path ran to the bank 1 channel tap, whose 618 pins
+had a five-level tree from the tree builder, and carried 1.05 ns of
+balance delay because the gated groups set the latest mean (4.43 ns
+before balance). A single gate drove up to 2,049 registers, and its
+tree was six levels deep. On the closure layout the latest path runs to
+the north-west centre tap, whose 743 pins spread far enough to need a
+third level, and carries the two balance cells that lifted it to the
+gated groups. The far bank taps reach their band registers at about
+3.2 ns through four trunk stages and two tree levels.
+
+The project's clock check gave the figures below on the closure layout,
+in both modes alike.
+
+.. list-table:: Core clock on the closure layout, extracted
+   :header-rows: 1
+
+   * - corner
+     - insertion (ns)
+     - skew (ns)
+     - tree slew (ns)
+   * - ss_100C_1v60
+     - 3.236
+     - 0.386
+     - 0.457
+   * - tt_025C_1v80
+     - 1.865
+     - 0.241
+     - 0.272
+   * - ff_n40C_1v95
+     - 1.267
+     - 0.187
+     - 0.200
 
 6.2 Ring clock
 --------------
