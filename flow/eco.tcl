@@ -293,6 +293,28 @@ if {$changed_count == 0 && $touched_count == 0 && $balance_count == 0} {
 global_route -end_incremental
 detailed_route -output_drc $drc_report -verbose 0
 
+# A repair buffer can be routed round a macro: in the first closure
+# layout a buf_1 drove 79 fF of detour to a 1.48 ns edge. The new wires are
+# extracted, and slew and capacitance are repaired and routed again while
+# any limit is broken.
+set electrical_round 0
+while {$electrical_round < $eco_electrical_rounds} {
+    read_extraction
+    set broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$broken == 0} break
+    incr electrical_round
+    set cells_before [cell_states]
+    set nets_before  [net_pins]
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    place_changed $cells_before
+    lassign [rewire $cells_before $nets_before] round_changed round_touched
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 0
+    utl::report "ECO: electrical round $electrical_round, $broken limits broken,\
+        $round_changed cells new or resized, $round_touched nets routed again"
+}
+
 set antennas [check_antennas]
 set round 0
 while {$antennas > 0 && $round < $eco_antenna_rounds} {
@@ -331,7 +353,8 @@ if {$drc_count > 0 || $antennas > 0} {
 read_extraction
 set out [open $eco_report a]
 puts $out "Changes: $changed_count cells new or resized, $touched_count nets routed again,\
-    $round antenna rounds, $drc_count routing violations, $antennas antenna violations\n"
+    $electrical_round electrical rounds, $round antenna rounds, $drc_count routing violations,\
+    $antennas antenna violations\n"
 close $out
 report_items "After repair and routing, extracted wires"
 

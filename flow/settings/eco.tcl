@@ -6,6 +6,7 @@ set eco_setup_margin     0.05     ;# ns, on extracted wires
 set eco_hold_margin      0.05
 set eco_slew_margin      10       ;# % below the slew and capacitance limits
 set eco_antenna_rounds   3
+set eco_electrical_rounds 3
 set eco_clock_rounds     1
 set eco_clock_tolerance  0.12     ;# ns between a clock group's mean and the latest
 
