@@ -3,7 +3,7 @@
 # ============================================================================
 
 HANDOFF            ?= build/handoff
-HANDOFF_WORK       ?= build/h3-work-$(notdir $(HANDOFF))
+HANDOFF_WORK       ?= build/$(notdir $(HANDOFF))-work
 HANDOFF_THREADS    ?= 2
 HANDOFF_TOLERANCE  ?= 0.020
 HANDOFF_SIGNOFF    ?= build/signoff/cce
@@ -146,7 +146,7 @@ handoff-check:
 
 # The read-back must fail on a copy of the folder whose ss SPEF is cut to
 # half its length.
-HANDOFF_FAULTS := build/h3-faults
+HANDOFF_FAULTS := build/handoff-faults
 
 handoff-check-faults:
 	rm -rf $(HANDOFF_FAULTS)
