@@ -17,12 +17,13 @@ import flowcheck
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 SESSION = r"""
-# Data pins of flops reached from a pin through at most five gates and
-# buffers
+# Data pins of flops reached from a pin through at most eleven gates and
+# buffers. Repair puts up to six inverters and buffers on a read path, so
+# five levels lost the capture register of four bank 3 pins.
 proc capture_ends {pin} {
     set ends {}
     set pins [list $pin]
-    for {set depth 0} {$depth < 6 && [llength $pins]} {incr depth} {
+    for {set depth 0} {$depth < 12 && [llength $pins]} {incr depth} {
         set next {}
         foreach from $pins {
             foreach load [get_pins -of_objects [get_nets -of_objects $from] -filter "direction == input"] {
