@@ -29,7 +29,7 @@ SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
 RCX_DIR      := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
-export THREADS PLATFORM_DIR FLOW_HOOKS PDK_ROOT
+export THREADS PLATFORM_DIR FLOW_HOOKS PDK_ROOT FLOW_HOME
 export FLOW_BUILD    := $(BUILD)
 export TECH_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
