@@ -19,8 +19,8 @@ by the first digits of the final DEF's SHA-256. The tables are refreshed
 for a new layout with ``make handoff handoff-check handoff-tables``, with
 ``HANDOFF_SIGNOFF`` naming the output folder of the sign-off run that judged
 the layout and ``HANDOFF_IR`` that of the run with the drop check. The
-block is not signed off. The state of each sign-off check is given in
-*Chilkat-CCE*, section 3.
+release layout (commit 52b5dc6) is signed off. The state of each check is
+given in *Chilkat-CCE*, section 2.
 
 The outline of the layout is summarized in the table below.
 
@@ -668,10 +668,9 @@ no layout. The wrappers are listed below.
 .. end generated macro-hold
 
 - The IHP kit marks sg13g2_slgcp_1, the clock gate of the IHP wrapper, as
-  not for use by synthesis (``dont_use`` in its Liberty). The reference
-  netlist keeps the five instantiated gates, but their timing carries that
-  caveat. Whether the kit has a clock gate cell meant for use is to be
-  confirmed.
-- The timing views and SDC files are of the layout named in the tables.
-  The closure layout will replace it, and every table must be refreshed
-  then.
+  not for use by synthesis (``dont_use`` in its Liberty). Its other clock
+  gate, sg13g2_lgcp_1, carries the same mark in all six corner libraries,
+  so the kit has no clock gate meant for synthesis. The reference netlist
+  keeps the five instantiated gates, and their timing carries that caveat.
+- The timing views and SDC files are of the layout named in the tables,
+  the release layout.

@@ -257,8 +257,11 @@ Both equivalence jobs (``tools/ihp_equiv.yaml`` and
 ``tools/equiv_place.yaml``) now take the reference's unknown values as
 free inputs, the checker's default. ``make ihp-equiv`` proved the new
 netlist equal to the RTL (exit 0) under the settings of section 2 apart
-from that. The placed sky130 proof was not run, since it waits for a
-placement of the new RTL.
+from that. The placed sky130 proof (``make equiv-place``) was run later
+on the placement of the closure netlist with the same setting and proved
+it equal to the RTL (exit 0, 23 s), and it passes in CI. The subject line
+of commit fc7c850 reads as if the don't-care setting had come back; the
+commit removed it, as its body says.
 
 The reference still lists two kinds of unknown (``ref_findings.txt``,
 kind x). The first is the default arm of 43 parallel multiplexers, which

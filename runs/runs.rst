@@ -99,6 +99,22 @@ cell and macro area from the layout tool's report, without fill.
      - none left at detailed route
      - 0 (KLayout deck)
      - cells 626,247 (sign-off figure, macros apart)
+   * - 10 clock tree below the trunk (scratch copy of run 08's netlist)
+     - GDS
+     - flow's own clock check only
+     - 
+     - 
+     - none left at detailed route
+     - 0
+     - not recorded
+   * - 11 release sign-off (commit 52b5dc6)
+     - sign-off
+     - +1.213 (sign-off, all modes and corners)
+     - 0.000
+     - +0.079
+     - none left at detailed route
+     - 0 (KLayout deck)
+     - cells 638,743 (sign-off figure, macros apart)
 
-Records 07 and 09 are whole sign-off runs; their slack is sign-off's, with
+Records 07, 09 and 11 are whole sign-off runs; their slack is sign-off's, with
 extracted parasitics at every mode and corner.
