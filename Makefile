@@ -64,7 +64,7 @@ export DONT_USE      := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_
 stamp = @mkdir -p $(STAMPS) $(LOGS) && $(PYTHON) scripts/stamp.py $@ $(1)
 
 .PHONY: all synth floorplan place cts route eco final views picture ci-flow early signoff \
-        check-floorplan check-clocks check-macro-hold clean-flow FORCE
+        check-floorplan check-clocks check-macro-hold power-budget clean-flow FORCE
 FORCE:
 
 all: final views picture
@@ -193,6 +193,16 @@ early: $(BUILD)/place.odb
 check-clocks: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_clocks.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
 	    --out $(BUILD)/reports/clocks.rpt
+
+# Power by unit and class from a sign-off run's power and activity files
+POWER_RUN    ?= build/signoff/cce
+POWER_LABEL  ?= the last sign-off run
+POWER_OUT    ?= $(BUILD)/reports/power_budget.rst
+
+power-budget:
+	$(PYTHON) scripts/power_budget.py --run $(POWER_RUN) --netlist $(BUILD)/final.v --liberty $(LIB_TT) \
+	    --label "$(POWER_LABEL)" > $(POWER_OUT).tmp && mv $(POWER_OUT).tmp $(POWER_OUT)
+	@cat $(POWER_OUT)
 
 check-macro-hold: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_macro_hold.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
