@@ -361,18 +361,20 @@ module cce
         );
 
         cce_lane u_lane (
-            .clk       (lane_clk),
-            .rst_n     (core_rst_n),
-            .in_valid  (ln_valid[l]),
-            .in_op     (lane_op[l]),
-            .in_a      (lane_a[l]),
-            .in_b      (lane_b[l]),
-            .in_z      (lane_z[l]),
-            .out_valid (res_valid[l]),
-            .out_tag   (res_tag[l]),
-            .out_data  (res_data[l]),
-            .out_sat   (res_sat[l]),
-            .busy      (lane_busy)
+            .clk         (lane_clk),
+            .root_clk    (clk),
+            .test_enable (scan_en),
+            .rst_n       (core_rst_n),
+            .in_valid    (ln_valid[l]),
+            .in_op       (lane_op[l]),
+            .in_a        (lane_a[l]),
+            .in_b        (lane_b[l]),
+            .in_z        (lane_z[l]),
+            .out_valid   (res_valid[l]),
+            .out_tag     (res_tag[l]),
+            .out_data    (res_data[l]),
+            .out_sat     (res_sat[l]),
+            .busy        (lane_busy)
         );
     end
 

@@ -3,7 +3,9 @@
 // ============================================================================
 
 module cce_lane (
-    input  logic                clk,
+    input  logic                clk,            // behind the lane gate
+    input  logic                root_clk,
+    input  logic                test_enable,
     input  logic                rst_n,
     input  logic                in_valid,
     input  cce_pkg::lane_op_t   in_op,
@@ -18,20 +20,6 @@ module cce_lane (
 );
 
     import cce_pkg::*;
-
-    // Z times 2^shift plus the rounding half, for the last product only
-    function automatic logic [63:0] addend(
-        input logic [31:0] z,
-        input logic        use_z,
-        input logic [4:0]  shift,
-        input logic        last
-    );
-        logic [63:0] scaled;
-        logic [63:0] half;
-        scaled = use_z ? (64'(signed'(z)) << shift) : '0;
-        half   = (64'(1) << shift) >> 1;
-        return last ? (scaled | half) : '0;
-    endfunction
 
     // Floor shift of the exact sum, then clamp to 16 or 32 bits
     function automatic logic [32:0] saturate(
@@ -71,11 +59,34 @@ module cce_lane (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Every group gate below opens on a valid bit that also holds the lane
+    // gate open, so each enable is already within the lane's own.
+    logic operand_clk;
+    logic z_in_clk;
+
+    cce_clkgate u_operand_gate (
+        .clk         (root_clk),
+        .enable      (in_valid),
+        .test_enable (test_enable),
+        .gclk        (operand_clk)
+    );
+
+    cce_clkgate u_z_in_gate (
+        .clk         (root_clk),
+        .enable      (in_valid & in_op.last & in_op.add_z),
+        .test_enable (test_enable),
+        .gclk        (z_in_clk)
+    );
+
+    // Operands hold while no product enters, so the multiplier stays quiet
+    always_ff @(posedge operand_clk) begin
         op_in <= in_op;
         a_in  <= in_a;
         b_in  <= in_b;
-        z_in  <= in_z;
+    end
+
+    always_ff @(posedge z_in_clk) begin
+        z_in <= in_z;
     end
 
     // ------------------------------------------------------------------------
@@ -106,17 +117,50 @@ module cce_lane (
         op_pre <= op_in;
         op_mul <= op_pre;
         op_sum <= op_mul;
-        z_pre  <= z_in;
     end
 
-    // Addend built while the products are reduced
+    // Z and its scaled copy load only for a last product that adds Z
+    logic z_pre_clk;
+    logic scaled_clk;
+
+    cce_clkgate u_z_pre_gate (
+        .clk         (root_clk),
+        .enable      (valid_in & op_in.last & op_in.add_z),
+        .test_enable (test_enable),
+        .gclk        (z_pre_clk)
+    );
+
+    cce_clkgate u_scaled_gate (
+        .clk         (root_clk),
+        .enable      (valid_pre & op_pre.last & op_pre.add_z),
+        .test_enable (test_enable),
+        .gclk        (scaled_clk)
+    );
+
+    always_ff @(posedge z_pre_clk) begin
+        z_pre <= z_in;
+    end
+
+    logic [63:0] scaled_re;
+    logic [63:0] scaled_im;
+
+    always_ff @(posedge scaled_clk) begin
+        scaled_re <= 64'(signed'(z_pre[31:0])) << op_pre.shift;
+        scaled_im <= 64'(signed'(z_pre[63:32])) << op_pre.shift;
+    end
+
+    // The scaled Z is masked and the rounding half added beside the last
+    // stage, so the addend equals the ungated register for every valid
+    // product. The half sits below the lowest bit of the scaled Z.
     logic [63:0] addend_re;
     logic [63:0] addend_im;
+    logic [63:0] half_mul;
+    logic        use_z;
 
-    always_ff @(posedge clk) begin
-        addend_re <= addend(z_pre[31:0], op_pre.add_z, op_pre.shift, op_pre.last);
-        addend_im <= addend(z_pre[63:32], op_pre.add_z, op_pre.shift, op_pre.last);
-    end
+    assign use_z     = op_mul.last & op_mul.add_z;
+    assign half_mul  = op_mul.last ? (64'(1) << op_mul.shift) >> 1 : '0;
+    assign addend_re = (scaled_re & {64{use_z}}) | half_mul;
+    assign addend_im = (scaled_im & {64{use_z}}) | half_mul;
 
     // ------------------------------------------------------------------------
     // Multiplier
@@ -161,7 +205,17 @@ module cce_lane (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic result_clk;
+
+    cce_clkgate u_result_gate (
+        .clk         (root_clk),
+        .enable      (valid_sum & op_sum.last),
+        .test_enable (test_enable),
+        .gclk        (result_clk)
+    );
+
+    // The crossbar forwards a chain's value only while out_valid is high
+    always_ff @(posedge result_clk) begin
         out_tag  <= op_sum.tag;
         out_data <= {result_im[31:0], result_re[31:0]};
     end
@@ -178,6 +232,39 @@ module cce_lane (
         if (valid_in && !op_in.first) begin
             assert (valid_pre && !op_pre.last)
             else $error("cce_lane: product without first follows no open sum");
+        end
+    end
+
+    // Addend as an ungated register forms it from the command and Z
+    function automatic logic [63:0] addend(
+        input logic [31:0] z,
+        input logic        use_z,
+        input logic [4:0]  shift,
+        input logic        last
+    );
+        logic [63:0] scaled;
+        logic [63:0] half;
+        scaled = use_z ? (64'(signed'(z)) << shift) : '0;
+        half   = (64'(1) << shift) >> 1;
+        return last ? (scaled | half) : '0;
+    endfunction
+
+    logic [63:0] z_in_full;
+    logic [63:0] z_pre_full;
+    logic [63:0] addend_re_full;
+    logic [63:0] addend_im_full;
+
+    always_ff @(posedge clk) begin
+        z_in_full      <= in_z;
+        z_pre_full     <= z_in_full;
+        addend_re_full <= addend(z_pre_full[31:0], op_pre.add_z, op_pre.shift, op_pre.last);
+        addend_im_full <= addend(z_pre_full[63:32], op_pre.add_z, op_pre.shift, op_pre.last);
+    end
+
+    always_ff @(posedge clk) begin
+        if (valid_mul) begin
+            assert (addend_re == addend_re_full && addend_im == addend_im_full)
+            else $error("cce_lane: gated addend differs from the ungated one");
         end
     end
 `endif

@@ -37,18 +37,20 @@ module cce_lane_tb;
     assign lane_clk = clk & gate_open;
 
     cce_lane dut (
-        .clk       (lane_clk),
-        .rst_n     (rst_n),
-        .in_valid  (in_valid),
-        .in_op     (in_op),
-        .in_a      (in_a),
-        .in_b      (in_b),
-        .in_z      (in_z),
-        .out_valid (out_valid),
-        .out_tag   (out_tag),
-        .out_data  (out_data),
-        .out_sat   (out_sat),
-        .busy      (busy)
+        .clk         (lane_clk),
+        .root_clk    (clk),
+        .test_enable (1'b0),
+        .rst_n       (rst_n),
+        .in_valid    (in_valid),
+        .in_op       (in_op),
+        .in_a        (in_a),
+        .in_b        (in_b),
+        .in_z        (in_z),
+        .out_valid   (out_valid),
+        .out_tag     (out_tag),
+        .out_data    (out_data),
+        .out_sat     (out_sat),
+        .busy        (busy)
     );
 
     // ------------------------------------------------------------------------
@@ -253,6 +255,53 @@ module cce_lane_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Group gates: a register holds across every edge with its gate closed
+    // ------------------------------------------------------------------------
+
+    localparam int GROUPS = 5;
+
+    logic [GROUPS-1:0] group_open;
+    logic [191:0]      group_value [GROUPS];
+    logic [191:0]      group_held  [GROUPS];
+    int                group_holds [GROUPS];
+    string             group_name  [GROUPS] = '{"operands", "z_in", "z_pre", "scaled", "result"};
+
+    always_comb begin
+        group_open[0]  = in_valid;
+        group_open[1]  = in_valid & in_op.last & in_op.add_z;
+        group_open[2]  = dut.valid_in & dut.op_in.last & dut.op_in.add_z;
+        group_open[3]  = dut.valid_pre & dut.op_pre.last & dut.op_pre.add_z;
+        group_open[4]  = dut.valid_sum & dut.op_sum.last;
+        group_value[0] = 192'({dut.op_in, dut.a_in, dut.b_in});
+        group_value[1] = 192'(dut.z_in);
+        group_value[2] = 192'(dut.z_pre);
+        group_value[3] = 192'({dut.scaled_im, dut.scaled_re});
+        group_value[4] = 192'({out_tag, out_data});
+    end
+
+    logic [GROUPS-1:0] closed_at_edge;
+
+    always @(posedge clk) begin
+        closed_at_edge <= ~group_open;
+        for (int g = 0; g < GROUPS; g++)
+            group_held[g] <= group_value[g];
+    end
+
+    always @(negedge clk) begin
+        if (rst_n && cycle > 4) begin
+            for (int g = 0; g < GROUPS; g++) begin
+                if (closed_at_edge[g]) begin
+                    group_holds[g]++;
+                    if (group_value[g] !== group_held[g]) begin
+                        $error("cycle %0d: %s changed with its gate closed", cycle, group_name[g]);
+                        errors++;
+                    end
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Stimulus
     // ------------------------------------------------------------------------
 
@@ -366,6 +415,8 @@ module cce_lane_tb;
         checked   = 0;
         saturated = 0;
         errors    = 0;
+        for (int g = 0; g < GROUPS; g++)
+            group_holds[g] = 0;
         rst_n     = 1'b0;
         in_valid  = 1'b0;
         in_op     = '0;
@@ -399,6 +450,14 @@ module cce_lane_tb;
             $error("%0d results never came", expected.size());
             errors++;
         end
+        for (int g = 0; g < GROUPS; g++) begin
+            if (group_holds[g] == 0) begin
+                $error("%s gate never closed", group_name[g]);
+                errors++;
+            end
+        end
+        $display("cce_lane_tb: closed edges checked: operands %0d, z_in %0d, z_pre %0d, scaled %0d, result %0d",
+                 group_holds[0], group_holds[1], group_holds[2], group_holds[3], group_holds[4]);
         if (saturated == 0) begin
             $error("no result saturated");
             errors++;
