@@ -275,21 +275,22 @@ module cce
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
         cce_bank u_bank (
-            .clk      (clk),
-            .rst_n    (core_rst_n),
-            .rd1_en   (rd1_en[b]),
-            .rd1_addr (rd1_addr[b]),
-            .rd0_en   (rd0_en[b]),
-            .rd0_addr (rd0_addr[b]),
-            .wr_en    (wr_en[b]),
-            .wr_addr  (wr_addr[b]),
-            .wr_data  (wr_data[b]),
-            .wr_check (wr_check[b]),
-            .cap1     (cap1[b]),
-            .cap0     (cap0[b]),
-            .wb_en    (wb_en[b]),
-            .wb_addr  (wb_addr[b]),
-            .wb_data  (wb_data[b])
+            .clk         (clk),
+            .rst_n       (core_rst_n),
+            .test_enable (scan_en),
+            .rd1_en      (rd1_en[b]),
+            .rd1_addr    (rd1_addr[b]),
+            .rd0_en      (rd0_en[b]),
+            .rd0_addr    (rd0_addr[b]),
+            .wr_en       (wr_en[b]),
+            .wr_addr     (wr_addr[b]),
+            .wr_data     (wr_data[b]),
+            .wr_check    (wr_check[b]),
+            .cap1        (cap1[b]),
+            .cap0        (cap0[b]),
+            .wb_en       (wb_en[b]),
+            .wb_addr     (wb_addr[b]),
+            .wb_data     (wb_data[b])
         );
     end
 

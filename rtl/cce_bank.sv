@@ -5,6 +5,7 @@
 module cce_bank (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        rd1_en,
     input  logic [8:0]  rd1_addr,
@@ -57,8 +58,22 @@ module cce_bank (
 
     always_ff @(posedge clk) begin
         rd1_addr_q <= rd1_addr;
-        wb_addr    <= |wr_en ? wr_addr : rd0_addr;
-        wb_data    <= wr_data;
+    end
+
+    // Port 0 address and data load only for a write or a read of port 0,
+    // the only cycles in which the macro or the pivot bypass looks at them.
+    logic port0_clk;
+
+    cce_clkgate u_port0_gate (
+        .clk         (clk),
+        .enable      (|wr_en | rd0_en),
+        .test_enable (test_enable),
+        .gclk        (port0_clk)
+    );
+
+    always_ff @(posedge port0_clk) begin
+        wb_addr <= |wr_en ? wr_addr : rd0_addr;
+        wb_data <= wr_data;
     end
 
     // ------------------------------------------------------------------------
@@ -85,11 +100,29 @@ module cce_bank (
 
     // Read data is valid for one cycle only, so each capture register loads
     // on the edge after every read, whatever the rest of the design does.
-    always_ff @(posedge clk) begin
-        if (rd1_taken)
-            cap1 <= {p1_rdata[1], p1_rdata[0]};
-        if (rd0_taken)
-            cap0 <= {p0_rdata[1], p0_rdata[0]};
+    logic cap1_clk;
+    logic cap0_clk;
+
+    cce_clkgate u_cap1_gate (
+        .clk         (clk),
+        .enable      (rd1_taken),
+        .test_enable (test_enable),
+        .gclk        (cap1_clk)
+    );
+
+    cce_clkgate u_cap0_gate (
+        .clk         (clk),
+        .enable      (rd0_taken),
+        .test_enable (test_enable),
+        .gclk        (cap0_clk)
+    );
+
+    always_ff @(posedge cap1_clk) begin
+        cap1 <= {p1_rdata[1], p1_rdata[0]};
+    end
+
+    always_ff @(posedge cap0_clk) begin
+        cap0 <= {p0_rdata[1], p0_rdata[0]};
     end
 
     // ------------------------------------------------------------------------

@@ -24,21 +24,22 @@ module cce_bank_tb;
     always #5 clk = ~clk;
 
     cce_bank dut (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .rd1_en   (rd1_en),
-        .rd1_addr (rd1_addr),
-        .rd0_en   (rd0_en),
-        .rd0_addr (rd0_addr),
-        .wr_en    (wr_en),
-        .wr_addr  (wr_addr),
-        .wr_data  (wr_data),
-        .wr_check (wr_check),
-        .cap1     (cap1),
-        .cap0     (cap0),
-        .wb_en    (wb_en),
-        .wb_addr  (wb_addr),
-        .wb_data  (wb_data)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (1'b0),
+        .rd1_en      (rd1_en),
+        .rd1_addr    (rd1_addr),
+        .rd0_en      (rd0_en),
+        .rd0_addr    (rd0_addr),
+        .wr_en       (wr_en),
+        .wr_addr     (wr_addr),
+        .wr_data     (wr_data),
+        .wr_check    (wr_check),
+        .cap1        (cap1),
+        .cap0        (cap0),
+        .wb_en       (wb_en),
+        .wb_addr     (wb_addr),
+        .wb_data     (wb_data)
     );
 
     // ------------------------------------------------------------------------
@@ -130,11 +131,49 @@ module cce_bank_tb;
         wr_en  = 2'b00;
         repeat (4) @(posedge clk);
 
-        if (errors == 0 && reads > 10000)
+        $display("cce_bank_tb: closed edges checked: cap1 %0d, cap0 %0d, port 0 %0d", holds[0], holds[1], holds[2]);
+        if (errors == 0 && reads > 10000 && holds[0] > 0 && holds[1] > 0 && holds[2] > 0)
             $display("PASS cce_bank_tb: %0d reads checked", reads);
         else
             $error("FAIL cce_bank_tb: %0d errors in %0d reads", errors, reads);
         $finish;
+    end
+
+    // Gated groups hold across every edge with their gate closed
+    logic [2:0]  group_open;
+    logic [72:0] group_value [3];
+    logic [72:0] group_held  [3];
+    logic [2:0]  closed_at_edge;
+    int          holds [3];
+
+    assign group_open     = {|wr_en | rd0_en, dut.rd0_taken, dut.rd1_taken};
+    assign group_value[0] = 73'(cap1);
+    assign group_value[1] = 73'(cap0);
+    assign group_value[2] = {wb_addr, wb_data};
+
+    initial begin
+        for (int g = 0; g < 3; g++)
+            holds[g] = 0;
+    end
+
+    always @(posedge clk) begin
+        closed_at_edge <= ~group_open;
+        for (int g = 0; g < 3; g++)
+            group_held[g] <= group_value[g];
+    end
+
+    always @(negedge clk) begin
+        if (rst_n) begin
+            for (int g = 0; g < 3; g++) begin
+                if (closed_at_edge[g]) begin
+                    holds[g]++;
+                    if (group_value[g] !== group_held[g]) begin
+                        errors++;
+                        $error("group %0d (cap1, cap0, port 0) changed with its gate closed", g);
+                    end
+                end
+            end
+        end
     end
 
     // Captures are compared in the cycle after the macro read

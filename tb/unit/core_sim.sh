@@ -27,13 +27,14 @@ case $bench in
 bank)
     verilator "${common[@]}" --top-module cce_bank_tb -Mdir "$build/bank" \
         "$root/rtl/sky130/cce_sram_512x32.sv" "$build/sram_quiet.v" \
-        "$root/rtl/cce_bank.sv" "$root/tb/unit/cce_bank_tb.sv" > "$build/bank.log" 2>&1 \
+        "$root/rtl/cce_bank.sv" "$root/tb/unit/cce_clkgate_model.sv" "$root/tb/unit/cce_bank_tb.sv" > "$build/bank.log" 2>&1 \
         || { cat "$build/bank.log"; exit 1; }
     "$build/bank/Vcce_bank_tb"
     ;;
 xbar)
     verilator "${common[@]}" --top-module cce_xbar_tb -Mdir "$build/xbar" \
-        "$root/rtl/cce_pkg.sv" "$root/rtl/cce_xbar.sv" "$root/tb/unit/cce_xbar_tb.sv" \
+        "$root/rtl/cce_pkg.sv" "$root/rtl/cce_xbar.sv" "$root/tb/unit/cce_clkgate_model.sv" \
+        "$root/tb/unit/cce_xbar_tb.sv" \
         > "$build/xbar.log" 2>&1 || { cat "$build/xbar.log"; exit 1; }
     "$build/xbar/Vcce_xbar_tb"
     ;;
