@@ -9,6 +9,7 @@ module cce_xbar
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    test_enable,
 
     // bank capture and write-back registers
     input  logic [3:0][63:0]        cap1,
@@ -103,11 +104,18 @@ module cce_xbar
     logic [35:0] coef_s;
     logic [35:0] coef_n;
 
-    always_ff @(posedge clk) begin
-        if (coef_load) begin
-            coef_c <= coef_c_in;
-            coef_s <= coef_s_in;
-        end
+    logic coef_clk;
+
+    cce_clkgate u_coef_gate (
+        .clk         (clk),
+        .enable      (coef_load),
+        .test_enable (test_enable),
+        .gclk        (coef_clk)
+    );
+
+    always_ff @(posedge coef_clk) begin
+        coef_c <= coef_c_in;
+        coef_s <= coef_s_in;
     end
 
     assign coef_n = {18'(-signed'(coef_s[35:18])), 18'(-signed'(coef_s[17:0]))};
@@ -190,6 +198,8 @@ module cce_xbar
     logic [LANES-1:0][63:0]  back_data;
 
     for (genvar l = 0; l < LANES; l++) begin : g_late
+        logic late_clk;
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n)
                 late_valid[l] <= 1'b0;
@@ -197,7 +207,14 @@ module cce_xbar
                 late_valid[l] <= res_valid[l] & res_tag[l][13];
         end
 
-        always_ff @(posedge clk) begin
+        cce_clkgate u_late_gate (
+            .clk         (clk),
+            .enable      (res_valid[l] & res_tag[l][13]),
+            .test_enable (test_enable),
+            .gclk        (late_clk)
+        );
+
+        always_ff @(posedge late_clk) begin
             late_tag[l]  <= res_tag[l];
             late_data[l] <= res_data[l];
         end
@@ -241,9 +258,17 @@ module cce_xbar
     // Word to the sequencer
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (peek_load)
-            peek <= cap1[peek_sel];
+    logic peek_clk;
+
+    cce_clkgate u_peek_gate (
+        .clk         (clk),
+        .enable      (peek_load),
+        .test_enable (test_enable),
+        .gclk        (peek_clk)
+    );
+
+    always_ff @(posedge peek_clk) begin
+        peek <= cap1[peek_sel];
     end
 
     // ------------------------------------------------------------------------
@@ -261,12 +286,21 @@ module cce_xbar
     for (genvar o = 0; o < 3; o++) begin : g_pivot
         logic       hit;
         logic [1:0] bank;
+        logic       operand_clk;
 
         assign bank = pv_word[o][10:9];
         assign hit  = (pv_window[o] != 4'd0) && (wb_en[bank] != 2'b00)
                     && (wb_addr[bank] == pv_word[o][8:0]);
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        // An operand changes only at its load and inside its window
+        cce_clkgate u_operand_gate (
+            .clk         (clk),
+            .enable      (pv_load[o] | (pv_window[o] != 4'd0)),
+            .test_enable (test_enable),
+            .gclk        (operand_clk)
+        );
+
+        always_ff @(posedge operand_clk or negedge rst_n) begin
             if (!rst_n) begin
                 pv_window[o] <= 4'd0;
                 pv_early[o]  <= 1'b0;
@@ -280,7 +314,7 @@ module cce_xbar
         end
 
         // The write-back of the read's own cycle comes before its capture.
-        always_ff @(posedge clk) begin
+        always_ff @(posedge operand_clk) begin
             if (pv_load[o])
                 pv_word[o] <= pv_where;
             if (hit)
