@@ -88,24 +88,25 @@ module cce
     logic [31:0] mem_rdata;
 
     cce_regs u_regs (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .ring_req   (ring_req),
-        .ring_we    (ring_we),
-        .ring_addr  (ring_addr),
-        .ring_wdata (ring_wdata),
-        .core_ack   (core_ack),
-        .core_rdata (core_rdata),
-        .core_ok    (core_ok),
-        .cfg        (cfg),
-        .start      (start),
-        .abort      (abort),
-        .resume     (resume),
-        .status     (status),
-        .mem_req    (mem_req),
-        .mem_addr   (mem_addr),
-        .mem_ack    (mem_ack),
-        .mem_rdata  (mem_rdata)
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .test_enable (scan_en),
+        .ring_req    (ring_req),
+        .ring_we     (ring_we),
+        .ring_addr   (ring_addr),
+        .ring_wdata  (ring_wdata),
+        .core_ack    (core_ack),
+        .core_rdata  (core_rdata),
+        .core_ok     (core_ok),
+        .cfg         (cfg),
+        .start       (start),
+        .abort       (abort),
+        .resume      (resume),
+        .status      (status),
+        .mem_req     (mem_req),
+        .mem_addr    (mem_addr),
+        .mem_ack     (mem_ack),
+        .mem_rdata   (mem_rdata)
     );
 
     // ------------------------------------------------------------------------

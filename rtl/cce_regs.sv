@@ -7,6 +7,7 @@ module cce_regs
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        ring_req,
     input  logic        ring_we,
@@ -159,9 +160,20 @@ module cce_regs
         end
     end
 
+    // Answer data, configuration and the memory address change only when
+    // an access is accepted or the memory window answers.
+    logic access_clk;
+
+    cce_clkgate u_access_gate (
+        .clk         (clk),
+        .enable      (accept | (access_state == ACCESS_MEMORY & mem_ack)),
+        .test_enable (test_enable),
+        .gclk        (access_clk)
+    );
+
     // Answer data has no reset: the ring node may still be taking it when
     // a core reset clears the acknowledge.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (accept) begin
             core_rdata <= read_value;
             core_ok    <= ring_we ? write_ok : read_ok;
@@ -176,23 +188,29 @@ module cce_regs
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg      <= '0;
-            mem_addr <= 12'd0;
-            start    <= 1'b0;
-            abort    <= 1'b0;
-            resume   <= 1'b0;
+            start  <= 1'b0;
+            abort  <= 1'b0;
+            resume <= 1'b0;
         end else begin
             start  <= 1'b0;
             abort  <= 1'b0;
             resume <= 1'b0;
 
+            if (accept && ring_we && write_ok && ring_addr == ADDR_CONTROL) begin
+                start  <= control_start;
+                abort  <= control_abort;
+                resume <= control_resume;
+            end
+        end
+    end
+
+    always_ff @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg      <= '0;
+            mem_addr <= 12'd0;
+        end else begin
             if (accept && ring_we && write_ok) begin
                 case (ring_addr)
-                    ADDR_CONTROL: begin
-                        start  <= control_start;
-                        abort  <= control_abort;
-                        resume <= control_resume;
-                    end
                     ADDR_NOISE_COUNT: cfg.n_noise <= ring_wdata[15:0];
                     ADDR_CAL_COUNT:   cfg.n_cal   <= ring_wdata[15:0];
                     ADDR_JOB_CONFIG: begin

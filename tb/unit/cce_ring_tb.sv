@@ -106,24 +106,25 @@ module cce_ring_tb;
     );
 
     cce_regs u_regs (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .ring_req   (ring_req),
-        .ring_we    (ring_we),
-        .ring_addr  (ring_addr),
-        .ring_wdata (ring_wdata),
-        .core_ack   (core_ack),
-        .core_rdata (core_rdata),
-        .core_ok    (core_ok),
-        .cfg        (cfg),
-        .start      (start),
-        .abort      (abort),
-        .resume     (resume),
-        .status     (status),
-        .mem_req    (mem_req),
-        .mem_addr   (mem_addr),
-        .mem_ack    (mem_ack),
-        .mem_rdata  (mem_rdata)
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .test_enable (1'b0),
+        .ring_req    (ring_req),
+        .ring_we     (ring_we),
+        .ring_addr   (ring_addr),
+        .ring_wdata  (ring_wdata),
+        .core_ack    (core_ack),
+        .core_rdata  (core_rdata),
+        .core_ok     (core_ok),
+        .cfg         (cfg),
+        .start       (start),
+        .abort       (abort),
+        .resume      (resume),
+        .status      (status),
+        .mem_req     (mem_req),
+        .mem_addr    (mem_addr),
+        .mem_ack     (mem_ack),
+        .mem_rdata   (mem_rdata)
     );
 
     // ------------------------------------------------------------------------
@@ -160,6 +161,39 @@ module cce_ring_tb;
                 end else begin
                     mem_wait <= mem_wait - 1;
                 end
+            end
+        end
+    end
+
+    // Configuration, memory address and answer hold while the access gate
+    // of the register block is closed
+    logic         access_open;
+    logic         access_closed_at_edge;
+    logic [127:0] access_value;
+    logic [127:0] access_held;
+    int           access_holds = 0;
+    int           core_resets  = 0;
+    int           core_resets_at_edge;
+
+    // Access state 1 is the memory window
+    assign access_open  = u_regs.accept | (u_regs.access_state == 2'd1 & mem_ack);
+    assign access_value = 128'({cfg, mem_addr, core_rdata, core_ok});
+
+    always @(negedge core_rst_n)
+        core_resets++;
+
+    always @(posedge clk) begin
+        access_closed_at_edge <= ~access_open & core_rst_n;
+        access_held           <= access_value;
+        core_resets_at_edge   <= core_resets;
+    end
+
+    always @(negedge clk) begin
+        if (started && core_rst_n && core_resets == core_resets_at_edge && access_closed_at_edge === 1'b1) begin
+            access_holds++;
+            if (access_value !== access_held) begin
+                $error("register block changed with its access gate closed");
+                errors++;
             end
         end
     end
@@ -894,6 +928,11 @@ module cce_ring_tb;
         if (test == "all" || test == "reset_ring") test_resets(RESET_RING);
         if (test == "all" || test == "reset_both") test_resets(RESET_BOTH);
 
+        $display("register block: %0d closed edges checked", access_holds);
+        if (access_holds == 0) begin
+            $error("access gate never closed");
+            errors++;
+        end
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL: %0d errors", errors);
         $finish;
