@@ -433,19 +433,20 @@ module cce
     ) u_ingest (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .test_enable  (scan_en),
         .store_clk    (store_clk),
         .store_enable (store_enable),
-        .samp_valid  (samp_valid),
-        .samp_last   (samp_last),
-        .samp_data   (samp_data),
-        .samp_ready  (samp_ready),
-        .take        (take),
-        .clear       (ingest_clear),
-        .vec_ready   (vec_ready),
-        .vec_release (vec_release),
-        .rd_coil     (rd_coil),
-        .rd_sample   (rd_sample),
-        .frame_error (frame_error)
+        .samp_valid   (samp_valid),
+        .samp_last    (samp_last),
+        .samp_data    (samp_data),
+        .samp_ready   (samp_ready),
+        .take         (take),
+        .clear        (ingest_clear),
+        .vec_ready    (vec_ready),
+        .vec_release  (vec_release),
+        .rd_coil      (rd_coil),
+        .rd_sample    (rd_sample),
+        .frame_error  (frame_error)
     );
 
     // ------------------------------------------------------------------------

@@ -10,6 +10,7 @@ module cce_ingest #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                test_enable,
     input  logic                store_clk,
     output logic                store_enable,
 
@@ -128,7 +129,16 @@ module cce_ingest #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic write_clk;
+
+    cce_clkgate u_write_gate (
+        .clk         (clk),
+        .enable      (accept & keep_beat),
+        .test_enable (test_enable),
+        .gclk        (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
         write_target <= write_half;
         write_beat   <= beat;
         write_data   <= samp_data;
@@ -154,7 +164,34 @@ module cce_ingest #(
         end
     end
 
+    // A read register can change only after its coil, the read half or the
+    // store has changed, so its gate opens on exactly those cycles.
+    logic [PORTS*5-1:0] coil_last;
+    logic               half_last;
+    logic               stored_last;
+    logic               read_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stored_last <= 1'b1;
+        end else begin
+            stored_last <= write_valid;
+        end
+    end
+
     always_ff @(posedge clk) begin
+        coil_last <= rd_coil;
+        half_last <= read_half;
+    end
+
+    cce_clkgate u_read_gate (
+        .clk         (clk),
+        .enable      ((rd_coil != coil_last) | (read_half != half_last) | stored_last),
+        .test_enable (test_enable),
+        .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         for (int p = 0; p < PORTS; p++) begin
             rd_sample[p * 32 +: 32] <= sample[read_half][rd_coil[p * 5 +: 5]];
         end

@@ -43,6 +43,7 @@ module cce_ingest_tb;
     ) dut (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_enable  (1'b0),
         .store_clk    (store_clk),
         .store_enable (store_enable),
         .samp_valid   (samp_valid),
@@ -57,6 +58,45 @@ module cce_ingest_tb;
         .rd_sample    (rd_sample),
         .frame_error  (frame_error)
     );
+
+    // ------------------------------------------------------------------------
+    // Gated registers against their ungated behaviour
+    // ------------------------------------------------------------------------
+
+    // The read ports must match a register loaded on every edge, and the
+    // write staging must hold across every edge with its gate closed.
+    logic [PORTS*32-1:0] read_every_edge;
+    logic [68:0]         write_held;
+    logic                write_closed;
+    int                  read_compares;
+    int                  write_holds;
+    int                  gate_errors;
+
+    always @(posedge clk) begin
+        for (int p = 0; p < PORTS; p++)
+            read_every_edge[p * 32 +: 32] <= dut.sample[dut.read_half][rd_coil[p * 5 +: 5]];
+        write_closed <= ~(dut.accept & dut.keep_beat);
+        write_held   <= {dut.write_target, dut.write_beat, dut.write_data};
+    end
+
+    always @(negedge clk) begin
+        if (rst_n) begin
+            if (!$isunknown(read_every_edge)) begin
+                read_compares++;
+                if (rd_sample !== read_every_edge) begin
+                    $error("read ports %h, ungated %h", rd_sample, read_every_edge);
+                    gate_errors++;
+                end
+            end
+            if (write_closed === 1'b1) begin
+                write_holds++;
+                if ({dut.write_target, dut.write_beat, dut.write_data} !== write_held) begin
+                    $error("write staging changed with its gate closed");
+                    gate_errors++;
+                end
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Random source
@@ -191,6 +231,9 @@ module cce_ingest_tb;
         $display("cce_ingest_tb: seed %0d", seed);
 
         errors         = 0;
+        gate_errors    = 0;
+        read_compares  = 0;
+        write_holds    = 0;
         completed      = 0;
         read_vectors   = 0;
         framing_errors = 0;
@@ -356,6 +399,12 @@ module cce_ingest_tb;
 
         if (completed < VECTORS) begin
             $error("only %0d vectors completed", completed);
+            errors++;
+        end
+        $display("cce_ingest_tb: %0d read port compares, %0d closed write edges checked", read_compares, write_holds);
+        errors += gate_errors;
+        if (read_compares == 0 || write_holds == 0) begin
+            $error("gated registers not checked");
             errors++;
         end
         if (early_count == 0 || late_count == 0 || mid_clears == 0 || dropped == 0 || stalls == 0) begin
