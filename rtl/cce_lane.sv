@@ -119,9 +119,8 @@ module cce_lane (
         op_sum <= op_mul;
     end
 
-    // Z and its scaled copy load only for a last product that adds Z
+    // Z loads only for a last product that adds Z
     logic z_pre_clk;
-    logic scaled_clk;
 
     cce_clkgate u_z_pre_gate (
         .clk         (root_clk),
@@ -130,37 +129,52 @@ module cce_lane (
         .gclk        (z_pre_clk)
     );
 
-    cce_clkgate u_scaled_gate (
-        .clk         (root_clk),
-        .enable      (valid_pre & op_pre.last & op_pre.add_z),
-        .test_enable (test_enable),
-        .gclk        (scaled_clk)
-    );
-
     always_ff @(posedge z_pre_clk) begin
         z_pre <= z_in;
     end
 
+    // Addend: scaled Z and the rounding half in separate registers, built
+    // while the products are reduced. The half lies below the lowest bit of
+    // the scaled Z, so an OR adds them. The scaled Z loads for a product
+    // that adds Z and once more to clear it, so it is zero for every other
+    // product without a mask in the last stage.
+    logic        scaled_clk;
+    logic        scaled_used;
+    logic        scaled_live;
     logic [63:0] scaled_re;
     logic [63:0] scaled_im;
-
-    always_ff @(posedge scaled_clk) begin
-        scaled_re <= 64'(signed'(z_pre[31:0])) << op_pre.shift;
-        scaled_im <= 64'(signed'(z_pre[63:32])) << op_pre.shift;
-    end
-
-    // The scaled Z is masked and the rounding half added beside the last
-    // stage, so the addend equals the ungated register for every valid
-    // product. The half sits below the lowest bit of the scaled Z.
+    logic [30:0] half;
     logic [63:0] addend_re;
     logic [63:0] addend_im;
-    logic [63:0] half_mul;
-    logic        use_z;
 
-    assign use_z     = op_mul.last & op_mul.add_z;
-    assign half_mul  = op_mul.last ? (64'(1) << op_mul.shift) >> 1 : '0;
-    assign addend_re = (scaled_re & {64{use_z}}) | half_mul;
-    assign addend_im = (scaled_im & {64{use_z}}) | half_mul;
+    assign scaled_used = op_pre.last & op_pre.add_z;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scaled_live <= 1'b1;
+        end else if (valid_pre) begin
+            scaled_live <= scaled_used;
+        end
+    end
+
+    cce_clkgate u_scaled_gate (
+        .clk         (root_clk),
+        .enable      (valid_pre & (scaled_used | scaled_live)),
+        .test_enable (test_enable),
+        .gclk        (scaled_clk)
+    );
+
+    always_ff @(posedge scaled_clk) begin
+        scaled_re <= scaled_used ? 64'(signed'(z_pre[31:0])) << op_pre.shift : '0;
+        scaled_im <= scaled_used ? 64'(signed'(z_pre[63:32])) << op_pre.shift : '0;
+    end
+
+    always_ff @(posedge clk) begin
+        half <= op_pre.last ? 31'((64'(1) << op_pre.shift) >> 1) : '0;
+    end
+
+    assign addend_re = scaled_re | 64'(half);
+    assign addend_im = scaled_im | 64'(half);
 
     // ------------------------------------------------------------------------
     // Multiplier

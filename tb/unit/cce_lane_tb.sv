@@ -270,7 +270,7 @@ module cce_lane_tb;
         group_open[0]  = in_valid;
         group_open[1]  = in_valid & in_op.last & in_op.add_z;
         group_open[2]  = dut.valid_in & dut.op_in.last & dut.op_in.add_z;
-        group_open[3]  = dut.valid_pre & dut.op_pre.last & dut.op_pre.add_z;
+        group_open[3]  = dut.valid_pre & (dut.scaled_used | dut.scaled_live);
         group_open[4]  = dut.valid_sum & dut.op_sum.last;
         group_value[0] = 192'({dut.op_in, dut.a_in, dut.b_in});
         group_value[1] = 192'(dut.z_in);
