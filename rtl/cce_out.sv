@@ -42,9 +42,14 @@ module cce_out #(
     logic [PTR_W-1:0]   write_ptr;
     logic [PTR_W-1:0]   read_ptr;
     logic [COUNT_W-1:0] count;
+    logic [COUNT_W-1:0] count_negated;
     logic [MUTE_W-1:0]  mute;
     logic               push;
     logic               pop;
+    logic [COUNT_W-1:0] count_kept;
+    logic [COUNT_W-1:0] count_taken;
+    logic [COUNT_W-1:0] negated_kept;
+    logic [COUNT_W-1:0] negated_taken;
     logic [5:0]         free;
 
     // Words still in flight from reads issued before a clear arrive up to
@@ -52,24 +57,35 @@ module cce_out #(
     assign push = word_valid & (mute == '0);
     assign pop  = (count != '0) & (~cmp_valid | cmp_ready);
 
+    // cmp_ready arrives late in the cycle, so pop only selects between next
+    // counts formed from registers. count_negated holds -count, which gives
+    // count - 1 as its complement, so that synthesis cannot fold pop back
+    // into an adder.
+    assign count_kept    = push ? count + 1'b1 : count;
+    assign count_taken   = push ? count : ~count_negated;
+    assign negated_kept  = push ? count_negated - 1'b1 : count_negated;
+    assign negated_taken = push ? count_negated : count_negated + 1'b1;
+
     // Each of the LATENCY words that may be in flight keeps one entry free
     assign free  = 6'(DEPTH + 1) - 6'(count) - 6'(cmp_valid);
     assign space = (free > 6'(LATENCY)) ? 5'(free - 6'(LATENCY)) : 5'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_ptr <= '0;
-            read_ptr  <= '0;
-            count     <= '0;
-            mute      <= '0;
-            cmp_valid <= 1'b0;
-            cmp_last  <= 1'b0;
+            write_ptr     <= '0;
+            read_ptr      <= '0;
+            count         <= '0;
+            count_negated <= '0;
+            mute          <= '0;
+            cmp_valid     <= 1'b0;
+            cmp_last      <= 1'b0;
         end else if (clear) begin
-            write_ptr <= '0;
-            read_ptr  <= '0;
-            count     <= '0;
-            mute      <= MUTE_W'(LATENCY);
-            cmp_valid <= 1'b0;
+            write_ptr     <= '0;
+            read_ptr      <= '0;
+            count         <= '0;
+            count_negated <= '0;
+            mute          <= MUTE_W'(LATENCY);
+            cmp_valid     <= 1'b0;
         end else begin
             if (mute != '0) begin
                 mute <= mute - 1'b1;
@@ -80,7 +96,8 @@ module cce_out #(
             if (pop) begin
                 read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
             end
-            count <= count + COUNT_W'(push) - COUNT_W'(pop);
+            count         <= pop ? count_taken : count_kept;
+            count_negated <= pop ? negated_taken : negated_kept;
             if (pop) begin
                 cmp_valid <= 1'b1;
                 cmp_last  <= entry[read_ptr][32];
@@ -180,7 +197,15 @@ module cce_out #(
     // ------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+    logic [COUNT_W-1:0] count_check;
+
+    assign count_check = count + count_negated;
+
     always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (count_check == '0)
+            else $error("cce_out: count_negated is not -count");
+        end
         if (!clear && push) begin
             assert (count != COUNT_W'(DEPTH) || pop)
             else $error("cce_out: word arrived with the buffer full");

@@ -50,6 +50,7 @@ module cce_pivot (
     } state_t;
 
     state_t state_q;
+    logic   rotating_q;
 
     // ------------------------------------------------------------------------
     // CORDIC datapath
@@ -64,46 +65,66 @@ module cce_pivot (
     logic signed [32:0]   sum_q;
     logic signed [W-1:0]  diag_sum_q;
 
+    logic                 cordic_run;
     logic                 rotating;
     logic                 up;
     logic signed [W-1:0]  x_shifted;
     logic signed [W-1:0]  y_shifted;
     logic signed [W-1:0]  x_iter;
     logic signed [W-1:0]  y_iter;
+    logic signed [ZW-1:0] z_plus;
+    logic signed [ZW-1:0] z_minus;
     logic signed [ZW-1:0] z_iter;
     logic signed [ZW-1:0] atan;
 
-    always_comb begin
-        case (step_q)
-            5'd0:    atan = 24'sd2097152;
-            5'd1:    atan = 24'sd1238021;
-            5'd2:    atan = 24'sd654136;
-            5'd3:    atan = 24'sd332050;
-            5'd4:    atan = 24'sd166669;
-            5'd5:    atan = 24'sd83416;
-            5'd6:    atan = 24'sd41718;
-            5'd7:    atan = 24'sd20860;
-            5'd8:    atan = 24'sd10430;
-            5'd9:    atan = 24'sd5215;
-            5'd10:   atan = 24'sd2608;
-            5'd11:   atan = 24'sd1304;
-            5'd12:   atan = 24'sd652;
-            5'd13:   atan = 24'sd326;
-            5'd14:   atan = 24'sd163;
-            5'd15:   atan = 24'sd81;
-            5'd16:   atan = 24'sd41;
-            default: atan = 24'sd20;
+    function automatic logic [21:0] arctangent(input logic [4:0] step);
+        case (step)
+            5'd0:    return 22'd2097152;
+            5'd1:    return 22'd1238021;
+            5'd2:    return 22'd654136;
+            5'd3:    return 22'd332050;
+            5'd4:    return 22'd166669;
+            5'd5:    return 22'd83416;
+            5'd6:    return 22'd41718;
+            5'd7:    return 22'd20860;
+            5'd8:    return 22'd10430;
+            5'd9:    return 22'd5215;
+            5'd10:   return 22'd2608;
+            5'd11:   return 22'd1304;
+            5'd12:   return 22'd652;
+            5'd13:   return 22'd326;
+            5'd14:   return 22'd163;
+            5'd15:   return 22'd81;
+            5'd16:   return 22'd41;
+            default: return 22'd20;
         endcase
-    end
+    endfunction
 
-    // Vectoring drives y to zero, rotation drives z to zero
-    assign rotating  = (state_q == S_R1) || (state_q == S_R2);
-    assign up        = rotating ? z_q[ZW-1] : ~y_q[W-1];
-    assign x_shifted = x_q >>> step_q;
-    assign y_shifted = y_q >>> step_q;
-    assign x_iter    = up ? x_q + y_shifted : x_q - y_shifted;
-    assign y_iter    = up ? y_q - x_shifted : y_q + x_shifted;
-    assign z_iter    = up ? z_q + atan : z_q - atan;
+    // The angle of the coming step is looked up a cycle ahead, to keep the
+    // table off the z adder. atan_q equals arctangent(step_q) in every
+    // CORDIC state.
+    logic [21:0] atan_q;
+    logic [4:0]  atan_step;
+
+    assign atan_step = (cordic_run && step_q != 5'(LAST)) ? step_q + 5'd1 : 5'd0;
+    assign atan      = {2'b00, atan_q};
+
+    // Vectoring drives y to zero, rotation drives z to zero. rotating_q
+    // marks S_R1 and S_R2 from a register, so the direction of a step does
+    // not wait for the state decode.
+    assign cordic_run = (state_q == S_V1) || (state_q == S_V2) || (state_q == S_R1) || (state_q == S_R2);
+    assign rotating   = rotating_q;
+    assign up         = rotating ? z_q[ZW-1] : ~y_q[W-1];
+    assign x_shifted  = x_q >>> step_q;
+    assign y_shifted  = y_q >>> step_q;
+    assign x_iter     = up ? x_q + y_shifted : x_q - y_shifted;
+    assign y_iter     = up ? y_q - x_shifted : y_q + x_shifted;
+
+    // Both angle sums are formed before the direction is known, which then
+    // only selects, to keep the fan-out of up off the z carry chain.
+    assign z_plus     = z_q + atan;
+    assign z_minus    = z_q - atan;
+    assign z_iter     = up ? z_plus : z_minus;
 
     // ------------------------------------------------------------------------
     // Constant scaler
@@ -206,6 +227,7 @@ module cce_pivot (
     logic signed [W-1:0] gain_u;
     logic signed [W-1:0] rho1_twice;
     logic signed [W-1:0] mag_rounded;
+    logic                mag_over;
     logic signed [W-1:0] sum_times_four;
     logic signed [W-1:0] diag_sum;
     logic signed [W-1:0] diag_p_full;
@@ -220,6 +242,11 @@ module cce_pivot (
     assign diag_p_full    = diag_sum_q >>> 3;
     assign diag_q_full    = {{5{sum_q[32]}}, sum_q} - diag_p_full;
     assign phi_flip       = phi_q[ZW-1] ^ phi_q[ZW-2];
+
+    // The rounded magnitude overflows 32 bits when scale_acc_q + 2 reaches
+    // 2^34. That is decided from scale_acc_q alone, to keep the rounding
+    // adder's carry off the select of all 32 bits.
+    assign mag_over = (scale_acc_q[W-1:34] != '0 || &scale_acc_q[33:1]) && !(&scale_acc_q[W-1:1]);
 
     // ------------------------------------------------------------------------
     // Result rounding
@@ -300,9 +327,10 @@ module cce_pivot (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state_q <= S_IDLE;
-            step_q  <= 5'd0;
-            done    <= 1'b0;
+            state_q    <= S_IDLE;
+            step_q     <= 5'd0;
+            rotating_q <= 1'b0;
+            done       <= 1'b0;
         end else begin
             done <= 1'b0;
             case (state_q)
@@ -320,18 +348,24 @@ module cce_pivot (
                 S_V1, S_V2, S_R1: begin
                     step_q <= step_q + 5'd1;
                     if (step_q == 5'(LAST)) begin
-                        step_q  <= 5'd0;
-                        state_q <= state_t'(state_q + 4'd1);
+                        step_q     <= 5'd0;
+                        state_q    <= state_t'(state_q + 4'd1);
+                        rotating_q <= 1'b0;
                     end
                 end
-                S_V2_SETUP, S_R1_SETUP, S_R2_SETUP: begin
-                    state_q <= state_t'(state_q + 4'd1);
+                S_V2_SETUP: begin
+                    state_q <= S_V2;
+                end
+                S_R1_SETUP, S_R2_SETUP: begin
+                    state_q    <= state_t'(state_q + 4'd1);
+                    rotating_q <= 1'b1;
                 end
                 S_R2: begin
                     step_q <= step_q + 5'd1;
                     if (step_q == 5'(LAST)) begin
-                        step_q  <= 5'd0;
-                        state_q <= S_FINISH;
+                        step_q     <= 5'd0;
+                        state_q    <= S_FINISH;
+                        rotating_q <= 1'b0;
                     end
                 end
                 S_FINISH: begin
@@ -360,6 +394,8 @@ module cce_pivot (
 
     // Datapath registers carry no reset: every operation loads them first
     always_ff @(posedge clk) begin
+        atan_q <= arctangent(atan_step);
+
         case (state_q)
             S_IDLE: begin
                 if (start && !op_rsqrt) begin
@@ -422,7 +458,7 @@ module cce_pivot (
     // Results: each operation loads only its own, at set-up or at the end
     always_ff @(posedge clk) begin
         if (state_q == S_R1_SETUP)
-            mag <= mag_rounded[W-1:32] != '0 ? 32'hFFFF_FFFF : mag_rounded[31:0];
+            mag <= mag_over ? 32'hFFFF_FFFF : mag_rounded[31:0];
         if (state_q == S_R2 && step_q == 5'd0) begin
             diag_p <= diag_p_word;
             diag_q <= diag_q_word;
@@ -481,5 +517,20 @@ module cce_pivot (
             end
         endcase
     end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (rotating_q == (state_q == S_R1 || state_q == S_R2))
+            else $error("cce_pivot: rotating_q disagrees with the state");
+            assert (!cordic_run || atan_q == arctangent(step_q))
+            else $error("cce_pivot: atan_q is not the angle of step %0d", step_q);
+        end
+    end
+`endif
 
 endmodule
