@@ -380,33 +380,26 @@ module cce
     // Pivot unit
     // ------------------------------------------------------------------------
 
-    logic pivot_clk;
-
-    cce_clkgate u_pivot_gate (
-        .clk         (clk),
-        .enable      (pivot_gate),
-        .test_enable (scan_en),
-        .gclk        (pivot_clk)
-    );
-
     cce_pivot u_pivot (
-        .clk       (pivot_clk),
-        .rst_n     (core_rst_n),
-        .start     (piv_start),
-        .op_rsqrt  (piv_rsqrt),
-        .app       (pv_app),
-        .aqq       (pv_aqq),
-        .apq       (pv_apq),
-        .busy      (piv_busy),
-        .done      (piv_done),
-        .coef_c    (piv_coef_c),
-        .coef_s    (piv_coef_s),
-        .diag_p    (piv_diag_p),
-        .diag_q    (piv_diag_q),
-        .mag       (piv_mag),
-        .rsq_mant  (piv_rsq_mant),
-        .rsq_shift (piv_rsq_shift),
-        .rsq_bad   ()
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .unit_enable (pivot_gate),
+        .test_enable (scan_en),
+        .start       (piv_start),
+        .op_rsqrt    (piv_rsqrt),
+        .app         (pv_app),
+        .aqq         (pv_aqq),
+        .apq         (pv_apq),
+        .busy        (piv_busy),
+        .done        (piv_done),
+        .coef_c      (piv_coef_c),
+        .coef_s      (piv_coef_s),
+        .diag_p      (piv_diag_p),
+        .diag_q      (piv_diag_q),
+        .mag         (piv_mag),
+        .rsq_mant    (piv_rsq_mant),
+        .rsq_shift   (piv_rsq_shift),
+        .rsq_bad     ()
     );
 
     // ------------------------------------------------------------------------

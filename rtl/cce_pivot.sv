@@ -5,6 +5,8 @@
 module cce_pivot (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        unit_enable,
+    input  logic        test_enable,
     input  logic        start,
     input  logic        op_rsqrt,
     input  logic [31:0] app,
@@ -320,12 +322,68 @@ module cce_pivot (
     assign root_next   = {root_q[16:0], sqrt_take};
 
     // ------------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------------
+
+    logic unit_clk;
+    logic cordic_clk;
+    logic scale_clk;
+    logic hold_clk;
+    logic root_clk;
+    logic rotation_start;
+    logic root_start;
+    logic cordic_load;
+    logic result_load;
+    logic root_load;
+
+    assign rotation_start = state_q == S_IDLE && start && !op_rsqrt;
+    assign root_start     = state_q == S_IDLE && start && op_rsqrt;
+    assign cordic_load    = rotation_start || (state_q != S_IDLE && state_q <= S_R2);
+    assign result_load    = (state_q == S_R2 && step_q == 5'd0) || state_q == S_FINISH;
+    assign root_load      = root_start || state_q == S_NORM || state_q == S_DIV || state_q == S_SQRT;
+
+    cce_clkgate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (test_enable),
+        .gclk        (unit_clk)
+    );
+
+    cce_clkgate u_cordic_gate (
+        .clk         (clk),
+        .enable      (unit_enable & cordic_load),
+        .test_enable (test_enable),
+        .gclk        (cordic_clk)
+    );
+
+    cce_clkgate u_scale_gate (
+        .clk         (clk),
+        .enable      (unit_enable & (scale_load | scale_run_q)),
+        .test_enable (test_enable),
+        .gclk        (scale_clk)
+    );
+
+    cce_clkgate u_hold_gate (
+        .clk         (clk),
+        .enable      (unit_enable & (scale_load | result_load)),
+        .test_enable (test_enable),
+        .gclk        (hold_clk)
+    );
+
+    cce_clkgate u_root_gate (
+        .clk         (clk),
+        .enable      (unit_enable & root_load),
+        .test_enable (test_enable),
+        .gclk        (root_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
     assign busy = state_q != S_IDLE;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             state_q    <= S_IDLE;
             step_q     <= 5'd0;
@@ -392,101 +450,99 @@ module cce_pivot (
         end
     end
 
-    // Datapath registers carry no reset: every operation loads them first
-    always_ff @(posedge clk) begin
+    // Datapath registers carry no reset: every operation loads them first.
+    // Each group is clocked only in the states that write it, so the case
+    // arms need no hold, and a default arm is the start that loads it.
+    always_ff @(posedge cordic_clk) begin
         atan_q <= arctangent(atan_step);
 
         case (state_q)
-            S_IDLE: begin
-                if (start && !op_rsqrt) begin
-                    x_q           <= start_flip ? ~start_x : start_x;
-                    y_q           <= start_flip ? ~start_y : start_y;
-                    z_q           <= start_flip ? HALF_TURN : '0;
-                    sum_q         <= start_sum;
-                    scale_value_q <= start_diff;
-                end
-            end
             S_V1, S_V2, S_R1, S_R2: begin
                 x_q <= x_iter;
                 y_q <= y_iter;
                 z_q <= z_iter;
             end
             S_V2_SETUP: begin
-                phi_q         <= z_q;
-                negative_q    <= gain_u[W-1];
-                x_q           <= gain_u[W-1] ? ~gain_u : gain_u;
-                y_q           <= gain_u[W-1] ? ~rho1_twice : rho1_twice;
-                z_q           <= '0;
-                scale_value_q <= x_q;
+                x_q <= gain_u[W-1] ? ~gain_u : gain_u;
+                y_q <= gain_u[W-1] ? ~rho1_twice : rho1_twice;
+                z_q <= '0;
             end
             S_R1_SETUP: begin
-                x_q           <= ROTATION_START;
-                y_q           <= '0;
-                z_q           <= z_q >>> 1;
-                scale_value_q <= x_q;
+                x_q <= ROTATION_START;
+                y_q <= '0;
+                z_q <= z_q >>> 1;
             end
             S_R2_SETUP: begin
-                x_q           <= phi_flip ? ~y_q : y_q;
-                y_q           <= '0;
-                z_q           <= phi_flip ? phi_q + HALF_TURN : phi_q;
-                diag_sum_q    <= diag_sum;
-                scale_value_q <= x_q;
+                x_q <= phi_flip ? ~y_q : y_q;
+                y_q <= '0;
+                z_q <= phi_flip ? phi_q + HALF_TURN : phi_q;
             end
             default: begin
+                x_q <= start_flip ? ~start_x : start_x;
+                y_q <= start_flip ? ~start_y : start_y;
+                z_q <= start_flip ? HALF_TURN : '0;
             end
         endcase
+    end
 
+    always_ff @(posedge scale_clk or negedge rst_n) begin
+        if (!rst_n)
+            scale_run_q <= 1'b0;
+        else
+            scale_run_q <= scale_load || !term_last_q;
+    end
+
+    always_ff @(posedge scale_clk) begin
         if (scale_load) begin
             scale_acc_q  <= '0;
             scale_kind_q <= load_kind;
             scale_term_q <= 4'd0;
-            scale_run_q  <= 1'b1;
-            term_minus_q <= decode_minus;
-            term_shift_q <= decode_shift;
-            term_last_q  <= decode_last;
-        end else if (scale_run_q) begin
+        end else begin
             scale_acc_q  <= scale_next;
             scale_term_q <= decode_term;
-            term_minus_q <= decode_minus;
-            term_shift_q <= decode_shift;
-            term_last_q  <= decode_last;
-            if (term_last_q)
-                scale_run_q <= 1'b0;
         end
+        term_minus_q <= decode_minus;
+        term_shift_q <= decode_shift;
+        term_last_q  <= decode_last;
     end
 
-    // Results: each operation loads only its own, at set-up or at the end
-    always_ff @(posedge clk) begin
-        if (state_q == S_R1_SETUP)
-            mag <= mag_over ? 32'hFFFF_FFFF : mag_rounded[31:0];
-        if (state_q == S_R2 && step_q == 5'd0) begin
-            diag_p <= diag_p_word;
-            diag_q <= diag_q_word;
-        end
-        if (state_q == S_FINISH) begin
-            coef_c <= {18'd0, c_word};
-            coef_s <= {s_im_word, s_re_word};
-        end
+    // Set-up values and results: each operation loads only its own
+    always_ff @(posedge hold_clk) begin
+        case (state_q)
+            S_V2_SETUP: begin
+                phi_q         <= z_q;
+                negative_q    <= gain_u[W-1];
+                scale_value_q <= x_q;
+            end
+            S_R1_SETUP: begin
+                scale_value_q <= x_q;
+                mag           <= mag_over ? 32'hFFFF_FFFF : mag_rounded[31:0];
+            end
+            S_R2_SETUP: begin
+                diag_sum_q    <= diag_sum;
+                scale_value_q <= x_q;
+            end
+            S_R2: begin
+                diag_p <= diag_p_word;
+                diag_q <= diag_q_word;
+            end
+            S_FINISH: begin
+                coef_c <= {18'd0, c_word};
+                coef_s <= {s_im_word, s_re_word};
+            end
+            default: begin
+                sum_q         <= start_sum;
+                scale_value_q <= start_diff;
+            end
+        endcase
     end
 
     // ------------------------------------------------------------------------
     // Reciprocal square root sequence
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge root_clk) begin
         case (state_q)
-            S_IDLE: begin
-                if (start && op_rsqrt) begin
-                    norm_q    <= app;
-                    pairs_q   <= 4'd0;
-                    rem_q     <= 34'h0_4000_0000;
-                    quot_q    <= '0;
-                    count_q   <= 6'd0;
-                    rsq_bad   <= operand_low;
-                    rsq_mant  <= 18'd0;
-                    rsq_shift <= 6'd0;
-                end
-            end
             S_NORM: begin
                 if (norm_q[31:30] == 2'b00) begin
                     norm_q  <= norm_q << 2;
@@ -514,6 +570,14 @@ module cce_pivot (
                 end
             end
             default: begin
+                norm_q    <= app;
+                pairs_q   <= 4'd0;
+                rem_q     <= 34'h0_4000_0000;
+                quot_q    <= '0;
+                count_q   <= 6'd0;
+                rsq_bad   <= operand_low;
+                rsq_mant  <= 18'd0;
+                rsq_shift <= 6'd0;
             end
         endcase
     end

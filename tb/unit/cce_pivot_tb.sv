@@ -10,6 +10,8 @@ module cce_pivot_tb;
 
     logic        clk;
     logic        rst_n;
+    logic        unit_enable;
+    logic        idle_enable;
     logic        start;
     logic        op_rsqrt;
     logic [31:0] app;
@@ -29,9 +31,16 @@ module cce_pivot_tb;
     initial clk = 1'b0;
     always #5 clk = ~clk;
 
+    // The sequencer keeps the unit's gate open while it is busy and around
+    // each start. Between operations the gate opens at random, which must
+    // leave every result as it was.
+    assign unit_enable = busy | start | idle_enable;
+
     cce_pivot dut (
-        .clk       (clk),
-        .rst_n     (rst_n),
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .unit_enable (unit_enable),
+        .test_enable (1'b0),
         .start     (start),
         .op_rsqrt  (op_rsqrt),
         .app       (app),
@@ -189,6 +198,7 @@ module cce_pivot_tb;
         $readmemh(path, vectors);
 
         start = 1'b0;
+        idle_enable = 1'b0;
         op_rsqrt = 1'b0;
         app = '0;
         aqq = '0;
@@ -203,7 +213,11 @@ module cce_pivot_tb;
         index = 0;
         while (index < DEPTH && op_of(vectors[index]) != 4'hF) begin
             gap = next_rand() % 3;
-            repeat (gap) @(negedge clk);
+            repeat (gap) begin
+                idle_enable = next_rand() % 2 == 1;
+                @(negedge clk);
+            end
+            idle_enable = next_rand() % 2 == 1;
             run_vector(index, vectors[index]);
             index++;
         end
