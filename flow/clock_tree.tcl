@@ -176,10 +176,14 @@ proc clone_gate {gate name} {
 # Tree under a clock net: a buffer at the middle of each cluster of at most
 # leaf_sinks pins, then levels of buffers over at most fanout children, so
 # that a group of a thousand registers is two levels deep. A buffered net
-# gets the leaf level however few its pins.
-proc build_leaf_tree {net leaf_sinks leaf_span fanout span master {buffered 0}} {
+# gets the leaf level however few its pins. Pins of cells of the master
+# skip stay on the net itself.
+proc build_leaf_tree {net leaf_sinks leaf_span fanout span master {buffered 0} {skip ""}} {
     set block [ord::get_db_block]
-    set children [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $skip} { lappend children $iterm }
+    }
     set size $leaf_sinks
     set reach $leaf_span
     while {[llength $children] > $size || $buffered} {

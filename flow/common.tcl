@@ -29,6 +29,11 @@ proc read_kit {} {
 proc read_constraints {} {
     set ::cce_test_free 1
     read_sdc $::env(FLOW_SDC)
+
+    # With scan_en free, the ring chain's output gate times a core-clock
+    # input against the ring clock (-15 ns at placement), which steered
+    # placement and repair. Both sign-off modes hold scan_en constant.
+    set_false_path -setup -from [get_ports scan_en] -to [get_ports {scan_out[7]}]
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::dont_use_cells
 }

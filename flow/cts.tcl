@@ -148,13 +148,21 @@ foreach {half parent y} [list north $hub_north [expr {$north_y + $cts_gate_hub_o
 }
 detailed_placement
 
-# Each gate joins the nearest gate hub; its registers form its group. A
-# hub reaches its gates through a clustered tree of its own: the ingest
-# store's gates crowd two hubs, and 21 gates on one gave a 0.53 ns edge.
+# A gate in the centre region joins the nearest gate hub; its registers
+# form its group. A hub reaches its gates through a clustered tree of its
+# own: the ingest store's gates crowd two hubs, and 21 gates on one gave a
+# 0.53 ns edge. A bank's gates hang on their macro column's taps, with the
+# bank's other registers.
 set groups [dict create]
+set column_gates {}
 foreach gate $gate_parts {
     set iterm [$gate findITerm CLK]
     lassign [iterm_centre $iterm] x y
+    dict set groups [[output_net $gate] getName] [gated_sinks $gate]
+    if {$x < $region_x0 || $x > $region_x1} {
+        lappend column_gates $iterm
+        continue
+    }
     set best ""
     set best_d 1e12
     foreach {hub hx hy} $gate_hubs {
@@ -162,7 +170,6 @@ foreach gate $gate_parts {
         if {$d < $best_d} { set best $hub; set best_d $d }
     }
     move_sink $iterm [output_net $best]
-    dict set groups [[output_net $gate] getName] [gated_sinks $gate]
 }
 set ::clock_leaf_count 0
 foreach {hub hx hy} $gate_hubs {
@@ -172,9 +179,13 @@ foreach {hub hx hy} $gate_hubs {
 
 # Sinks in the centre region go to the nearest of its taps. Elsewhere a
 # sink goes to its macro column's north band, channel or south band tap.
+set tap_sinks $column_gates
 foreach iterm $root_sinks {
+    if {[[[$iterm getInst] getMaster] getName] ne $clock_gate_master} { lappend tap_sinks $iterm }
+}
+foreach iterm $tap_sinks {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $clock_gate_master} continue
+    set gate [expr {[[$inst getMaster] getName] eq $clock_gate_master}]
     lassign [iterm_centre $iterm] x y
     if {$x >= $region_x0 && $x <= $region_x1} {
         set best ""
@@ -194,7 +205,9 @@ foreach iterm $root_sinks {
         set best [expr {$y >= $north_y0 ? $north_tap : ($y <= $south_y1 ? $south_tap : $channel_tap)}]
     }
     move_sink $iterm [output_net $best]
-    dict lappend groups [[output_net $best] getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {!$gate} {
+        dict lappend groups [[output_net $best] getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
 }
 detailed_placement
 foreach inst [trunk_instances] { $inst setPlacementStatus FIRM }
@@ -212,15 +225,37 @@ clock_tree_synthesis -clk_nets [list [[[$block findBTerm ring_clk] getNet] getNa
     -sink_clustering_max_diameter $cts_cluster_diameter -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew
 
 # A clock gate drives only leaf buffers: straight onto 28 registers its
-# clock pins saw 0.54 ns of slew at ss.
+# clock pins saw 0.54 ns of slew at ss. Gates on a column tap stay on the
+# tap, so that a gated branch is no deeper there than in the centre.
 dict for {net pins} $groups {
     set object [$block findNet $net]
     set gated [expr {[[[net_driver $object] getMaster] getName] eq $clock_gate_master}]
-    build_leaf_tree $object $cts_leaf_sinks $cts_leaf_span $cts_leaf_fanout $cts_tree_span $cts_leaf_master $gated
+    build_leaf_tree $object $cts_leaf_sinks $cts_leaf_span $cts_leaf_fanout $cts_tree_span $cts_leaf_master $gated \
+        $clock_gate_master
 }
 utl::report "Clock tree: $::clock_leaf_count leaf buffers on [dict size $groups] groups"
 detailed_placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Leaf sizes: the smallest buffer whose edge stays within the leaf slew
+# target at ss. On the 1.0 layout every leaf was a clkbuf_16, and their
+# internal power was a third of the clock tree's.
+set resized [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clk_leaf_* [$inst getName]]} continue
+    set full [$inst getMaster]
+    foreach size $cts_leaf_sizes {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        if {[get_property [get_pins [$inst getName]/X] slew_max] <= $cts_leaf_slew} {
+            dict incr resized $size
+            break
+        }
+        $inst swapMaster $full
+    }
+}
+utl::report "Clock tree: leaf buffers resized: $resized"
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

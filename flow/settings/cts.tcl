@@ -15,6 +15,8 @@ set cts_leaf_span        120.0    ;# um, largest side of one leaf cluster
 set cts_leaf_fanout      6        ;# buffers below one buffer of the clustered trees
 set cts_tree_span        300.0    ;# um, largest side of the buffers below one buffer
 set cts_leaf_master      sky130_fd_sc_hd__clkbuf_16
+set cts_leaf_sizes       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set cts_leaf_slew        0.16     ;# ns at ss for a smaller leaf; 0.18 gave 141 ps at tt
 set cts_gate_hub_offset  40.0     ;# gate hubs beside the centre taps, um
 set cts_gate_hub_loads   6        ;# clock gates on one buffer below a gate hub
 set cts_gate_hub_span    200.0    ;# um, largest side of the gates on one buffer
@@ -29,9 +31,10 @@ set cts_setup_margin     0.05
 set cts_hold_margin      0.10
 
 # Delay cells for group balance, with a first guess of their delay at ss
-# driving one trunk inverter, ns
+# driving one trunk inverter, ns. A clkbuf_8 stands in for the shortest
+# step: 140 clkbuf_16 delay cells took 2.3 mW on the 1.0 layout.
 set cts_delay_masters    {sky130_fd_sc_hd__clkdlybuf4s50_2 1.30
                           sky130_fd_sc_hd__clkdlybuf4s25_2 0.90
                           sky130_fd_sc_hd__clkbuf_2        0.55
                           sky130_fd_sc_hd__clkbuf_4        0.38
-                          sky130_fd_sc_hd__clkbuf_16       0.30}
+                          sky130_fd_sc_hd__clkbuf_8        0.32}

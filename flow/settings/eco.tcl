@@ -11,9 +11,9 @@ set eco_clock_rounds     1
 set eco_clock_tolerance  0.12     ;# ns between a clock group's mean and the latest
 
 # Delay cells for the clock balance and their delay at ss driving one
-# clkinv_16 from a 0.15 ns edge, from the slow corner's Liberty, ns
-set eco_clock_delays     {sky130_fd_sc_hd__clkbuf_16       0.29
-                          sky130_fd_sc_hd__clkbuf_8        0.32
+# clkinv_16 from a 0.15 ns edge, from the slow corner's Liberty, ns. No
+# clkbuf_16: it saves 30 ps over a clkbuf_8 at twice the power.
+set eco_clock_delays     {sky130_fd_sc_hd__clkbuf_8        0.32
                           sky130_fd_sc_hd__clkbuf_4        0.39
                           sky130_fd_sc_hd__clkbuf_2        0.43
                           sky130_fd_sc_hd__clkdlybuf4s18_2 0.56
