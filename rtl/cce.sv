@@ -191,6 +191,7 @@ module cce
     ) u_seq (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .test_enable   (scan_en),
         .cfg           (cfg),
         .start         (start),
         .abort         (abort),

@@ -9,6 +9,7 @@ module cce_seq
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     test_enable,
 
     // register file
     input  cfg_t                     cfg,
@@ -281,6 +282,20 @@ module cce_seq
     assign accumulating = (phase == PH_NOISE) || (phase == PH_CAL);
     assign quiet        = (quiet_count == 5'd20);
 
+    // Gates of registers that the free clock loaded at every edge, or that
+    // have a reset, are open during reset and at the first edge after it.
+    // The registers without a reset then leave X as they did ungated, and
+    // those with one are reset at a clock edge also in a simulator that
+    // starts with the reset already low and sees no reset edge. The gated
+    // logic is written so that this extra load keeps the register's value.
+    logic primed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            primed <= 1'b0;
+        else
+            primed <= 1'b1;
+    end
 
     // ------------------------------------------------------------------------
     // Slot pipeline
@@ -305,50 +320,155 @@ module cce_seq
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot0    <= '0;
-            slot1    <= '0;
-            slot2    <= '0;
-            slot3    <= '0;
-            side0    <= '0;
-            side1    <= '0;
-            side2    <= '0;
-            side3    <= '0;
             side4_peek <= PK_NONE;
-            rd1_en   <= 4'd0;
-            rd0_en   <= 4'd0;
-            pv_stage <= 3'd0;
-            pv_load  <= 3'd0;
+            rd1_en     <= 4'd0;
+            rd0_en     <= 4'd0;
+            pv_stage   <= 3'd0;
+            pv_load    <= 3'd0;
         end else begin
-            rd1_en   <= issue.rd1;
-            rd0_en   <= issue.rd0;
-            pv_stage <= pivot_read.load;
-            pv_load  <= pv_stage;
+            rd1_en     <= issue.rd1;
+            rd0_en     <= issue.rd0;
+            pv_stage   <= pivot_read.load;
+            pv_load    <= pv_stage;
             side4_peek <= side3.peek;
-            if (vec_kill) begin
-                slot0 <= '0;
-                slot1 <= '0;
-                slot2 <= '0;
-                slot3 <= '0;
-                side0 <= '0;
-                side1 <= '0;
-                side2 <= '0;
-                side3 <= '0;
-            end else begin
-                slot0 <= issue.slot;
-                slot1 <= slot0;
-                slot2 <= slot1;
-                slot3 <= slot2;
-                side0 <= issue.side;
-                side1 <= side0;
-                side2 <= side1;
-                side3 <= side2;
-            end
         end
     end
 
+    // A slot splits into the operation fields, which change with nearly
+    // every issue and stay on the free clock, and the addend select and
+    // sample coils, which the rotations leave at zero. The second part
+    // travels with the side fields behind one gate. A stage may hold
+    // anything but zero only while its live flag is set, and it only ever
+    // loads the stage before it or zero, so the gate opens while any stage
+    // or the issue is live.
+    localparam int SLOW_BITS = 14;
+    localparam int FAST_BITS = $bits(slot_t) - SLOW_BITS;
+
+    typedef struct packed {
+        logic [LANES-1:0][SLOW_BITS-1:0] slot;
+        side_t                           side;
+    } slow_t;
+
+    logic [LANES-1:0][FAST_BITS-1:0] fast_in;
+    logic [LANES-1:0][FAST_BITS-1:0] fast0;
+    logic [LANES-1:0][FAST_BITS-1:0] fast1;
+    logic [LANES-1:0][FAST_BITS-1:0] fast2;
+    logic [LANES-1:0][FAST_BITS-1:0] fast3;
+    slow_t                           slow_in;
+    slow_t                           slow0;
+    slow_t                           slow1;
+    slow_t                           slow2;
+    slow_t                           slow3;
+    logic                            slow_live;
+    logic [3:0]                      stage_slow_live;
+    logic                            slow_load;
+    logic                            slow_clk;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_slot_split
+        assign fast_in[l]      = issue.slot[l][$bits(slot_t)-1:SLOW_BITS];
+        assign slow_in.slot[l] = issue.slot[l][SLOW_BITS-1:0];
+        assign slot0[l]        = {fast0[l], slow0.slot[l]};
+        assign slot1[l]        = {fast1[l], slow1.slot[l]};
+        assign slot2[l]        = {fast2[l], slow2.slot[l]};
+        assign slot3[l]        = {fast3[l], slow3.slot[l]};
+    end
+
+    assign slow_in.side = issue.side;
+    assign side0        = slow0.side;
+    assign side1        = slow1.side;
+    assign side2        = slow2.side;
+    assign side3        = slow3.side;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            stage_slow_live <= 4'd0;
+        else
+            stage_slow_live <= {stage_slow_live[2:0], slow_live};
+    end
+
+    assign slow_load = slow_live || (|stage_slow_live) || !primed;
+
+    cce_clkgate u_slow_gate (
+        .clk         (clk),
+        .enable      (slow_load),
+        .test_enable (test_enable),
+        .gclk        (slow_clk)
+    );
+
+    // Operation fields
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fast0 <= '0;
+            fast1 <= '0;
+            fast2 <= '0;
+            fast3 <= '0;
+        end else if (vec_kill) begin
+            fast0 <= '0;
+            fast1 <= '0;
+            fast2 <= '0;
+            fast3 <= '0;
+        end else begin
+            fast0 <= fast_in;
+            fast1 <= fast0;
+            fast2 <= fast1;
+            fast3 <= fast2;
+        end
+    end
+
+    // Addend selects, coils and side fields
+    always_ff @(posedge slow_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slow0 <= '0;
+            slow1 <= '0;
+            slow2 <= '0;
+            slow3 <= '0;
+        end else if (vec_kill) begin
+            slow0 <= '0;
+            slow1 <= '0;
+            slow2 <= '0;
+            slow3 <= '0;
+        end else begin
+            slow0 <= slow_in;
+            slow1 <= slow0;
+            slow2 <= slow1;
+            slow3 <= slow2;
+        end
+    end
+
+    // Port 0 read addresses and pivot read places. A word is nonzero only
+    // with its enable bit, so the gates open while an enable is set now or
+    // next. Port 1 reads nearly every cycle and stays on the free clock.
+    logic rd0_load;
+    logic pv_where_load;
+    logic rd0_clk;
+    logic pv_where_clk;
+
+    assign rd0_load      = (|issue.rd0) || (|rd0_en) || !primed;
+    assign pv_where_load = (|pivot_read.load) || (|pv_stage) || (|pv_load) || !primed;
+
+    cce_clkgate u_rd0_gate (
+        .clk         (clk),
+        .enable      (rd0_load),
+        .test_enable (test_enable),
+        .gclk        (rd0_clk)
+    );
+
+    cce_clkgate u_pv_where_gate (
+        .clk         (clk),
+        .enable      (pv_where_load),
+        .test_enable (test_enable),
+        .gclk        (pv_where_clk)
+    );
+
     always_ff @(posedge clk) begin
-        rd1_addr       <= issue.rd1_word;
-        rd0_addr       <= issue.rd0_word;
+        rd1_addr <= issue.rd1_word;
+    end
+
+    always_ff @(posedge rd0_clk) begin
+        rd0_addr <= issue.rd0_word;
+    end
+
+    always_ff @(posedge pv_where_clk) begin
         pv_stage_where <= pivot_read.where;
         pv_where       <= pv_stage_where;
     end
@@ -385,7 +505,11 @@ module cce_seq
     // last sample read of the old vector.
     assign vec_release = side2.vec_last;
 
-    // Direct writes
+    // Direct writes. Every field of a direct write is zero without its
+    // valid bit.
+    logic dw_load;
+    logic dw_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             dw_valid <= 1'b0;
@@ -393,7 +517,16 @@ module cce_seq
             dw_valid <= direct.valid;
     end
 
-    always_ff @(posedge clk) begin
+    assign dw_load = direct.valid || dw_valid || !primed;
+
+    cce_clkgate u_dw_gate (
+        .clk         (clk),
+        .enable      (dw_load),
+        .test_enable (test_enable),
+        .gclk        (dw_clk)
+    );
+
+    always_ff @(posedge dw_clk) begin
         dw_bank <= direct.bank;
         dw_mask <= direct.mask;
         dw_addr <= direct.word;
@@ -443,11 +576,35 @@ module cce_seq
     assign acc_vec_end  = acc_second[0] && acc_bank_end[0];
     assign acc_finished = accumulating && (acc_vectors == acc_target) && quiet;
 
+    // Walk gate. The walk and the vector count leave their reset values
+    // only by a step, which sets acc_dirty until the phase ends.
+    logic acc_dirty;
+    logic acc_load;
+    logic acc_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            acc_dirty <= 1'b0;
+        else if (!accumulating)
+            acc_dirty <= 1'b0;
+        else if (acc_go)
+            acc_dirty <= 1'b1;
+    end
+
+    assign acc_load = acc_go || ((vec_kill || !accumulating) && acc_dirty) || !primed;
+
+    cce_clkgate u_acc_gate (
+        .clk         (clk),
+        .enable      (acc_load),
+        .test_enable (test_enable),
+        .gclk        (acc_clk)
+    );
+
     for (genvar l = 0; l < 2; l++) begin : g_acc
         assign acc_bank[l]     = acc_second[l] ? 2'(3 - l) : 2'(l);
         assign acc_bank_end[l] = (acc_row[l] == acc_col[l]) && (acc_col[l] >= 5'd28);
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge acc_clk or negedge rst_n) begin
             if (!rst_n) begin
                 acc_second[l] <= 1'b0;
                 acc_word[l]   <= 9'd0;
@@ -458,7 +615,7 @@ module cce_seq
                 acc_word[l]   <= 9'd0;
                 acc_row[l]    <= 5'd0;
                 acc_col[l]    <= 5'(l);
-            end else if (acc_go) begin
+            end else begin
                 if (acc_bank_end[l]) begin
                     acc_second[l] <= ~acc_second[l];
                     acc_word[l]   <= 9'd0;
@@ -477,19 +634,21 @@ module cce_seq
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            acc_fresh   <= 1'b1;
+        if (!rst_n)
+            acc_fresh <= 1'b1;
+        else if (!accumulating || vec_kill)
+            acc_fresh <= 1'b1;
+        else if (acc_go)
+            acc_fresh <= acc_vec_end;
+    end
+
+    always_ff @(posedge acc_clk or negedge rst_n) begin
+        if (!rst_n)
             acc_vectors <= 16'd0;
-        end else if (!accumulating) begin
-            acc_fresh   <= 1'b1;
+        else if (!accumulating)
             acc_vectors <= 16'd0;
-        end else if (vec_kill) begin
-            acc_fresh   <= 1'b1;
-        end else if (acc_go) begin
-            acc_fresh   <= acc_vec_end;
-            if (acc_vec_end)
-                acc_vectors <= acc_vectors + 16'd1;
-        end
+        else if (acc_go && acc_vec_end)
+            acc_vectors <= acc_vectors + 16'd1;
     end
 
     always_comb begin
@@ -685,11 +844,21 @@ module cce_seq
 
     // The pivot check compares registered values, one cycle after the limit
     // word arrives.
-    always_ff @(posedge clk) begin
-        if (ch_state == CH_PIVOT && side4_peek == PK_LIMIT) begin
-            ch_pivot <= signed'(pv_app);
-            ch_limit <= signed'(peek[31:0]) >>> cfg.rank_margin;
-        end
+    logic ch_check_load;
+    logic ch_check_clk;
+
+    assign ch_check_load = (ch_state == CH_PIVOT) && (side4_peek == PK_LIMIT);
+
+    cce_clkgate u_ch_check_gate (
+        .clk         (clk),
+        .enable      (ch_check_load),
+        .test_enable (test_enable),
+        .gclk        (ch_check_clk)
+    );
+
+    always_ff @(posedge ch_check_clk) begin
+        ch_pivot <= signed'(pv_app);
+        ch_limit <= signed'(peek[31:0]) >>> cfg.rank_margin;
     end
 
     always_comb begin
@@ -920,26 +1089,32 @@ module cce_seq
     logic [4:0]       ce_k_second;
     logic [1:0][1:0]  ce_factor_bank;
     logic [1:0][8:0]  ce_factor_word;
+    logic             ce_factor_clk;
 
     assign ce_k_load_en = ce_go && (ce_slot == 3'd4) && (ce_kind != CE_FINAL);
     assign ce_k_load    = (ce_kind == CE_START) ? ce_k_first : ce_k_next;
 
-    always_ff @(posedge clk) begin
-        if (ce_k_load_en) begin
-            logic [4:0] second;
-            second      = (ce_mode == CE_BACK) ? ce_k_load - 5'd1 : ce_k_load + 5'd1;
-            ce_k_second <= second;
-            if (ce_mode == CE_BACK) begin
-                ce_factor_bank[0] <= ce_row[1:0];
-                ce_factor_bank[1] <= ce_row[1:0];
-                ce_factor_word[0] <= base_l(ce_row) + 9'(ce_k_load - ce_row);
-                ce_factor_word[1] <= base_l(ce_row) + 9'(second - ce_row);
-            end else begin
-                ce_factor_bank[0] <= ce_k_load[1:0];
-                ce_factor_bank[1] <= second[1:0];
-                ce_factor_word[0] <= base_l(ce_k_load) + 9'(ce_row - ce_k_load);
-                ce_factor_word[1] <= base_l(second) + 9'(ce_row - second);
-            end
+    cce_clkgate u_ce_factor_gate (
+        .clk         (clk),
+        .enable      (ce_k_load_en),
+        .test_enable (test_enable),
+        .gclk        (ce_factor_clk)
+    );
+
+    always_ff @(posedge ce_factor_clk) begin
+        logic [4:0] second;
+        second      = (ce_mode == CE_BACK) ? ce_k_load - 5'd1 : ce_k_load + 5'd1;
+        ce_k_second <= second;
+        if (ce_mode == CE_BACK) begin
+            ce_factor_bank[0] <= ce_row[1:0];
+            ce_factor_bank[1] <= ce_row[1:0];
+            ce_factor_word[0] <= base_l(ce_row) + 9'(ce_k_load - ce_row);
+            ce_factor_word[1] <= base_l(ce_row) + 9'(second - ce_row);
+        end else begin
+            ce_factor_bank[0] <= ce_k_load[1:0];
+            ce_factor_bank[1] <= second[1:0];
+            ce_factor_word[0] <= base_l(ce_k_load) + 9'(ce_row - ce_k_load);
+            ce_factor_word[1] <= base_l(second) + 9'(ce_row - second);
         end
     end
 
@@ -948,15 +1123,21 @@ module cce_seq
     logic [4:0] ce_row_load;
     logic [8:0] ce_row_base_u;
     logic [8:0] ce_row_base_z;
+    logic       ce_row_clk;
 
     assign ce_row_load_en = ce_start || (ce_go && ce_slot == 3'd4 && ce_kind == CE_FINAL);
     assign ce_row_load    = (ce_start || ce_row_last) ? ce_row_first : ce_row_next;
 
-    always_ff @(posedge clk) begin
-        if (ce_row_load_en) begin
-            ce_row_base_u <= base_u(ce_row_load);
-            ce_row_base_z <= base_z(ce_row_load);
-        end
+    cce_clkgate u_ce_row_gate (
+        .clk         (clk),
+        .enable      (ce_row_load_en),
+        .test_enable (test_enable),
+        .gclk        (ce_row_clk)
+    );
+
+    always_ff @(posedge ce_row_clk) begin
+        ce_row_base_u <= base_u(ce_row_load);
+        ce_row_base_z <= base_z(ce_row_load);
     end
 
     // Frame contents
@@ -1122,12 +1303,37 @@ module cce_seq
     // cycle after they leave the lanes. Lane 0 holds the chains of columns
     // 4g and 4g+1 and lane 1 those of 4g+2 and 4g+3, whose diagonals lie on
     // different rows, so the two lanes never give one in the same cycle.
+    //
+    // The flag bit also marks every rotation result, so the register takes
+    // diagonals in the whitening phase only and is held at zero elsewhere.
     logic signed [36:0] wh_diag_sum;
+    logic               wh_diag_take;
+    logic               wh_diag_live;
+    logic               wh_diag_load;
+    logic               wh_diag_clk;
 
-    always_ff @(posedge clk) begin
-        if (res_valid[0] && res_tag[0][14])
+    assign wh_diag_take = (phase == PH_WHITEN)
+                       && ((res_valid[0] && res_tag[0][14]) || (res_valid[1] && res_tag[1][14]));
+    assign wh_diag_load = wh_diag_take || wh_diag_live || !primed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            wh_diag_live <= 1'b0;
+        else
+            wh_diag_live <= wh_diag_take;
+    end
+
+    cce_clkgate u_wh_diag_gate (
+        .clk         (clk),
+        .enable      (wh_diag_load),
+        .test_enable (test_enable),
+        .gclk        (wh_diag_clk)
+    );
+
+    always_ff @(posedge wh_diag_clk) begin
+        if (phase == PH_WHITEN && res_valid[0] && res_tag[0][14])
             wh_diag_sum <= 37'(signed'(res_data[0][31:0]));
-        else if (res_valid[1] && res_tag[1][14])
+        else if (phase == PH_WHITEN && res_valid[1] && res_tag[1][14])
             wh_diag_sum <= 37'(signed'(res_data[1][31:0]));
         else
             wh_diag_sum <= 37'sd0;
@@ -1158,15 +1364,44 @@ module cce_seq
             wh_step = wh_room;
     end
 
+    // Trace of a W pass. The sum is taken in two halves, the upper half a
+    // cycle behind with the carry of the lower one; it settles long before
+    // the pass ends.
+    logic wh_trace_load;
+    logic wh_trace_clk;
+
+    assign wh_trace_load = ((phase == PH_WHITEN) && !stopping
+                            && (wh_state == WH_W_START || wh_state == WH_W_RUN))
+                        || !primed;
+
+    cce_clkgate u_wh_trace_gate (
+        .clk         (clk),
+        .enable      (wh_trace_load),
+        .test_enable (test_enable),
+        .gclk        (wh_trace_clk)
+    );
+
+    always_ff @(posedge wh_trace_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wh_trace_low  <= '0;
+            wh_trace_high <= '0;
+            wh_carry      <= 1'b0;
+        end else if (wh_state == WH_W_START) begin
+            wh_trace_low  <= '0;
+            wh_trace_high <= '0;
+            wh_carry      <= 1'b0;
+        end else if (wh_state == WH_W_RUN) begin
+            {wh_carry, wh_trace_low} <= 20'(wh_trace_low) + 20'(wh_diag_sum[18:0]);
+            wh_trace_high <= wh_trace_high + wh_diag_sum[36:19] + 18'(wh_carry);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wh_state   <= WH_Z_START;
             wh_scale_z <= 5'd0;
             wh_extra   <= 5'd0;
             wh_sat     <= 1'b0;
-            wh_trace_low  <= '0;
-            wh_trace_high <= '0;
-            wh_carry      <= 1'b0;
         end else if (phase != PH_WHITEN || stopping) begin
             wh_state   <= WH_Z_START;
             wh_scale_z <= 5'd0;
@@ -1174,13 +1409,6 @@ module cce_seq
         end else begin
             if (|(res_valid[1:0] & res_sat[1:0]))
                 wh_sat <= 1'b1;
-            // The sum is taken in two halves, the upper half a cycle behind
-            // with the carry of the lower one; it settles long before the
-            // pass ends.
-            if (wh_state == WH_W_RUN) begin
-                {wh_carry, wh_trace_low} <= 20'(wh_trace_low) + 20'(wh_diag_sum[18:0]);
-                wh_trace_high <= wh_trace_high + wh_diag_sum[36:19] + 18'(wh_carry);
-            end
             case (wh_state)
                 WH_Z_START: begin
                     wh_state <= WH_Z_RUN;
@@ -1199,9 +1427,6 @@ module cce_seq
                 WH_W_START: begin
                     wh_state <= WH_W_RUN;
                     wh_sat   <= 1'b0;
-                    wh_trace_low  <= '0;
-                    wh_trace_high <= '0;
-                    wh_carry      <= 1'b0;
                 end
                 WH_W_RUN: begin
                     if (!ce_run && !ce_start && quiet) begin
@@ -1333,7 +1558,6 @@ module cce_seq
             nxt_p        <= 5'd1;
             nxt_q        <= 5'd30;
             jr_ready     <= 1'b0;
-            jr_peak      <= 32'd0;
             jr_k         <= 5'd0;
             jr_row       <= 4'd0;
             jr_macro     <= 1'b0;
@@ -1350,7 +1574,6 @@ module cce_seq
             nxt_p        <= 5'd1;
             nxt_q        <= 5'd30;
             jr_ready     <= 1'b0;
-            jr_peak      <= 32'd0;
             if (phase == PH_WHITEN)
                 jr_sweeps <= 8'd0;
         end else if (stopping) begin
@@ -1382,8 +1605,6 @@ module cce_seq
                         jr_row   <= 4'd0;
                         jr_macro <= 1'b0;
                     end
-                    if (jr_time == T_PIVOT_END && piv_mag > jr_peak)
-                        jr_peak <= piv_mag;
                     if (jr_time > T_W && jr_time < T_V && !jr_time[0])
                         jr_k <= free_row(jr_k + 5'd1, rot_p, rot_q);
                     if (jr_time > T_V && !jr_time[0]) begin
@@ -1399,10 +1620,8 @@ module cce_seq
                         rot_q    <= nxt_q;
                         nxt_p    <= jr_pair_after[9:5];
                         nxt_q    <= jr_pair_after[4:0];
-                        if (jr_sweep_end) begin
+                        if (jr_sweep_end)
                             jr_sweeps <= jr_sweeps + 8'd1;
-                            jr_peak   <= 32'd0;
-                        end
                         jr_finish_due <= jr_stop;
                         if (jr_stop && !jr_halt_due)
                             jr_state <= JR_FINISH;
@@ -1431,31 +1650,88 @@ module cce_seq
         end
     end
 
+    // Largest pivot magnitude of the sweep. Outside the Jacobi phase the
+    // gate opens only to clear a value that is left over.
+    logic jr_peak_load;
+    logic jr_peak_clk;
+
+    assign jr_peak_load = ((phase != PH_JACOBI) && (jr_peak != 32'd0))
+                       || ((phase == PH_JACOBI) && !stopping && jr_rotating
+                           && ((jr_time == T_PIVOT_END && piv_mag > jr_peak)
+                            || (jr_time == T_LAST && jr_sweep_end)))
+                       || !primed;
+
+    cce_clkgate u_jr_peak_gate (
+        .clk         (clk),
+        .enable      (jr_peak_load),
+        .test_enable (test_enable),
+        .gclk        (jr_peak_clk)
+    );
+
+    always_ff @(posedge jr_peak_clk or negedge rst_n) begin
+        if (!rst_n)
+            jr_peak <= 32'd0;
+        else if (phase != PH_JACOBI || jr_time == T_LAST)
+            jr_peak <= 32'd0;
+        else
+            jr_peak <= piv_mag;
+    end
+
     // Rotations and Jacobi cycles of the last job. The cycle count is two
     // halves, the upper one stepped by a flag that the lower one sets a
     // cycle ahead, to keep the carry chain short.
-    logic jr_count_on;
-    logic jr_low_full;
+    logic        jr_count_on;
+    logic        jr_low_full;
+    logic        jr_job_start;
+    logic        jr_rotation_step;
+    logic [15:0] jr_cycles_low;
+    logic [15:0] jr_cycles_high;
+    logic        jr_high_load;
+    logic        jr_high_clk;
 
-    assign jr_count_on = (phase == PH_JACOBI) && (jr_state != JR_HALTED);
+    assign jr_count_on      = (phase == PH_JACOBI) && (jr_state != JR_HALTED);
+    assign jr_job_start     = start && !busy;
+    assign jr_rotation_step = (phase == PH_JACOBI) && jr_rotating && (jr_time == T_LAST);
+    assign jr_high_load     = jr_job_start || (jr_count_on && jr_low_full) || jr_rotation_step
+                           || !primed;
+    assign jr_cycles        = {jr_cycles_high, jr_cycles_low};
 
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            jr_low_full <= 1'b0;
+        else if (jr_job_start)
+            jr_low_full <= 1'b0;
+        else
+            jr_low_full <= jr_count_on ? (jr_cycles_low == 16'hfffe) : (jr_cycles_low == 16'hffff);
+    end
+
+    cce_clkgate u_jr_high_gate (
+        .clk         (clk),
+        .enable      (jr_high_load),
+        .test_enable (test_enable),
+        .gclk        (jr_high_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            jr_cycles_low <= 16'd0;
+        else if (jr_job_start)
+            jr_cycles_low <= 16'd0;
+        else if (jr_count_on)
+            jr_cycles_low <= jr_cycles_low + 16'd1;
+    end
+
+    always_ff @(posedge jr_high_clk or negedge rst_n) begin
         if (!rst_n) begin
-            jr_rotations <= 16'd0;
-            jr_cycles    <= 32'd0;
-            jr_low_full  <= 1'b0;
-        end else if (start && !busy) begin
-            jr_rotations <= 16'd0;
-            jr_cycles    <= 32'd0;
-            jr_low_full  <= 1'b0;
+            jr_cycles_high <= 16'd0;
+            jr_rotations   <= 16'd0;
+        end else if (jr_job_start) begin
+            jr_cycles_high <= 16'd0;
+            jr_rotations   <= 16'd0;
         end else begin
-            if (jr_count_on) begin
-                jr_cycles[15:0] <= jr_cycles[15:0] + 16'd1;
-                if (jr_low_full)
-                    jr_cycles[31:16] <= jr_cycles[31:16] + 16'd1;
-            end
-            jr_low_full <= jr_count_on ? (jr_cycles[15:0] == 16'hfffe) : (jr_cycles[15:0] == 16'hffff);
-            if (phase == PH_JACOBI && jr_rotating && jr_time == T_LAST)
+            if (jr_count_on && jr_low_full)
+                jr_cycles_high <= jr_cycles_high + 16'd1;
+            if (jr_rotation_step)
                 jr_rotations <= jr_rotations + 16'd1;
         end
     end
@@ -1653,9 +1929,63 @@ module cce_seq
         end
     end
 
-    // The comparison with the running peak waits a cycle for timing.
-    always_ff @(posedge clk) begin
+    // The comparison with the running peak waits a cycle for timing. The
+    // flag bit also marks every rotation result, so the register loads only
+    // in the output phase: at its first cycle, with a flagged result, and a
+    // cycle after one to return to zero. It may hold a stale value outside
+    // the phase, where no peak takes it.
+    logic os_part_take;
+    logic os_part_live;
+    logic os_part_load;
+    logic os_part_clk;
+
+    assign os_part_take = (phase == PH_OUTPUT)
+                       && ((res_valid[0] && res_tag[0][14]) || (res_valid[1] && res_tag[1][14]));
+    assign os_part_load = os_part_take || os_part_live || !primed
+                       || (phase == PH_OUTPUT && os_state == OS_SELECT && os_count == 6'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            os_part_live <= 1'b0;
+        else
+            os_part_live <= os_part_take;
+    end
+
+    cce_clkgate u_os_part_gate (
+        .clk         (clk),
+        .enable      (os_part_load),
+        .test_enable (test_enable),
+        .gclk        (os_part_clk)
+    );
+
+    always_ff @(posedge os_part_clk) begin
         os_part_q <= os_part;
+    end
+
+    // Running peak. Outside the output phase the gate opens only to clear
+    // a value that is left over.
+    logic os_peak_load;
+    logic os_peak_clk;
+
+    assign os_peak_load = ((phase != PH_OUTPUT || stopping) && (os_peak != 32'd0))
+                       || ((phase == PH_OUTPUT) && !stopping && (os_state == OS_MEASURE)
+                           && (os_part_q > os_peak))
+                       || !primed;
+
+    cce_clkgate u_os_peak_gate (
+        .clk         (clk),
+        .enable      (os_peak_load),
+        .test_enable (test_enable),
+        .gclk        (os_peak_clk)
+    );
+
+    always_ff @(posedge os_peak_clk or negedge rst_n) begin
+        if (!rst_n)
+            os_peak <= 32'd0;
+        else if (phase != PH_OUTPUT || stopping)
+            os_peak <= 32'd0;
+        else
+            os_peak <= os_part_q;
     end
 
     // Bit length of the largest part of X in the measuring pass
@@ -1675,7 +2005,6 @@ module cce_seq
             os_group      <= 2'd0;
             os_chain      <= 2'd0;
             os_c          <= 5'd0;
-            os_peak       <= 32'd0;
             out_shift     <= 5'd0;
             os_x_shift    <= 5'd0;
             os_word_shift <= 5'd0;
@@ -1685,7 +2014,6 @@ module cce_seq
             os_count  <= 6'd0;
             os_arrive <= 5'd0;
             os_group  <= 2'd0;
-            os_peak   <= 32'd0;
             if (start && !busy)
                 out_shift <= 5'd0;
         end else begin
@@ -1706,8 +2034,6 @@ module cce_seq
                     os_state <= OS_MEASURE;
                 end
                 OS_MEASURE: begin
-                    if (os_part_q > os_peak)
-                        os_peak <= os_part_q;
                     if (!ce_run && quiet) begin
                         out_shift     <= (os_length > 6'd2) ? 5'(os_length - 6'd2) : 5'd0;
                         os_x_shift    <= (os_length > 6'd18) ? 5'(os_length - 6'd18) : 5'd0;
@@ -1756,9 +2082,20 @@ module cce_seq
     assign sel_value = peek[31:0];
 
     // Ranks in descending eigenvalue order
-    always_ff @(posedge clk) begin
-        if (phase == PH_OUTPUT && os_state == OS_SELECT && sel_done)
-            out_index[os_rank] <= sel_best;
+    logic out_index_load;
+    logic out_index_clk;
+
+    assign out_index_load = (phase == PH_OUTPUT) && (os_state == OS_SELECT) && sel_done;
+
+    cce_clkgate u_out_index_gate (
+        .clk         (clk),
+        .enable      (out_index_load),
+        .test_enable (test_enable),
+        .gclk        (out_index_clk)
+    );
+
+    always_ff @(posedge out_index_clk) begin
+        out_index[os_rank] <= sel_best;
     end
 
     // Words from lane 0
@@ -2027,9 +2364,20 @@ module cce_seq
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (side4_peek == PK_MEMORY)
-            mem_rdata <= mem_high ? peek[63:32] : peek[31:0];
+    logic mem_rdata_load;
+    logic mem_rdata_clk;
+
+    assign mem_rdata_load = (side4_peek == PK_MEMORY);
+
+    cce_clkgate u_mem_rdata_gate (
+        .clk         (clk),
+        .enable      (mem_rdata_load),
+        .test_enable (test_enable),
+        .gclk        (mem_rdata_clk)
+    );
+
+    always_ff @(posedge mem_rdata_clk) begin
+        mem_rdata <= mem_high ? peek[63:32] : peek[31:0];
     end
 
     // ------------------------------------------------------------------------
@@ -2065,6 +2413,12 @@ module cce_seq
         end
     end
 
+    // Schedules that may set an addend select, a coil or a side field, from
+    // the signals that start them. The rotations set none.
+    assign slow_live = acc_go || ce_go || mem_issue
+                    || (phase == PH_CHOLESKY && !stopping)
+                    || (phase == PH_OUTPUT && (os_state == OS_SELECT || os_state == OS_WORDS));
+
     // ------------------------------------------------------------------------
     // Status
     // ------------------------------------------------------------------------
@@ -2087,5 +2441,118 @@ module cce_seq
         status.jacobi_cycles = jr_cycles;
         status.rotations     = jr_rotations;
     end
+
+    // ------------------------------------------------------------------------
+    // Clock gate checks
+    // ------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+    // A closed gate must hold what the free clock would have loaded.
+    a_slow_live : assert property (@(posedge clk) disable iff (!rst_n)
+        slow_live || (slow_in == '0));
+
+    a_slow_hold : assert property (@(posedge clk) disable iff (!rst_n)
+        slow_load || ((vec_kill ? '0 : {slow_in, slow0, slow1, slow2})
+                      == {slow0, slow1, slow2, slow3}));
+
+    a_rd0_hold : assert property (@(posedge clk) disable iff (!rst_n)
+        rd0_load || (issue.rd0_word == rd0_addr));
+    a_pv_where_hold : assert property (@(posedge clk) disable iff (!rst_n)
+        pv_where_load || (pivot_read.where == pv_stage_where && pv_stage_where == pv_where));
+    a_dw_hold : assert property (@(posedge clk) disable iff (!rst_n)
+        dw_load || ({direct.bank, direct.mask, direct.word, direct.data}
+                    == {dw_bank, dw_mask, dw_addr, dw_data}));
+    a_wh_diag_hold : assert property (@(posedge clk) disable iff (!rst_n)
+        wh_diag_load || (wh_diag_sum == 37'sd0));
+    a_os_part_hold : assert property (@(posedge clk) disable iff (!rst_n)
+        os_part_load || phase != PH_OUTPUT || (os_part == os_part_q));
+
+    // Ungated copies of the groups whose enables are derived from several
+    // assignments, written as the registers were on the free clock
+    logic [1:0]         acc_second_reference;
+    logic [1:0][8:0]    acc_word_reference;
+    logic [1:0][4:0]    acc_row_reference;
+    logic [1:0][4:0]    acc_col_reference;
+    logic [15:0]        acc_vectors_reference;
+    logic [31:0]        jr_peak_reference;
+    logic [31:0]        os_part_reference;
+    logic [31:0]        os_peak_reference;
+    logic signed [36:0] wh_diag_reference;
+
+    for (genvar l = 0; l < 2; l++) begin : g_acc_reference
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n || vec_kill || !accumulating) begin
+                acc_second_reference[l] <= 1'b0;
+                acc_word_reference[l]   <= 9'd0;
+                acc_row_reference[l]    <= 5'd0;
+                acc_col_reference[l]    <= 5'(l);
+            end else if (acc_go) begin
+                if (acc_bank_end[l]) begin
+                    acc_second_reference[l] <= ~acc_second_reference[l];
+                    acc_word_reference[l]   <= 9'd0;
+                    acc_row_reference[l]    <= 5'd0;
+                    acc_col_reference[l]    <= acc_second_reference[l] ? 5'(l) : 5'(3 - l);
+                end else if (acc_row_reference[l] == acc_col_reference[l]) begin
+                    acc_word_reference[l]   <= acc_word_reference[l] + 9'd1;
+                    acc_row_reference[l]    <= 5'd0;
+                    acc_col_reference[l]    <= acc_col_reference[l] + 5'd4;
+                end else begin
+                    acc_word_reference[l]   <= acc_word_reference[l] + 9'd1;
+                    acc_row_reference[l]    <= acc_row_reference[l] + 5'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n || !accumulating)
+            acc_vectors_reference <= 16'd0;
+        else if (!vec_kill && acc_go && acc_vec_end)
+            acc_vectors_reference <= acc_vectors_reference + 16'd1;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n || phase != PH_JACOBI) begin
+            jr_peak_reference <= 32'd0;
+        end else if (!stopping && jr_rotating) begin
+            if (jr_time == T_PIVOT_END && piv_mag > jr_peak_reference)
+                jr_peak_reference <= piv_mag;
+            if (jr_time == T_LAST && jr_sweep_end)
+                jr_peak_reference <= 32'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        os_part_reference <= os_part;
+        if (res_valid[0] && res_tag[0][14])
+            wh_diag_reference <= 37'(signed'(res_data[0][31:0]));
+        else if (res_valid[1] && res_tag[1][14])
+            wh_diag_reference <= 37'(signed'(res_data[1][31:0]));
+        else
+            wh_diag_reference <= 37'sd0;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n || phase != PH_OUTPUT || stopping)
+            os_peak_reference <= 32'd0;
+        else if (os_state == OS_MEASURE && os_part_reference > os_peak_reference)
+            os_peak_reference <= os_part_reference;
+    end
+
+    a_acc_gate : assert property (@(posedge clk) disable iff (!rst_n)
+        acc_second == acc_second_reference && acc_word == acc_word_reference
+        && acc_row == acc_row_reference && acc_col == acc_col_reference
+        && acc_vectors == acc_vectors_reference);
+    a_jr_peak_gate : assert property (@(posedge clk) disable iff (!rst_n)
+        jr_peak == jr_peak_reference);
+    a_os_peak_gate : assert property (@(posedge clk) disable iff (!rst_n)
+        os_peak == os_peak_reference);
+
+    // The isolated registers must agree wherever they are used.
+    a_wh_diag_used : assert property (@(posedge clk) disable iff (!rst_n)
+        !(phase == PH_WHITEN && wh_state == WH_W_RUN) || wh_diag_sum == wh_diag_reference);
+    a_os_part_used : assert property (@(posedge clk) disable iff (!rst_n)
+        !(phase == PH_OUTPUT && os_state == OS_MEASURE) || os_part_q == os_part_reference);
+`endif
 
 endmodule
