@@ -7,7 +7,7 @@ Chilkat-CCE microarchitecture and unit ports
 
 This chapter fixes the unit boundaries, the memory map and the arithmetic
 primitives that every unit shares. The function of each phase is given in
-the specification (``doc/specification.rst``) and by the reference model
+"Chilkat-CCE function and numbers" and by the reference model
 (``model/cce_model.py``). Where the two chapters disagree, the reference model
 decides and both documents are corrected.
 
@@ -30,13 +30,13 @@ stand in ``rtl/sky130/`` and ``rtl/ihp/`` and have the same ports in both.
      - none
      - widths, lane command, tags, phase and error codes
    * - ``cce_ingest``
-     - gated clk
+     - clk, store_clk
      - sample link, framing check, double-buffered vector store
    * - ``cce_lane``, ``cce_cmul``
-     - gated clk
+     - lane clock, clk
      - one complex product a cycle, accumulate, round, saturate
    * - ``cce_pivot``
-     - gated clk
+     - clk
      - iterative CORDIC and reciprocal square root
    * - ``cce_xbar``
      - clk
@@ -48,10 +48,10 @@ stand in ``rtl/sky130/`` and ``rtl/ihp/`` and have the same ports in both.
      - clk
      - phase state machine, address generation, schedules
    * - ``cce_out``
-     - gated clk
+     - output unit clock
      - top-K selection, back substitution control, skid buffer, cmp link
    * - ``cce_regs``
-     - clk (free running)
+     - clk
      - configuration and status registers, memory window
    * - ``cce_ring``
      - ring_clk
@@ -124,7 +124,8 @@ and a write of one address in one cycle never happen by schedule, and
    module cce_reset_sync
        (input logic clk, rst_n_in, test_mode, output logic rst_n_out);
 
-``test_enable`` of every clock gate is ``scan_en``. ``cce_reset_sync``
+``test_enable`` of every clock gate is ``scan_en``. Section 11 lists the
+gates and the registers behind them. ``cce_reset_sync``
 asserts ``rst_n_out`` asynchronously with ``rst_n_in`` and releases it after
 two rising edges of its clock; in test mode ``rst_n_out`` follows
 ``rst_n_in`` directly, so the tester controls the reset.
@@ -273,7 +274,9 @@ Operand formatting is done where an operand leaves its source, exactly:
 .. code-block:: systemverilog
 
    module cce_pivot (
-       input  logic        clk, rst_n,
+       input  logic        clk, rst_n,  // clk is the root clock
+       input  logic        unit_enable, // pivot_gate of the sequencer
+       input  logic        test_enable, // scan_en
        input  logic        start,       // one cycle; operands sampled with it
        input  logic        op_rsqrt,    // 0: rotation, 1: reciprocal square root
        input  logic [31:0] app, aqq,    // real diagonal elements (signed)
@@ -288,12 +291,15 @@ Operand formatting is done where an operand leaves its source, exactly:
        output logic        rsq_bad      // operand below 2^12, zero or negative
    );
 
-The specification (section 6) gives the algorithm, iteration count, widths
+The specification ("Chilkat-CCE function and numbers", section 6) gives the algorithm, iteration count, widths
 and rounding of each result, and the rotation convention; the reference
 model implements it bit for bit. ``mag`` feeds the convergence test. A
 result is ready in at most 110 cycles from ``start`` (76 for a rotation),
 so the next rotation's coefficients are ready before the lanes finish the
-current one. The operands are sampled with ``start``.
+current one. The operands are sampled with ``start``. The unit gates its
+own register groups from ``clk`` (section 11). ``unit_enable`` is high in
+the Cholesky and Jacobi phases and while the unit is busy, and every gate
+of the unit opens only while it is high.
 
 7. Timing of one lane operation
 ===============================
@@ -397,13 +403,14 @@ domain after the synchronized handshake edge.
 
 ``cce_regs`` gives the sequencer its configuration (``cfg_t``), one-cycle
 start, abort and continue pulses, and memory-window reads, and takes the
-sequencer's status (``status_t``). The register map is in
-``doc/interface.rst``.
+sequencer's status (``status_t``). The register map is in "Chilkat-CCE
+ports and registers".
 
 .. code-block:: systemverilog
 
    module cce_regs (
-       input  logic                 clk, rst_n,          // free-running clk
+       input  logic                 clk, rst_n,          // root clock
+       input  logic                 test_enable,         // scan_en
        // ring side of the crossing (ring_clk domain signals, held)
        input  logic                 ring_req,            // toggles are not used: level, four-phase
        input  logic                 ring_we,
@@ -431,7 +438,10 @@ it is halted at a round boundary, and returns ``mem_ack`` within 8 cycles.
 .. code-block:: systemverilog
 
    module cce_lane (
-       input  logic                 clk, rst_n,          // clk is the lane's gated clock
+       input  logic                 clk,                 // lane clock, behind the lane gate
+       input  logic                 root_clk,            // root clock, for the group gates
+       input  logic                 test_enable,         // scan_en
+       input  logic                 rst_n,
        input  logic                 in_valid,
        input  cce_pkg::lane_op_t    in_op,
        input  logic [47:0]          in_a,                // {Im, Re}, 24 bit each
@@ -440,13 +450,16 @@ it is halted at a round boundary, and returns ``mem_ack`` within 8 cycles.
        output logic                 out_valid,
        output cce_pkg::lane_tag_t   out_tag,
        output logic [63:0]          out_data,            // {Im, Re}; 16-bit results sign-extended
-       output logic                 out_sat
+       output logic                 out_sat,
+       output logic                 busy                 // a product in a stage or the output register
    );
 
 The sequencer's lane command reaches the lane through ``cce_xbar``, which
 replaces the shift field by the reciprocal word's ``rsq_shift`` when B is a
-``RECIP`` operand. Each lane's clock gate opens on ``in_valid`` or the
-lane's ``busy``; the ingest store and ``cce_out`` open their own gates.
+``RECIP`` operand. The lane gate in the top level opens on ``in_valid`` or
+the lane's ``busy`` and clocks the command pipeline and the multiplier.
+The operand, Z, addend and result registers take ``root_clk`` through
+gates of their own, whose enables lie within the lane gate's.
 
 The lane registers its inputs (edge 2) and gives the result four edges later
 (edge 6) in ``out_*`` registers. In a two-product sum the first product has
@@ -458,7 +471,10 @@ both set.
 .. code-block:: systemverilog
 
    module cce_ingest #(parameter int PORTS = 4) (
-       input  logic                 clk, rst_n,          // clk is the store's gated clock
+       input  logic                 clk, rst_n,          // root clock
+       input  logic                 test_enable,         // scan_en
+       input  logic                 store_clk,           // clock of the vector store
+       output logic                 store_enable,        // enable of the store's gate
        input  logic                 samp_valid, samp_last,
        input  logic [63:0]          samp_data,
        output logic                 samp_ready,
@@ -473,11 +489,15 @@ both set.
 
 While ``take`` is low the link is ready and beats are discarded, so samples
 offered between jobs never enter a later job. ``clear`` empties both halves.
+The link side runs on ``clk``. Only the store runs on ``store_clk``, whose
+gate in the top level opens on ``store_enable`` in the cycle after a beat
+is staged for it.
 
 .. code-block:: systemverilog
 
-   module cce_out (
-       input  logic                 clk, rst_n,          // clk is the unit's gated clock
+   module cce_out #(parameter int DEPTH = 16, LATENCY = 9) (
+       input  logic                 clk, rst_n,          // output unit clock, behind its gate
+       output logic                 unit_enable,         // enable of the unit's gate
        input  logic                 word_valid,          // T word from the sequencer
        input  logic [31:0]          word_data,           // {Im, Re}
        input  logic                 word_last,
@@ -498,3 +518,301 @@ offered between jobs never enter a later job. ``clear`` empties both halves.
 
 The sequencer issues a read for an output word only while ``space`` is not
 zero, so ``cmp_ready`` never stalls a macro read.
+
+11. Clock gating
+================
+
+Every clock gate is a ``cce_clkgate`` on the root clock ``clk``, with
+``test_enable`` tied to ``scan_en``, so that every register is clocked
+during scan shift. The gate samples its enable while ``clk`` is low, so a
+group behind a gate loads at a rising edge only if its enable was high in
+the cycle before that edge. Each enable covers every cycle in which the
+group's next value can differ from the value it holds, so a closed gate
+changes no result. No gate drives another. The lane's group gates and the
+pivot unit's gates take the root clock, and their enables lie within those
+of the lane gate and of ``unit_enable``.
+
+The table below gives the clock and gate ports of each unit.
+
+.. list-table:: Clock and gate ports
+   :header-rows: 1
+
+   * - unit
+     - clock inputs
+     - gate ports
+   * - ``cce_bank``, ``cce_xbar``, ``cce_regs``, ``cce_seq``
+     - ``clk``
+     - ``test_enable``
+   * - ``cce_ingest``
+     - ``clk``, ``store_clk``
+     - ``test_enable``; ``store_enable`` (out) to the store gate
+   * - ``cce_lane``
+     - ``clk`` (lane gate), ``root_clk``
+     - ``test_enable``; ``busy`` (out) to the lane gate
+   * - ``cce_pivot``
+     - ``clk``
+     - ``test_enable``, ``unit_enable``
+   * - ``cce_out``
+     - ``clk`` (output unit gate)
+     - ``unit_enable`` (out) to its gate
+   * - ``cce_seq``
+     - ``clk``
+     - ``pivot_gate`` (out) to the pivot unit's ``unit_enable``
+
+The design has 57 clock gates. The table below lists them with the
+register bits behind each, as declared in the RTL. A row of ``cce_lane``
+or ``cce_bank`` stands for each of the two lanes or four banks. A memory counts bit by
+bit. Synthesis removes bits that drive nothing (parts of the lane's
+command pipeline, for example), so its register counts are lower.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 10 20 34 8 28
+
+   * - unit
+     - gate
+     - registers
+     - bits
+     - open when
+   * - ``cce``
+     - ``g_lane[l].u_gate`` (one a lane)
+     - lane valid flags, ``op_pre``, ``op_mul``, ``op_sum``, ``half``,
+       ``scaled_live``, ``out_valid``, ``out_sat``, and the multiplier
+       (``cce_cmul``, 469)
+     - 591
+     - the sequencer issues a product to the lane, or a product is in a
+       lane stage or the output register (``busy``)
+   * - ``cce``
+     - ``u_ingest_gate``
+     - vector store ``sample``
+     - 2,048
+     - a beat was staged for the store at the edge before
+       (``store_enable``)
+   * - ``cce``
+     - ``u_out_gate``
+     - every register of ``cce_out``, ``count_negated`` included
+     - 662
+     - clear, a word arrives, words are muted after a clear, the skid
+       buffer or the output register holds a word, or a selection pass
+       signal is high (``unit_enable``)
+   * - ``cce_lane``
+     - ``u_operand_gate``
+     - ``op_in``, ``a_in``, ``b_in``
+     - 112
+     - a product enters the lane (``in_valid``)
+   * - ``cce_lane``
+     - ``u_z_in_gate``
+     - ``z_in``
+     - 64
+     - a product enters that is the last of its operation and adds Z
+   * - ``cce_lane``
+     - ``u_z_pre_gate``
+     - ``z_pre``
+     - 64
+     - the input stage holds the last product of an operation that adds Z
+   * - ``cce_lane``
+     - ``u_scaled_gate``
+     - ``scaled_re``, ``scaled_im``
+     - 128
+     - the pre-add stage holds the last product of an operation that adds
+       Z, or holds a product while the scaled Z is not yet zero again
+   * - ``cce_lane``
+     - ``u_result_gate``
+     - ``out_tag``, ``out_data``
+     - 80
+     - the sum stage holds the last product of an operation
+   * - ``cce_bank``
+     - ``u_port0_gate``
+     - ``wb_addr``, ``wb_data``
+     - 73
+     - a write or a port 0 read reaches the bank
+   * - ``cce_bank``
+     - ``u_cap1_gate``
+     - ``cap1``
+     - 64
+     - port 1 read data is due (the read was taken at the edge before)
+   * - ``cce_bank``
+     - ``u_cap0_gate``
+     - ``cap0``
+     - 64
+     - port 0 read data is due
+   * - ``cce_xbar``
+     - ``u_coef_gate``
+     - ``coef_c``, ``coef_s``
+     - 72
+     - ``coef_load``
+   * - ``cce_xbar``
+     - ``u_peek_gate``
+     - ``peek``
+     - 64
+     - ``peek_load``
+   * - ``cce_xbar``
+     - ``g_pivot[o].u_operand_gate`` (three)
+     - ``pv_word``, ``pv_window``, ``pv_early``, ``pv_value`` of operand o
+     - 80
+     - the operand is loaded (``pv_load``) or its bypass window is open
+   * - ``cce_xbar``
+     - ``g_late[l].u_late_gate`` (one a lane)
+     - ``late_tag``, ``late_data``
+     - 80
+     - lane l gives a result tagged late
+   * - ``cce_regs``
+     - ``u_access_gate``
+     - ``cfg``, ``mem_addr``, ``core_rdata``, ``core_ok``
+     - 128
+     - a ring access is accepted, or the memory window answers
+   * - ``cce_ingest``
+     - ``u_write_gate``
+     - ``write_target``, ``write_beat``, ``write_data``
+     - 69
+     - a beat is accepted and kept for the store
+   * - ``cce_ingest``
+     - ``u_read_gate``
+     - ``rd_sample``
+     - 128
+     - a coil select or the read half differs from its value of the cycle
+       before, or the store was written at the edge before
+   * - ``cce_pivot``
+     - ``u_unit_gate``
+     - ``state_q``, ``step_q``, ``rotating_q``, ``done``
+     - 11
+     - ``unit_enable``
+   * - ``cce_pivot``
+     - ``u_cordic_gate``
+     - ``x_q``, ``y_q``, ``z_q``, ``atan_q``
+     - 122
+     - a rotation starts, or the unit is in a CORDIC pass or its set-up
+   * - ``cce_pivot``
+     - ``u_scale_gate``
+     - ``scale_acc_q``, ``scale_kind_q``, ``scale_term_q``,
+       ``scale_run_q``, ``term_minus_q``, ``term_shift_q``, ``term_last_q``
+     - 52
+     - the constant scaler is loaded (start of a rotation or a set-up
+       state) or has terms left
+   * - ``cce_pivot``
+     - ``u_hold_gate``
+     - ``sum_q``, ``scale_value_q``, ``phi_q``, ``negative_q``,
+       ``diag_sum_q``, ``mag``, ``diag_p``, ``diag_q``, ``coef_c``,
+       ``coef_s``
+     - 302
+     - the scaler is loaded, at the first step of the second rotation pass,
+       or in the finishing state
+   * - ``cce_pivot``
+     - ``u_root_gate``
+     - ``norm_q``, ``pairs_q``, ``rem_q``, ``quot_q``, ``count_q``,
+       ``root_rem_q``, ``root_q``, ``rsq_mant``, ``rsq_shift``, ``rsq_bad``
+     - 176
+     - a reciprocal square root starts, or the unit normalizes, divides or
+       takes the root
+   * - ``cce_seq``
+     - ``u_slow_gate``
+     - ``slow0`` to ``slow3``: addend selects and sample coils of both
+       slots, and the side fields
+     - 140
+     - a schedule that may set these fields is live at issue or in any of
+       the four stages (accumulation, chains, memory window reads, the
+       Cholesky phase, selection and words of the output phase)
+   * - ``cce_seq``
+     - ``u_rd0_gate``
+     - ``rd0_addr``
+     - 36
+     - a port 0 read is issued, or was issued in the cycle before
+   * - ``cce_seq``
+     - ``u_pv_where_gate``
+     - ``pv_stage_where``, ``pv_where``
+     - 22
+     - a pivot read is issued, or was issued in one of the two cycles
+       before
+   * - ``cce_seq``
+     - ``u_dw_gate``
+     - ``dw_bank``, ``dw_mask``, ``dw_addr``, ``dw_data``
+     - 77
+     - a direct write is issued, or was issued in the cycle before (the
+       fields return to zero)
+   * - ``cce_seq``
+     - ``u_acc_gate``
+     - ``acc_second``, ``acc_word``, ``acc_row``, ``acc_col``,
+       ``acc_vectors``
+     - 56
+     - an accumulation step, or the walk returns to its start after a
+       dropped vector or at the end of the phase
+   * - ``cce_seq``
+     - ``u_ch_check_gate``
+     - ``ch_pivot``, ``ch_limit``
+     - 64
+     - the limit word of a Cholesky pivot check arrives
+   * - ``cce_seq``
+     - ``u_ce_factor_gate``
+     - ``ce_k_second``, ``ce_factor_bank``, ``ce_factor_word``
+     - 27
+     - the chain engine takes its next factor index
+   * - ``cce_seq``
+     - ``u_ce_row_gate``
+     - ``ce_row_base_u``, ``ce_row_base_z``
+     - 18
+     - the chain engine starts or takes its next row
+   * - ``cce_seq``
+     - ``u_wh_diag_gate``
+     - ``wh_diag_sum``
+     - 37
+     - a lane gives a flagged result in the whitening phase, or did so in
+       the cycle before (the register returns to zero)
+   * - ``cce_seq``
+     - ``u_wh_trace_gate``
+     - ``wh_trace_low``, ``wh_trace_high``, ``wh_carry``
+     - 38
+     - a W pass starts or runs in the whitening phase
+   * - ``cce_seq``
+     - ``u_jr_peak_gate``
+     - ``jr_peak``
+     - 32
+     - a pivot magnitude above the peak arrives, the last rotation of a
+       sweep ends, or the peak is not zero outside the Jacobi phase
+   * - ``cce_seq``
+     - ``u_jr_high_gate``
+     - upper half of the Jacobi cycle count, rotation count
+     - 32
+     - a job starts, the lower half of the cycle count wraps, or a
+       rotation ends
+   * - ``cce_seq``
+     - ``u_os_part_gate``
+     - ``os_part_q``
+     - 32
+     - a lane gives a flagged result in the output phase or did so in the
+       cycle before, or a selection of the output phase is at its first
+       cycle
+   * - ``cce_seq``
+     - ``u_os_peak_gate``
+     - ``os_peak``
+     - 32
+     - a part above the peak in the measuring pass, or the peak is not zero
+       outside the output phase or while stopping
+   * - ``cce_seq``
+     - ``u_out_index_gate``
+     - ``out_index``
+     - 80
+     - a selection pass ends in the output phase
+   * - ``cce_seq``
+     - ``u_mem_rdata_gate``
+     - ``mem_rdata``
+     - 32
+     - a memory window word arrives
+
+Eleven of the sequencer's gates (slow, rd0, pv_where, dw, acc, wh_diag,
+wh_trace, jr_peak, jr_high, os_part, os_peak) are also open during reset
+and at the first edge after it. Their registers then take their reset
+values at a clock edge, also in a simulator that starts with the reset
+already low, and the registers without a reset keep the unknown value that
+they had on the free clock.
+
+Of the 8,875 register bits, 7,871 are behind a gate. The 737 that remain
+on ``clk`` without a gate are 628 in the sequencer (the operation fields
+of the slots, read enables and port 1 addresses, and the state of the
+schedules), 15 in each bank (read enables, ``wb_en``, the port 1 address),
+36 in the ingest (link state, the previous coil selects and read half),
+9 in the register block (handshake, control pulses and the request
+synchronizer), 2 in the crossbar (``late_valid``) and 2 in the core reset
+synchronizer. The register ring node's 267 run on ``ring_clk``, which has
+no gate. Each bank also holds 180 registers of read history that only its
+schedule assertions read, and synthesis removes them. They are not counted
+here.
