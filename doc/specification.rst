@@ -943,7 +943,11 @@ included, against the plan's estimate of about 35,000 and the ceiling of
 70,000 on sky130. The counts by unit below come from a synthesis of each
 kit with the same settings, every module kept and logic optimized across
 the module borders. Its totals are 49,047 and 66,660 cells. Each unit
-counts with the modules below it, and the bank without its macros.
+counts with the modules below it, and the bank without its macros. These
+netlists were made from the RTL before the clock gates of the power
+release, when five gates clocked the lanes, the ingest store, the pivot
+unit and the output unit, and the sequencer, crossbar, banks and register
+block ran on the free clock. The gated RTL has not been counted by unit.
 
 .. list-table:: Cells by unit, two lanes
    :header-rows: 1
@@ -1026,15 +1030,23 @@ counts with the modules below it, and the bank without its macros.
 
 The estimate left out three large items. The two lanes take about 8,900
 cells each on sky130, most of them in the complex multiplier and its
-accumulator. The sequencer holds 1,341 registers of schedule, address and
-chain state, and about 8,600 cells (9,900 on IHP) of address arithmetic
-and operand selection. The ingest store keeps two vectors of 32 coils in
+accumulator. The sequencer held 1,341 registers of schedule, address and
+chain state in that netlist, and about 8,600 cells (9,900 on IHP) of
+address arithmetic and operand selection. The ingest store keeps two
+vectors of 32 coils in
 2,048 register bits, each of which needs a write-enable multiplexer
 because the enable flip-flops of sky130 are barred in synthesis and IHP has
 none, and it reads four samples a cycle through 64-to-1 multiplexers. IHP
 needs more cells than sky130 for the same logic, mainly because its
 library has no two-by-two AND-OR cell with a true output (sky130's a22o),
 so a multiplexer bit takes an inverting cell and an inverter.
+
+The RTL now has 57 clock gates, each on the root clock with ``scan_en`` as
+its test enable. Of its 8,875 register bits, as declared, 7,871 are behind
+a gate, 737 stay on the root clock without one (628 of them in the
+sequencer, whose other 755 are behind 16 gates) and 267 run on the ring
+clock. "Chilkat-CCE microarchitecture and unit ports", section 11, lists
+the gates with their registers and enables.
 
 9. Verification
 ===============
