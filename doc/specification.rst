@@ -1033,13 +1033,13 @@ cells each on sky130, most of them in the complex multiplier and its
 accumulator. The sequencer held 1,341 registers of schedule, address and
 chain state in that netlist, and about 8,600 cells (9,900 on IHP) of
 address arithmetic and operand selection. The ingest store keeps two
-vectors of 32 coils in
-2,048 register bits, each of which needs a write-enable multiplexer
-because the enable flip-flops of sky130 are barred in synthesis and IHP has
-none, and it reads four samples a cycle through 64-to-1 multiplexers. IHP
-needs more cells than sky130 for the same logic, mainly because its
-library has no two-by-two AND-OR cell with a true output (sky130's a22o),
-so a multiplexer bit takes an inverting cell and an inverter.
+vectors of 32 coils in 2,048 register bits, each of which needs a
+write-enable multiplexer because the enable flip-flops of sky130 are
+barred in synthesis and IHP has none, and it reads four samples a cycle
+through 64-to-1 multiplexers. IHP needs more cells than sky130 for the
+same logic, mainly because its library has no two-by-two AND-OR cell with
+a true output (sky130's a22o), so a multiplexer bit takes an inverting
+cell and an inverter.
 
 The RTL now has 57 clock gates, each on the root clock with ``scan_en`` as
 its test enable. Of its 8,875 register bits, as declared, 7,871 are behind
