@@ -291,9 +291,9 @@ Operand formatting is done where an operand leaves its source, exactly:
        output logic        rsq_bad      // operand below 2^12, zero or negative
    );
 
-The specification ("Chilkat-CCE function and numbers", section 6) gives the algorithm, iteration count, widths
-and rounding of each result, and the rotation convention; the reference
-model implements it bit for bit. ``mag`` feeds the convergence test. A
+The specification ("Chilkat-CCE function and numbers", section 6) gives
+the algorithm, iteration count, widths and rounding of each result, and
+the rotation convention; the reference model implements it bit for bit. ``mag`` feeds the convergence test. A
 result is ready in at most 110 cycles from ``start`` (76 for a rotation),
 so the next rotation's coefficients are ready before the lanes finish the
 current one. The operands are sampled with ``start``. The unit gates its
