@@ -254,8 +254,6 @@ module cce_seq_tb #(
     task automatic check_snapshot(input int round);
         int          at;
         int          bad;
-        logic [31:0] value;
-        logic [31:0] seen;
         -> take_image;
         #1;
         at  = round * 2080;
@@ -284,7 +282,15 @@ module cce_seq_tb #(
             $display("round %0d: W and V equal the model", round);
         end
 
-        // Window reads of the diagonal of W and a column of V
+        window_reads();
+    endtask
+
+    // Window reads of the diagonal of W and a column of V
+    task automatic window_reads();
+        logic [31:0] value;
+        logic [31:0] seen;
+        -> take_image;
+        #1;
         for (int n = 0; n < 8; n++) begin
             int bank;
             int word;
@@ -302,6 +308,28 @@ module cce_seq_tb #(
             end
         end
     endtask
+
+    // Exactly one bank read answers each window request. A read issued
+    // again while the first is under way returns acknowledges after the
+    // register block has dropped its request.
+    int window_requests;
+    int window_acks;
+    int window_stray;
+    logic window_req_q;
+
+    always @(posedge clk) begin
+        window_req_q <= dut.mem_req;
+        if (dut.mem_req && !window_req_q)
+            window_requests++;
+        if (dut.mem_ack) begin
+            window_acks++;
+            if (!dut.mem_req) begin
+                if (window_stray < 4)
+                    $display("ERROR %0d: window acknowledge without a request", cycle);
+                window_stray++;
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Sample link
@@ -417,6 +445,74 @@ module cce_seq_tb #(
     end
 
     // ------------------------------------------------------------------------
+    // Drain and output peak
+    // ------------------------------------------------------------------------
+
+    // The sequencer waits for quiet, 20 cycles without an issue of any kind,
+    // before it reads what the pipeline wrote. No bank may be written while
+    // a job runs and quiet is high.
+    int quiet_writes;
+
+    always @(posedge clk) begin
+        logic written;
+        written = 1'b0;
+        for (int b = 0; b < 4; b++)
+            for (int m = 0; m < 2; m++)
+                written |= bank_write(b, m);
+        if (dut.u_seq.busy && dut.u_seq.quiet && written) begin
+            if (quiet_writes < 4)
+                $display("ERROR %0d: bank written while the sequencer counts as quiet in %s", cycle,
+                         last_phase.name());
+            quiet_writes++;
+        end
+    end
+
+    function automatic logic bank_write(input int b, input int m);
+        case ({b[1:0], m[0]})
+            3'd0: return dut.g_bank[0].u_bank.g_macro[0].u_sram.p0_en && dut.g_bank[0].u_bank.g_macro[0].u_sram.p0_we;
+            3'd1: return dut.g_bank[0].u_bank.g_macro[1].u_sram.p0_en && dut.g_bank[0].u_bank.g_macro[1].u_sram.p0_we;
+            3'd2: return dut.g_bank[1].u_bank.g_macro[0].u_sram.p0_en && dut.g_bank[1].u_bank.g_macro[0].u_sram.p0_we;
+            3'd3: return dut.g_bank[1].u_bank.g_macro[1].u_sram.p0_en && dut.g_bank[1].u_bank.g_macro[1].u_sram.p0_we;
+            3'd4: return dut.g_bank[2].u_bank.g_macro[0].u_sram.p0_en && dut.g_bank[2].u_bank.g_macro[0].u_sram.p0_we;
+            3'd5: return dut.g_bank[2].u_bank.g_macro[1].u_sram.p0_en && dut.g_bank[2].u_bank.g_macro[1].u_sram.p0_we;
+            3'd6: return dut.g_bank[3].u_bank.g_macro[0].u_sram.p0_en && dut.g_bank[3].u_bank.g_macro[0].u_sram.p0_we;
+            default: return dut.g_bank[3].u_bank.g_macro[1].u_sram.p0_en && dut.g_bank[3].u_bank.g_macro[1].u_sram.p0_we;
+        endcase
+    endfunction
+
+    // The measuring pass of the output phase must end with os_peak equal to
+    // the largest part magnitude of the flagged results of X, from either
+    // lane, and of nothing else.
+    logic [31:0] peak_model;
+    int          peak_checks;
+    logic        measuring_q;
+
+    always @(posedge clk) begin
+        logic [31:0] part;
+        if (dut.u_seq.phase == PH_OUTPUT && dut.u_seq.os_measure) begin
+            for (int l = 0; l < 2; l++) begin
+                for (int h = 0; h < 2; h++) begin
+                    part = dut.u_seq.res_data[l][32*h +: 32];
+                    if (part[31])
+                        part = -part;
+                    if (dut.u_seq.res_valid[l] && dut.u_seq.res_tag[l][14] && part > peak_model)
+                        peak_model = part;
+                end
+            end
+        end else if (measuring_q && dut.u_seq.phase == PH_OUTPUT && !dut.u_seq.stopping) begin
+            peak_checks++;
+            if (dut.u_seq.os_peak !== peak_model) begin
+                errors++;
+                $display("ERROR %0d: output peak %h, largest flagged result %h", cycle,
+                         dut.u_seq.os_peak, peak_model);
+            end
+        end
+        if (dut.u_seq.phase != PH_OUTPUT)
+            peak_model = 32'd0;
+        measuring_q <= dut.u_seq.phase == PH_OUTPUT && dut.u_seq.os_measure;
+    end
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
@@ -442,6 +538,12 @@ module cce_seq_tb #(
         ring_in_data  = 8'h00;
         ring_in_frame = 1'b0;
         ring_seen_count = 0;
+        window_requests = 0;
+        window_acks     = 0;
+        window_stray    = 0;
+        quiet_writes    = 0;
+        peak_model      = 32'd0;
+        peak_checks     = 0;
         if (!$value$plusargs("case=%s", case_dir))
             case_dir = "tests/cases/job_k4";
         if (!$value$plusargs("images=%s", image_dir))
@@ -509,6 +611,8 @@ module cce_seq_tb #(
             end
         end
         repeat (20) @(posedge clk);
+        window_reads();
+        repeat (20) @(posedge clk);
 
         // Results
         if (word_bad != 0 || word_count != words.size()) begin
@@ -527,6 +631,21 @@ module cce_seq_tb #(
         check_status("rotations",   dut.u_seq.status.rotations);
         check_status("sat_accum",   dut.u_seq.status.sat_accum);
         check_status("sat_other",   dut.u_seq.status.sat_other);
+        if (window_stray != 0 || window_acks != window_requests) begin
+            errors++;
+            $display("ERROR %0d window requests, %0d acknowledges, %0d without a request",
+                     window_requests, window_acks, window_stray);
+        end else begin
+            $display("window: %0d requests, one acknowledge each", window_requests);
+        end
+        if (quiet_writes != 0) begin
+            errors++;
+            $display("ERROR %0d bank writes while quiet", quiet_writes);
+        end
+        if (words.size() != 0 && peak_checks == 0) begin
+            errors++;
+            $display("ERROR no measuring pass of the output phase seen");
+        end
         ring_read(8'h00, value);
         if (value != 32'h0cce_0001) begin
             errors++;
