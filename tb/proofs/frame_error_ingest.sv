@@ -43,6 +43,7 @@ module frame_error_ingest #(
     ) u_design (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_enable  (1'b0),
         .store_clk    (clk),
         .store_enable (),
         .samp_valid   (samp_valid),
@@ -63,6 +64,7 @@ module frame_error_ingest #(
     ) u_mutant (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_enable  (1'b0),
         .store_clk    (clk),
         .store_enable (),
         .samp_valid   (samp_valid),

@@ -60,6 +60,7 @@ module frame_error_sequencer
     ) u_seq (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_enable  (1'b0),
         .cfg           (cfg),
         .start         (start),
         .abort         (abort),

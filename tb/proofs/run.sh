@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/h2-proofs}
 rm -rf "$out"
 mkdir -p "$out/src"
-cp "$root"/rtl/cce_pkg.sv "$root"/rtl/cce_seq.sv "$root"/rtl/cce_ingest.sv "$out/src/"
+cp "$root"/rtl/cce_pkg.sv "$root"/rtl/cce_seq.sv "$root"/rtl/cce_ingest.sv "$root"/tb/unit/cce_clkgate_model.sv "$out/src/"
 cp "$root"/tb/proofs/*.sv "$root"/tb/proofs/*.sby "$out/"
 cp "$out"/frame_error_*.sv "$out/src/"
 
