@@ -187,9 +187,16 @@ proc build_leaf_tree {net leaf_sinks leaf_span fanout span master {buffered 0} {
     set size $leaf_sinks
     set reach $leaf_span
     while {[llength $children] > $size || $buffered} {
+        set clusters [split_sinks $children $size $reach]
+        # Buffers farther apart than the reach would each get a buffer of
+        # their own, level after level: widen the reach instead.
+        if {!$buffered && [llength $clusters] == [llength $children]} {
+            set reach [expr {$reach * 2.0}]
+            continue
+        }
         set buffered 0
         set next {}
-        foreach cluster [split_sinks $children $size $reach] {
+        foreach cluster $clusters {
             set name "clk_leaf_[incr ::clock_leaf_count]"
             lassign [sinks_centre $cluster] x y
             set buffer [trunk_buffer $name $net $x $y $master]
@@ -246,8 +253,23 @@ proc report_groups {groups scene} {
     }
 }
 
+# Whether an instance is a clock gate or a chain of delay cells in front
+# of one.
+proc leads_to_gate {inst} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {[[$inst getMaster] getName] eq $::clock_gate_master} { return 1 }
+        if {![string match clk_*balance_* [$inst getName]]} { return 0 }
+        set loads [lmap iterm [[output_net $inst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} { return 0 }
+        set inst [[lindex $loads 0] getInst]
+    }
+    return 0
+}
+
 # One round of balance: a delay cell in front of the tap or clock gate of
-# each group that lies more than tolerance before the latest. The cell is
+# each group that lies more than tolerance before the latest. In front of
+# a tap's clkinv_16 only the stronger cells serve: a clkbuf_1 there gave a
+# 0.78 ns edge at ss. The cell is
 # the longest whose delay fits inside the deficit, or with closest set,
 # the one whose delay comes nearest to it. Returns the latest mean and
 # the cells put in, each as {net master mean}.
@@ -265,8 +287,11 @@ proc insert_group_delays {groups scene tolerance delays prefix {closest 0}} {
     dict for {net mean} $means {
         set deficit [expr {$latest - $mean}]
         if {$deficit <= $tolerance} continue
+        set driver [net_driver [dict get $nets $net]]
+        set at_gate [expr {[[$driver getMaster] getName] eq $::clock_gate_master}]
         set master ""
         dict for {cell delay} $delays {
+            if {!$at_gate && $cell ni $::clock_tap_delay_masters} continue
             if {$closest} {
                 set miss [expr {abs($deficit - $delay)}]
                 if {$miss < $deficit && ($master eq "" || $miss < abs($deficit - [dict get $delays $master]))} {
@@ -277,12 +302,12 @@ proc insert_group_delays {groups scene tolerance delays prefix {closest 0}} {
             }
         }
         if {$master eq ""} continue
-        set driver [net_driver [dict get $nets $net]]
+        set name "${prefix}_[llength $inserted]"
+
         set input [expr {[[$driver getMaster] getName] eq $::clock_gate_master ? "CLK" : "A"}]
         set input_net [[$driver findITerm $input] getNet]
         set held [$input_net isDoNotTouch]
         $input_net setDoNotTouch 0
-        set name "${prefix}_[llength $inserted]"
         insert_buffer -buffer_cell $master -load_pins [get_pins "[$driver getName]/$input"] \
             -buffer_name $name -net_name ${name}_net
         # The new cell goes beside the pin it drives, so that the long wire
@@ -319,7 +344,8 @@ proc tree_sinks {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match clk_leaf_* [$inst getName]]} {
+        if {[leads_to_gate $inst]} continue
+        if {[string match clk_leaf_* [$inst getName]] || [string match clk_*balance_* [$inst getName]]} {
             lappend sinks {*}[tree_sinks [output_net $inst]]
         } else {
             lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"

@@ -151,8 +151,7 @@ detailed_placement
 # A gate in the centre region joins the nearest gate hub; its registers
 # form its group. A hub reaches its gates through a clustered tree of its
 # own: the ingest store's gates crowd two hubs, and 21 gates on one gave a
-# 0.53 ns edge. A bank's gates hang on their macro column's taps, with the
-# bank's other registers.
+# 0.53 ns edge. A bank's gates hang on twins of their macro column's taps.
 set groups [dict create]
 set column_gates {}
 foreach gate $gate_parts {
@@ -179,6 +178,7 @@ foreach {hub hx hy} $gate_hubs {
 
 # Sinks in the centre region go to the nearest of its taps. Elsewhere a
 # sink goes to its macro column's north band, channel or south band tap.
+set gate_taps [dict create]
 set tap_sinks $column_gates
 foreach iterm $root_sinks {
     if {[[[$iterm getInst] getMaster] getName] ne $clock_gate_master} { lappend tap_sinks $iterm }
@@ -204,10 +204,30 @@ foreach iterm $tap_sinks {
         lassign $column_taps channel_tap north_tap south_tap
         set best [expr {$y >= $north_y0 ? $north_tap : ($y <= $south_y1 ? $south_tap : $channel_tap)}]
     }
-    move_sink $iterm [output_net $best]
-    if {!$gate} {
-        dict lappend groups [[output_net $best] getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$gate} {
+        # Gates take a twin of their tap, so that a delay put in front of
+        # the tap for its own registers leaves the gated branches alone.
+        # The twin reaches them through a tree as a gate hub does: 26 gates
+        # of the sequencer on one twin saw a 0.55 ns edge at ss.
+        set tap_name [$best getName]
+        if {![dict exists $gate_taps $tap_name]} {
+            set twin [trunk_buffer ${tap_name}_gates [[$best findITerm A] getNet] \
+                {*}[iterm_centre [$best findITerm A]] $cts_trunk_master]
+            dict set ::trunk_parity $twin [dict get $::trunk_parity $best]
+            dict set gate_taps $tap_name $twin
+        }
+        move_sink $iterm [output_net [dict get $gate_taps $tap_name]]
+        continue
     }
+    move_sink $iterm [output_net $best]
+    dict lappend groups [[output_net $best] getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+}
+# A twin's tree is one level deep: with the gate hubs' clusters the
+# sequencer's gates west of the centre region were two levels below the
+# bank 1 twin and set the insertion (3.58 ns at ss).
+dict for {tap_name twin} $gate_taps {
+    build_leaf_tree [output_net $twin] $cts_twin_loads $cts_twin_span $cts_twin_fanout $cts_twin_reach \
+        $cts_leaf_master
 }
 detailed_placement
 foreach inst [trunk_instances] { $inst setPlacementStatus FIRM }
@@ -238,12 +258,21 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Leaf sizes: the smallest buffer whose edge stays within the leaf slew
-# target at ss. On the 1.0 layout every leaf was a clkbuf_16, and their
+# Leaf sizes: a buffer that drives registers alone takes the smallest
+# size whose edge stays within the leaf slew target at ss. Buffers that
+# feed clock gates keep their size, because the balance cells put in
+# front of the gates later came to 0.54 ns edges behind smaller ones. On the 1.0 layout every leaf was a clkbuf_16, and their
 # internal power was a third of the clock tree's.
 set resized [dict create]
 foreach inst [$block getInsts] {
     if {![string match clk_leaf_* [$inst getName]]} continue
+    set leaf 1
+    foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match clk_* [$load getName]] || [[$load getMaster] getName] eq $clock_gate_master} { set leaf 0 }
+    }
+    if {!$leaf} continue
     set full [$inst getMaster]
     foreach size $cts_leaf_sizes {
         $inst swapMaster [[ord::get_db] findMaster $size]

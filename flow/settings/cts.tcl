@@ -20,13 +20,17 @@ set cts_leaf_slew        0.16     ;# ns at ss for a smaller leaf; 0.18 gave 141 
 set cts_gate_hub_offset  40.0     ;# gate hubs beside the centre taps, um
 set cts_gate_hub_loads   6        ;# clock gates on one buffer below a gate hub
 set cts_gate_hub_span    200.0    ;# um, largest side of the gates on one buffer
+set cts_twin_loads       8        ;# clock gates on one buffer below a tap's twin
+set cts_twin_span        300.0    ;# um, largest side of those gates
+set cts_twin_fanout      12       ;# buffers on one twin
+set cts_twin_reach       1200.0   ;# um, largest side of a twin's buffers
 set cts_cluster_size     30
 set cts_cluster_diameter 200.0
 set cts_max_sink_slew    0.18     ;# ns at ss, about 0.12 ns at tt
 set cts_max_skew         0.10     ;# ns within each leaf tree
 set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_balance_tolerance 0.12    ;# ns between group means
-set cts_balance_rounds   6
+set cts_balance_tolerance 0.20    ;# ns between group means
+set cts_balance_rounds   4
 set cts_setup_margin     0.05
 set cts_hold_margin      0.10
 
