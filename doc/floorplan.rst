@@ -219,26 +219,39 @@ met3 and met4, the layers of every clock net.
      - macro clock pins and port 1 registers of the column
    * - clk_gate_hub_north_<c>, _south_<c>
      - four columns across each half of the centre region
-     - clock gates, at most 14 a hub, nearest first
+     - clock gates of the centre region, nearest first
+   * - clk_tap_bank<b>_<place>_gates
+     - beside the tap whose input it shares
+     - clock gates outside the centre region
 
 Each clock gate of the RTL is split by the flow. Its registers are cut
 at the middle of the longer side of their box until each part holds at
 most 96 registers within 160 um, and each part gets its own copy of the
-gate at its middle, on the same enable and test enable. The five gates of
-the RTL become about a hundred copies, none of which spans more than
-160 um. Signoff's equivalence check proves the copies.
+gate at its middle, on the same enable and test enable. The 57 gates of
+the RTL become about 270 copies, none of which spans more than 160 um.
+Signoff's equivalence check proves the copies. A gate copy in the centre
+region hangs on the nearest gate hub. One outside it hangs on a twin of
+its macro column's tap, an inverter on the tap's input net, so that a
+delay cell put in front of the tap for the tap's own registers leaves
+the gated branches alone. A twin reaches its gates through one level of
+buffers over at most eight gates within 300 um.
 
-Below every tap and gate copy the flow builds a clustered tree of
-clkbuf_16 cells: one leaf buffer per cluster of at most 28 clock pins
-within 120 um, and above them buffers over at most six children within
-300 um, so that the largest group (963 registers) is two levels deep. A
-gate copy always drives leaf buffers, never registers. The ring clock's
-tree is left to the tree builder.
+Below every tap and gate copy the flow builds a clustered tree: one leaf
+buffer per cluster of at most 28 clock pins within 120 um, and above
+them clkbuf_16 buffers over at most six children within 300 um, so that
+the largest group is two levels deep. A gate copy always drives leaf
+buffers, never registers. Each leaf buffer that drives registers alone
+takes the smallest of clkbuf_4, clkbuf_8 and clkbuf_16 whose edge stays
+within 0.16 ns at ss, which keeps the clock pins below 150 ps at tt
+(0.18 ns gave 141 ps). The ring clock's tree is left to the tree
+builder.
 
 The groups are balanced twice. After the tree is built, the mean latency
 of every group is measured at ss on estimated wires, and delay cells go
-in front of the early groups' taps or gates until all lie within 0.12 ns
-of the latest. The estimate prices the long trunk routes up to 0.26 ns
+in front of the early groups' taps or gates until all lie within 0.20 ns
+of the latest. With about 270 gate copies a tolerance of 0.12 ns took
+more than 500 delay cells, each of which toggles at every edge. In front
+of a tap's clkinv_16 only cells of drive 2 or more are used. The estimate prices the long trunk routes up to 0.26 ns
 slow and the short clock nets up to 0.18 ns fast against extraction, so
 the ECO stage measures the groups again on extracted wires and puts the
 delay cell whose delay comes nearest to each remaining deficit beside

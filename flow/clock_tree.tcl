@@ -268,7 +268,7 @@ proc leads_to_gate {inst} {
 
 # One round of balance: a delay cell in front of the tap or clock gate of
 # each group that lies more than tolerance before the latest. In front of
-# a tap's clkinv_16 only the stronger cells serve: a clkbuf_1 there gave a
+# a tap's clkinv_16 no cell of drive 1 serves: a clkbuf_1 there gave a
 # 0.78 ns edge at ss. The cell is
 # the longest whose delay fits inside the deficit, or with closest set,
 # the one whose delay comes nearest to it. Returns the latest mean and

@@ -8,7 +8,7 @@ set eco_slew_margin      10       ;# % below the slew and capacitance limits
 set eco_antenna_rounds   3
 set eco_electrical_rounds 3
 set eco_clock_rounds     1
-set eco_clock_tolerance  0.25     ;# ns between a clock group's mean and the latest
+set eco_clock_tolerance  0.20     ;# ns between a clock group's mean and the latest
 
 # Delay cells for the clock balance and their delay at ss driving one
 # clkinv_16 from a 0.15 ns edge, from the slow corner's Liberty, ns. No
