@@ -288,3 +288,63 @@ PASS, size PASS (66,346 cells without macros) and bench PASS (5 of 5 items,
 264 cycles a vector, 128 a rotation), so the failure of section 3 no
 longer shows. Hold timing, gate-level simulation, structure and crossing
 checks of the reference were not run.
+
+6. Release 1.1 RTL
+==================
+
+The power release adds 52 clock gates to the RTL and two registers for
+IHP timing (the pivot unit's angle table read a cycle ahead, and the
+output unit's negated skid count). ``make ihp-synth ihp-equiv ihp-sta``
+was run on the RTL of commit b07a1a3, which the release layout also
+uses, with the settings of section 5.
+
+.. list-table:: IHP reference netlist of releases 1.0 and 1.1
+   :header-rows: 1
+
+   * - figure
+     - RTL d1d5131 (release 1.0)
+     - RTL b07a1a3 (release 1.1)
+   * - cells, macros included
+     - 66,354
+     - 64,643
+   * - registers
+     - 8,611
+     - 8,733
+   * - clock gates (sg13g2_slgcp_1)
+     - 5
+     - 57
+   * - standard-cell area
+     - 949,145 um2
+     - 943,558 um2
+   * - sequential area
+     - 421,853 um2
+     - 427,828 um2
+   * - total area
+     - 2,154,346 um2
+     - 2,148,759 um2
+   * - setup slack of the data paths of clk, no wire
+     - +0.478 ns
+     - +0.666 ns
+   * - setup slack of the data paths of clk, wire load 1k
+     - -0.170 ns
+     - +0.067 ns
+   * - equivalence with the RTL
+     - proved, unknowns free (exit 0)
+     - proved, unknowns free (exit 0)
+
+The gates replace the feedback multiplexers of the enabled registers, so
+the netlist is smaller although it has 122 more registers. With the wire
+load model the three paths of section 5.2 now meet. The worst data path
+of clk, under either model, still runs from ``cmp_ready`` into the
+skid count (``u_out.count[1]``, +0.067 ns with the wire load), because
+synthesis folds the port's pop back into the count's increment whatever
+form the RTL gives it. A register on ``cmp_ready`` would change the
+handshake, so that path stays the one to watch. ``u_pivot.z_q`` meets with
+room under both models. The unbuffered reset net of section 5.2 still
+fails its recovery checks (-26.944 ns with no wire, -40.955 ns with the
+wire load) until a layout builds its tree.
+
+``signoff run signoff/cce_ihp.toml --only design,bench,size`` passed
+(design, bench 5 of 5 at 264 cycles a vector and 128 a rotation, size
+64,635 cells). The kit's clock gate caveat of section 5.4 now covers 57
+instances.
