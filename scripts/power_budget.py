@@ -138,7 +138,7 @@ def main():
     # Each clock cell takes the unit of most of the registers below it
     below = collections.defaultdict(collections.Counter)
     register_gate = {}
-    for inst in registers:
+    for inst in sorted(registers):
         gate = gate_of(inst)
         register_gate[inst] = gate
         unit = unit_of(inst)
@@ -157,7 +157,7 @@ def main():
     # Logic takes the unit of the nearest register or port that it feeds
     owner = {}
     queue = collections.deque()
-    for inst in registers:
+    for inst in sorted(registers):
         for pin, net in netlist.instances[inst][1].items():
             if pin in graph.master(inst).inputs and pin != graph.master(inst).clock:
                 queue.append((netlist.net(net), unit_of(inst)))
@@ -228,7 +228,7 @@ def main():
         if inst in gates:
             branch = "clock gates"
         elif leaf:
-            unit = unit_label(below[inst].most_common(1)[0][0])
+            unit = unit_label(min(below[inst].items(), key=lambda item: (-item[1], item[0]))[0])
             branch = f"leaf buffers, {unit}, {'gated' if upstream_gate(inst) else 'free'}"
         elif re.match(r"clk_(eco_)?balance_", name):
             branch = "balance delay cells"
