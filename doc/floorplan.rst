@@ -324,28 +324,32 @@ third level, and carries the two balance cells that lifted it to the
 gated groups. The far bank taps reach their band registers at about
 3.2 ns through four trunk stages and two tree levels.
 
-The project's clock check gave the figures below on the closure layout,
-in both modes alike.
+The project's clock check gave the figures below on the closure layout
+of release 1.0 and on the release 1.1 layout (run 12), in both modes
+alike. The gates of release 1.1 put a clock gate on most paths, which
+the budget above allows for. The latest path of run 12 ends below the
+register block's gate, on the twin of the bank 1 channel tap, and
+insertion stays 0.11 ns inside the target.
 
-.. list-table:: Core clock on the closure layout, extracted
+.. list-table:: Core clock on the released layouts, extracted
    :header-rows: 1
 
    * - corner
-     - insertion (ns)
-     - skew (ns)
-     - tree slew (ns)
+     - insertion (ns), 1.0 / 1.1
+     - skew (ns), 1.0 / 1.1
+     - tree slew (ns), 1.0 / 1.1
    * - ss_100C_1v60
-     - 3.236
-     - 0.386
-     - 0.457
+     - 3.236 / 3.391
+     - 0.386 / 0.466
+     - 0.457 / 0.478
    * - tt_025C_1v80
-     - 1.865
-     - 0.241
-     - 0.272
+     - 1.865 / 1.911
+     - 0.241 / 0.266
+     - 0.272 / 0.279
    * - ff_n40C_1v95
-     - 1.267
-     - 0.187
-     - 0.200
+     - 1.267 / 1.292
+     - 0.187 / 0.193
+     - 0.200 / 0.198
 
 6.2 Ring clock
 --------------
