@@ -115,6 +115,14 @@ cell and macro area from the layout tool's report, without fill.
      - none left at detailed route
      - 0 (KLayout deck)
      - cells 638,743 (sign-off figure, macros apart)
+   * - 12 release 1.1 sign-off (commit 07f610a)
+     - sign-off
+     - +0.133 (sign-off, all modes and corners)
+     - 0.000
+     - +0.072
+     - none left at detailed route
+     - 0 (KLayout deck)
+     - cells 614,857 (sign-off figure, macros apart)
 
-Records 07, 09 and 11 are whole sign-off runs; their slack is sign-off's, with
+Records 07, 09, 11 and 12 are whole sign-off runs; their slack is sign-off's, with
 extracted parasitics at every mode and corner.
