@@ -27,12 +27,12 @@ The outline of the layout is summarized in the table below.
 .. begin generated outline
 .. Written by a script; do not edit by hand.
 
-.. table:: Outline (scripts/pin_map.py, final.def 85e19b2e63ec)
+.. table:: Outline (scripts/pin_map.py, final.def 9979fe336f0f)
 
    =======================  =====================================================
    figure                   value
    =======================  =====================================================
-   die                      5039.24 x 1259.81 um, origin at the south-west corner
+   die                      5036.48 x 1259.12 um, origin at the south-west corner
    signal pins, south edge  69
    signal pins, north edge  35
    signal pins, west edge   21
@@ -58,30 +58,30 @@ below.
 
 .. table:: Hand-off files (scripts/handoff_tables.py, build/handoff/manifest.txt)
 
-   =============================  ===========================================  ===================================================================================
+   =============================  ===========================================  =============================================================================
    file                           content                                      generator
-   =============================  ===========================================  ===================================================================================
+   =============================  ===========================================  =============================================================================
    cce.gds                        layout GDS                                   final stage of the flow (flow/final.tcl, flow/gds.py), copied
    cce.lef                        abstract                                     flow/handoff_views.tcl (write_abstract_lef)
    cce.v                          gate netlist                                 flow/handoff_views.tcl (write_verilog -remove_cells)
    cce_ff.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_ff.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff-flowcheck/parasitics), copied
+   cce_ff.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
    cce_func.sdc                   constraints, resolved on the layout          flow/handoff_sdc.tcl (write_sdc)
    cce_lvs.v                      netlist with every cell and supply, for LVS  flow/handoff_views.tcl (write_verilog -include_pwr_gnd)
    cce_scan_chains.json           order of every scan chain, scan_in first     scripts/scan_chains.py trace
    cce_scan_chains.rpt            scan chains of the gate netlist              scripts/scan_chains.py trace
    cce_shift.sdc                  constraints, resolved on the layout          flow/handoff_sdc.tcl (write_sdc)
    cce_ss.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_ss.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff-flowcheck/parasitics), copied
+   cce_ss.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
    cce_tt.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_tt.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff-flowcheck/parasitics), copied
+   cce_tt.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
    ihp/cce_ihp.sdc                IHP reference constraints, resolved          flow/handoff_ihp_sdc.tcl (write_sdc)
    ihp/cce_ihp.v                  IHP reference netlist                        make ihp-synth (tools/synth_ihp.tcl), copied
    rtl/ihp/cce_clkgate.sv         kit wrapper                                  committed source, copied
    rtl/ihp/cce_sram_512x32.sv     kit wrapper                                  committed source, copied
    rtl/sky130/cce_clkgate.sv      kit wrapper                                  committed source, copied
    rtl/sky130/cce_sram_512x32.sv  kit wrapper                                  committed source, copied
-   =============================  ===========================================  ===================================================================================
+   =============================  ===========================================  =============================================================================
 
 .. end generated files
 
@@ -125,15 +125,15 @@ below.
 .. begin generated readback
 .. Written by a script; do not edit by hand.
 
-.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def 85e19b2e63ec, build/signoff-flowcheck/report.json)
+.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def 9979fe336f0f, build/signoff/cce/report.json)
 
    =====  ======  =====  ==============  =============  ===============  ======
    mode   corner  check  read-back (ns)  sign-off (ns)  difference (ns)  result
    =====  ======  =====  ==============  =============  ===============  ======
-   func   ss      setup  -0.0249         -0.0249        +0.0000          pass
-   func   ff      hold   0.1300          0.1300         -0.0000          pass
-   shift  ss      setup  14.3909         14.3909        -0.0000          pass
-   shift  ff      hold   0.1300          0.1300         -0.0000          pass
+   func   ss      setup  0.1328          0.1328         +0.0000          pass
+   func   ff      hold   0.0742          0.0722         +0.0020          pass
+   shift  ss      setup  19.2868         19.2868        +0.0000          pass
+   shift  ff      hold   0.0742          0.0722         +0.0020          pass
    =====  ======  =====  ==============  =============  ===============  ======
 
 .. end generated readback
@@ -156,80 +156,80 @@ south edge carries the core clock, the core reset and the sample link.
 .. begin generated pins-south
 .. Written by a script; do not edit by hand.
 
-.. table:: South edge pins (scripts/pin_map.py, final.def 85e19b2e63ec)
+.. table:: South edge pins (scripts/pin_map.py, final.def 9979fe336f0f)
 
    =============  ===  =====  ========  ======  ===================
    port           dir  layer  x (um)    y (um)  width x height (um)
    =============  ===  =====  ========  ======  ===================
-   rst_n          in   met2   2129.570  0.242   0.140 x 0.485
-   samp_last      in   met2   2130.490  0.242   0.140 x 0.485
-   samp_ready     out  met2   2131.410  0.242   0.140 x 0.485
-   samp_valid     in   met2   2132.330  0.242   0.140 x 0.485
-   samp_data[11]  in   met2   2136.010  0.242   0.140 x 0.485
-   samp_data[14]  in   met2   2137.850  0.242   0.140 x 0.485
-   samp_data[63]  in   met2   2139.690  0.242   0.140 x 0.485
-   samp_data[38]  in   met2   2146.130  0.242   0.140 x 0.485
-   samp_data[31]  in   met2   2147.970  0.242   0.140 x 0.485
-   samp_data[27]  in   met2   2148.890  0.242   0.140 x 0.485
-   samp_data[61]  in   met2   2152.570  0.242   0.140 x 0.485
-   samp_data[1]   in   met2   2157.170  0.242   0.140 x 0.485
-   samp_data[58]  in   met2   2158.090  0.242   0.140 x 0.485
-   samp_data[26]  in   met2   2159.930  0.242   0.140 x 0.485
-   samp_data[8]   in   met2   2162.690  0.242   0.140 x 0.485
-   samp_data[17]  in   met2   2166.370  0.242   0.140 x 0.485
-   samp_data[28]  in   met2   2169.130  0.242   0.140 x 0.485
-   samp_data[42]  in   met2   2170.050  0.242   0.140 x 0.485
-   samp_data[16]  in   met2   2170.970  0.242   0.140 x 0.485
-   samp_data[9]   in   met2   2172.810  0.242   0.140 x 0.485
-   samp_data[52]  in   met2   2174.650  0.242   0.140 x 0.485
-   samp_data[60]  in   met2   2175.570  0.242   0.140 x 0.485
-   samp_data[20]  in   met2   2179.250  0.242   0.140 x 0.485
-   samp_data[2]   in   met2   2182.010  0.242   0.140 x 0.485
-   samp_data[36]  in   met2   2183.850  0.242   0.140 x 0.485
-   samp_data[48]  in   met2   2191.210  0.242   0.140 x 0.485
-   samp_data[35]  in   met2   2192.130  0.242   0.140 x 0.485
-   samp_data[30]  in   met2   2193.970  0.242   0.140 x 0.485
-   samp_data[4]   in   met2   2198.570  0.242   0.140 x 0.485
-   samp_data[32]  in   met2   2201.330  0.242   0.140 x 0.485
-   samp_data[39]  in   met2   2204.090  0.242   0.140 x 0.485
-   samp_data[5]   in   met2   2206.850  0.242   0.140 x 0.485
-   samp_data[13]  in   met2   2211.450  0.242   0.140 x 0.485
-   samp_data[10]  in   met2   2215.130  0.242   0.140 x 0.485
-   samp_data[0]   in   met2   2217.890  0.242   0.140 x 0.485
-   samp_data[33]  in   met2   2236.290  0.242   0.140 x 0.485
-   samp_data[41]  in   met2   2261.130  0.242   0.140 x 0.485
-   samp_data[6]   in   met2   2332.890  0.242   0.140 x 0.485
-   samp_data[7]   in   met2   2336.570  0.242   0.140 x 0.485
-   samp_data[45]  in   met2   2342.090  0.242   0.140 x 0.485
-   samp_data[37]  in   met2   2344.850  0.242   0.140 x 0.485
-   samp_data[46]  in   met2   2352.210  0.242   0.140 x 0.485
-   samp_data[34]  in   met2   2359.570  0.242   0.140 x 0.485
-   samp_data[15]  in   met2   2375.210  0.242   0.140 x 0.485
-   samp_data[47]  in   met2   2392.690  0.242   0.140 x 0.485
-   samp_data[44]  in   met2   2404.650  0.242   0.140 x 0.485
-   samp_data[12]  in   met2   2416.610  0.242   0.140 x 0.485
-   samp_data[43]  in   met2   2425.810  0.242   0.140 x 0.485
-   samp_data[40]  in   met2   2430.410  0.242   0.140 x 0.485
-   samp_data[3]   in   met2   2442.370  0.242   0.140 x 0.485
-   samp_data[54]  in   met2   2461.690  0.242   0.140 x 0.485
-   samp_data[22]  in   met2   2470.890  0.242   0.140 x 0.485
-   samp_data[62]  in   met2   2485.610  0.242   0.140 x 0.485
-   samp_data[19]  in   met2   2498.490  0.242   0.140 x 0.485
-   samp_data[51]  in   met2   2510.450  0.242   0.140 x 0.485
-   samp_data[23]  in   met2   2516.890  0.242   0.140 x 0.485
-   clk            in   met2   2519.650  1.000   0.280 x 2.000
-   samp_data[18]  in   met2   2520.570  0.242   0.140 x 0.485
-   samp_data[21]  in   met2   2524.250  0.242   0.140 x 0.485
-   samp_data[57]  in   met2   2525.170  0.242   0.140 x 0.485
-   samp_data[49]  in   met2   2530.690  0.242   0.140 x 0.485
-   samp_data[53]  in   met2   2532.530  0.242   0.140 x 0.485
-   samp_data[50]  in   met2   2536.210  0.242   0.140 x 0.485
-   samp_data[55]  in   met2   2537.130  0.242   0.140 x 0.485
-   samp_data[56]  in   met2   2543.570  0.242   0.140 x 0.485
-   samp_data[25]  in   met2   2544.490  0.242   0.140 x 0.485
-   samp_data[59]  in   met2   2548.170  0.242   0.140 x 0.485
-   samp_data[24]  in   met2   2550.010  0.242   0.140 x 0.485
-   samp_data[29]  in   met2   2551.850  0.242   0.140 x 0.485
+   rst_n          in   met2   2128.650  0.242   0.140 x 0.485
+   samp_last      in   met2   2129.570  0.242   0.140 x 0.485
+   samp_ready     out  met2   2130.490  0.242   0.140 x 0.485
+   samp_valid     in   met2   2131.410  0.242   0.140 x 0.485
+   samp_data[11]  in   met2   2156.250  0.242   0.140 x 0.485
+   samp_data[2]   in   met2   2157.170  0.242   0.140 x 0.485
+   samp_data[34]  in   met2   2159.010  0.242   0.140 x 0.485
+   samp_data[44]  in   met2   2159.930  0.242   0.140 x 0.485
+   samp_data[37]  in   met2   2161.770  0.242   0.140 x 0.485
+   samp_data[5]   in   met2   2162.690  0.242   0.140 x 0.485
+   samp_data[9]   in   met2   2166.370  0.242   0.140 x 0.485
+   samp_data[1]   in   met2   2167.290  0.242   0.140 x 0.485
+   samp_data[12]  in   met2   2168.210  0.242   0.140 x 0.485
+   samp_data[33]  in   met2   2170.050  0.242   0.140 x 0.485
+   samp_data[43]  in   met2   2170.970  0.242   0.140 x 0.485
+   samp_data[10]  in   met2   2172.810  0.242   0.140 x 0.485
+   samp_data[41]  in   met2   2177.410  0.242   0.140 x 0.485
+   samp_data[8]   in   met2   2178.330  0.242   0.140 x 0.485
+   samp_data[40]  in   met2   2184.770  0.242   0.140 x 0.485
+   samp_data[42]  in   met2   2187.530  0.242   0.140 x 0.485
+   samp_data[7]   in   met2   2188.450  0.242   0.140 x 0.485
+   samp_data[39]  in   met2   2194.890  0.242   0.140 x 0.485
+   samp_data[0]   in   met2   2255.610  0.242   0.140 x 0.485
+   samp_data[32]  in   met2   2269.410  0.242   0.140 x 0.485
+   samp_data[4]   in   met2   2285.050  0.242   0.140 x 0.485
+   samp_data[36]  in   met2   2286.890  0.242   0.140 x 0.485
+   samp_data[35]  in   met2   2293.330  0.242   0.140 x 0.485
+   samp_data[3]   in   met2   2298.850  0.242   0.140 x 0.485
+   samp_data[6]   in   met2   2305.290  0.242   0.140 x 0.485
+   samp_data[38]  in   met2   2310.810  0.242   0.140 x 0.485
+   samp_data[14]  in   met2   2319.090  0.242   0.140 x 0.485
+   samp_data[46]  in   met2   2326.450  0.242   0.140 x 0.485
+   samp_data[60]  in   met2   2347.610  0.242   0.140 x 0.485
+   samp_data[28]  in   met2   2354.970  0.242   0.140 x 0.485
+   samp_data[17]  in   met2   2365.090  0.242   0.140 x 0.485
+   samp_data[49]  in   met2   2377.970  0.242   0.140 x 0.485
+   samp_data[18]  in   met2   2379.810  0.242   0.140 x 0.485
+   samp_data[50]  in   met2   2395.450  0.242   0.140 x 0.485
+   samp_data[29]  in   met2   2481.010  0.242   0.140 x 0.485
+   samp_data[59]  in   met2   2489.290  0.242   0.140 x 0.485
+   samp_data[13]  in   met2   2493.890  0.242   0.140 x 0.485
+   samp_data[27]  in   met2   2500.330  0.242   0.140 x 0.485
+   samp_data[45]  in   met2   2507.690  0.242   0.140 x 0.485
+   samp_data[61]  in   met2   2515.050  0.242   0.140 x 0.485
+   clk            in   met2   2518.270  1.000   0.280 x 2.000
+   samp_data[62]  in   met2   2523.330  0.242   0.140 x 0.485
+   samp_data[30]  in   met2   2528.850  0.242   0.140 x 0.485
+   samp_data[24]  in   met2   2530.690  0.242   0.140 x 0.485
+   samp_data[53]  in   met2   2538.050  0.242   0.140 x 0.485
+   samp_data[56]  in   met2   2538.970  0.242   0.140 x 0.485
+   samp_data[15]  in   met2   2542.650  0.242   0.140 x 0.485
+   samp_data[21]  in   met2   2544.490  0.242   0.140 x 0.485
+   samp_data[51]  in   met2   2553.690  0.242   0.140 x 0.485
+   samp_data[20]  in   met2   2554.610  0.242   0.140 x 0.485
+   samp_data[52]  in   met2   2556.450  0.242   0.140 x 0.485
+   samp_data[54]  in   met2   2558.290  0.242   0.140 x 0.485
+   samp_data[55]  in   met2   2561.050  0.242   0.140 x 0.485
+   samp_data[47]  in   met2   2561.970  0.242   0.140 x 0.485
+   samp_data[16]  in   met2   2564.730  0.242   0.140 x 0.485
+   samp_data[23]  in   met2   2565.650  0.242   0.140 x 0.485
+   samp_data[19]  in   met2   2566.570  0.242   0.140 x 0.485
+   samp_data[48]  in   met2   2569.330  0.242   0.140 x 0.485
+   samp_data[31]  in   met2   2570.250  0.242   0.140 x 0.485
+   samp_data[25]  in   met2   2571.170  0.242   0.140 x 0.485
+   samp_data[22]  in   met2   2572.090  0.242   0.140 x 0.485
+   samp_data[57]  in   met2   2573.010  0.242   0.140 x 0.485
+   samp_data[26]  in   met2   2573.930  0.242   0.140 x 0.485
+   samp_data[58]  in   met2   2574.850  0.242   0.140 x 0.485
+   samp_data[63]  in   met2   2575.770  0.242   0.140 x 0.485
    =============  ===  =====  ========  ======  ===================
 
 .. end generated pins-south
@@ -239,46 +239,46 @@ The north edge carries the compression link.
 .. begin generated pins-north
 .. Written by a script; do not edit by hand.
 
-.. table:: North edge pins (scripts/pin_map.py, final.def 85e19b2e63ec)
+.. table:: North edge pins (scripts/pin_map.py, final.def 9979fe336f0f)
 
    ============  ===  =====  ========  ========  ===================
    port          dir  layer  x (um)    y (um)    width x height (um)
    ============  ===  =====  ========  ========  ===================
-   cmp_ready     in   met2   2129.570  1259.568  0.140 x 0.485
-   cmp_valid     out  met2   2130.490  1259.568  0.140 x 0.485
-   cmp_last      out  met2   2131.410  1259.568  0.140 x 0.485
-   cmp_data[19]  out  met2   2282.290  1259.568  0.140 x 0.485
-   cmp_data[30]  out  met2   2285.970  1259.568  0.140 x 0.485
-   cmp_data[17]  out  met2   2289.650  1259.568  0.140 x 0.485
-   cmp_data[14]  out  met2   2290.570  1259.568  0.140 x 0.485
-   cmp_data[11]  out  met2   2293.330  1259.568  0.140 x 0.485
-   cmp_data[16]  out  met2   2295.170  1259.568  0.140 x 0.485
-   cmp_data[20]  out  met2   2298.850  1259.568  0.140 x 0.485
-   cmp_data[27]  out  met2   2300.690  1259.568  0.140 x 0.485
-   cmp_data[8]   out  met2   2301.610  1259.568  0.140 x 0.485
-   cmp_data[1]   out  met2   2306.210  1259.568  0.140 x 0.485
-   cmp_data[15]  out  met2   2307.130  1259.568  0.140 x 0.485
-   cmp_data[24]  out  met2   2310.810  1259.568  0.140 x 0.485
-   cmp_data[4]   out  met2   2311.730  1259.568  0.140 x 0.485
-   cmp_data[22]  out  met2   2314.490  1259.568  0.140 x 0.485
-   cmp_data[0]   out  met2   2318.170  1259.568  0.140 x 0.485
-   cmp_data[7]   out  met2   2320.930  1259.568  0.140 x 0.485
-   cmp_data[25]  out  met2   2321.850  1259.568  0.140 x 0.485
-   cmp_data[6]   out  met2   2324.610  1259.568  0.140 x 0.485
-   cmp_data[21]  out  met2   2326.450  1259.568  0.140 x 0.485
-   cmp_data[12]  out  met2   2331.050  1259.568  0.140 x 0.485
-   cmp_data[18]  out  met2   2333.810  1259.568  0.140 x 0.485
-   cmp_data[3]   out  met2   2334.730  1259.568  0.140 x 0.485
-   cmp_data[5]   out  met2   2340.250  1259.568  0.140 x 0.485
-   cmp_data[2]   out  met2   2343.010  1259.568  0.140 x 0.485
-   cmp_data[13]  out  met2   2343.930  1259.568  0.140 x 0.485
-   cmp_data[23]  out  met2   2344.850  1259.568  0.140 x 0.485
-   cmp_data[9]   out  met2   2347.610  1259.568  0.140 x 0.485
-   cmp_data[10]  out  met2   2352.210  1259.568  0.140 x 0.485
-   cmp_data[28]  out  met2   2353.130  1259.568  0.140 x 0.485
-   cmp_data[26]  out  met2   2354.050  1259.568  0.140 x 0.485
-   cmp_data[29]  out  met2   2354.970  1259.568  0.140 x 0.485
-   cmp_data[31]  out  met2   2355.890  1259.568  0.140 x 0.485
+   cmp_ready     in   met2   2128.650  1258.878  0.140 x 0.485
+   cmp_last      out  met2   2129.570  1258.878  0.140 x 0.485
+   cmp_valid     out  met2   2130.490  1258.878  0.140 x 0.485
+   cmp_data[25]  out  met2   2131.410  1258.878  0.140 x 0.485
+   cmp_data[11]  out  met2   2132.330  1258.878  0.140 x 0.485
+   cmp_data[27]  out  met2   2133.250  1258.878  0.140 x 0.485
+   cmp_data[16]  out  met2   2134.170  1258.878  0.140 x 0.485
+   cmp_data[22]  out  met2   2135.090  1258.878  0.140 x 0.485
+   cmp_data[4]   out  met2   2136.010  1258.878  0.140 x 0.485
+   cmp_data[30]  out  met2   2136.930  1258.878  0.140 x 0.485
+   cmp_data[19]  out  met2   2137.850  1258.878  0.140 x 0.485
+   cmp_data[3]   out  met2   2138.770  1258.878  0.140 x 0.485
+   cmp_data[24]  out  met2   2139.690  1258.878  0.140 x 0.485
+   cmp_data[28]  out  met2   2140.610  1258.878  0.140 x 0.485
+   cmp_data[9]   out  met2   2141.530  1258.878  0.140 x 0.485
+   cmp_data[23]  out  met2   2149.810  1258.878  0.140 x 0.485
+   cmp_data[20]  out  met2   2156.250  1258.878  0.140 x 0.485
+   cmp_data[7]   out  met2   2162.690  1258.878  0.140 x 0.485
+   cmp_data[1]   out  met2   2164.530  1258.878  0.140 x 0.485
+   cmp_data[31]  out  met2   2172.810  1258.878  0.140 x 0.485
+   cmp_data[2]   out  met2   2173.730  1258.878  0.140 x 0.485
+   cmp_data[21]  out  met2   2183.850  1258.878  0.140 x 0.485
+   cmp_data[17]  out  met2   2189.370  1258.878  0.140 x 0.485
+   cmp_data[13]  out  met2   2193.050  1258.878  0.140 x 0.485
+   cmp_data[29]  out  met2   2203.170  1258.878  0.140 x 0.485
+   cmp_data[26]  out  met2   2204.090  1258.878  0.140 x 0.485
+   cmp_data[8]   out  met2   2209.610  1258.878  0.140 x 0.485
+   cmp_data[0]   out  met2   2213.290  1258.878  0.140 x 0.485
+   cmp_data[15]  out  met2   2218.810  1258.878  0.140 x 0.485
+   cmp_data[18]  out  met2   2219.730  1258.878  0.140 x 0.485
+   cmp_data[6]   out  met2   2226.170  1258.878  0.140 x 0.485
+   cmp_data[10]  out  met2   2227.090  1258.878  0.140 x 0.485
+   cmp_data[5]   out  met2   2228.010  1258.878  0.140 x 0.485
+   cmp_data[14]  out  met2   2228.930  1258.878  0.140 x 0.485
+   cmp_data[12]  out  met2   2229.850  1258.878  0.140 x 0.485
    ============  ===  =====  ========  ========  ===================
 
 .. end generated pins-north
@@ -289,32 +289,32 @@ inputs and the test controls.
 .. begin generated pins-west
 .. Written by a script; do not edit by hand.
 
-.. table:: West edge pins (scripts/pin_map.py, final.def 85e19b2e63ec)
+.. table:: West edge pins (scripts/pin_map.py, final.def 9979fe336f0f)
 
    ===============  ===  =====  ======  ========  ===================
    port             dir  layer  x (um)  y (um)    width x height (um)
    ===============  ===  =====  ======  ========  ===================
-   scan_in[7]       in   met3   0.400   32.980    0.800 x 0.300
-   scan_in[6]       in   met3   0.400   34.340    0.800 x 0.300
-   scan_in[5]       in   met3   0.400   35.700    0.800 x 0.300
-   scan_in[4]       in   met3   0.400   37.060    0.800 x 0.300
-   scan_in[3]       in   met3   0.400   38.420    0.800 x 0.300
-   scan_in[2]       in   met3   0.400   39.780    0.800 x 0.300
-   test_mode        in   met3   0.400   559.300   0.800 x 0.300
-   ring_rst_n       in   met3   0.400   594.660   0.800 x 0.300
-   scan_en          in   met3   0.400   600.100   0.800 x 0.300
-   ring_clk         in   met3   0.400   662.660   0.800 x 0.300
-   ring_in_frame    in   met3   0.400   676.260   0.800 x 0.300
-   ring_in_data[0]  in   met3   0.400   683.060   0.800 x 0.300
-   ring_in_data[1]  in   met3   0.400   684.420   0.800 x 0.300
-   ring_in_data[3]  in   met3   0.400   685.780   0.800 x 0.300
-   ring_in_data[4]  in   met3   0.400   687.140   0.800 x 0.300
-   ring_in_data[5]  in   met3   0.400   688.500   0.800 x 0.300
-   ring_in_data[2]  in   met3   0.400   689.860   0.800 x 0.300
-   ring_in_data[7]  in   met3   0.400   691.220   0.800 x 0.300
-   ring_in_data[6]  in   met3   0.400   692.580   0.800 x 0.300
-   scan_in[1]       in   met3   0.400   1227.060  0.800 x 0.300
-   scan_in[0]       in   met3   0.400   1228.420  0.800 x 0.300
+   test_mode        in   met3   0.400   517.140   0.800 x 0.300
+   ring_rst_n       in   met3   0.400   534.820   0.800 x 0.300
+   ring_in_frame    in   met3   0.400   552.500   0.800 x 0.300
+   ring_in_data[6]  in   met3   0.400   553.860   0.800 x 0.300
+   ring_in_data[1]  in   met3   0.400   555.220   0.800 x 0.300
+   ring_in_data[7]  in   met3   0.400   556.580   0.800 x 0.300
+   ring_in_data[5]  in   met3   0.400   557.940   0.800 x 0.300
+   ring_in_data[0]  in   met3   0.400   559.300   0.800 x 0.300
+   ring_in_data[2]  in   met3   0.400   560.660   0.800 x 0.300
+   ring_in_data[4]  in   met3   0.400   562.020   0.800 x 0.300
+   ring_in_data[3]  in   met3   0.400   563.380   0.800 x 0.300
+   ring_clk         in   met3   0.400   585.140   0.800 x 0.300
+   scan_en          in   met3   0.400   590.580   0.800 x 0.300
+   scan_in[7]       in   met3   0.400   1208.020  0.800 x 0.300
+   scan_in[6]       in   met3   0.400   1209.380  0.800 x 0.300
+   scan_in[5]       in   met3   0.400   1218.900  0.800 x 0.300
+   scan_in[4]       in   met3   0.400   1220.260  0.800 x 0.300
+   scan_in[3]       in   met3   0.400   1221.620  0.800 x 0.300
+   scan_in[2]       in   met3   0.400   1222.980  0.800 x 0.300
+   scan_in[1]       in   met3   0.400   1224.340  0.800 x 0.300
+   scan_in[0]       in   met3   0.400   1225.700  0.800 x 0.300
    ===============  ===  =====  ======  ========  ===================
 
 .. end generated pins-west
@@ -325,29 +325,29 @@ scan outputs.
 .. begin generated pins-east
 .. Written by a script; do not edit by hand.
 
-.. table:: East edge pins (scripts/pin_map.py, final.def 85e19b2e63ec)
+.. table:: East edge pins (scripts/pin_map.py, final.def 9979fe336f0f)
 
    ================  ===  =====  ========  =======  ===================
    port              dir  layer  x (um)    y (um)   width x height (um)
    ================  ===  =====  ========  =======  ===================
-   ring_out_data[0]  out  met3   5038.840  594.660  0.800 x 0.300
-   ring_out_frame    out  met3   5038.840  596.020  0.800 x 0.300
-   ring_out_data[1]  out  met3   5038.840  597.380  0.800 x 0.300
-   ring_out_data[3]  out  met3   5038.840  605.540  0.800 x 0.300
-   ring_out_data[4]  out  met3   5038.840  606.900  0.800 x 0.300
-   ring_out_data[5]  out  met3   5038.840  608.260  0.800 x 0.300
-   ring_out_data[2]  out  met3   5038.840  609.620  0.800 x 0.300
-   ring_out_data[6]  out  met3   5038.840  610.980  0.800 x 0.300
-   ring_out_data[7]  out  met3   5038.840  613.700  0.800 x 0.300
-   ring_clk_out      out  met3   5038.840  619.140  0.800 x 0.300
-   scan_out[3]       out  met3   5038.840  649.060  0.800 x 0.300
-   scan_out[5]       out  met3   5038.840  650.420  0.800 x 0.300
-   scan_out[1]       out  met3   5038.840  651.780  0.800 x 0.300
-   scan_out[6]       out  met3   5038.840  653.140  0.800 x 0.300
-   scan_out[0]       out  met3   5038.840  654.500  0.800 x 0.300
-   scan_out[7]       out  met3   5038.840  655.860  0.800 x 0.300
-   scan_out[2]       out  met3   5038.840  657.220  0.800 x 0.300
-   scan_out[4]       out  met3   5038.840  658.580  0.800 x 0.300
+   ring_clk_out      out  met3   5036.080  557.940  0.800 x 0.300
+   ring_out_frame    out  met3   5036.080  628.660  0.800 x 0.300
+   ring_out_data[0]  out  met3   5036.080  632.740  0.800 x 0.300
+   ring_out_data[7]  out  met3   5036.080  644.980  0.800 x 0.300
+   ring_out_data[1]  out  met3   5036.080  646.340  0.800 x 0.300
+   ring_out_data[6]  out  met3   5036.080  647.700  0.800 x 0.300
+   ring_out_data[5]  out  met3   5036.080  649.060  0.800 x 0.300
+   ring_out_data[2]  out  met3   5036.080  650.420  0.800 x 0.300
+   ring_out_data[3]  out  met3   5036.080  651.780  0.800 x 0.300
+   ring_out_data[4]  out  met3   5036.080  653.140  0.800 x 0.300
+   scan_out[5]       out  met3   5036.080  722.500  0.800 x 0.300
+   scan_out[1]       out  met3   5036.080  723.860  0.800 x 0.300
+   scan_out[2]       out  met3   5036.080  725.220  0.800 x 0.300
+   scan_out[3]       out  met3   5036.080  726.580  0.800 x 0.300
+   scan_out[6]       out  met3   5036.080  727.940  0.800 x 0.300
+   scan_out[4]       out  met3   5036.080  729.300  0.800 x 0.300
+   scan_out[0]       out  met3   5036.080  730.660  0.800 x 0.300
+   scan_out[7]       out  met3   5036.080  732.020  0.800 x 0.300
    ================  ===  =====  ========  =======  ===================
 
 .. end generated pins-east
@@ -368,17 +368,17 @@ come from the project's clock check (``make check-clocks``).
 .. begin generated clocks
 .. Written by a script; do not edit by hand.
 
-.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def 85e19b2e63ec, build/signoff-flowcheck/report.json)
+.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def 9979fe336f0f, build/signoff/cce/report.json)
 
    ========  ============  =====  =================  ===================  =========  ==============
    clock     corner        sinks  mean latency (ns)  latest latency (ns)  skew (ns)  tree slew (ns)
    ========  ============  =====  =================  ===================  =========  ==============
-   clk       ss_100C_1v60  8320   4.205              4.575                0.684      0.526
-   clk       tt_025C_1v80  8320   2.332              2.543                0.339      0.316
-   clk       ff_n40C_1v95  8320   1.566              1.701                0.203      0.230
-   ring_clk  ss_100C_1v60  267    1.280              1.346                0.019      0.313
-   ring_clk  tt_025C_1v80  267    0.727              0.748                0.011      0.199
-   ring_clk  ff_n40C_1v95  267    0.489              0.504                0.008      0.144
+   clk       ss_100C_1v60  8539   3.066              3.391                0.466      0.478
+   clk       tt_025C_1v80  8539   1.706              1.911                0.266      0.279
+   clk       ff_n40C_1v95  8539   1.145              1.292                0.193      0.198
+   ring_clk  ss_100C_1v60  267    1.478              1.534                0.026      0.327
+   ring_clk  tt_025C_1v80  267    0.833              0.858                0.020      0.192
+   ring_clk  ff_n40C_1v95  267    0.563              0.581                0.019      0.133
    ========  ============  =====  =================  ===================  =========  ==============
 
 .. end generated clocks
@@ -403,13 +403,13 @@ sign-off's 5% derate and the SDC's 15 fF load.
 .. begin generated forwarding
 .. Written by a script; do not edit by hand.
 
-.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def 85e19b2e63ec)
+.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def 9979fe336f0f)
 
    ============  ================================  ==============================  ==================================
    corner        ring_clk_out after ring_clk (ns)  ring_out_* after ring_clk (ns)  ring_out_* after ring_clk_out (ns)
    ============  ================================  ==============================  ==================================
-   ss_100C_1v60  6.07 to 6.71                      12.39 to 16.72                  5.69 to 10.65
-   ff_n40C_1v95  2.23 to 2.47                      4.34 to 5.71                    1.87 to 3.47
+   ss_100C_1v60  6.92 to 7.64                      14.24 to 17.29                  6.60 to 10.38
+   ff_n40C_1v95  2.52 to 2.78                      4.99 to 5.78                    2.21 to 3.26
    ============  ================================  ==============================  ==================================
 
 .. end generated forwarding
@@ -432,7 +432,7 @@ asynchronous resets are bounded from the pin to every register they reach.
 .. begin generated budgets
 .. Written by a script; do not edit by hand.
 
-.. table:: Port budgets (scripts/handoff_tables.py, final.def 85e19b2e63ec)
+.. table:: Port budgets (scripts/handoff_tables.py, final.def 9979fe336f0f)
 
    ======================================  ==================  ============  =============  ===================  ====================
    ports                                   budget              clock         edge taken at  func min / max (ns)  shift min / max (ns)
@@ -502,7 +502,7 @@ met1 to met4 only. The straps are listed below.
 .. begin generated straps
 .. Written by a script; do not edit by hand.
 
-.. table:: Supply straps (scripts/pin_map.py, final.def 85e19b2e63ec)
+.. table:: Supply straps (scripts/pin_map.py, final.def 9979fe336f0f)
 
    ===  =====  ======  ==========  =============  ==============  ==========  ===================
    net  layer  straps  width (um)  lowest y (um)  highest y (um)  pitch (um)  reach
@@ -523,14 +523,14 @@ specification's estimate of 4 mW each.
 .. begin generated ir
 .. Written by a script; do not edit by hand.
 
-.. table:: Static drop (scripts/handoff_tables.py, final.def c2195822b1bb, not the layout of the timing tables, build/signoff-ir/report.json)
+.. table:: Static drop (scripts/handoff_tables.py, final.def 9979fe336f0f, build/signoff/cce/report.json)
 
-   ===  ========  =========  =============================  =========  ==============  =====================
-   net  drop (%)  drop (mV)  worst point                    limit (%)  share of limit  left for the chip (%)
-   ===  ========  =========  =============================  =========  ==============  =====================
-   VDD  0.90      16.2       clk_hub_east (2541.5, 633.76)  3          30%             2.10 (38 mV)
-   VSS  0.83      14.9       _048649_ (2558.29, 631.04)     3          28%             2.17 (39 mV)
-   ===  ========  =========  =============================  =========  ==============  =====================
+   ===  ========  =========  ==============================  =========  ==============  =====================
+   net  drop (%)  drop (mV)  worst point                     limit (%)  share of limit  left for the chip (%)
+   ===  ========  =========  ==============================  =========  ==============  =====================
+   VDD  0.75      13.5       _053884_ (2545.41, 998.24)      3          25%             2.25 (41 mV)
+   VSS  0.70      12.6       clk_leaf_469 (2573.24, 1060.8)  3          23%             2.30 (42 mV)
+   ===  ========  =========  ==============================  =========  ==============  =====================
 
 .. end generated ir
 
@@ -587,18 +587,18 @@ shifted in.
 .. begin generated scan
 .. Written by a script; do not edit by hand.
 
-.. table:: Scan chains (scripts/handoff_tables.py, final.def 85e19b2e63ec)
+.. table:: Scan chains (scripts/handoff_tables.py, final.def 9979fe336f0f)
 
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
    chain  input       output       clock     shift (MHz)  flops  lockup latches  scan_out against scan_in
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
-   0      scan_in[0]  scan_out[0]  clk       20           1185   0               not inverted
-   1      scan_in[1]  scan_out[1]  clk       20           1186   0               not inverted
-   2      scan_in[2]  scan_out[2]  clk       20           1185   1               not inverted
-   3      scan_in[3]  scan_out[3]  clk       20           1186   2               not inverted
-   4      scan_in[4]  scan_out[4]  clk       20           1185   0               not inverted
-   5      scan_in[5]  scan_out[5]  clk       20           1186   1               not inverted
-   6      scan_in[6]  scan_out[6]  clk       20           1186   1               not inverted
+   0      scan_in[0]  scan_out[0]  clk       20           1209   11              not inverted
+   1      scan_in[1]  scan_out[1]  clk       20           1209   13              not inverted
+   2      scan_in[2]  scan_out[2]  clk       20           1210   10              not inverted
+   3      scan_in[3]  scan_out[3]  clk       20           1209   15              not inverted
+   4      scan_in[4]  scan_out[4]  clk       20           1210   2               not inverted
+   5      scan_in[5]  scan_out[5]  clk       20           1209   0               not inverted
+   6      scan_in[6]  scan_out[6]  clk       20           1210   6               not inverted
    7      scan_in[7]  scan_out[7]  ring_clk  20           267    0               not inverted
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
 
@@ -655,15 +655,15 @@ no layout. The wrappers are listed below.
 .. begin generated macro-hold
 .. Written by a script; do not edit by hand.
 
-.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def 85e19b2e63ec)
+.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def 9979fe336f0f)
 
-   ============  =================  =================  =====================================  ====================
-   corner        capture registers  worst margin (ns)  worst register                         hold after rise (ns)
-   ============  =================  =================  =====================================  ====================
-   ss_100C_1v60  512                0.192              g_bank[1].u_bank.cap0[23]$_DFFE_PP_/D  1.0
-   tt_025C_1v80  512                0.540              g_bank[1].u_bank.cap0[23]$_DFFE_PP_/D  1.0
-   ff_n40C_1v95  512                0.676              g_bank[1].u_bank.cap0[30]$_DFFE_PP_/D  1.0
-   ============  =================  =================  =====================================  ====================
+   ============  =================  =================  ===================================  ====================
+   corner        capture registers  worst margin (ns)  worst register                       hold after rise (ns)
+   ============  =================  =================  ===================================  ====================
+   ss_100C_1v60  512                0.646              g_bank[1].u_bank.cap0[38]$_DFF_P_/D  1.0
+   tt_025C_1v80  512                0.779              g_bank[1].u_bank.cap0[38]$_DFF_P_/D  1.0
+   ff_n40C_1v95  512                0.848              g_bank[1].u_bank.cap0[38]$_DFF_P_/D  1.0
+   ============  =================  =================  ===================================  ====================
 
 .. end generated macro-hold
 
