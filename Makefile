@@ -231,21 +231,15 @@ clean-flow:
 
 CI_OUT      := build/ci
 CI_THREADS  ?= 4
-CI_STEPS    := ci-function ci-flow equiv-place ci-early ci-unit ci-pivot ci-ring ci-ihp
 
 .PHONY: ci ci-function ci-early ci-unit ci-pivot ci-ring ci-ihp
 
-# Stops at the first failing step. CI reads the last line.
+# Three groups side by side (scripts/ci_run.sh); a group stops at its first
+# failing step. CI reads the last line.
+CI_FUNCTION_THREADS ?= 6
+
 ci:
-	@passed=0; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory THREADS=$(CI_THREADS) $$step && result=PASS || result=FAIL; \
-	    echo "$$result  $$step  $$(( $$(date +%s) - start )) s"; \
-	    if [ $$result = FAIL ]; then echo "$$passed passed, 1 failed"; exit 1; fi; \
-	    passed=$$((passed + 1)); \
-	done; \
-	echo "$$passed passed, 0 failed"
+	@scripts/ci_run.sh $(CI_OUT) $(CI_THREADS) $(CI_FUNCTION_THREADS)
 
 ci-function:
 	signoff run signoff/cce.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
