@@ -145,6 +145,20 @@ $(BUILD)/final.gds: $(STAMPS)/final.hash
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) > $(LOGS)/gds.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Fixed outline and pins
+# ----------------------------------------------------------------------------
+
+# Written from a released final DEF and committed; the build reads only the
+# committed files. Usage: make outline-table OUTLINE_DEF=path/final.def
+OUTLINE_DEF ?=
+
+.PHONY: outline-table
+outline-table:
+	@test -n "$(OUTLINE_DEF)" || { echo "FAIL: give OUTLINE_DEF=final.def"; exit 1; }
+	$(PYTHON) scripts/outline_table.py --def $(OUTLINE_DEF) --macro $(SRAM) \
+	    --settings flow/settings/outline.tcl --start signoff/outline_1v1.def
+
+# ----------------------------------------------------------------------------
 # Hand-off views and picture
 # ----------------------------------------------------------------------------
 
