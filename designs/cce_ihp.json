@@ -5,6 +5,7 @@
     "rtl/cce_sync.sv",
     "rtl/cce_reset_sync.sv",
     "rtl/cce_ring.sv",
+    "rtl/cce_revision_bit.sv",
     "rtl/cce_regs.sv",
     "rtl/cce_cmul.sv",
     "rtl/cce_lane.sv",

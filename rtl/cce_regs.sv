@@ -45,6 +45,20 @@ module cce_regs
     localparam logic [7:0] ADDR_MEM_DATA      = 8'h11;
 
     // ------------------------------------------------------------------------
+    // Revision
+    // ------------------------------------------------------------------------
+
+    // Each revision bit comes from a kept instance of its own, so that the
+    // ID can be changed on metal alone.
+    logic [15:0] revision;
+
+    for (genvar i = 0; i < 16; i++) begin : g_revision
+        cce_revision_bit #(.VALUE(BLOCK_ID[i])) u_bit (
+            .q (revision[i])
+        );
+    end
+
+    // ------------------------------------------------------------------------
     // Request synchronizer
     // ------------------------------------------------------------------------
 
@@ -93,7 +107,7 @@ module cce_regs
         read_ok    = 1'b1;
         read_value = 32'd0;
         case (ring_addr)
-            ADDR_ID:            read_value = BLOCK_ID;
+            ADDR_ID:            read_value = {BLOCK_ID[31:16], revision};
             ADDR_CONTROL:       read_value = 32'd0;
             ADDR_STATUS:        read_value = {11'd0, status.out_shift, status.err_code, status.phase, 2'd0,
                                               status.sat_other, status.sat_accum, status.halted,

@@ -57,10 +57,11 @@ seq)
         "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
         "$root/rtl/sky130/cce_sram_512x32.sv" "$root/rtl/sky130/cce_clkgate.sv" "$build/sram_quiet.v" \
         "$root/rtl/cce_pkg.sv" "$root/rtl/cce_sync.sv" "$root/rtl/cce_reset_sync.sv" \
-        "$root/rtl/cce_ring.sv" "$root/rtl/cce_regs.sv" "$root/rtl/cce_cmul.sv" \
-        "$root/rtl/cce_lane.sv" "$root/rtl/cce_pivot.sv" "$root/rtl/cce_ingest.sv" \
-        "$root/rtl/cce_out.sv" "$root/rtl/cce_bank.sv" "$root/rtl/cce_xbar.sv" \
-        "$root/rtl/cce_seq.sv" "$root/rtl/cce.sv" "$root/tb/unit/cce_seq_tb.sv" \
+        "$root/rtl/cce_ring.sv" "$root/rtl/cce_revision_bit.sv" "$root/rtl/cce_regs.sv" \
+        "$root/rtl/cce_cmul.sv" "$root/rtl/cce_lane.sv" "$root/rtl/cce_pivot.sv" \
+        "$root/rtl/cce_ingest.sv" "$root/rtl/cce_out.sv" "$root/rtl/cce_bank.sv" \
+        "$root/rtl/cce_xbar.sv" "$root/rtl/cce_seq.sv" "$root/rtl/cce.sv" \
+        "$root/tb/unit/cce_seq_tb.sv" \
         > "$build/seq.log" 2>&1 || { cat "$build/seq.log"; exit 1; }
     status=0
     for name in "${cases[@]}"; do

@@ -16,7 +16,7 @@ if [ ${#plusargs[@]} -eq 0 ]; then
     plusargs=(+test=workload +case=job_k4 +seed=1)
 fi
 
-rtl=(cce_pkg cce_sync cce_reset_sync cce_ring cce_regs cce_cmul cce_lane cce_pivot
+rtl=(cce_pkg cce_sync cce_reset_sync cce_ring cce_revision_bit cce_regs cce_cmul cce_lane cce_pivot
      cce_ingest cce_xbar cce_bank cce_seq cce_out cce)
 
 verilator --binary --timing --timescale 1ns/1ps --assert -j 4 \
