@@ -106,7 +106,7 @@ eco:       $(BUILD)/eco.odb
 final:     $(BUILD)/final.gds
 
 $(STAMPS)/floorplan.hash: $(BUILD)/synth.v $(SRAM_LEF) FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/settings/floorplan.tcl flow/scan.tcl \
+	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/outline.tcl flow/scan.tcl \
 	    flow/power_grid.tcl $(FLOW_COMMON))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/settings/floorplan.tcl
+source flow/settings/outline.tcl
 source flow/scan.tcl
 hook floorplan_start
 
@@ -39,25 +40,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Die at 4:1 first, core inside it at the starting utilization:
-# (4h - 2m)(h - 2m) = core area.
-set core_area [expr {($cell_area + $macro_area) / $fp_utilization}]
-set m $fp_core_margin
-set die_height [expr {(10.0 * $m + sqrt(100.0 * $m * $m - 16.0 * (4.0 * $m * $m - $core_area))) / 8.0}]
-set die_height [expr {ceil($die_height / 0.01) * 0.01}]
-set die_width  [expr {$fp_die_aspect * $die_height}]
-
-# Core edges on the site and row grid, as far in from each edge.
+# Die and core are release 1.1's hand-off figures, whatever the netlist.
+lassign $outline_die - - die_width die_height
 set site_w 0.46
-set row_h  2.72
-set core_x0 [expr {ceil($m / $site_w) * $site_w}]
-set core_y0 [expr {ceil($m / $row_h) * $row_h}]
-set core_w  [expr {floor(($die_width  - 2 * $core_x0) / $site_w) * $site_w}]
-set core_h  [expr {floor(($die_height - 2 * $core_y0) / $row_h)  * $row_h}]
-
-initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_w}] [expr {$core_y0 + $core_h}]]
+initialize_floorplan -site $site_name -die_area $outline_die -core_area $outline_core
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -154,23 +140,34 @@ utl::report "Floorplan: [llength $ring_flops] ring clock registers fenced at the
 # Pins
 # ----------------------------------------------------------------------------
 
-# The core clock pin sits at the centre of the south edge, beside the
-# sample link; the compression link faces it on the north edge.
-place_pin -pin_name clk -layer $fp_pin_ver_layer -location [list $centre_x 0] \
-    -pin_size {0.28 2.0} -force_to_die_boundary
-
-proc edge_range {edge from to} { format "%s:%.2f-%.2f" $edge $from $to }
-set half 390.0     ;# inside the 400 um that the floorplan check allows
-set_io_pin_constraint -pin_names [concat rst_n [get_ports {samp_*}]] \
-    -region [edge_range bottom [expr {$centre_x - $half}] [expr {$centre_x + $half}]]
-set_io_pin_constraint -pin_names [get_ports {cmp_*}] \
-    -region [edge_range top [expr {$centre_x - $half}] [expr {$centre_x + $half}]]
-set_io_pin_constraint -pin_names [get_ports {ring_clk ring_rst_n ring_in_* scan_in* scan_en test_mode}] \
-    -region [edge_range left [expr {$core_y0 + 20}] [expr {$core_y1 - 20}]]
-set_io_pin_constraint -pin_names [get_ports {ring_clk_out ring_out_* scan_out*}] \
-    -region [edge_range right [expr {$core_y0 + 20}] [expr {$core_y1 - 20}]]
-
-place_pins -hor_layers $fp_pin_hor_layer -ver_layers $fp_pin_ver_layer -min_distance 2 -min_distance_in_tracks
+# Every port gets exactly its rectangle of the outline table. A port that
+# the table lacks, or a table entry with no port, stops the floorplan: the
+# pins belong to the integrator and change only with a new table.
+set tech [ord::get_db_tech]
+set table_names {}
+set not_ports {}
+foreach entry $outline_pins {
+    lassign $entry name layer x0 y0 x1 y1
+    lappend table_names $name
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        lappend not_ports $name
+        continue
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus FIRM
+}
+set not_listed {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $table_names} { lappend not_listed [$bterm getName] }
+}
+if {[llength $not_ports] || [llength $not_listed]} {
+    utl::error FLW 4 "Floorplan: outline table and netlist differ: no port for {$not_ports}, no table entry for {$not_listed}"
+}
+utl::report "Floorplan: [llength $table_names] pins placed from the outline table"
 
 # ----------------------------------------------------------------------------
 # Taps and power grid

@@ -2,9 +2,7 @@
 # floorplan.tcl   floorplan, taps and power grid settings
 # ============================================================================
 
-set fp_utilization       0.45     ;# (standard cells after scan + macros) / core
-set fp_die_aspect        4.0      ;# die width / die height
-set fp_core_margin       10.0     ;# die edge to core edge, um
+set fp_utilization       0.45     ;# least (standard cells + macros) / core once placed
 set fp_band              30.0     ;# macro row to core edge, port 1 capture registers
 set fp_centre_width      1100.0   ;# macro-free centre region, um
 set fp_min_channel       60.0     ;# least gap between macros, um
@@ -16,10 +14,6 @@ set fp_track_offset      0.8      ;# ... plus this offset, for pin access
 
 # Macro instance: bank index and macro index (0 real, 1 imaginary).
 set fp_macro_name_re     {g_bank\[([0-3])\]\.u_bank\.g_macro\[([01])\]}
-
-# Pin layers
-set fp_pin_hor_layer     met3
-set fp_pin_ver_layer     met2
 
 # Taps
 set fp_tap_distance      14
