@@ -24,6 +24,14 @@ read_lef -library $::env(SRAM_LEF)
 set_register_policy keep
 set_keep_registers
 
+# Revision bits: a tie cell of their own each and no buffer behind it, so
+# that metal alone can flip a bit. Built in place, because a module built
+# apart (-ports) took the whole design to a coarser timing estimate and a
+# 2.65 ns miss. Per-port ties also give each scan_out bit its own tie cell,
+# which the scan stitch of the floorplan removes.
+set_keep_hierarchy -in_place cce_revision_bit
+set_tie_cells -per_port
+
 read_rtl -top cce {*}$::env(RTL_FILES)
 link_design cce
 
@@ -47,7 +55,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 set stages {}
 if {[info exists ::env(SYNTH_STAGES)]} { set stages [list -stages $::env(SYNTH_STAGES)] }
 synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
-write_netlist -flat $::env(SYNTH_NETLIST)
+write_netlist -flat -paths $::env(SYNTH_NETLIST)
 
 report_results
 report_cell_usage -flat
