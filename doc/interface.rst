@@ -278,7 +278,7 @@ values in the table at core reset.
      - ID
      - R
      - ``0x0CCE0001``
-     - block identifier
+     - bits 31:16 block identifier ``0x0CCE``, bits 15:0 revision
    * - ``0x01``
      - CONTROL
      - W
@@ -335,6 +335,9 @@ values in the table at core reset.
      - R
      - 
      - the macro word at MEM_ADDRESS; a read that is OK then adds 1 to the word field (bits 8:0 wrap, bank and macro unchanged)
+
+Each bit of the ID revision (bits 15:0) is driven by a tie cell of its own,
+so a later revision can be set by a change of the metal layers alone.
 
 The fields of JOB_CONFIG are listed below. Their arithmetic meaning is
 given in the specification.

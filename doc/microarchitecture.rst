@@ -53,6 +53,9 @@ stand in ``rtl/sky130/`` and ``rtl/ihp/`` and have the same ports in both.
    * - ``cce_regs``
      - clk
      - configuration and status registers, memory window
+   * - ``cce_revision_bit``
+     - none
+     - one bit of the ID revision, a constant kept as hierarchy
    * - ``cce_ring``
      - ring_clk
      - register ring node
@@ -431,6 +434,11 @@ ports and registers".
 
 The sequencer answers a memory-window read only while no job runs or while
 it is halted at a round boundary, and returns ``mem_ack`` within 8 cycles.
+
+Bits 15:0 of the ID register (the revision) come from the instances
+``g_revision[i].u_bit`` of ``cce_revision_bit``, one per bit. Synthesis
+keeps each as one tie cell of its own that drives only that bit's read
+logic, so the revision can be switched by metal alone.
 
 10. Lane, ingest and output unit ports
 ======================================
