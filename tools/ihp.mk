@@ -3,8 +3,10 @@
 # ============================================================================
 
 # The equivalence checker refuses paths through symbolic links, and build/
-# is one, so every IHP path is taken through its real folder.
-IHP_BUILD     := $(shell readlink -f build)/ihp
+# is one, so every IHP path is taken through its real folder. IHP_DIR
+# names another folder under build/ for a trial.
+IHP_DIR       ?= ihp
+IHP_BUILD     := $(shell readlink -f build)/$(IHP_DIR)
 IHP_THREADS   ?= 4
 IHP_EFFORT    ?= high
 

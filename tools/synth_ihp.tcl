@@ -36,6 +36,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Revision bits: one tie cell each, as in the sky130 netlist
+set_keep_hierarchy -in_place cce_revision_bit
+set_tie_cells -per_port -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
 read_rtl -top cce {*}$::env(RTL_FILES)
 link_design cce
 
@@ -53,7 +57,7 @@ read_sdc -read_dir /opt/signoff $::env(IHP_SDC)
 # ----------------------------------------------------------------------------
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
-write_netlist -flat $out/cce_ihp.v
+write_netlist -flat -paths $out/cce_ihp.v
 
 report_results
 report_estimate -path_count 2
