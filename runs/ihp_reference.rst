@@ -348,3 +348,78 @@ wire load) until a layout builds its tree.
 (design, bench 5 of 5 at 264 cycles a vector and 128 a rotation, size
 64,635 cells). The kit's clock gate caveat of section 5.4 now covers 57
 instances.
+
+7. Release 1.2 RTL
+==================
+
+Release 1.2 takes bits 15:0 of the ID register (the revision) from sixteen
+kept instances of ``cce_revision_bit`` (RTL of commit 795507d). The IHP
+script builds them in place, each as one tie cell of its own
+(sg13g2_tielo for 0, sg13g2_tiehi for 1, named
+``u_regs.g_revision[i].u_bit._1_``) whose single load is the read logic of
+its ``core_rdata`` bit. Every other constant output then also gets a tie
+cell of its own, which gives 26 tie cells in place of 2. ``make ihp-synth
+ihp-equiv ihp-sta`` was run with the settings of section 5, in a build
+folder of its own (``IHP_DIR``).
+
+The figures of the two netlists are listed below.
+
+.. list-table:: IHP reference netlist of releases 1.1 and 1.2
+   :header-rows: 1
+
+   * - figure
+     - RTL b07a1a3 (release 1.1)
+     - RTL 795507d (release 1.2)
+   * - cells, macros included
+     - 64,643
+     - 64,651
+   * - registers
+     - 8,733
+     - 8,733
+   * - tie cells
+     - 2
+     - 26
+   * - standard-cell area
+     - 943,558 um2
+     - 941,870 um2
+   * - sequential area
+     - 427,828 um2
+     - 427,836 um2
+   * - slack, synthesis layout estimate
+     - +0.04 ns
+     - +0.007 ns
+   * - setup slack of the data paths of clk, no wire
+     - +0.666 ns
+     - +0.623 ns
+   * - setup slack of the data paths of clk, wire load 1k
+     - +0.067 ns
+     - -0.027 ns
+   * - equivalence with the RTL
+     - proved, unknowns free (exit 0)
+     - proved, unknowns free (exit 0)
+
+The checker's verdict on the new netlist reads::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
+   of mode replace, with registers free (not paired one to one) ...
+
+With no wire the worst data path of clk is still ``cmp_ready`` into the
+skid count (``u_out.count[1]``, +0.623 ns). Under the wire load model 1k
+one path now misses, into the pivot unit's remainder
+(``u_pivot.rem_q[32]``, -0.027 ns). The revision bits do not reach that
+path, so the miss comes from the new draw of the cells that any change
+of the text brings. It stays open as a bound to watch, under the same
+reasoning as section 5.2. The unbuffered reset net fails its recovery
+checks as before (-26.944 ns with no wire, -40.955 ns with the wire load).
+
+IHP's tie cells have one output each, unlike sky130's conb_1, so switching
+a revision bit by metal on IHP would need a tie cell of the other kind
+nearby. No IHP layout is made, so no spare is placed for it.
+
+``signoff run --only design,bench,size`` was run on a copy of
+``signoff/cce_ihp.toml`` whose synthesized netlist is the new one, because
+the committed file names the netlist of the default IHP folder. It gave
+design PASS (14 of 14), size PASS (64,643 cells without macros, 64,610
+without buffers and ties) and bench PASS (5 of 5 at 264 cycles a vector and
+128 a rotation). Hold timing, gate-level simulation, structure and
+crossing checks of the reference were not run.
