@@ -512,6 +512,75 @@ module cce_seq_tb #(
         measuring_q <= dut.u_seq.phase == PH_OUTPUT && dut.u_seq.os_measure;
     end
 
+    // Where the largest part comes from. With +peak_source=lane0 it must be
+    // a flagged lane 0 result with no flagged result beside it or in the
+    // cycle before, with +peak_source=held the value that a lane holds
+    // without a valid result as the output phase starts. Either must be
+    // longer than every other part, or a sequencer that drops or takes it
+    // would still find the same out_shift.
+    string       peak_source;
+    logic [31:0] peak_lone;
+    logic [31:0] peak_other;
+    logic [31:0] peak_held;
+    logic        flagged_q;
+    logic        output_q;
+    int          source_checks;
+
+    function automatic logic [31:0] magnitude(input logic [31:0] part);
+        return part[31] ? -part : part;
+    endfunction
+
+    function automatic int bit_length(input logic [31:0] value);
+        for (int n = 31; n >= 0; n--)
+            if (value[n])
+                return n + 1;
+        return 0;
+    endfunction
+
+    always @(posedge clk) begin
+        logic [1:0] flagged;
+        logic       lone;
+        for (int l = 0; l < 2; l++)
+            flagged[l] = dut.u_seq.res_valid[l] && dut.u_seq.res_tag[l][14];
+        lone = flagged == 2'b01 && !flagged_q;
+        if (dut.u_seq.phase == PH_OUTPUT && !output_q) begin
+            peak_lone  = 32'd0;
+            peak_other = 32'd0;
+            peak_held  = 32'd0;
+            for (int l = 0; l < 2; l++)
+                for (int h = 0; h < 2; h++)
+                    if (!dut.u_seq.res_valid[l] && magnitude(dut.u_seq.res_data[l][32*h +: 32]) > peak_held)
+                        peak_held = magnitude(dut.u_seq.res_data[l][32*h +: 32]);
+        end
+        if (dut.u_seq.phase == PH_OUTPUT && dut.u_seq.os_measure) begin
+            for (int l = 0; l < 2; l++) begin
+                for (int h = 0; h < 2; h++) begin
+                    logic [31:0] part;
+                    part = magnitude(dut.u_seq.res_data[l][32*h +: 32]);
+                    if (flagged[l] && lone && part > peak_lone)
+                        peak_lone = part;
+                    if (flagged[l] && !lone && part > peak_other)
+                        peak_other = part;
+                end
+            end
+        end else if (measuring_q && dut.u_seq.phase == PH_OUTPUT && !dut.u_seq.stopping
+                     && peak_source != "") begin
+            source_checks++;
+            if (peak_source == "lane0" && bit_length(peak_lone) <= bit_length(peak_other)) begin
+                errors++;
+                $display("ERROR lone lane 0 parts up to %h, others up to %h", peak_lone, peak_other);
+            end
+            if (peak_source == "held" && bit_length(peak_held) <= bit_length(peak_model)) begin
+                errors++;
+                $display("ERROR held lane output %h, largest flagged result %h", peak_held, peak_model);
+            end
+            $display("peak sources: lone lane 0 %h, other flagged %h, held at the output start %h",
+                     peak_lone, peak_other, peak_held);
+        end
+        flagged_q = flagged != 2'b00;
+        output_q  = dut.u_seq.phase == PH_OUTPUT;
+    end
+
     // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
@@ -544,6 +613,9 @@ module cce_seq_tb #(
         quiet_writes    = 0;
         peak_model      = 32'd0;
         peak_checks     = 0;
+        source_checks   = 0;
+        flagged_q       = 1'b0;
+        output_q        = 1'b0;
         if (!$value$plusargs("case=%s", case_dir))
             case_dir = "tests/cases/job_k4";
         if (!$value$plusargs("images=%s", image_dir))
@@ -556,6 +628,8 @@ module cce_seq_tb #(
             abort_phase = -1;
         if (!$value$plusargs("abort_delay=%d", abort_delay))
             abort_delay = 100;
+        if (!$value$plusargs("peak_source=%s", peak_source))
+            peak_source = "";
 
         read_pairs({case_dir, "/config.txt"}, config_values);
         read_pairs({case_dir, "/status.txt"}, expect_status);
@@ -645,6 +719,10 @@ module cce_seq_tb #(
         if (words.size() != 0 && peak_checks == 0) begin
             errors++;
             $display("ERROR no measuring pass of the output phase seen");
+        end
+        if (peak_source != "" && source_checks == 0) begin
+            errors++;
+            $display("ERROR no peak source checked");
         end
         ring_read(8'h00, value);
         if (value != 32'h0cce_0001) begin

@@ -3,7 +3,8 @@
 # run.sh   run the datapath unit testbenches in both simulators
 # ============================================================================
 # Usage: tb/unit/run.sh [BENCH ..], with SEED from the environment (default 1).
-# Without BENCH it also runs the sequencer bench on the job_k4 case.
+# Without BENCH it also runs the sequencer bench on the job_k4 case and on
+# the two cases of the output peak's sources.
 
 set -euo pipefail
 
@@ -23,4 +24,8 @@ done
 if [ $sequencer -eq 1 ]; then
     echo "== cce_seq_tb job_k4: verilator"
     "$here/core_sim.sh" seq job_k4
+fi
+if [ $sequencer -eq 1 ]; then
+    echo "== cce_seq_tb peak sources: verilator"
+    "$here/seq_peak.sh"
 fi
