@@ -65,10 +65,12 @@ def read_outline(path, masters):
         x, y = int(place.group(1)), int(place.group(2))
         x0, y0, x1, y1 = (int(value) for value in box)
         pins.append((name, direction, layer, (x + x0, y + y0, x + x1, y + y1)))
+
     # Macros, placed as they are: the start of a comparison needs cells
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     components = section.group(1) if section else ""
-    macros = [match.group(1) for match in re.finditer(r"^\s*- (\S+ (\S+) .*?;)", components, re.M)
+    macros = [" ".join(match.group(0).split()[1:])
+              for match in re.finditer(r"^\s*- (\S+) (\S+)[^;]*;", components, re.M)
               if match.group(2) in masters]
     return {"units": units, "design": design, "die": die, "core": core, "site": site,
             "site_width": site_width, "site_height": site_height, "pins": pins, "macros": macros}
