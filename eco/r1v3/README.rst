@@ -57,3 +57,42 @@ With ``rtl.patch`` alone the locked testbench fails on the ID read
 A patch is made again whenever main changes a file that it touches, by
 editing a copy from ``git archive HEAD`` and writing the difference with
 ``diff -u`` and the labels ``a/rtl/FILE`` and ``b/rtl/FILE``.
+
+3. Testbench patch and unit test
+================================
+
+Besides the top testbench (the ID value, the reset value of OUT_STALLS and
+the new run ``+test=out_stalls +case=job_k4 +seed=9``), ``tb.patch`` adds
+that run to the bench entry of ``design.json`` and sets the ID value read
+by the ring and sequencer unit benches, whose register block instance also
+gets the new ``out_stalls`` port.
+
+The unit test in ``unit/`` checks the changed units against the change
+request. The table below gives its two benches.
+
+.. list-table:: Unit benches of the change
+   :header-rows: 1
+   :widths: 26 74
+
+   * - bench
+     - checks
+   * - ``cce_out_stalls_tb.sv``
+     - ``stall_count`` of ``cce_out`` against a model at every edge, under
+       random jobs and back-pressure, a clear with a word held, START over
+       a count, a core reset, and a word held across saturation (65,535)
+       and 2,500 stalls beyond it
+   * - ``cce_regs_stalls_tb.sv``
+     - the register block's read of 0x06 (each bit, random values, bits
+       31:16 zero, a count running into saturation), the refused write,
+       the ID value 0x0CCE0002 and the neighbouring addresses
+
+The test runs from the root of a patched copy in Verilator and fails on
+the unpatched RTL, whose units lack the new ports:
+
+.. code-block:: sh
+
+   cd build/trial/src
+   eco/r1v3/unit/run.sh 1
+
+``RTL=DIR`` takes the design files from another folder (a mutant), and
+``OUT=DIR`` sets the build folder (``build/r13tb-unit`` by default).
