@@ -1,0 +1,29 @@
+# ============================================================================
+# trial.mk   tool calls of the trial ECO: patch synthesis, netlist diff
+# ============================================================================
+
+PATCH_SCRIPT     := tools/synth_patch.tcl
+DIFF_JOB         := tools/trial_diff.yaml
+DIFF_BUDGET      ?= 900
+TRIAL_TOOL_FILES := tools/trial.mk $(PATCH_SCRIPT) $(DIFF_JOB)
+
+# run_patch_synth RTL TOP MASTERS_FILE NETLIST LOG SDC: gatesyn on the
+# masters listed in MASTERS_FILE alone.
+define run_patch_synth
+	THREADS=$(THREADS) PATCH_RTL=$(1) PATCH_TOP=$(2) PATCH_CELLS="$$(cat $(3))" PATCH_NETLIST=$(4) PATCH_SDC=$(6) \
+	    gatesyn $(PATCH_SCRIPT) > $(5) 2>&1 || (tail -20 $(5); exit 1)
+endef
+
+# run_netlist_equiv GOLDEN CANDIDATE DIR SRAM_LIB: eqcheck, register by register.
+# eqcheck refuses symbolic links in its paths and inputs in its working
+# folder, so it runs in the real folder with the netlists in in/. Exit 1
+# (not equivalent) is the expected answer for a functional change; the
+# exit code is kept in DIR/exit.txt for the report.
+define run_netlist_equiv
+	rm -rf $(3) && mkdir -p $(3)/in
+	cp $(1) $(3)/in/base.v && cp $(2) $(3)/in/trial.v
+	sed -e "s|@STDCELL_LIB@|$$(readlink -f $(LIB_SS))|" -e "s|@SRAM_LIB@|$$(readlink -f $(4))|" \
+	    -e 's|@BUDGET@|$(DIFF_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' $(DIFF_JOB) > $(3)/job.yaml
+	cd $$(readlink -f $(3)) && status=0 && { eqcheck --config job.yaml > run.log 2>&1 || status=$$?; } \
+	    && echo $$status > exit.txt && grep -h "Verdict:" equiv.log run.log | tail -n 1 || true
+endef
