@@ -16,6 +16,7 @@ include tools/tools.mk
 -include tools/checks.mk
 include tools/equiv.mk
 -include flow/handoff.mk
+-include flow/trial.mk
 
 # ----------------------------------------------------------------------------
 # Kit

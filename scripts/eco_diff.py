@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_diff.py   registers and next-state functions that a change touches
+# ============================================================================
+
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__(?:s?df\w*|s?edf\w*|dl\w*))\s+(\\\S+|\w+)\s*\(", re.M)
+
+
+def registers(path):
+    found = {}
+    for master, name in FLOP.findall(open(path).read()):
+        name = name.lstrip("\\")
+        found[name.split("$")[0]] = master
+    return found
+
+
+def bus(names):
+    """Register bits grouped into buses, a[0] .. a[15] as a[15:0]."""
+    groups = {}
+    for name in names:
+        match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+        key, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        groups.setdefault(key, []).append(bit)
+    lines = []
+    for key, bits in sorted(groups.items()):
+        bits = [bit for bit in bits if bit is not None]
+        lines.append(f"{key}[{max(bits)}:{min(bits)}]" if bits else key)
+    return lines
+
+
+def command_registers(args):
+    base = registers(args.base)
+    trial = registers(args.trial)
+    added = sorted(set(trial) - set(base))
+    removed = sorted(set(base) - set(trial))
+    with open(args.out, "w") as out:
+        print(f"registers  base {len(base)}  trial {len(trial)}  added {len(added)}  removed {len(removed)}",
+              file=out)
+        for line in bus(added):
+            print(f"added    {line}", file=out)
+        for line in bus(removed):
+            print(f"removed  {line}", file=out)
+
+
+def failing_points(report):
+    """Points that the equivalence run found to differ, golden and candidate."""
+    diagnosis = report.get("diagnosis") or {}
+    points = []
+    for item in diagnosis.get("failing") or []:
+        points.append((item.get("golden", "-"), item.get("candidate", "-")))
+    for item in (report.get("comparison") or {}).get("differences") or []:
+        if isinstance(item, dict):
+            points.append((item.get("golden", item.get("name", "-")), item.get("candidate", "-")))
+    return sorted(set(points)), diagnosis
+
+
+def command_points(args):
+    folder = pathlib.Path(args.equiv)
+    exit_file = folder / "exit.txt"
+    report_file = folder / "equiv_report.json"
+    lines = open(args.registers).read().splitlines()
+    with open(args.out, "w") as out:
+        print("Registers\n", file=out)
+        for line in lines:
+            print(line, file=out)
+        print("", file=out)
+        if not exit_file.is_file() or not report_file.is_file():
+            print("FAIL  the equivalence run left no exit code or report", file=out)
+            sys.exit(1)
+        code = int(exit_file.read_text().split()[0])
+        verdict = {0: "equivalent", 1: "not equivalent", 2: "no answer"}.get(code, f"refused or failed ({code})")
+        print(f"Equivalence of the base netlist and the patched one: exit {code}, {verdict}\n", file=out)
+        report = json.load(open(report_file))
+        points, diagnosis = failing_points(report)
+        print(f"Verdict: {report.get('verdict')}, {report.get('why', '')}", file=out)
+        print(f"Points found to differ: {diagnosis.get('failing_found', len(points))}, "
+              f"undecided: {diagnosis.get('undecided', 0)}\n", file=out)
+        print(f"{'base':44s} {'patched':44s}", file=out)
+        for golden, candidate in points:
+            print(f"{golden:44s} {candidate:44s}", file=out)
+        # A change cannot prove equal: not equivalent (1) and no answer for
+        # the unpaired new registers (2) are both reports; a refused job is not.
+        if code not in (1, 2):
+            sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Difference of a patched netlist against its base.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    parser_registers = commands.add_parser("registers")
+    parser_registers.add_argument("--base", required=True)
+    parser_registers.add_argument("--trial", required=True)
+    parser_registers.add_argument("--out", required=True)
+    parser_points = commands.add_parser("points")
+    parser_points.add_argument("--registers", required=True)
+    parser_points.add_argument("--equiv", required=True, help="folder of the equivalence run")
+    parser_points.add_argument("--out", required=True)
+    args = parser.parse_args()
+    {"registers": command_registers, "points": command_points}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()
