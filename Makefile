@@ -114,7 +114,8 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call run_pnr,flow/floorplan.tcl,$(LOGS)/floorplan.log)
 
 $(STAMPS)/place.hash: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/macros.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/macros.tcl flow/spares.tcl \
+	    flow/settings/spares.tcl $(FLOW_COMMON))
 
 $(BUILD)/place.odb: $(STAMPS)/place.hash
 	$(call run_pnr,flow/place.tcl,$(LOGS)/place.log)
@@ -126,7 +127,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.hash
 	$(call run_pnr,flow/cts.tcl,$(LOGS)/cts.log)
 
 $(STAMPS)/route.hash: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/settings/route.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/route.tcl flow/settings/route.tcl flow/spares.tcl flow/settings/spares.tcl $(FLOW_COMMON))
 
 $(BUILD)/route.odb: $(STAMPS)/route.hash
 	$(call run_pnr,flow/route.tcl,$(LOGS)/route.log)
@@ -138,7 +139,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	$(call run_pnr,flow/eco.tcl,$(LOGS)/eco.log)
 
 $(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
-	$(call stamp,$< flow/final.tcl flow/gds.py $(FLOW_COMMON))
+	$(call stamp,$< flow/final.tcl flow/gds.py flow/spares.tcl flow/settings/spares.tcl $(FLOW_COMMON))
 
 $(BUILD)/final.gds: $(STAMPS)/final.hash
 	$(call run_pnr,flow/final.tcl,$(LOGS)/final.log)

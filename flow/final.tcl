@@ -5,11 +5,16 @@
 source flow/common.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
+source flow/settings/spares.tcl
+source flow/spares.tcl
 hook final_start
 
 open_stage eco
 set ::clock_tree_built 1
 read_constraints
+
+# Every spare as placed, held and tied
+check_spares [file join $build_dir spares.txt]
 
 check_placement
 write_db      [file join $build_dir final.odb]

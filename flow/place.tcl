@@ -6,6 +6,8 @@ source flow/common.tcl
 source flow/settings/place.tcl
 source flow/macros.tcl
 source flow/scan.tcl
+source flow/settings/spares.tcl
+source flow/spares.tcl
 hook place_start
 
 open_stage floorplan
@@ -18,6 +20,10 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 
 global_placement -density $pl_density -skip_io
 
+# Spare clusters go in before the stitch, so that their flops join the
+# chains by location.
+set spares [place_spares clk scan_en]
+
 scan_stitch clk ring_clk $scan_core_chains $scan_ring_chain $scan_lockup_master
 global_connect
 
@@ -25,10 +31,11 @@ global_connect
 buffer_ports -inputs -outputs
 global_connect
 
-# Read capture registers go beside their data pins and stay there.
+# Read capture registers go beside their data pins and stay there, as do
+# the spare clusters.
 set captures [place_capture_flops $sram_master $pl_macro_halo]
 detailed_placement
-foreach flop $captures { $flop setPlacementStatus FIRM }
+foreach inst [concat $captures $spares] { $inst setPlacementStatus FIRM }
 utl::report "Placement: [llength $captures] read capture registers fixed beside their pins"
 
 # ----------------------------------------------------------------------------
@@ -51,6 +58,8 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+check_spare_ties
+write_spare_record [file join $build_dir spares.txt]
 
 global_connect
 estimate_parasitics -placement

@@ -4,9 +4,12 @@
 
 source flow/common.tcl
 source flow/settings/route.tcl
+source flow/settings/spares.tcl
+source flow/spares.tcl
 hook route_start
 
 open_stage cts
+hold_spare_flops
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
