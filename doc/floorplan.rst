@@ -20,26 +20,26 @@ positive root of
 
    4 h^2 - 10 m h + 4 m^2 - (A_cells + A_macros) / u = 0
 
-The floorplan step takes A_cells from the netlist after the scan flops are
-swapped in, so taps, the clock tree and repair come on top of 45%. The
-core edges are then snapped to the site (0.46 um) and row (2.72 um) grid.
-The table below gives the figures of the current synthesis (two lanes).
+This sizing was used up to release 1.1, whose hand-off layout then fixed
+the outline: from release 1.2 on, the die and core are the figures of
+section 9 and no longer follow the netlist. The table below gives the
+release 1.1 sizing that they come from.
 
-.. list-table:: Outline from the current synthesis
+.. list-table:: Outline of release 1.1, fixed from release 1.2 on
    :header-rows: 1
 
    * - figure
      - value
-   * - standard cells after scan swap
-     - 535,068 um2
-   * - macros, 8 x 683.1 x 416.54 um
-     - 2,276,308 um2
    * - die
-     - 5049.12 x 1262.28 um (4.000)
+     - 5036.48 x 1259.12 um (4.000)
    * - core
-     - 5028.72 x 1240.32 um, from (10.12, 10.88)
-   * - utilization at the floorplan, taps included
-     - 46.1%
+     - 5015.84 x 1234.88 um, from (10.12, 10.88)
+   * - starting utilization u
+     - 0.45
+
+The core edges lie on the site (0.46 um) and row (2.72 um) grid, and taps,
+the clock tree, repair and spare cells come on top of the starting
+utilization.
 
 2. Macro placement
 ==================
@@ -129,7 +129,9 @@ path toward the lanes.
 
 Pins are on met2 (north and south edges) and met3 (west and east edges).
 The core clock pin is at the centre of the south edge. The table below
-gives the edge and range of each group.
+gives the edge and range of each group. Up to release 1.1 the pin placer
+chose each pin's place within its range; from release 1.2 on, every pin
+has the fixed layer and rectangle of section 9.
 
 .. list-table:: Pin plan
    :header-rows: 1
