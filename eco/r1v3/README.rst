@@ -64,8 +64,9 @@ editing a copy from ``git archive HEAD`` and writing the difference with
 Besides the top testbench (the ID value, the reset value of OUT_STALLS and
 the new run ``+test=out_stalls +case=job_k4 +seed=9``), ``tb.patch`` adds
 that run to the bench entry of ``design.json`` and sets the ID value read
-by the ring and sequencer unit benches, whose register block instance also
-gets the new ``out_stalls`` port.
+by the ring and sequencer unit benches. The ring unit bench drives the
+register block's new ``out_stalls`` port with a fixed count (0x5A3C) and
+reads it at 0x06, where it expected a refusal before.
 
 The unit test in ``unit/`` checks the changed units against the change
 request. The table below gives its two benches.
