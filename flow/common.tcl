@@ -62,3 +62,32 @@ proc report_stage {stage} {
     report_design_area >> $report
     report_check_types -max_slew -max_capacitance -violators >> $report
 }
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Each corner's parasitics come from the open extractor that sign-off runs,
+# one process a corner, read from a DEF of the layout as it stands. The
+# router's own extraction read 6.6% more wire capacitance from the same
+# rules and, on release 1.1, setup 0.26 ns worse than sign-off on average
+# over the worst 100 ends at ss.
+proc extract_corners {folder} {
+    file mkdir $folder
+    set def [file join $folder layout.def]
+    write_def $def
+    set jobs {}
+    foreach {corner rules} [list ss $::env(RCX_MAX) tt $::env(RCX_NOM) ff $::env(RCX_MIN)] {
+        set spef [file join $folder $corner.spef]
+        file delete -force $spef
+        lappend jobs "EXTRACT_DEF=$def EXTRACT_RULES=$rules EXTRACT_SPEF=$spef\
+            openroad -no_splash -no_init -exit -threads 1 flow/extract.tcl > [file join $folder $corner.log] 2>&1 &"
+    }
+    exec bash -c "[join $jobs \n]\nwait"
+    foreach corner {ss tt ff} {
+        set spef [file join $folder $corner.spef]
+        if {![file exists $spef]} { utl::error FLW 50 "Extraction: no $spef, see [file join $folder $corner.log]" }
+        read_spef -corner $corner $spef
+    }
+    file delete $def
+}

@@ -35,13 +35,7 @@ close [open $eco_report w]
 # ----------------------------------------------------------------------------
 
 proc read_extraction {} {
-    set folder [file join $::build_dir eco_spef]
-    file mkdir $folder
-    foreach {corner rules} [list ss $::env(RCX_MAX) tt $::env(RCX_NOM) ff $::env(RCX_MIN)] {
-        extract_parasitics -ext_model_file $rules
-        write_spef [file join $folder $corner.spef]
-        read_spef -corner $corner [file join $folder $corner.spef]
-    }
+    extract_corners [file join $::build_dir eco_spef]
 }
 
 proc report_items {title} {

@@ -2,6 +2,10 @@
 # eco.tcl   settings of the repair after extraction
 # ============================================================================
 
+# Cut resistances of the extraction, ohm a cut, as sign-off's extraction
+# sets them; the technology LEF has none.
+set extract_cut_ohms     {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 set eco_setup_margin     0.05     ;# ns, on extracted wires
 set eco_hold_margin      0.05
 set eco_slew_margin      10       ;# % below the slew and capacitance limits

@@ -1,0 +1,18 @@
+# ============================================================================
+# extract.tcl   parasitics of one corner by the open extractor
+# ============================================================================
+
+source flow/settings/eco.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_def $::env(EXTRACT_DEF)
+
+# The technology LEF gives the cuts no resistance.
+dict for {layer ohms} $extract_cut_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF).part
+file rename -force $::env(EXTRACT_SPEF).part $::env(EXTRACT_SPEF)
