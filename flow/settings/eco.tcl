@@ -6,7 +6,11 @@
 # sets them; the technology LEF has none.
 set extract_cut_ohms     {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
-set eco_setup_margin     0.05     ;# ns, on extracted wires
+# The stage reads sign-off's parasitics: setup at ss equals sign-off's on
+# its worst 100 endpoints, and the two timers differ by 2 ps. Hold at ff
+# reads up to 0.025 ns better than sign-off on input ports, whose
+# reference register is chosen over all three corners at once.
+set eco_setup_margin     0.02     ;# ns
 set eco_hold_margin      0.05
 set eco_slew_margin      10       ;# % below the slew and capacitance limits
 set eco_antenna_rounds   3

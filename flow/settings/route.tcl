@@ -3,7 +3,11 @@
 # ============================================================================
 
 set rt_adjustment        {met1 0.15 met2 0.15 met3 0.05 met4 0.05}
-set rt_setup_margin      0.30     ;# ns, the gap to sign-off extraction at ss
+# Setup margin on the global routes' estimates. On release 1.1's routed
+# layout they read setup at ss 0.16 ns worse than sign-off's extraction
+# on average over sign-off's worst 100 endpoints, but up to 0.17 ns
+# better on single endpoints, mostly by clock latency; 0.03 ns is added.
+set rt_setup_margin      0.20     ;# ns
 set rt_hold_margin       0.10
 set rt_slew_margin       20       ;# % below the slew and capacitance limits
 set rt_diode_master      sky130_fd_sc_hd__diode_2
