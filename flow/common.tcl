@@ -30,10 +30,12 @@ proc read_constraints {} {
     set ::cce_test_free 1
     read_sdc $::env(FLOW_SDC)
 
-    # With scan_en free, the ring chain's output gate times a core-clock
-    # input against the ring clock (-15 ns at placement), which steered
-    # placement and repair. Both sign-off modes hold scan_en constant.
-    set_false_path -setup -from [get_ports scan_en] -to [get_ports {scan_out[7]}]
+    # Both sign-off modes hold scan_en constant, and the flow leaves it free
+    # only for hold repair of the shift paths. Its setup paths to the scan
+    # outputs (-15 ns to the ring chain's, about -1 ns to the others) were
+    # the worst ends of every setup repair, which went by them: on release
+    # 1.1 the route stage's repair was taken back whole.
+    set_false_path -setup -from [get_ports scan_en]
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::dont_use_cells
 }
