@@ -32,7 +32,10 @@ read_sdc $::env(PATCH_SDC)
 # Build and report
 # ----------------------------------------------------------------------------
 
-synthesize -effort high -goal area
+# Fewest cells by default, since each one takes a spare
+set goal area
+if {[info exists ::env(PATCH_GOAL)]} { set goal $::env(PATCH_GOAL) }
+synthesize -effort high -goal $goal
 write_netlist -flat $::env(PATCH_NETLIST)
 
 report_results

@@ -8,9 +8,10 @@ DIFF_BUDGET      ?= 900
 TRIAL_TOOL_FILES := tools/trial.mk $(PATCH_SCRIPT) $(DIFF_JOB)
 
 # run_patch_synth RTL TOP MASTERS_FILE NETLIST LOG SDC: gatesyn on the
-# masters listed in MASTERS_FILE alone.
+# masters listed in MASTERS_FILE alone, for area or, with
+# TRIAL_PATCH_GOAL=speed, for the fewest levels.
 define run_patch_synth
-	THREADS=$(THREADS) PATCH_RTL=$(1) PATCH_TOP=$(2) PATCH_CELLS="$$(cat $(3))" PATCH_NETLIST=$(4) PATCH_SDC=$(6) \
+	THREADS=$(THREADS) PATCH_GOAL=$(TRIAL_PATCH_GOAL) PATCH_RTL=$(1) PATCH_TOP=$(2) PATCH_CELLS="$$(cat $(3))" PATCH_NETLIST=$(4) PATCH_SDC=$(6) \
 	    gatesyn $(PATCH_SCRIPT) > $(5) 2>&1 || (tail -20 $(5); exit 1)
 endef
 
