@@ -12,6 +12,7 @@ TRIAL_REPORTS := $(TRIAL)/reports
 TRIAL_SIGNOFF ?= $(TRIAL)/signoff
 ECO_DIR       := eco/r1v3
 TRIAL_PATCH_KINDS := inv nand nor aoi oai ao xor mux buf bufx
+TRIAL_PATCH_GOAL  ?= area
 TRIAL_KIND_PATTERN := $(shell echo $(TRIAL_PATCH_KINDS) | tr " " "|")
 
 -include tools/trial.mk
@@ -59,7 +60,7 @@ $(TRIAL_STAMPS)/unit.hash: $(TRIAL)/src.done FORCE
 $(TRIAL)/unit.done: $(TRIAL_STAMPS)/unit.hash
 	cd $(TRIAL_SRC) && { if [ -d $(ECO_DIR)/unit ]; then $(ECO_DIR)/unit/run.sh; else $(ECO_DIR)/unit; fi; } \
 	    > $(abspath $(TRIAL_LOGS))/unit.log 2>&1 || { tail -20 $(TRIAL_LOGS)/unit.log; exit 1; }
-	tail -3 $(TRIAL_LOGS)/unit.log
+	grep -E '^(PASS|FAIL) ' $(TRIAL_LOGS)/unit.log
 	date > $@
 
 # ----------------------------------------------------------------------------
@@ -114,7 +115,8 @@ $(TRIAL)/spare_masters.txt: $(BASE)/final.def
 	test -s $@ || { echo "FAIL  no spare gates in $<"; rm -f $@; exit 1; }
 
 $(TRIAL_STAMPS)/patch.hash: $(TRIAL)/spare_masters.txt FORCE
-	$(call trial_stamp,$< $(ECO_DIR)/patch_logic.sv flow/trial/patch.sdc scripts/eco_patch.py $(TRIAL_TOOL_FILES))
+	$(call trial_stamp,$< $(ECO_DIR)/patch_logic.sv flow/trial/patch.sdc scripts/eco_patch.py $(TRIAL_TOOL_FILES) \
+	    value:$(TRIAL_PATCH_GOAL))
 
 $(TRIAL)/patch.v: $(TRIAL_STAMPS)/patch.hash
 	$(call run_patch_synth,$(ECO_DIR)/patch_logic.sv,cce_eco_r1v3,$(TRIAL)/spare_masters.txt,$@,$(TRIAL_LOGS)/patch.log,flow/trial/patch.sdc)
@@ -178,15 +180,20 @@ $(TRIAL_FLOW)/final.gds: $(TRIAL_STAMPS)/final.hash
 
 TRIAL_CHECKS ?= frozen,bench,gatesim,equiv,rtl,slack,clocks,electrical,routing,antenna,drc,lvs
 
+# Neither target builds the layout, so that no stage writes the trial's
+# files while a check reads them.
+trial_layout = @test -s $(TRIAL_FLOW)/final.gds || { echo "FAIL  no trial layout in $(TRIAL_FLOW)"; exit 1; }
+
 # Run from the patched copy, so that the bench and the equivalence read the
 # patched RTL and testbench.
-trial-signoff: $(TRIAL_FLOW)/final.gds
+trial-signoff:
+	$(trial_layout)
 	cd $(TRIAL_SRC) && signoff run signoff/cce_trial.toml -D flow=$(abspath $(TRIAL_FLOW)) \
 	    -D base=$(abspath $(BASE)) --only $(TRIAL_CHECKS) --out $(abspath $(TRIAL_SIGNOFF)) -j 4
 
-# The final files stand as they are: -o keeps make from building the trial
-# folder as a layout of the main flow.
-trial-checks: $(TRIAL_FLOW)/final.gds
+# -o keeps make from building the trial folder as a layout of the main flow.
+trial-checks:
+	$(trial_layout)
 	status=0; \
 	for check in check-clocks check-scan check-macro-hold; do \
 	    $(MAKE) --no-print-directory BUILD=$(TRIAL_FLOW) SIMCHECKS=$(TRIAL)/simchecks -o $(TRIAL_FLOW)/final.gds \

@@ -40,8 +40,8 @@ def read_base(path):
             base["counter"] = {"name": name, "width": int(width), "q": q_port, "next": next_port,
                                "clock": clock, "reset": reset, "rename": rename == "1"}
         elif kind == "flop":
-            name, clock, reset = fields[1:]
-            base["flops"][name] = {"clock": clock, "reset": reset}
+            name, clock, reset, q_net = fields[1:]
+            base["flops"][name] = {"clock": clock, "reset": reset, "q": q_net}
     return base
 
 
@@ -165,42 +165,95 @@ def plan(base, cells, aliases):
         taken[best[1]["name"]] = f"{counter['name']}[{bit}]"
         assignment.append(("flop", bit, best[1], best[0], point))
 
-    # Gates in order of their distance to the taps, nearest first
-    order = sorted(cells, key=lambda cell: min(
-        (abs(where[cell["name"]][0] - point[0]) + abs(where[cell["name"]][1] - point[1])
-         for point in fixed.values()), default=0.0))
-    for cell in order:
-        found = nearest(spares, cell["master"], where[cell["name"]], taken)
-        if found is None:
+    # Gates from the inputs on, each onto the free spare of its master that
+    # lies nearest its target and the spares and pins already wired to it.
+    # The second term keeps a chain of gates in as few clusters as it can,
+    # since every hop between clusters is a long wire on a small drive.
+    placed = {}
+    for port, point in fixed.items():
+        placed[port] = point
+    for entry in assignment:
+        placed[q_ports[entry[1]]] = (entry[2]["x"], entry[2]["y"])
+        placed[next_ports[entry[1]]] = (entry[2]["x"], entry[2]["y"])
+    driver_of = {}
+    for cell in cells:
+        for pin, net in cell["pins"].items():
+            if pin in OUTPUT_PINS:
+                driver_of[aliases.get(net, net)] = cell["name"]
+    level = {}
+
+    def depth(cell):
+        if cell["name"] not in level:
+            level[cell["name"]] = 0
+            sources = [driver_of.get(aliases.get(net, net)) for pin, net in cell["pins"].items()
+                       if pin not in OUTPUT_PINS]
+            level[cell["name"]] = 1 + max((depth(by_cell[name]) for name in sources if name), default=0)
+        return level[cell["name"]]
+
+    by_cell = {cell["name"]: cell for cell in cells}
+    for cell in sorted(cells, key=lambda cell: (depth(cell), cell["name"])):
+        nets = [aliases.get(net, net) for net in cell["pins"].values()]
+        anchors = [placed[net] for net in nets if net in placed]
+        target = where[cell["name"]]
+        best = None
+        for spare in spares:
+            if spare["master"] != cell["master"] or spare["used"] or spare["name"] in taken:
+                continue
+            cost = abs(spare["x"] - target[0]) + abs(spare["y"] - target[1])
+            cost += sum(abs(spare["x"] - point[0]) + abs(spare["y"] - point[1]) for point in anchors)
+            if best is None or cost < best[0]:
+                best = (cost, spare)
+        if best is None:
             problems.append(f"no free spare {cell['master']} for patch cell {cell['name']}")
             continue
-        taken[found[1]["name"]] = cell["name"]
-        assignment.append(("gate", cell, found[1], found[0], where[cell["name"]]))
+        spare = best[1]
+        taken[spare["name"]] = cell["name"]
+        distance = abs(spare["x"] - target[0]) + abs(spare["y"] - target[1])
+        assignment.append(("gate", cell, spare, distance, target))
+        for pin, net in cell["pins"].items():
+            if pin in OUTPUT_PINS:
+                placed[aliases.get(net, net)] = (spare["x"], spare["y"])
 
-    # Connections
-    lines = []
-    by_name = {spare["name"]: spare for spare in spares}
+    # A used flop's Q keeps its net, which carries the scan chain on to
+    # the next flop; the counter's bit is read from that net.
+    for entry in assignment:
+        if entry[0] == "flop":
+            q_net = base["flops"].get(entry[2]["name"], {}).get("q", "-")
+            if q_net != "-":
+                base["taps"][q_ports[entry[1]]]["net"] = q_net
+
+    # Connections, by pin
+    pins = []
     for entry in assignment:
         if entry[0] == "flop":
             _, bit, spare, _, _ = entry
-            lines.append(("connect", spare["name"], "D", resolve(next_ports[bit])))
-            lines.append(("connect", spare["name"], "Q", new_net(q_ports[bit])))
-            flop = base["flops"].get(spare["name"], {"clock": "-", "reset": "-"})
+            point = (spare["x"], spare["y"])
+            pins.append((spare["name"], "D", resolve(next_ports[bit]), point, "in"))
+            pins.append((spare["name"], "Q", resolve(q_ports[bit]), point, "out"))
+            flop = base["flops"].get(spare["name"], {"clock": "-", "reset": "-", "q": "-"})
             if flop["clock"] == "-" or re.fullmatch(r"spare_c\d+_(lo|hi)", flop["clock"]):
-                lines.append(("connect", spare["name"], "CLK", counter["clock"]))
+                pins.append((spare["name"], "CLK", counter["clock"], point, "clock"))
             if flop["reset"] == "-" or re.fullmatch(r"spare_c\d+_(lo|hi)", flop["reset"]):
-                lines.append(("connect", spare["name"], "RESET_B", counter["reset"]))
-            if counter["rename"]:
-                lines.append(("rename", spare["name"], f"{counter['name']}[{bit}]"))
+                pins.append((spare["name"], "RESET_B", counter["reset"], point, "clock"))
         else:
             _, cell, spare, _, _ = entry
             for pin, net in cell["pins"].items():
                 net = resolve(net)
                 if re.fullmatch(r"\d+'b[01]", net):
                     net = f"spare_c{spare['cluster']:02d}_{'hi' if net.endswith('1') else 'lo'}"
-                lines.append(("connect", spare["name"], pin, net))
+                pins.append((spare["name"], pin, net, (spare["x"], spare["y"]),
+                             "out" if pin in OUTPUT_PINS else "in"))
     for port, sink in base["sinks"].items():
-        lines.append(("connect", sink["inst"], sink["pin"], resolve(port)))
+        pins.append((sink["inst"], sink["pin"], resolve(port), (sink["x"], sink["y"]), "in"))
+
+    buffers = buffer_long_nets(pins, base, spares, taken, new_net)
+
+    lines = []
+    for inst, pin, net, _, _ in pins:
+        lines.append(("connect", inst, pin, net))
+    for entry in assignment:
+        if entry[0] == "flop" and counter["rename"]:
+            lines.append(("rename", entry[2]["name"], f"{counter['name']}[{entry[1]}]"))
 
     # Revision bits switched between the tie cell's two pins
     old, new = base["revision_old"], base["revision_new"]
@@ -216,21 +269,73 @@ def plan(base, cells, aliases):
     if len(base["revision"]) != 16:
         problems.append(f"{len(base['revision'])} revision tie cells in the base, not 16")
 
-    return lines, assignment, problems
+    return lines, assignment, problems, buffers
+
+
+def buffer_long_nets(pins, base, spares, taken, new_net, reach=250.0, near=120.0):
+    """Sinks far from their driver go behind a free spare buffer near it."""
+    drivers = {}
+    for tap in base["taps"].values():
+        if tap.get("inst"):
+            drivers[tap["net"]] = (tap["x"], tap["y"])
+    for inst, pin, net, point, direction in pins:
+        if direction == "out":
+            drivers[net] = point
+    sinks = collections.defaultdict(list)
+    for index, (inst, pin, net, point, direction) in enumerate(pins):
+        if direction == "in" and net in drivers:
+            sinks[net].append(index)
+
+    buffers = []
+    for net, indexes in sorted(sinks.items()):
+        origin = drivers[net]
+        far = [index for index in indexes
+               if abs(pins[index][3][0] - origin[0]) + abs(pins[index][3][1] - origin[1]) > reach]
+        if not far:
+            continue
+        best = None
+        for kind in ("bufx", "buf"):
+            for spare in spares:
+                if spare["kind"] != kind or spare["used"] or spare["name"] in taken:
+                    continue
+                distance = abs(spare["x"] - origin[0]) + abs(spare["y"] - origin[1])
+                if distance <= near and (best is None or distance < best[0]):
+                    best = (distance, spare)
+            if best is not None:
+                break
+        if best is None:
+            continue
+        spare = best[1]
+        taken[spare["name"]] = f"buffer of {net}"
+        output = new_net(f"{net}_far")
+        point = (spare["x"], spare["y"])
+        pins.append((spare["name"], "A", net, point, "in"))
+        pins.append((spare["name"], "X", output, point, "out"))
+        for index in far:
+            inst, pin, _, sink_point, direction = pins[index]
+            pins[index] = (inst, pin, output, sink_point, direction)
+        length = max(abs(pins[index][3][0] - origin[0]) + abs(pins[index][3][1] - origin[1]) for index in far)
+        buffers.append((net, spare["name"], spare["master"], best[0], len(far), length))
+    return buffers
 
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
-def report(base, assignment, problems, lines, out):
+def report(base, assignment, problems, lines, buffers, out):
     spares = base["spares"]
     free = collections.Counter(spare["master"] for spare in spares if not spare["used"])
     used = collections.Counter(entry[2]["master"] for entry in assignment)
     distances = collections.defaultdict(list)
     for entry in assignment:
         distances[entry[2]["master"]].append(entry[3])
+    for _, _, master, distance, _, _ in buffers:
+        used[master] += 1
+        distances[master].append(distance)
     clusters = collections.Counter(entry[2]["cluster"] for entry in assignment)
+    for _, name, _, _, _, _ in buffers:
+        clusters[int(re.match(r"spare_c(\d+)_", name).group(1))] += 1
 
     print("Spares used by master\n", file=out)
     print(f"{'master':34s} {'free':>5s} {'used':>5s} {'mean um':>8s} {'max um':>8s}", file=out)
@@ -247,11 +352,18 @@ def report(base, assignment, problems, lines, out):
     print("", file=out)
 
     print("Distance is the Manhattan distance from the spare to the mean of the pins that the\n"
-          "patch cell is wired to.\n", file=out)
+          "patch cell is wired to; for a buffer, from the net's driver.\n", file=out)
     print(f"{'patch cell':24s} {'master':34s} {'spare':24s} {'um':>8s}", file=out)
     for entry in assignment:
         label = f"flop {entry[1]}" if entry[0] == "flop" else entry[1]["name"]
         print(f"{label:24s} {entry[2]['master']:34s} {entry[2]['name']:24s} {entry[3]:8.1f}", file=out)
+    print("", file=out)
+
+    print(f"Long nets behind spare buffers (sinks over 250 um from the driver, a free buffer\n"
+          f"within 120 um of it): {len(buffers)}\n", file=out)
+    print(f"{'net':30s} {'buffer':20s} {'master':26s} {'um':>6s} {'sinks':>5s} {'far um':>7s}", file=out)
+    for net, name, master, distance, count, length in buffers:
+        print(f"{net:30s} {name:20s} {master:26s} {distance:6.1f} {count:5d} {length:7.1f}", file=out)
     print("", file=out)
 
     revisions = [line for line in lines if line[0] == "revision"]
@@ -265,7 +377,7 @@ def report(base, assignment, problems, lines, out):
         for problem in problems:
             print(f"  {problem}", file=out)
     else:
-        print(f"PASS  {len(assignment)} spares mapped, {len(lines)} pin changes", file=out)
+        print(f"PASS  {len(assignment) + len(buffers)} spares mapped, {len(lines)} pin changes", file=out)
 
 
 def main():
@@ -278,12 +390,12 @@ def main():
 
     base = read_base(args.base)
     cells, aliases = read_patch(args.patch)
-    lines, assignment, problems = plan(base, cells, aliases)
+    lines, assignment, problems, buffers = plan(base, cells, aliases)
     with open(args.plan, "w") as out:
         for line in lines:
             print("\t".join(line), file=out)
     with open(args.report, "w") as out:
-        report(base, assignment, problems, lines, out)
+        report(base, assignment, problems, lines, buffers, out)
     print(open(args.report).read().splitlines()[-1] if not problems else "\n".join(problems))
     if problems:
         sys.exit(1)

@@ -15,8 +15,10 @@ set out   [open [file join $trial_dir map base.tsv] w]
 # Spares and whether each is free
 # ----------------------------------------------------------------------------
 
-# A spare is free when no output pin drives a net with a load, and no
-# input pin is on a net other than its cluster's tie nets.
+# A spare gate is free when its output drives nothing and its inputs are
+# on its cluster's tie nets. A spare flop is free when its D pin is tied:
+# its Q feeds the next flop of its scan chain, and its clock, reset and
+# scan pins are wired as a working register's.
 foreach inst [$block getInsts] {
     set kind [spare_kind [$inst getName]]
     if {![llength $kind]} continue
@@ -26,11 +28,13 @@ foreach inst [$block getInsts] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        set net_name [plain [$net getName]]
-        if {[$iterm isOutputSignal]} {
+        set pin [[$iterm getMTerm] getName]
+        set tied [regexp {^spare_c\d+_(lo|hi)$} [plain [$net getName]]]
+        if {$kind eq $trial_flop_kind} {
+            if {$pin eq "D" && !$tied} { set used 1 }
+        } elseif {[$iterm isOutputSignal]} {
             if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set used 1 }
-        } elseif {![string match spare_c*_lo $net_name] && ![string match spare_c*_hi $net_name]
-                  && [[$iterm getMTerm] getName] ni {CLK RESET_B SCD SCE}} {
+        } elseif {!$tied} {
             set used 1
         }
     }
@@ -93,7 +97,7 @@ foreach inst [$block getInsts] {
     set kind [spare_kind [$inst getName]]
     if {[lindex $kind 1] ne $trial_flop_kind} continue
     set nets {}
-    foreach pin {CLK RESET_B} {
+    foreach pin {CLK RESET_B Q} {
         set iterm [$inst findITerm $pin]
         lappend nets [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "-" : [plain [[$iterm getNet] getName]]}]
     }
