@@ -15,7 +15,8 @@ define run_patch_synth
 	    gatesyn $(PATCH_SCRIPT) > $(5) 2>&1 || (tail -20 $(5); exit 1)
 endef
 
-# run_netlist_equiv GOLDEN CANDIDATE DIR SRAM_LIB: eqcheck, register by register.
+# run_netlist_equiv GOLDEN CANDIDATE DIR SRAM_LIB: eqcheck with registers
+# paired by name or behaviour.
 # eqcheck refuses symbolic links in its paths and inputs in its working
 # folder, so it runs in the real folder with the netlists in in/. Exit 1
 # (not equivalent) is the expected answer for a functional change; the
