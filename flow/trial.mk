@@ -184,11 +184,14 @@ TRIAL_CHECKS ?= frozen,bench,gatesim,equiv,rtl,slack,clocks,electrical,routing,a
 # files while a check reads them.
 trial_layout = @test -s $(TRIAL_FLOW)/final.gds || { echo "FAIL  no trial layout in $(TRIAL_FLOW)"; exit 1; }
 
-# Run from the patched copy, so that the bench and the equivalence read the
-# patched RTL and testbench.
+# Run from a copy of the patched repository, so that the bench and the
+# equivalence read the patched RTL and testbench, and a new commit, which
+# makes the patched copy again, does not pull it from under the run.
 trial-signoff:
 	$(trial_layout)
-	cd $(TRIAL_SRC) && signoff run signoff/cce_trial.toml -D flow=$(abspath $(TRIAL_FLOW)) \
+	rm -rf $(TRIAL_SIGNOFF)-src && mkdir -p $(TRIAL_SIGNOFF)-src
+	tar -C $(TRIAL_SRC) --exclude=./build -cf - . | tar -C $(TRIAL_SIGNOFF)-src -xf -
+	cd $(TRIAL_SIGNOFF)-src && signoff run signoff/cce_trial.toml -D flow=$(abspath $(TRIAL_FLOW)) \
 	    -D base=$(abspath $(BASE)) --only $(TRIAL_CHECKS) --out $(abspath $(TRIAL_SIGNOFF)) -j 4
 
 # -o keeps make from building the trial folder as a layout of the main flow.

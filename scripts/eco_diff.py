@@ -84,9 +84,9 @@ def command_points(args):
         print(f"{'base':44s} {'patched':44s}", file=out)
         for golden, candidate in points:
             print(f"{golden:44s} {candidate:44s}", file=out)
-        # A change cannot prove equal: not equivalent (1) and no answer for
-        # the unpaired new registers (2) are both reports; a refused job is not.
-        if code not in (1, 2):
+        # A change cannot prove equal, so only not equivalent (1) is an answer.
+        if code != 1:
+            print("FAIL  the equivalence run gave no list of differing points", file=out)
             sys.exit(1)
 
 
