@@ -26,8 +26,13 @@ ADDED = (
 )
 
 
+SPARE = re.compile(r"^spare_c\d+_")
+
+
 def unit_of(name):
     name = name.lstrip("\\")
+    if SPARE.match(name):
+        return "spares"
     match = re.match(r"(g_\w+\[\d+\])\.(\w+)", name)
     if match:
         return f"{match.group(1)}.{match.group(2)}"
@@ -189,6 +194,8 @@ def main():
             kind = "fill, tap and decap"
         elif master.startswith("sky130_sram"):
             kind = "macros, Liberty part only"
+        elif SPARE.match(name):
+            kind = "spare cells"
         elif inst in clock_cells:
             kind = "clock tree and gates"
         elif inst in registers:
@@ -279,7 +286,7 @@ def main():
             continue
         if any(re.match(pattern, name) for _, pattern in ADDED):
             continue
-        unit = unit_label(owner.get(inst, "unattributed"))
+        unit = "spares" if SPARE.match(name) else unit_label(owner.get(inst, "unattributed"))
         logic[unit][0] += 1
         logic[unit][1] += total
     rows = [(unit, count, mw(watts)) for unit, (count, watts) in sorted(logic.items(), key=lambda item: -item[1][1])]
@@ -301,6 +308,25 @@ def main():
     rows.append(("total", sum(v[0] for v in added.values()), mw(sum(v[1] for v in added.values()))))
     table(f"Cells added by layout outside the clock tree, {args.label}, by the step that added them. "
           "A cell's power includes the switching of the net it drives.", ("step", "cells", "mW"), rows, out)
+
+    # Spare cells: leakage, and the clock pins of the spare flops
+    spares = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for name, (master, internal, switching, leakage, total) in power.items():
+        match = re.match(r"^spare_c\d+_([a-z]+)\d+$", name)
+        if not match:
+            continue
+        entry = spares[match.group(1)]
+        entry[0] += 1
+        entry[1] += internal
+        entry[2] += leakage
+        entry[3] += total
+    if spares:
+        rows = [(kind, count, mw(internal), f"{1e9 * leakage:.1f}", mw(total))
+                for kind, (count, internal, leakage, total) in sorted(spares.items(), key=lambda item: -item[1][3])]
+        rows.append(("total", sum(v[0] for v in spares.values()), mw(sum(v[1] for v in spares.values())),
+                     f"{1e9 * sum(v[2] for v in spares.values()):.1f}", mw(sum(v[3] for v in spares.values()))))
+        table(f"Spare cells by kind, {args.label}. Their inputs are tied, so internal power is that of the "
+              "spare flops' clock pins.", ("kind", "cells", "internal mW", "leakage nW", "mW"), rows, out)
 
     # Clock gates
     copies = collections.defaultdict(list)
