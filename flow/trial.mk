@@ -29,7 +29,7 @@ TRIAL_COMMON := flow/trial/common.tcl flow/trial/settings.tcl flow/common.tcl fl
 .PHONY: trial trial-src trial-unit trial-synth trial-diff trial-patch trial-map trial-route trial-final \
         trial-signoff trial-checks
 
-trial: trial-final
+trial: trial-unit trial-diff trial-final
 
 # ----------------------------------------------------------------------------
 # 1. Patched copy of the committed repository
@@ -165,7 +165,7 @@ $(TRIAL_STAMPS)/final.hash: $(TRIAL)/route.odb FORCE
 	$(call trial_stamp,$(TRIAL)/route.odb flow/trial/final.tcl flow/gds.py flow/trial/timing.tcl \
 	    flow/settings/floorplan.tcl $(TRIAL_COMMON))
 
-$(TRIAL_FLOW)/final.gds: $(TRIAL_STAMPS)/final.hash
+$(TRIAL_FLOW)/final.gds: $(TRIAL_STAMPS)/final.hash $(TRIAL)/synth.v
 	$(trial_env); $(call run_pnr,flow/trial/final.tcl,$(TRIAL_LOGS)/final.log)
 	cp $(TRIAL)/synth.v $(TRIAL_FLOW)/synth.v
 	$(PYTHON_EXE) flow/gds.py --def $(TRIAL_FLOW)/final.def --out $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \

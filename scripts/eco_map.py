@@ -116,7 +116,7 @@ def nearest(spares, master, point, taken):
 # Plan
 # ----------------------------------------------------------------------------
 
-def plan(base, cells, aliases):
+def plan(base, cells, aliases, flop_reach=400.0):
     counter = base["counter"]
     width = counter["width"]
     new_net = lambda net: "eco_r1v3_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
@@ -147,18 +147,38 @@ def plan(base, cells, aliases):
     flop_names = {f"flop{bit}": (q_ports[bit], next_ports[bit]) for bit in range(width)}
     where = targets(cells, fixed, flop_names)
 
-    # Flops first: they hold the loop of the counter in place
+    # Flops first: they hold the loop of the counter in place. A cluster
+    # with a free flop for every bit, near the flops' mean target, takes
+    # them all, so that the counter's loop stays within it; else each bit
+    # takes the nearest free flop.
     taken = {}
     assignment = []
     spares = base["spares"]
-    flop_masters = sorted({spare["master"] for spare in spares if spare["kind"] == "dff"})
+    free_flops = [spare for spare in spares if spare["kind"] == "dff" and not spare["used"]]
+    middle = (sum(where[f"flop{bit}"][0] for bit in range(width)) / width,
+              sum(where[f"flop{bit}"][1] for bit in range(width)) / width)
+    by_cluster = collections.defaultdict(list)
+    for spare in free_flops:
+        by_cluster[spare["cluster"]].append(spare)
+    home = None
+    for cluster, members in by_cluster.items():
+        if len(members) < width:
+            continue
+        x = sum(spare["x"] for spare in members) / len(members)
+        y = sum(spare["y"] for spare in members) / len(members)
+        distance = abs(x - middle[0]) + abs(y - middle[1])
+        if distance <= flop_reach and (home is None or distance < home[0]):
+            home = (distance, cluster)
+    candidates = by_cluster[home[1]] if home else free_flops
     for bit in range(width):
         point = where[f"flop{bit}"]
         best = None
-        for master in flop_masters:
-            found = nearest(spares, master, point, taken)
-            if found and (best is None or found[0] < best[0]):
-                best = found
+        for spare in candidates:
+            if spare["name"] in taken:
+                continue
+            distance = abs(spare["x"] - point[0]) + abs(spare["y"] - point[1])
+            if best is None or distance < best[0]:
+                best = (distance, spare)
         if best is None:
             problems.append(f"no free spare flop for {counter['name']}[{bit}]")
             continue
