@@ -78,18 +78,34 @@ proc extract_corners {folder} {
     file mkdir $folder
     set def [file join $folder layout.def]
     write_def $def
+    set rules [dict create ss $::env(RCX_MAX) tt $::env(RCX_NOM) ff $::env(RCX_MIN)]
+    run_extraction $folder $def $rules
+
+    # One of about thirty extractions on a loaded machine wrote a SPEF
+    # with lines of two writes mixed, which read_spef refused. A corner
+    # whose file is refused is extracted once more, alone.
+    foreach corner {ss tt ff} {
+        set spef [file join $folder $corner.spef]
+        if {[catch { read_spef -corner $corner $spef } message]} {
+            utl::warn FLW 51 "Extraction: $corner read again after: $message"
+            run_extraction $folder $def [dict create $corner [dict get $rules $corner]]
+            read_spef -corner $corner $spef
+        }
+    }
+    file delete $def
+}
+
+proc run_extraction {folder def rules} {
     set jobs {}
-    foreach {corner rules} [list ss $::env(RCX_MAX) tt $::env(RCX_NOM) ff $::env(RCX_MIN)] {
+    dict for {corner file} $rules {
         set spef [file join $folder $corner.spef]
         file delete -force $spef
-        lappend jobs "EXTRACT_DEF=$def EXTRACT_RULES=$rules EXTRACT_SPEF=$spef\
+        lappend jobs "EXTRACT_DEF=$def EXTRACT_RULES=$file EXTRACT_SPEF=$spef\
             openroad -no_splash -no_init -exit -threads 1 flow/extract.tcl > [file join $folder $corner.log] 2>&1 &"
     }
     exec bash -c "[join $jobs \n]\nwait"
-    foreach corner {ss tt ff} {
+    dict for {corner file} $rules {
         set spef [file join $folder $corner.spef]
         if {![file exists $spef]} { utl::error FLW 50 "Extraction: no $spef, see [file join $folder $corner.log]" }
-        read_spef -corner $corner $spef
     }
-    file delete $def
 }

@@ -14,5 +14,6 @@ dict for {layer ohms} $extract_cut_ohms { [[ord::get_db_tech] findLayer $layer] 
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
-write_spef $::env(EXTRACT_SPEF).part
-file rename -force $::env(EXTRACT_SPEF).part $::env(EXTRACT_SPEF)
+set part $::env(EXTRACT_SPEF).[pid]
+write_spef $part
+file rename -force $part $::env(EXTRACT_SPEF)
