@@ -10,6 +10,12 @@ import sys
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO"}
 
+# Wire, in um of Manhattan distance, that a driver of each drive strength
+# may take on for the patch before a spare buffer goes in: an o21ai_0 of
+# the base reaches 26.6 fF at ss, a drive-1 spare broke the 1.0 ns slew
+# limit over 100 to 300 um of hops.
+REACH = {0: 30.0, 1: 120.0, 2: 200.0, 4: 300.0}
+
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -25,8 +31,9 @@ def read_base(path):
             base["spares"].append({"name": name, "master": master, "kind": spare_kind, "cluster": int(cluster),
                                    "x": float(x), "y": float(y), "used": used == "1"})
         elif kind == "tap":
-            port, net, inst, pin, x, y = fields[1:]
-            base["taps"][port] = {"net": net, "inst": inst, "pin": pin, "x": float(x), "y": float(y)}
+            port, net, inst, pin, x, y, driver = fields[1:]
+            base["taps"][port] = {"net": net, "inst": inst, "pin": pin, "x": float(x), "y": float(y),
+                                  "driver": driver}
         elif kind == "sink":
             port, inst, pin, x, y = fields[1:]
             base["sinks"][port] = {"inst": inst, "pin": pin, "x": float(x), "y": float(y)}
@@ -266,7 +273,7 @@ def plan(base, cells, aliases, flop_reach=400.0):
     for port, sink in base["sinks"].items():
         pins.append((sink["inst"], sink["pin"], resolve(port), (sink["x"], sink["y"]), "in"))
 
-    buffers = buffer_long_nets(pins, base, spares, taken, new_net)
+    buffers, unbuffered = buffer_long_nets(pins, base, spares, taken, new_net)
 
     lines = []
     for inst, pin, net, _, _ in pins:
@@ -289,26 +296,38 @@ def plan(base, cells, aliases, flop_reach=400.0):
     if len(base["revision"]) != 16:
         problems.append(f"{len(base['revision'])} revision tie cells in the base, not 16")
 
-    return lines, assignment, problems, buffers
+    return lines, assignment, problems, buffers, unbuffered
 
 
-def buffer_long_nets(pins, base, spares, taken, new_net, reach=250.0, near=120.0):
-    """Sinks far from their driver go behind a free spare buffer near it."""
+def reach_of(master):
+    """How far, in um, a driver of this master may reach a patch sink."""
+    drive = re.search(r"_(\d+)$", master or "")
+    if drive is None:
+        return REACH[1]
+    return REACH.get(int(drive.group(1)), REACH[4])
+
+
+def buffer_long_nets(pins, base, spares, taken, new_net, near=120.0):
+    """Sinks beyond their driver's reach go behind a free spare buffer
+    within that reach; nets with no such buffer are returned apart."""
     drivers = {}
     for tap in base["taps"].values():
         if tap.get("inst"):
-            drivers[tap["net"]] = (tap["x"], tap["y"])
+            drivers[tap["net"]] = ((tap["x"], tap["y"]), tap.get("driver"))
+    masters = {spare["name"]: spare["master"] for spare in spares}
     for inst, pin, net, point, direction in pins:
         if direction == "out":
-            drivers[net] = point
+            drivers[net] = (point, masters.get(inst))
     sinks = collections.defaultdict(list)
     for index, (inst, pin, net, point, direction) in enumerate(pins):
         if direction == "in" and net in drivers:
             sinks[net].append(index)
 
     buffers = []
+    unbuffered = []
     for net, indexes in sorted(sinks.items()):
-        origin = drivers[net]
+        origin, master = drivers[net]
+        reach = reach_of(master)
         far = [index for index in indexes
                if abs(pins[index][3][0] - origin[0]) + abs(pins[index][3][1] - origin[1]) > reach]
         if not far:
@@ -319,11 +338,13 @@ def buffer_long_nets(pins, base, spares, taken, new_net, reach=250.0, near=120.0
                 if spare["kind"] != kind or spare["used"] or spare["name"] in taken:
                     continue
                 distance = abs(spare["x"] - origin[0]) + abs(spare["y"] - origin[1])
-                if distance <= near and (best is None or distance < best[0]):
+                if distance <= min(near, reach) and (best is None or distance < best[0]):
                     best = (distance, spare)
             if best is not None:
                 break
         if best is None:
+            length = max(abs(pins[index][3][0] - origin[0]) + abs(pins[index][3][1] - origin[1]) for index in far)
+            unbuffered.append((net, master, len(far), length))
             continue
         spare = best[1]
         taken[spare["name"]] = f"buffer of {net}"
@@ -336,14 +357,14 @@ def buffer_long_nets(pins, base, spares, taken, new_net, reach=250.0, near=120.0
             pins[index] = (inst, pin, output, sink_point, direction)
         length = max(abs(pins[index][3][0] - origin[0]) + abs(pins[index][3][1] - origin[1]) for index in far)
         buffers.append((net, spare["name"], spare["master"], best[0], len(far), length))
-    return buffers
+    return buffers, unbuffered
 
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
-def report(base, assignment, problems, lines, buffers, out):
+def report(base, assignment, problems, lines, buffers, unbuffered, out):
     spares = base["spares"]
     free = collections.Counter(spare["master"] for spare in spares if not spare["used"])
     used = collections.Counter(entry[2]["master"] for entry in assignment)
@@ -379,11 +400,17 @@ def report(base, assignment, problems, lines, buffers, out):
         print(f"{label:24s} {entry[2]['master']:34s} {entry[2]['name']:24s} {entry[3]:8.1f}", file=out)
     print("", file=out)
 
-    print(f"Long nets behind spare buffers (sinks over 250 um from the driver, a free buffer\n"
-          f"within 120 um of it): {len(buffers)}\n", file=out)
+    print(f"Long nets behind spare buffers (sinks beyond the reach of the driver's drive,\n"
+          f"a free buffer within 120 um of it): {len(buffers)}\n", file=out)
     print(f"{'net':30s} {'buffer':20s} {'master':26s} {'um':>6s} {'sinks':>5s} {'far um':>7s}", file=out)
     for net, name, master, distance, count, length in buffers:
         print(f"{net:30s} {name:20s} {master:26s} {distance:6.1f} {count:5d} {length:7.1f}", file=out)
+    print("", file=out)
+
+    print(f"Nets beyond their driver's reach with no free buffer within it: {len(unbuffered)}\n", file=out)
+    print(f"{'net':30s} {'driver':34s} {'sinks':>5s} {'far um':>7s}", file=out)
+    for net, master, count, length in unbuffered:
+        print(f"{net:30s} {str(master):34s} {count:5d} {length:7.1f}", file=out)
     print("", file=out)
 
     revisions = [line for line in lines if line[0] == "revision"]
@@ -410,12 +437,12 @@ def main():
 
     base = read_base(args.base)
     cells, aliases = read_patch(args.patch)
-    lines, assignment, problems, buffers = plan(base, cells, aliases)
+    lines, assignment, problems, buffers, unbuffered = plan(base, cells, aliases)
     with open(args.plan, "w") as out:
         for line in lines:
             print("\t".join(line), file=out)
     with open(args.report, "w") as out:
-        report(base, assignment, problems, lines, buffers, out)
+        report(base, assignment, problems, lines, buffers, unbuffered, out)
     print(open(args.report).read().splitlines()[-1] if not problems else "\n".join(problems))
     if problems:
         sys.exit(1)

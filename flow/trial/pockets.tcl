@@ -20,7 +20,7 @@ set table [register_table]
 set pockets {
     90 u_regs.start {
         dff sdfrtp_1 16  nand nand2_1 30  nor nor2_1 36  inv inv_2 12  aoi a21oi_1 6  oai o21ai_1 12
-        xor xor2_1 8     ao a21o_1 12     buf buf_2 2    bufx buf_8 2
+        xor xor2_1 8     ao a21o_1 12     buf buf_2 4    bufx buf_8 16
     }
     91 u_regs.core_rdata[0] {
         ao a21o_1 10  nand nand2_1 4  nor nor2_1 4  inv inv_2 4  buf buf_2 2  bufx buf_8 2

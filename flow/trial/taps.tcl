@@ -50,11 +50,21 @@ foreach inst [$block getInsts] {
 # Taps and sinks
 # ----------------------------------------------------------------------------
 
+# Each tap's net with the master of its driver, whose drive sets how far
+# the patch may reach before a buffer
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
+    }
+    return port
+}
+
 foreach {port spec} $trial_taps {
     lassign [tap_pin $table $spec] inst pin
+    set net [pin_net $inst $pin]
     lassign [pin_location $inst $pin] x y
-    puts $out [join [list tap $port [plain [[pin_net $inst $pin] getName]] [plain [$inst getName]] $pin \
-        [format %.2f $x] [format %.2f $y]] \t]
+    puts $out [join [list tap $port [plain [$net getName]] [plain [$inst getName]] $pin \
+        [format %.2f $x] [format %.2f $y] [net_driver $net]] \t]
 }
 foreach {port spec} $trial_sinks {
     lassign $spec name pin
