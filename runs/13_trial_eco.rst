@@ -16,12 +16,13 @@ clusters of 40 cells each (4 sdfrtp_1, 4 inv_2, 4 nand2_1, 6 nor2_1,
 3 a21oi_1, 3 o21ai_1, 2 a21o_1, 4 xor2_1, 2 mux2_1, buf_2, buf_8,
 2 dlygate4sd3_1, 2 diode_2 and 2 conb_1), 1,720 spares in all, and the
 sixteen revision tie cells. The patched repository was made from commit
-688c310.
+ee5ebe5.
 
 The trial shows that this base cannot serve the change: the patch met
 every function and layout check that does not time it, but missed setup
 at ss by 5.64 ns and broke the slew limit on 185 pins. Section 5 gives
-the cause and what the base needs.
+the cause, a trial on the same base with two large clusters added, which
+meets setup at every corner, and what the base needs.
 
 1. Stages
 =========
@@ -193,17 +194,43 @@ corner.
      - +8.384
      - +0.396
 
-Sign-off read -5.642 ns at ss, from ``u_regs.access_state[1]`` to
-``u_regs.core_rdata[14]``, with 17 of 18,409 endpoints missing by
-32.19 ns in all.
+Sign-off, over the whole design in func mode, read the worst slack
+below. At ss the worst path runs from ``u_regs.access_state[1]`` to
+``u_regs.core_rdata[14]``, and 17 of 18,409 endpoints miss by 32.19 ns
+in all.
+
+.. list-table:: Sign-off slack of the trial, func mode, ns
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - ss
+     - -5.642
+     - +0.309
+   * - tt
+     - +1.771
+     - +0.115
+   * - ff
+     - +3.725
+     - +0.043
+
+With the mapping as last committed (reach before a buffer set by the
+driver's drive), the same base read -3.494 ns into the counter flops,
+-2.612 ns from them and -3.287 ns into the answer registers at ss by the
+trial's extraction (``build/trial1b``), so the mapping does not make up
+for the base.
 
 4. Sign-off and own checks
 ==========================
 
 Sign-off ran from a copy of the patched repository with
 ``--only frozen,bench,gatesim,equiv,rtl,slack,clocks,electrical,routing,antenna,drc,lvs``
-and its output in ``build/trial/signoff``. The results read so far are
-listed below.
+and its output in ``build/trial/signoff``. It ended with ``SIGNOFF FAIL
+cce_trial (not signed off): 9 passed; failed: slack, clocks,
+electrical``. Frozen counted no cell added, removed, resized or moved,
+and 473 nets rerouted: the 189 whose pins changed and those that the
+global router moved aside for them. The results are listed below.
 
 .. list-table:: Sign-off of the trial
    :header-rows: 1
@@ -216,21 +243,48 @@ listed below.
      - PASS
      - 5 of 5 items: base layers, pins, pin order, outline and ports
        as in the base
+   * - bench
+     - PASS
+     - 13 of 13 runs of the patched testbench, the new ID and the
+       OUT_STALLS run among them
+   * - gatesim
+     - PASS
+     - 18 of 18 items, on the patched synthesis and the trial netlist
    * - equiv
      - PASS
-     - 6 of 6 items: the trial netlist equals the patched synthesis
+     - 6 of 6 items: the trial netlist equals the patched synthesis,
+       with the spare flops under their own names
+   * - rtl
+     - PASS
+     - 6 of 6 items: the trial netlist equals the patched RTL
+   * - slack
+     - FAIL
+     - setup at ss -5.642 ns (section 3); every other corner and mode
+       passes
+   * - clocks
+     - FAIL
+     - clock slew at tt 153.5 ps against 150 ps on 4 pins, worst
+       ``spare_c34_dff1/CLK``: four unused spare flops on the SRAM
+       clock tap ``clk_tap_bank2_south_net``, whose wiring is the same in
+       the base
+   * - electrical
+     - FAIL
+     - 185 pins over the 1.0 ns slew limit at ss (83 at tt, 23 at ff)
+       and 20 over their capacitance; worst ``spare_c14_ao1/B1`` at
+       9.64 ns, fed by the base's ``_053719_`` (o21ai_0, the old D net of
+       ``core_rdata[14]``) at 182 fF
+   * - routing
+     - PASS
+     - 6 of 6 items
    * - antenna
      - PASS
      - 1 of 1 item
-   * - slack
-     - FAIL
-     - setup at ss -5.642 ns (section 3)
-   * - electrical
-     - FAIL
-     - 185 pins over the 1.0 ns slew limit at ss and 20 over their
-       capacitance; worst ``spare_c14_ao1/B1`` at 9.64 ns, fed by the
-       base's ``_053719_`` (o21ai_0, the old D net of
-       ``core_rdata[14]``) at 182 fF
+   * - lvs
+     - PASS
+     - 10 of 10 items
+   * - drc
+     - PASS
+     - 3 of 3 items (4,044 s)
 
 The project's own checks on the trial layout printed::
 
@@ -266,37 +320,41 @@ further and missed by 18.4 ns at ss, so a shallower patch does not help
 on this base.
 
 To try a remedy, ``flow/trial/pockets.tcl`` added two large clusters to
-a copy of the same base (``build/trial-pocket/base``, final DEF SHA-256
-d699ed992426...): c90 beside START (16 sdfrtp_1, 30 nand2_1, 36 nor2_1,
-12 inv_2, 6 a21oi_1, 12 o21ai_1, 8 xor2_1, 12 a21o_1, 2 buf_2, 2 buf_8)
-and c91 beside ``core_rdata[0]`` (10 a21o_1, 4 nand2_1, 4 nor2_1,
-4 inv_2, 2 buf_2, 2 buf_8). The same patch and mapping then took 71
-cells from c90 and 12 from c91, and the trial's extraction read the
-slack below.
+a copy of the same base (``build/trial-pocket2/base``): c90 beside START
+(16 sdfrtp_1, 30 nand2_1, 36 nor2_1, 12 inv_2, 6 a21oi_1, 12 o21ai_1,
+8 xor2_1, 12 a21o_1, 4 buf_2, 16 buf_8) and c91 beside
+``core_rdata[0]`` (10 a21o_1, 4 nand2_1, 4 nor2_1, 4 inv_2, 2 buf_2,
+2 buf_8). The same stages, with the mapping as last committed, took 88
+spares from c90, all 16 counter flops among them, and 15 from c91,
+routed 189 nets again, and sign-off (``--only frozen,slack,electrical``)
+read the slack below.
 
-.. list-table:: Slack of the patch's paths with two large clusters, ns
+.. list-table:: Sign-off slack with two large clusters, func mode, ns
    :header-rows: 1
 
-   * - paths
-     - corner
+   * - corner
      - setup
      - hold
-   * - to the counter flops
-     - ss
-     - +0.002
-     - +1.454
-   * - from the counter flops
-     - ss
-     - +0.002
-     - +1.239
-   * - to the answer registers
-     - ss
-     - +2.105
-     - +1.380
-   * - every group
-     - tt, ff
-     - +3.531 or more
-     - +0.347 or more
+   * - ss
+     - +0.452
+     - +0.309
+   * - tt
+     - +3.487
+     - +0.115
+   * - ff
+     - +4.579
+     - +0.044
+
+Frozen passed again (no cell added, removed, moved or resized, 520 nets
+rerouted), and the worst setup path runs from ``cmp_ready`` into a
+counter flop. Electrical still failed, with 58 pins over the slew limit
+at ss (worst 1.81 ns) and 6 at tt. They are of three kinds: the old D
+nets of answer registers, whose o21ai_0 drivers (at most 26.6 fF at ss)
+reach an AO gate in c91 or c90 with no spare buffer within 30 um of
+them; register outputs that carry the patch several hundred um with no
+free buffer near them (``u_regs.access_state[1]`` at 139 fF, the ring
+address bits); and hops of drive-1 gates between c90 and the clusters
+around it.
 
 The base therefore needs, before the release run:
 
@@ -304,26 +362,34 @@ The base therefore needs, before the release run:
   with twice its need (at least 32 scan flops with reset, 60 NAND,
   70 NOR, 24 OAI, 16 XOR, 24 inverters), so that its carry chain stays
   within one cluster;
-- AO (a21o) cells beside each group of answer registers, at least two
-  for each register of ``core_rdata[15:0]`` and ``core_ok`` (34), since
-  their old D nets are driven by drive-0 and drive-1 cells;
-- a buf_8 spare within 120 um of the ``cmp_ready`` input buffer and of
-  the ``cmp_valid`` register (both served on this base, by c22 and c21),
-  which carry the link state about 1,100 um to the counter;
-- the ring clock's tree slew at ss brought under 0.5 ns (0.748 ns).
-
-Even with the large clusters the counter path meets at ss by only 2 ps,
-so the gates of that cluster should be of drive 2, or the counter's
-cluster placed between the output unit and the register block.
+- for each register of ``core_rdata[15:0]`` and ``core_ok`` an AO cell
+  (a21o) within about 20 um, or a D net driven by a cell of drive 1 or
+  more: their old D nets are driven by o21ai_0 cells that cannot carry
+  the tap of an AO gate even from the next cluster;
+- at least 16 buffers of drive 4 or 8 in the counter's cluster, for the
+  count bits that go to the answer registers near x = 600 um, and a
+  buf_8 within 120 um of the ``cmp_ready`` input buffer and of the
+  ``cmp_valid`` register (both served on this base, by c22 and c21);
+- gates of drive 2 in the counter's cluster, or the cluster placed
+  between the output unit and the register block, since the
+  ``cmp_ready`` path meets at ss by 0.452 ns only;
+- a buf_4 or buf_8 spare beside the ``access_state``, request and ring
+  address registers, which the read decode taps;
+- the ring clock's tree slew at ss under 0.5 ns (0.748 ns on this base)
+  and the clock slew at ``clk_tap_bank2_south_net`` at tt under 150 ps,
+  both faults of the base itself.
 
 6. Not run or open
 ==================
 
-- The sign-off checks bench, gatesim, rtl, clocks, routing, DRC and LVS
-  had not ended when this record was written.
-- The trial with the two large clusters was judged by the trial's own
-  extraction only, not by sign-off.
-- The mapping is a greedy one. It places each cell near its neighbours
-  but does not keep a chain of gates within one cluster on purpose; a
-  better mapping on this base could gain some of the 3.8 ns, but not the
-  hops that the cluster sizes force.
+- The ECO stages have no slew repair: a touched net that breaks the slew
+  limit after routing is reported by sign-off but not mended with spare
+  buffers.
+- The trial with two large clusters was judged by sign-off's frozen,
+  slack and electrical checks only, and it still fails electrical.
+- The mapping is a greedy one. It places each cell near its target and
+  its neighbours, and keeps a counter's flops in one cluster where one
+  has room for all of them; a better mapping on this base could gain
+  some of the 5.6 ns, but not the hops that the cluster sizes force.
+- The diff stage's equivalence run lists the first differing points
+  only; it ends not equivalent with 3,027 points undecided.
