@@ -123,6 +123,14 @@ cell and macro area from the layout tool's report, without fill.
      - none left at detailed route
      - 0 (KLayout deck)
      - cells 614,857 (sign-off figure, macros apart)
+   * - 13 trial metal-only ECO of release 1.3 on the first spare base
+     - sign-off, trial configuration
+     - -5.642 (sign-off of the trial, ss)
+     - not recorded
+     - +0.043
+     - none left at detailed route
+     - 0 (KLayout deck)
+     - patch of 135 spares, no cell added
 
 Records 07, 09, 11 and 12 are whole sign-off runs; their slack is sign-off's, with
 extracted parasitics at every mode and corner.
