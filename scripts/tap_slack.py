@@ -20,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("summaries", nargs="+")
     parser.add_argument("--rst", action="store_true", help="write an RST list-table")
+    parser.add_argument("--title", default="Slack at the tap points, ns", help="title of the RST table")
     args = parser.parse_args()
 
     items, values = [], {}
@@ -41,7 +42,7 @@ def main():
                     + [values[(item, c)]["hold_ns"] for c in CORNERS])
 
     if args.rst:
-        print(".. list-table::")
+        print(f".. list-table:: {args.title}")
         print("   :header-rows: 1")
         print()
         for row in [header] + rows:

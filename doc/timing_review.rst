@@ -1,0 +1,599 @@
+=====================================
+Chilkat-CCE sky130 timing review
+=====================================
+
+1. Layouts and views
+====================
+
+Chilkat-CCE is judged by sign-off at 12.5 ns on clk, and the flow's
+stages repair on their own views of the same timing. This review reads
+release 1.1's layout (commit 07f610a, the final
+database of run 12, final DEF SHA-256 9979fe336f0f...) with the
+parasitics of its sign-off run, and a release 1.2 base built by the flow
+after the changes of sections 2 to 4 (section 5). Endpoints are compared in three views of the same database, each at ss,
+tt and ff.
+
+.. list-table:: Views compared
+   :header-rows: 1
+
+   * - view
+     - parasitics
+     - constraints and session
+   * - sign-off
+     - sign-off's extraction, one corner a process
+     - functional SDC read between two reads of the parasitics, one
+       corner a session, clocks propagated, on-chip variation
+   * - ECO stage
+     - the extraction of the ECO stage
+     - functional SDC with scan_en free and its setup paths cut, read
+       before the parasitics, three corners in one session
+   * - route stage
+     - estimates from the global routes
+     - as the ECO stage
+
+The figures come from scripts/timing_compare.tcl, which loads a
+database in one of the views in the place-and-route tool and writes
+every endpoint's slack and, for the worst 100 of each corner and side,
+the slack, cell and wire delay of the data path, launch and capture
+clock latency, reconvergence credit, uncertainty and check margin.
+scripts/timing_compare.py compares two such views on the worst 100
+endpoints of the sign-off view. In this timer, sign-off's view reads
+release 1.1's worst setup at ss as +0.131 ns, 2 ps below sign-off's own
+report (+0.133 ns), and every figure below is taken against that
+view.
+
+2. ECO stage against sign-off
+=============================
+
+2.1 Gap on release 1.1
+----------------------
+
+The ECO stage of release 1.1 read 30 failing endpoints at -0.102 ns at
+ss, where sign-off read +0.133 ns on the same layout. The table below
+gives the slack of the ECO stage's view minus sign-off's over sign-off's
+worst 100 endpoints of each corner and side, before and after the change
+of section 2.3. A negative figure is a view more pessimistic than
+sign-off.
+
+.. list-table:: ECO stage minus sign-off, slack over the worst 100 endpoints, ns
+   :header-rows: 1
+
+   * - corner, check
+     - worst, sign-off
+     - mean before
+     - worst before
+     - most optimistic before
+     - mean after
+     - worst after
+     - most optimistic after
+   * - ss setup
+     - +0.131
+     - -0.261
+     - -0.431
+     - -0.133
+     - 0.000
+     - 0.000
+     - 0.000
+   * - ss hold
+     - +0.312
+     - +0.050
+     - -0.030
+     - +0.111
+     - +0.039
+     - 0.000
+     - +0.078
+   * - tt setup
+     - +3.954
+     - -0.036
+     - -0.099
+     - +0.122
+     - -0.023
+     - -0.047
+     - +0.042
+   * - tt hold
+     - +0.142
+     - +0.018
+     - -0.002
+     - +0.053
+     - +0.010
+     - 0.000
+     - +0.042
+   * - ff setup
+     - +4.645
+     - +0.010
+     - -0.029
+     - +0.062
+     - -0.001
+     - -0.027
+     - 0.000
+   * - ff hold
+     - +0.072
+     - +0.009
+     - -0.001
+     - +0.033
+     - +0.004
+     - 0.000
+     - +0.025
+
+Before the change, the gap at ss setup lies in the cells, as the table
+below shows for the same 100 endpoints. Derates (5% on cells and nets,
+10% on the SRAM) and uncertainty (0.40 ns setup, 0.05 ns hold) are the
+same in both views, and clock latencies differ by about 20 ps.
+
+.. list-table:: ECO stage minus sign-off at ss setup before the change, mean over the worst 100 endpoints, ns
+   :header-rows: 1
+
+   * - slack
+     - cell delay
+     - wire delay
+     - launch latency
+     - capture latency
+     - reconvergence credit
+     - setup time
+   * - -0.261
+     - +0.285
+     - -0.011
+     - -0.012
+     - -0.022
+     - -0.005
+     - -0.014
+
+2.2 Cause
+---------
+
+The gap is the extraction. Three runs on release 1.1's database show
+it:
+
+* The place-and-route tool's timer, given sign-off's parasitics and
+  sign-off's setup, reads +0.131 ns.
+* The same setup, one corner a session with sign-off's cut resistances,
+  on the place-and-route tool's own extraction from the same rules
+  reads -0.102 ns, as the ECO stage did. The merged three-corner session,
+  the SDC variant with scan_en free and the order of SDC and parasitics
+  therefore do not cause it.
+* The ECO stage's own setup with sign-off's parasitics matches sign-off
+  on all 100 endpoints at ss setup.
+
+The router's extraction gives more wire capacitance from the same
+rules file, as the next table shows for ss. The extra load slows the
+cells that drive it, which is why the gap shows as cell delay. Its
+options (coupling threshold, context depth, search reach, resistance
+limit, engine versions) were tried, and none brought the worst 100
+endpoints within 0.1 ns of sign-off.
+
+.. list-table:: Parasitics of release 1.1 at ss, 64,846 nets
+   :header-rows: 1
+
+   * - figure
+     - router's extraction
+     - sign-off's extraction
+   * - total capacitance
+     - 1,044.6 pF
+     - 979.6 pF
+   * - kept as coupling
+     - 382.6 pF
+     - 445.2 pF
+   * - median ratio of a net's capacitance
+     - 1.19
+     - 1
+
+Which extraction is nearer the silicon cannot be told without a field
+solver, which was not run. The rules files are the kit's tables for the
+open extractor, fitted to the reference extractor for that engine, and
+sign-off, which decides the release, uses them with it. The ECO stage
+therefore takes sign-off's view.
+
+2.3 Change
+----------
+
+The ECO stage now writes a DEF of the layout at each extraction and runs
+the open extractor that sign-off runs, one process a corner, with
+sign-off's rules and cut resistances (flow/extract.tcl, called from
+extract_corners in flow/common.tcl). Each extraction takes about 70 s
+where the router's took 15 s. A corner whose file the timer refuses is
+extracted once more, because one extraction of about thirty on a loaded
+machine gave a file with two writes mixed. The remaining differences are in the
+launch latency of port paths. The SDC takes each port's reference
+register at the mean clock arrival, and the ECO stage, with three
+corners loaded, picks one register for all of them where sign-off picks
+one a corner. This makes the ECO stage read hold on input ports up to
+0.025 ns better than sign-off at ff.
+
+3. Repair margins
+=================
+
+The route stage repairs on estimates from the global routes, and the ECO
+stage on the extraction of section 2.3. On release 1.1's routed layout
+the estimates read setup at ss 0.160 ns worse than sign-off's extraction
+on average over sign-off's worst 100 endpoints, but up to 0.169 ns better
+on single endpoints, mostly by capture latency. Hold at ff read up to
+0.071 ns better. Each margin below covers the largest measured optimism
+of its view with about 0.03 ns to spare.
+
+.. list-table:: Repair margins
+   :header-rows: 1
+
+   * - setting
+     - release 1.1
+     - release 1.2
+     - measured optimism of the view
+   * - route stage, setup
+     - 0.30 ns
+     - 0.20 ns
+     - 0.169 ns
+   * - route stage, hold
+     - 0.10 ns
+     - 0.10 ns
+     - 0.071 ns
+   * - route stage, slew and capacitance
+     - 20%
+     - 20%
+     - not measured
+   * - ECO stage, setup
+     - 0.05 ns
+     - 0.02 ns
+     - 0.002 ns (timers)
+   * - ECO stage, hold
+     - 0.05 ns
+     - 0.05 ns
+     - 0.025 ns
+   * - ECO stage, slew and capacitance
+     - 10%
+     - 10%
+     - not measured
+
+The slew and capacitance margins stay, because the views' slews were
+not compared pin by pin.
+
+4. Worst setup path of release 1.1
+==================================
+
+Release 1.1's worst setup at ss is +0.133 ns, from u_seq.jr_k[3] to
+u_seq.rd1_addr[16]. Release 1.0's worst was +1.213 ns, in a lane, and
+its path between the same two registers had +2.606 ns. The table below
+takes both paths apart in sign-off's view of each release's layout.
+
+.. list-table:: u_seq.jr_k[3] to u_seq.rd1_addr[16] at ss, ns
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - launch latency (late), tap
+     - 3.101, bank 1 channel
+     - 3.349, bank 1 channel
+   * - capture latency (early), tap
+     - 2.809, centre south-west
+     - 3.043, bank 1 channel
+   * - reconvergence credit
+     - 0.063
+     - 0.209
+   * - skew against the path
+     - 0.229
+     - 0.097
+   * - data path, clock to D
+     - 8.784
+     - 11.383
+   * - slack
+     - +2.606
+     - +0.133
+
+Neither register of release 1.1 is behind a clock gate: both hang on
+the bank 1 channel tap through clock-tree buffers alone, and the skew
+against the path is smaller than in release 1.0. Of sign-off's worst 100
+setup endpoints at ss, 49 have a gated launch and capture, 42 neither,
+9 a free launch and a gated capture, and none a gated launch with a free
+capture. The sequencer's clock gates did not cause the loss.
+
+The loss is in the data path, which is 2.60 ns longer. Release 1.1's
+path runs through a sum and four carries of fa_1 full adders (5.2 ns at
+ss) that release 1.0's path to the same register did not have. The
+setup repair of the tree and route stages did not shorten it, because
+both repairs went by the worst end of the flow's view, a setup path from
+scan_en to a scan output at about -1 ns that sign-off never times, and
+the route stage took its repair back whole (its log: "The repair is
+taken back (WNS -1.012, ...)"). The flow now cuts every setup path from
+scan_en in all stages, as the ECO stage already did, and section 5 gives
+the result.
+
+5. Release 1.2 base
+===================
+
+5.1 Layouts
+-----------
+
+The base was built with make from a clean copy of commit 16b8040, which
+holds the spare cells and revision tie cells of this release and the
+changes of sections 2 to 4, with the extraction files of commit a028bc4
+(build folder build/review3). Sign-off ran with --only slack, clocks
+and electrical. The table below follows the worst setup slack at ss
+through the stages, next to release 1.1. Each stage reads it in its own
+view.
+
+.. list-table:: Worst setup slack at ss by stage, ns
+   :header-rows: 1
+
+   * - stage and view
+     - release 1.1
+     - release 1.2 base
+   * - clock tree, placement estimates
+     - -0.951 (scan_en to scan_out[0])
+     - +0.553
+   * - route, global route estimates
+     - -0.973 (scan_en to scan_out[0])
+     - +1.186
+   * - ECO before repair, ECO stage's extraction
+     - -0.966
+     - +1.225
+   * - ECO after repair, ECO stage's extraction
+     - -0.102
+     - +1.185
+   * - sign-off
+     - +0.133
+     - +1.186 (u_seq.wh_trace_high[16])
+   * - sign-off, u_seq.rd1_addr[16]
+     - +0.133
+     - +1.614
+
+Every stage now repairs the paths that sign-off times, and the worst
+setup at ss rises from +0.133 to +1.186 ns. Hold at ff is +0.087 ns
+(release 1.1: +0.072 ns). The ECO stage's last extraction equals
+sign-off's parasitics (1,029.1 pF at ss on 66,131 nets), and its setup
+at ss reads +1.185 ns against sign-off's +1.186 ns.
+
+Sign-off's slack and electrical checks pass. Its clocks check fails on
+the clock-pin slew at tt, 155.4 ps against 150 ps at spare_c39_dff0/CLK
+and 15 more spare flop clock pins. The own clock check passes for clk
+(insertion 3.401 ns, skew 0.454 ns, tree slew 0.432 ns at ss) and fails
+for ring_clk on tree slew (0.884 ns at ss, 0.537 ns at tt), at the
+forwarded ring clock. Both belong to the spare cells and the placement
+of the forwarded clock, not to the timing setup reviewed here.
+
+5.2 Slack at the points of the release 1.3 change
+-------------------------------------------------
+
+scripts/tap_slack.tcl reads a layout with sign-off's parasitics, one
+corner a session as sign-off does, and writes the setup and hold slack
+of every end at the points that release 1.3's change taps:
+
+* the cmp_valid register and port of the output unit,
+* the cmp_ready port and the first registers and gates it reaches,
+* the register block's START register and its loads in the sequencer,
+* the read data and status registers of the register block and the
+  ring address registers with their loads.
+
+Scan shift inputs are left out. scripts/tap_slack.py merges the corners
+into one table. The table below is release 1.1's, with the number of
+ends of each item and the worst slack in ns.
+
+.. list-table:: Slack at the tap points on release 1.1, ns
+   :header-rows: 1
+
+   * - item
+     - ends
+     - setup ss
+     - setup tt
+     - setup ff
+     - hold ss
+     - hold tt
+     - hold ff
+   * - cmp_valid register
+     - 1
+     - 3.981
+     - 5.210
+     - 5.692
+     - 0.511
+     - 0.204
+     - 0.098
+   * - cmp_valid port
+     - 1
+     - 4.264
+     - 5.377
+     - 5.772
+     - 1.279
+     - 0.653
+     - 0.390
+   * - cmp_ready first gates
+     - 53
+     - 1.531
+     - 3.969
+     - 4.936
+     - 0.511
+     - 0.204
+     - 0.098
+   * - START register
+     - 1
+     - 6.559
+     - 9.310
+     - 10.366
+     - 3.022
+     - 1.508
+     - 0.917
+   * - START loads in the sequencer
+     - 74
+     - 6.713
+     - 9.375
+     - 10.347
+     - 1.653
+     - 0.806
+     - 0.471
+   * - read data registers
+     - 32
+     - 5.294
+     - 8.702
+     - 9.981
+     - 0.996
+     - 0.449
+     - 0.244
+   * - read status register
+     - 1
+     - 6.670
+     - 9.425
+     - 10.420
+     - 1.122
+     - 0.515
+     - 0.294
+   * - ring address registers
+     - 8
+     - 41.970
+     - 45.914
+     - 47.381
+     - 1.178
+     - 0.543
+     - 0.310
+   * - ring address loads
+     - 143
+     - 4.266
+     - 8.367
+     - 9.959
+     - 1.178
+     - 0.543
+     - 0.310
+
+The next table is the release 1.2 base of section 5.1, read with its
+own sign-off parasitics. Hold into the cmp_valid register at ff, the
+thinnest figure of release 1.1 at +0.098 ns, is +0.225 ns there.
+
+.. list-table:: Slack at the tap points on the release 1.2 base, ns
+   :header-rows: 1
+
+   * - item
+     - ends
+     - setup ss
+     - setup tt
+     - setup ff
+     - hold ss
+     - hold tt
+     - hold ff
+   * - cmp_valid register
+     - 1
+     - 3.254
+     - 4.876
+     - 5.504
+     - 0.825
+     - 0.391
+     - 0.225
+   * - cmp_valid port
+     - 1
+     - 4.624
+     - 5.387
+     - 5.783
+     - 1.568
+     - 0.608
+     - 0.366
+   * - cmp_ready first gates
+     - 53
+     - 2.216
+     - 4.320
+     - 5.119
+     - 0.825
+     - 0.391
+     - 0.225
+   * - START register
+     - 1
+     - 6.569
+     - 9.415
+     - 10.445
+     - 3.070
+     - 1.534
+     - 0.961
+   * - START loads in the sequencer
+     - 74
+     - 7.497
+     - 9.766
+     - 10.600
+     - 1.532
+     - 0.777
+     - 0.492
+   * - read data registers
+     - 32
+     - 4.659
+     - 8.353
+     - 9.715
+     - 1.028
+     - 0.475
+     - 0.271
+   * - read status register
+     - 1
+     - 7.202
+     - 9.650
+     - 10.617
+     - 1.241
+     - 0.575
+     - 0.333
+   * - ring address registers
+     - 8
+     - 41.570
+     - 45.528
+     - 47.061
+     - 1.156
+     - 0.498
+     - 0.260
+   * - ring address loads
+     - 143
+     - 3.712
+     - 8.019
+     - 9.686
+     - 1.210
+     - 0.561
+     - 0.321
+
+6. Commands
+===========
+
+The figures of sections 2 to 5 were produced by the commands below,
+from the project's root, where R stands for the build folder of run 12
+and the place-and-route tool runs through the make environment.
+
+.. code-block:: text
+
+   COMPARE_VIEW=signoff COMPARE_CORNER=ss COMPARE_DB=$R/final.odb \
+     COMPARE_SPEF=<sign-off parasitics>/ss_100C_1v60.spef COMPARE_OUT=OUT/so_ss \
+     <tool> scripts/timing_compare.tcl          # and tt, ff
+   COMPARE_VIEW=flow COMPARE_ROUTER_EXTRACTION=1 COMPARE_DB=$R/final.odb \
+     COMPARE_OUT=OUT/before <tool> scripts/timing_compare.tcl
+   COMPARE_VIEW=flow COMPARE_DB=$R/final.odb COMPARE_OUT=OUT/after \
+     <tool> scripts/timing_compare.tcl
+   COMPARE_VIEW=route COMPARE_DB=$R/route.odb COMPARE_OUT=OUT/route \
+     <tool> scripts/timing_compare.tcl
+   COMPARE_VIEW=signoff COMPARE_CORNER=ss COMPARE_DB=$R/route.odb \
+     COMPARE_OUT=OUT/so_route_ss <tool> scripts/timing_compare.tcl
+   python3 scripts/timing_compare.py --reference OUT/so_ss OUT/so_tt OUT/so_ff \
+     --other OUT/before
+   TAP_CORNER=ss TAP_DB=$R/final.odb TAP_SPEF=<sign-off parasitics>/ss_100C_1v60.spef \
+     TAP_OUT=OUT/r11_ss.tsv <tool> scripts/tap_slack.tcl   # and tt, ff
+   python3 scripts/tap_slack.py --rst OUT/r11_{ss,tt,ff}.summary.tsv
+   signoff run signoff/cce.toml -D flow=build/review3 --only slack,clocks,electrical \
+     --out build/review3-so -j 4
+   make BUILD=build/review3 THREADS=1 check-clocks
+
+7. Open items
+=============
+
+The following were not changed or not checked in this review.
+
+* The final stage still writes its per-corner parasitics with the
+  router's extraction. The own clock check and the timing views read
+  them, so they stay about 6% heavier than sign-off's. The ECO stage's
+  extract_corners would serve there too.
+* The trial ECO extracts with the router's extraction, so the slack of
+  its new paths reads about 0.26 ns pessimistic at ss on average.
+* The ECO stage's make stamp does not list flow/extract.tcl, so a change
+  to that file alone does not rebuild the stage.
+* The margins and the 0.235 ns gap that the power budget document
+  quotes in its section on cells added by layout are those of release
+  1.1.
+* The ECO stage reads hold on input ports up to 0.025 ns better than
+  sign-off at ff (section 2.3), inside its hold margin of 0.05 ns. The
+  SDC helper's choice of reference register over three corners was not
+  changed.
+* Slew and capacitance in the flow's views were not compared with
+  sign-off's pin by pin, so their margins stay.
+* The sequencer's data path of section 4 is 2.6 ns longer than in
+  release 1.0 by synthesis of the gated RTL. The repairs of the base
+  shorten it (+1.614 ns at u_seq.rd1_addr[16]), but its source was not
+  changed: the RTL is frozen and synthesis was outside this review.
+* Each extraction of the ECO stage takes about 70 s, four to six times
+  a run.
+* Power, IR drop, DRC and the other sign-off checks were not run on the
+  base of section 5.
