@@ -133,13 +133,14 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 	$(call run_pnr,flow/route.tcl,$(LOGS)/route.log)
 
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl flow/settings/eco.tcl flow/settings/route.tcl $(FLOW_COMMON))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	$(call run_pnr,flow/eco.tcl,$(LOGS)/eco.log)
 
 $(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
-	$(call stamp,$< flow/final.tcl flow/gds.py flow/spares.tcl flow/settings/spares.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/final.tcl flow/extract.tcl flow/settings/eco.tcl flow/gds.py flow/spares.tcl \
+	    flow/settings/spares.tcl $(FLOW_COMMON))
 
 $(BUILD)/final.gds: $(STAMPS)/final.hash
 	$(call run_pnr,flow/final.tcl,$(LOGS)/final.log)

@@ -21,11 +21,7 @@ write_db      [file join $build_dir final.odb]
 write_def     [file join $build_dir final.def]
 write_verilog -remove_cells [concat $rt_fill_masters $fp_tap_master] [file join $build_dir final.v]
 
-# One extraction per corner, written before anything else reads the wires.
-file mkdir [file join $build_dir spef]
-foreach {corner rules} [list ss $::env(RCX_MAX) tt $::env(RCX_NOM) ff $::env(RCX_MIN)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef [file join $build_dir spef $corner.spef]
-}
+# Parasitics by sign-off's extractor and rules, one process a corner
+extract_corners [file join $build_dir spef]
 
 hook final_end

@@ -23,7 +23,7 @@ trial_env = export TRIAL_DIR=$(TRIAL) TRIAL_BASE=$(BASE) FLOW_BUILD=$(TRIAL_FLOW
 trial_stamp = @mkdir -p $(TRIAL_STAMPS) $(TRIAL_LOGS) $(TRIAL_REPORTS) && $(PYTHON) scripts/stamp.py $@ $(1)
 trial_files = $(shell test -d $(1) && find $(1) -type f | sort)
 
-TRIAL_COMMON := flow/trial/common.tcl flow/trial/settings.tcl flow/common.tcl flow/settings/common.tcl \
+TRIAL_COMMON := flow/trial/common.tcl flow/trial/settings.tcl flow/common.tcl flow/extract.tcl flow/settings/eco.tcl flow/settings/common.tcl \
                 flow/settings/route.tcl $(SDC_FILES) $(TOOL_FILES)
 
 .PHONY: trial trial-src trial-unit trial-synth trial-diff trial-patch trial-map trial-route trial-final \

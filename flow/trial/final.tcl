@@ -18,9 +18,5 @@ write_db      [file join $flow_dir final.odb]
 write_def     [file join $flow_dir final.def]
 write_verilog -remove_cells [concat $rt_fill_masters $fp_tap_master] [file join $flow_dir final.v]
 
-# One extraction per corner, written before anything else reads the wires.
-file mkdir [file join $flow_dir spef]
-foreach {corner rules} [list ss $::env(RCX_MAX) tt $::env(RCX_NOM) ff $::env(RCX_MIN)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef [file join $flow_dir spef $corner.spef]
-}
+# Parasitics by sign-off's extractor and rules, one process a corner
+extract_corners [file join $flow_dir spef]
