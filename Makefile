@@ -115,7 +115,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
 
 $(STAMPS)/place.hash: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$< flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/macros.tcl flow/spares.tcl \
-	    flow/settings/spares.tcl $(FLOW_COMMON))
+	    flow/settings/spares.tcl flow/spare_sites.tcl flow/settings/spare_sites.tcl $(FLOW_COMMON))
 
 $(BUILD)/place.odb: $(STAMPS)/place.hash
 	$(call run_pnr,flow/place.tcl,$(LOGS)/place.log)

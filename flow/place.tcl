@@ -8,6 +8,8 @@ source flow/macros.tcl
 source flow/scan.tcl
 source flow/settings/spares.tcl
 source flow/spares.tcl
+source flow/settings/spare_sites.tcl
+source flow/spare_sites.tcl
 hook place_start
 
 open_stage floorplan
@@ -23,6 +25,7 @@ global_placement -density $pl_density -skip_io
 # Spare clusters go in before the stitch, so that their flops join the
 # chains by location.
 set spares [place_spares clk scan_en]
+lappend spares {*}[place_counter_site]
 
 scan_stitch clk ring_clk $scan_core_chains $scan_ring_chain $scan_lockup_master
 global_connect
@@ -55,6 +58,7 @@ repair_tie_fanout -separation 1 $tie_master/HI
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+place_read_sites
 detailed_placement
 improve_placement
 check_placement -verbose
