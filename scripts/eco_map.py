@@ -108,10 +108,15 @@ def targets(cells, fixed, flop_names, rounds=40):
     return where
 
 
+def function_of(master):
+    """Master without its drive: nand2_1 and nand2_2 take each other's place."""
+    return re.sub(r"_\d+$", "", master)
+
+
 def nearest(spares, master, point, taken):
     best = None
     for spare in spares:
-        if spare["master"] != master or spare["used"] or spare["name"] in taken:
+        if function_of(spare["master"]) != function_of(master) or spare["used"] or spare["name"] in taken:
             continue
         distance = abs(spare["x"] - point[0]) + abs(spare["y"] - point[1])
         if best is None or distance < best[0]:
@@ -224,7 +229,7 @@ def plan(base, cells, aliases, flop_reach=400.0):
         target = where[cell["name"]]
         best = None
         for spare in spares:
-            if spare["master"] != cell["master"] or spare["used"] or spare["name"] in taken:
+            if function_of(spare["master"]) != function_of(cell["master"]) or spare["used"] or spare["name"] in taken:
                 continue
             cost = abs(spare["x"] - target[0]) + abs(spare["y"] - target[1])
             cost += sum(abs(spare["x"] - point[0]) + abs(spare["y"] - point[1]) for point in anchors)
