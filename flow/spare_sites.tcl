@@ -164,7 +164,12 @@ proc place_counter_site {} {
     for {set part 0} {$part < $parts} {incr part} {
         set mix {}
         foreach {kind master count} $::site_counter_mix {
-            set share [expr {$count / $parts + ($part < $count % $parts)}]
+            if {[dict exists $::site_counter_blocks $kind]} {
+                set block [dict get $::site_counter_blocks $kind]
+                set share [expr {max(0, min($block, $count - $part * $block))}]
+            } else {
+                set share [expr {$count / $parts + ($part < $count % $parts)}]
+            }
             if {$share} { lappend mix $kind $master $share }
         }
         lappend clusters [expr {$first + $part}] $mix

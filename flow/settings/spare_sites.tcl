@@ -21,6 +21,11 @@ set site_counter_width   80.0     ;# um
 set site_counter_clear   10.0     ;# um from other clusters
 set site_counter_parts   4
 
+# The trial mapper keeps a counter's flops together only in a cluster with
+# a free flop for each of its 16 bits, so the flops are dealt to the parts
+# in blocks of 16 and the other kinds evenly.
+set site_counter_blocks  {dff 16}
+
 set site_counter_mix {
     dff    sky130_fd_sc_hd__sdfrtp_1        32
     nand   sky130_fd_sc_hd__nand2_2         60
