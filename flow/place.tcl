@@ -37,8 +37,24 @@ global_connect
 # Read capture registers go beside their data pins and stay there, as do
 # the spare clusters.
 set captures [place_capture_flops $sram_master $pl_macro_halo]
+
+# The forwarded ring clock's buffer from synthesis goes to the east edge of
+# the ring node, where the clock tree stage puts the port's buffer. Left to
+# the placer it sat beside the east port in two layouts, and the ring clock
+# ran across the die to it and back with a 0.75 ns edge at ss.
+set block [ord::get_db_block]
+set port_buffer [[[$block findBTerm ring_clk_out] getNet] getITerms]
+set port_buffer [lindex [lmap iterm $port_buffer { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+set forward_source ""
+foreach iterm [[[$port_buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set forward_source [$iterm getInst] }
+}
+set ring_box [lindex [[$block findRegion ring_node] getBoundaries] 0]
+$forward_source setLocation [$ring_box xMax] [expr {([$ring_box yMin] + [$ring_box yMax]) / 2}]
+$forward_source setPlacementStatus PLACED
+
 detailed_placement
-foreach inst [concat $captures $spares] { $inst setPlacementStatus FIRM }
+foreach inst [concat $captures $spares [list $forward_source]] { $inst setPlacementStatus FIRM }
 utl::report "Placement: [llength $captures] read capture registers fixed beside their pins"
 
 # ----------------------------------------------------------------------------
@@ -59,7 +75,10 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 place_read_sites
+
+set pockets [place_late_pockets]
 detailed_placement
+foreach inst $pockets { $inst setPlacementStatus FIRM }
 improve_placement
 check_placement -verbose
 check_spare_ties
