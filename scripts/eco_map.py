@@ -128,7 +128,7 @@ def nearest(spares, master, point, taken):
 # Plan
 # ----------------------------------------------------------------------------
 
-def plan(base, cells, aliases, flop_reach=400.0):
+def plan(base, cells, aliases, flop_reach=600.0):
     counter = base["counter"]
     width = counter["width"]
     new_net = lambda net: "eco_r1v3_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
@@ -162,7 +162,9 @@ def plan(base, cells, aliases, flop_reach=400.0):
     # Flops first: they hold the loop of the counter in place. A cluster
     # with a free flop for every bit, near the flops' mean target, takes
     # them all, so that the counter's loop stays within it; else each bit
-    # takes the nearest free flop.
+    # takes the nearest free flop. The answer registers that the count
+    # feeds lie on both sides of the register block, and on the base with
+    # a counter site beside START the mean target lay 516 um from it.
     taken = {}
     assignment = []
     spares = base["spares"]
@@ -196,6 +198,12 @@ def plan(base, cells, aliases, flop_reach=400.0):
             continue
         taken[best[1]["name"]] = f"{counter['name']}[{bit}]"
         assignment.append(("flop", bit, best[1], best[0], point))
+
+    # Gates aim at targets found again with the flops fixed where they went,
+    # since a counter site may lie some hundred um from the first targets.
+    for entry in assignment:
+        fixed[q_ports[entry[1]]] = fixed[next_ports[entry[1]]] = (entry[2]["x"], entry[2]["y"])
+    where.update(targets(cells, fixed, {}))
 
     # Gates from the inputs on, each onto the free spare of its master that
     # lies nearest its target and the spares and pins already wired to it.
