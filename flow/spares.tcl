@@ -439,55 +439,6 @@ proc create_spare_cluster {cluster site clock_net scan_en reset_net} {
     return $spares
 }
 
-# After the leaf trees: the flops of a cluster that hang straight on a tap
-# that clocks nothing but spares get a leaf buffer of their own in the
-# cluster. The tap alone drove them over up to 250 um of wire, at up to
-# 156 ps at tt against sign-off's 150 ps. A cluster in a larger group
-# already sits behind a leaf of the tree, and a leaf of its own there put
-# its flops one level deeper, 0.3 ns late; beside registers that hang on
-# the tap itself it was 0.1 ns later than any other sink. Returns the
-# leaf buffers.
-proc spare_tap_leaves {master_name} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    set flops [dict create]
-    foreach inst [$block getInsts] {
-        if {![regexp {^spare_c([0-9]+)_dff[0-9]+$} [$inst getName] -> cluster]} continue
-        set net [[$inst findITerm CLK] getNet]
-        set driver ""
-        set others 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-            if {[$iterm isInputSignal] && ![string match spare_c* [[$iterm getInst] getName]]} { incr others }
-        }
-        if {$driver eq "" || [string match clk_leaf_* [$driver getName]] || $others} continue
-        dict lappend flops $cluster $inst
-    }
-    set leaves {}
-    dict for {cluster members} $flops {
-        set name clk_leaf_spare_c$cluster
-        set leaf [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        [$leaf findITerm A] connect [[[lindex $members 0] findITerm CLK] getNet]
-        [$leaf findITerm X] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach inst $members {
-            set iterm [$inst findITerm CLK]
-            $iterm disconnect
-            $iterm connect $net
-            set box [$inst getBBox]
-            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $leaf setPlacementStatus PLACED
-        lappend leaves $leaf
-    }
-    utl::report "Spares: [llength $leaves] clusters hung on a tap get a leaf buffer"
-    return $leaves
-}
-
 # The revision bits' tie cells and their nets are held, so that tie repair
 # neither merges nor moves them and each stays a metal-only change.
 proc hold_revision_ties {} {
