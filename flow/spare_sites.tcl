@@ -2,12 +2,23 @@
 # spare_sites.tcl   spare sites beside the planned change's registers
 # ============================================================================
 
-# Cells whose name, without escapes, matches one of the expressions.
+# Cells whose name, without escapes, matches one of the expressions, and
+# for port:NAME the cells that the port drives.
 proc site_registers {expressions} {
+    set block [ord::get_db_block]
     set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach expression $expressions {
+        if {![regexp {^port:(.+)$} $expression -> port]} continue
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend found [$iterm getInst] }
+        }
+    }
+    foreach inst [$block getInsts] {
         set name [string map {\\ ""} [$inst getName]]
         foreach expression $expressions {
+            if {[string match port:* $expression]} continue
             if {[regexp $expression $name]} {
                 lappend found $inst
                 break

@@ -26,8 +26,11 @@ set site_counter_parts   4
 # in blocks of 16 and the other kinds evenly.
 set site_counter_blocks  {dff 16}
 
+# The flops are of drive 2: a count bit drives its scan successor, up to
+# five gates of the counter and a buf_8, and on sdfrtp_1 one such output
+# reached a 1.27 ns edge at ss in the trial.
 set site_counter_mix {
-    dff    sky130_fd_sc_hd__sdfrtp_1        32
+    dff    sky130_fd_sc_hd__sdfrtp_2        32
     nand   sky130_fd_sc_hd__nand2_2         60
     nor    sky130_fd_sc_hd__nor2_2          70
     oai    sky130_fd_sc_hd__o21ai_2         24
@@ -47,7 +50,8 @@ set site_counter_mix {
 # Placed after the timing-driven placement and its repair, which move the
 # registers. Registers within the radius of a group's first one share a
 # site with one tie pair. An answer register's old D net is driven by an
-# o21ai_0, which can reach an AND-OR only a few tens of um away.
+# o21ai_0, which can reach an AND-OR only a few tens of um away. An anchor
+# port:NAME stands for the cells that the port's net drives (its buffer).
 set site_read_radius     15.0     ;# um
 set site_read_window     150.0    ;# um around a group's middle
 set site_read_width      16.0     ;# um
@@ -64,6 +68,12 @@ set site_read_groups {
         anchors      {{^u_regs\.access_state\[} {^u_regs\.u_request_sync\.q\$}
                       {^u_ring\.ring_addr\[} {^u_ring\.ring_we\$}}
         registers    12
+        per_register {bufx sky130_fd_sc_hd__buf_8   1}
+        per_group    {}
+    }
+    link {
+        anchors      {{^u_out\.cmp_valid\$} port:cmp_ready}
+        registers    2
         per_register {bufx sky130_fd_sc_hd__buf_8   1}
         per_group    {}
     }
