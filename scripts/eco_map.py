@@ -128,7 +128,7 @@ def nearest(spares, master, point, taken):
 # Plan
 # ----------------------------------------------------------------------------
 
-def plan(base, cells, aliases, flop_reach=600.0):
+def plan(base, cells, aliases, flop_reach=600.0, home_reach=80.0):
     counter = base["counter"]
     width = counter["width"]
     new_net = lambda net: "eco_r1v3_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
@@ -231,13 +231,41 @@ def plan(base, cells, aliases, flop_reach=600.0):
         return level[cell["name"]]
 
     by_cell = {cell["name"]: cell for cell in cells}
+
+    # With a home cluster, the gates of the counter's next state take the
+    # spares within home_reach of it while any are free. Left to the cost
+    # alone, the gates fed by the link's far ports went to a grid cluster
+    # 100 to 200 um off, and their hops back broke the slew limit at ss.
+    cone = set()
+    if home:
+        members = by_cluster[home[1]]
+        home_point = (sum(spare["x"] for spare in members) / len(members),
+                      sum(spare["y"] for spare in members) / len(members))
+        stack = [driver_of.get(aliases.get(port, port)) for port in next_ports]
+        while stack:
+            name = stack.pop()
+            if not name or name in cone:
+                continue
+            cone.add(name)
+            stack.extend(driver_of.get(aliases.get(net, net)) for pin, net in by_cell[name]["pins"].items()
+                         if pin not in OUTPUT_PINS)
+
+    def free(spare, cell):
+        return (function_of(spare["master"]) == function_of(cell["master"]) and not spare["used"]
+                and spare["name"] not in taken)
+
     for cell in sorted(cells, key=lambda cell: (depth(cell), cell["name"])):
         nets = [aliases.get(net, net) for net in cell["pins"].values()]
         anchors = [placed[net] for net in nets if net in placed]
         target = where[cell["name"]]
+        pool = spares
+        if cell["name"] in cone:
+            near = [spare for spare in spares if free(spare, cell)
+                    and abs(spare["x"] - home_point[0]) + abs(spare["y"] - home_point[1]) <= home_reach]
+            pool = near or spares
         best = None
-        for spare in spares:
-            if function_of(spare["master"]) != function_of(cell["master"]) or spare["used"] or spare["name"] in taken:
+        for spare in pool:
+            if not free(spare, cell):
                 continue
             cost = abs(spare["x"] - target[0]) + abs(spare["y"] - target[1])
             cost += sum(abs(spare["x"] - point[0]) + abs(spare["y"] - point[1]) for point in anchors)
