@@ -135,6 +135,18 @@ proc sinks_centre {iterms} {
     list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
 
+# Longer side of the box around the pins, um
+proc sinks_extent {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [iterm_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
+}
+
 # Clock pins cut at the middle of the longer side of their box until each
 # part holds at most limit pins and spans at most span um. A cut at the
 # median instead gave the outlying registers of a gate one wide part.
@@ -178,7 +190,7 @@ proc clone_gate {gate name} {
 # that a group of a thousand registers is two levels deep. A buffered net
 # gets the leaf level however few its pins. Pins of cells of the master
 # skip stay on the net itself.
-proc build_leaf_tree {net leaf_sinks leaf_span fanout span master {buffered 0} {skip ""}} {
+proc build_leaf_tree {net leaf_sinks leaf_span fanout span master {buffered 0} {skip ""} {direct_span 0}} {
     set block [ord::get_db_block]
     set children {}
     foreach iterm [$net getITerms] {
@@ -186,6 +198,10 @@ proc build_leaf_tree {net leaf_sinks leaf_span fanout span master {buffered 0} {
     }
     set size $leaf_sinks
     set reach $leaf_span
+
+    # A few sinks spread wide are buffered too: a band tap that drove ten
+    # registers over 900 um of its own net gave the far ones 152 ps at tt.
+    if {$direct_span > 0 && [llength $children] > 0 && [sinks_extent $children] > $direct_span} { set buffered 1 }
     while {[llength $children] > $size || $buffered} {
         set clusters [split_sinks $children $size $reach]
         # Buffers farther apart than the reach would each get a buffer of

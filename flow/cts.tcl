@@ -251,7 +251,7 @@ dict for {net pins} $groups {
     set object [$block findNet $net]
     set gated [expr {[[[net_driver $object] getMaster] getName] eq $clock_gate_master}]
     build_leaf_tree $object $cts_leaf_sinks $cts_leaf_span $cts_leaf_fanout $cts_tree_span $cts_leaf_master $gated \
-        $clock_gate_master
+        $clock_gate_master $cts_direct_span
 }
 utl::report "Clock tree: $::clock_leaf_count leaf buffers on [dict size $groups] groups"
 detailed_placement

@@ -12,6 +12,7 @@ set cts_gate_sinks       96       ;# registers behind one copy of a clock gate
 set cts_gate_span        160.0    ;# um, largest side of one gate's registers
 set cts_leaf_sinks       28       ;# clock pins on one leaf buffer
 set cts_leaf_span        120.0    ;# um, largest side of one leaf cluster
+set cts_direct_span      250.0    ;# um, largest side of the sinks that a tap drives itself
 set cts_leaf_fanout      6        ;# buffers below one buffer of the clustered trees
 set cts_tree_span        300.0    ;# um, largest side of the buffers below one buffer
 set cts_leaf_master      sky130_fd_sc_hd__clkbuf_16
