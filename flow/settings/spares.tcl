@@ -49,36 +49,12 @@ set spare_near_spacing   40.0     ;# um between the footprints of added clusters
 # near only within the reach less this margin.
 set spare_near_margin    120.0    ;# um
 
-# Pockets: larger clusters for the planned release 1.3 change. The trial
-# ECO on a base of small clusters alone spread the stall counter over
-# eleven of them and missed setup at ss by 5.6 ns. The counter's pocket,
-# twice its need with gates of drive 2 and a buffer for each count bit
-# that crosses to the far answer registers, lies between START and the
-# output unit; each group of answer registers (read data 15:0 and its valid
-# flag) gets a pocket of two AND-OR gates per register beside it. A late
-# pocket has no flops and goes in after the timing-driven placement.
+# Pockets: larger clusters of a mix of their own, by anchor cells. The
+# planned release 1.3 change takes the spare sites of spare_sites.tcl, so
+# none is listed here.
 set spare_pocket_width   80.0     ;# um
 set spare_late_spacing   4.0      ;# um from a late pocket to other clusters
-set spare_pockets {
-    counter {
-        anchors  {{^u_regs\.start\$} {^u_out\.}}
-        mix      {dff  sky130_fd_sc_hd__sdfrtp_1  32  inv  sky130_fd_sc_hd__inv_2     24
-                  nand sky130_fd_sc_hd__nand2_2   60  nor  sky130_fd_sc_hd__nor2_2    70
-                  aoi  sky130_fd_sc_hd__a21oi_2   12  oai  sky130_fd_sc_hd__o21ai_2   24
-                  ao   sky130_fd_sc_hd__a21o_2    12  xor  sky130_fd_sc_hd__xor2_2    16
-                  buf  sky130_fd_sc_hd__buf_2      4  bufx sky130_fd_sc_hd__buf_8     16
-                  tie  sky130_fd_sc_hd__conb_1     2}
-    }
-    answer {
-        anchors   {^u_regs\.core_(rdata\[([0-9]|1[0-5])\]|ok)\$}
-        late      1
-        group     200.0
-        per_anchor {ao sky130_fd_sc_hd__a21o_1 2}
-        mix       {inv  sky130_fd_sc_hd__inv_2    4  nand sky130_fd_sc_hd__nand2_1  4
-                   nor  sky130_fd_sc_hd__nor2_1   4  buf  sky130_fd_sc_hd__buf_2    2
-                   bufx sky130_fd_sc_hd__buf_8    2  tie  sky130_fd_sc_hd__conb_1   2}
-    }
-}
+set spare_pockets        {}
 
 # The spare flops reset with this unit's registers.
 set spare_reset_unit     u_regs
