@@ -355,6 +355,7 @@ def buffer_long_nets(pins, base, spares, taken, new_net, near=120.0):
     for tap in base["taps"].values():
         if tap.get("inst"):
             drivers[tap["net"]] = ((tap["x"], tap["y"]), tap.get("driver"))
+    base_nets = set(drivers)
     masters = {spare["name"]: spare["master"] for spare in spares}
     for inst, pin, net, point, direction in pins:
         if direction == "out":
@@ -373,6 +374,12 @@ def buffer_long_nets(pins, base, spares, taken, new_net, near=120.0):
                if abs(pins[index][3][0] - origin[0]) + abs(pins[index][3][1] - origin[1]) > reach]
         if not far:
             continue
+        # On a base net the buffer takes the near sinks too, so that the base
+        # driver carries one buffer input in place of the patch's pins: START
+        # kept five drive-2 NOR inputs 100 to 120 um off and broke the slew
+        # limit at ss (1.145 ns).
+        if net in base_nets:
+            far = list(indexes)
         best = None
         for kind in ("bufx", "buf"):
             for spare in spares:
