@@ -461,3 +461,147 @@ points of sign-off's drop analysis are those of release 1.1.
 Sign-off's frozen check holds pins, pin order and outline against the
 start layout. A pin moved 5 um along its edge in a copy of the final DEF
 is seen to fail it (fault moved_pin).
+
+10. Spare cells
+===============
+
+From release 1.2 on, the base layout carries spare cells, so that a late
+change can be made in metal alone. Spares are placed by the flow after the
+first global placement (flow/spares.tcl) and, for the planned release 1.3
+change, in spare sites beside the registers that the change taps
+(flow/spare_sites.tcl). doc/generated/spares.rst, written by
+scripts/spare_map.py from the release layout, lists every cluster with its
+place, its cells by kind and the units within reach.
+
+10.1 Grid clusters
+------------------
+
+Grid clusters lie on a 12 x 3 grid of about 418 x 412 um over the core,
+each on the free footprint nearest its grid cell's middle (not on macros,
+their halos, the ring node's fence or the macro gap blockages). More are
+added near the output unit and the register block until eight lie within
+reach of each. Every grid cluster has the same mix, given in the
+following table.
+
+.. list-table:: Mix of one grid cluster (40 cells, 332.8 um2 with its two tie cells)
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - scan flop with reset
+     - sdfrtp_1
+     - 4
+   * - inverter
+     - inv_2
+     - 4
+   * - NAND, NOR
+     - nand2_1, nor2_1
+     - 4, 6
+   * - AND-OR-invert, OR-AND-invert
+     - a21oi_1, o21ai_1
+     - 3, 3
+   * - AND-OR
+     - a21o_1
+     - 2
+   * - XOR, mux
+     - xor2_1, mux2_1
+     - 4, 2
+   * - buffers of two drives
+     - buf_2, buf_8
+     - 1, 1
+   * - hold delay
+     - dlygate4sd3_1
+     - 2
+   * - antenna diode
+     - diode_2
+     - 2
+   * - tie
+     - conb_1
+     - 2
+
+The reach is set by slew rather than delay. Extracted wires of release
+1.1 give 10.2 fF and 162 ohm per 100 um on met2 and 13.4 fF and 27 ohm on
+met3; the wire's own RC is under 1 ps per 100 um, and the driver's load
+delay counts (about 0.11 ns per 100 um for an sdfrtp_1 output, 0.035 ns
+for buf_2 and 0.27 ns for the rising edge of nor2_1 at ss). A path of a
+spare flop, a wire of 450 um, four spare gate levels, a second wire of
+450 um and a spare flop meets 12.5 ns at ss with 6.9 to 7.9 ns of slack
+(1.0 ns of uncertainty and skew allowed), so timing does not bound the
+reach. The SDC's 1.0 ns slew limit does: an sdfrtp_1 output drives about
+470 um within it, a nor2_1 about 150 um. The reach is therefore 450 um,
+and legs longer than 150 um go through a spare buffer. Every register of
+the release layout lies within 410 um of a cluster's middle.
+
+10.2 Spare sites of the planned change
+--------------------------------------
+
+The change request of release 1.3 (change request document) needs a
+16-bit counter of 14 logic levels and an AND-OR gate on each answer
+register's D input. A trial ECO on grid clusters alone spread the counter
+over eleven clusters and missed setup at ss by 5.6 ns (run record 13).
+Spare sites hold the change's cells twice over, each site kind with a
+fixed mix, as the table below gives.
+
+.. list-table:: Spare sites
+   :header-rows: 1
+
+   * - site
+     - place
+     - mix
+   * - counter site, four parts with a tie pair each
+     - beside START (u_regs.start), leaning toward the output unit,
+       placed with the grid clusters
+     - 32 sdfrtp_2, 60 nand2_2, 70 nor2_2, 24 o21ai_2, 8 a21oi_2,
+       16 xor2_2, 24 inv_2, 16 buf_8, 4 buf_2, 2 dlygate4sd3_1,
+       2 diode_2
+   * - answer sites
+     - beside each group of answer registers (u_regs.core_rdata[15:0],
+       u_regs.core_ok), placed after the timing-driven placement
+     - two a21o_1 for each register, one buf_2, a tie pair
+   * - tap sites
+     - beside each register that the read decode taps (access state,
+       request synchronizer, ring address and write flag)
+     - one buf_8 for each register, a tie pair
+   * - link sites
+     - beside the cmp_valid register and the cmp_ready input buffer
+     - one buf_8 each, a tie pair
+
+The counter's flops are of drive 2, since a count bit drives its scan
+successor, up to five gates and a buffer. The timing-driven placement
+moves START after the counter site is placed, by about 100 um in the
+trial layouts.
+
+10.3 Connections and protection
+-------------------------------
+
+Every gate input of a cluster is tied to one of its two tie cells (net
+spare_cNN_lo or spare_cNN_hi), and gate outputs stay open. A spare flop
+has D tied low, SCE on scan_en, RESET_B on the register block's reset net
+and CLK on the root clock as a free register, and is stitched into scan
+chains 0 to 6 by location, so that the scan check and the shift simulation
+run through it and a flop that an ECO uses stays scanned. The clock pins
+hang on free leaves of the core tree rather than on a gated branch: the
+register block's gated branch sets the worst insertion, and the free
+leaves near each cluster have room. A tap or gate whose sinks spread over
+more than 250 um drives them through leaf buffers, since a band tap that
+drove four spare flops over 900 um of net gave them 155 ps of clock-pin
+slew at tt.
+
+Spare gates, tie cells and tie nets are dont_touch from placement on, and
+the flops from the route stage on (the clock tree builder moves their
+clock pins). The placement stage checks that each cluster keeps its two
+tie cells, and the final stage checks every spare against the record
+written at placement (master, place, orientation, protection and ties);
+that check was seen to fail on a moved, a resized, a re-tied and a removed
+spare.
+
+10.4 Revision bits
+------------------
+
+The ID register's bits 15:0 (revision) come each from a tie cell of its
+own, u_regs.g_revision[i].u_bit._1_ (conb_1), whose single load is the ID
+read logic. Bit i uses the HI or LO output, and a metal change moves the
+net to the cell's other output. The tie cells and their nets are held from
+placement on. The RTL keeps each bit in a kept instance of
+cce_revision_bit, so that no kit cell appears in the RTL.
