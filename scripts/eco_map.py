@@ -128,7 +128,7 @@ def nearest(spares, master, point, taken):
 # Plan
 # ----------------------------------------------------------------------------
 
-def plan(base, cells, aliases, flop_reach=600.0, home_reach=80.0):
+def plan(base, cells, aliases, flop_reach=600.0, home_reach=80.0, end_reach=40.0):
     counter = base["counter"]
     width = counter["width"]
     new_net = lambda net: "eco_r1v3_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
@@ -254,11 +254,31 @@ def plan(base, cells, aliases, flop_reach=600.0, home_reach=80.0):
         return (function_of(spare["master"]) == function_of(cell["master"]) and not spare["used"]
                 and spare["name"] not in taken)
 
+    # A gate that drives a base register's D input takes a free spare
+    # within end_reach of that register while any is left: the old D nets
+    # of the answer registers come from drive-0 cells, and on the cost
+    # alone two AND-OR gates went 340 to 370 um off, past site spares 3 to
+    # 9 um from their registers.
+    def sink_point(cell):
+        for pin, net in cell["pins"].items():
+            net = aliases.get(net, net)
+            if pin in OUTPUT_PINS and net in base["sinks"]:
+                return fixed[net]
+        return None
+
     for cell in sorted(cells, key=lambda cell: (depth(cell), cell["name"])):
         nets = [aliases.get(net, net) for net in cell["pins"].values()]
         anchors = [placed[net] for net in nets if net in placed]
         target = where[cell["name"]]
         pool = spares
+        end = sink_point(cell)
+        if end is not None:
+            near = [spare for spare in spares if free(spare, cell)
+                    and abs(spare["x"] - end[0]) + abs(spare["y"] - end[1]) <= end_reach]
+            if near:
+                pool = near
+                target = end
+                anchors = []
         if cell["name"] in cone:
             near = [spare for spare in spares if free(spare, cell)
                     and abs(spare["x"] - home_point[0]) + abs(spare["y"] - home_point[1]) <= home_reach]

@@ -37,7 +37,10 @@ proc route_nets {nets} {
         foreach iterm [$net getITerms] { move_pin $iterm $net }
     }
     global_route -end_incremental
-    detailed_route -output_drc $::drc_report -verbose 0
+    # Antennas are cured by metal bridges alone here: the route's own cure
+    # put a new diode cell in place of a filler, which a metal-only change
+    # may not do. Spare diodes take what bridges leave.
+    detailed_route -output_drc $::drc_report -verbose 0 -bridge_antennas
 }
 
 proc route_drc_count {file} {
