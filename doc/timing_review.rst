@@ -572,17 +572,10 @@ and the place-and-route tool runs through the make environment.
 
 The following were not changed or not checked in this review.
 
-* The final stage still writes its per-corner parasitics with the
-  router's extraction. The own clock check and the timing views read
-  them, so they stay about 6% heavier than sign-off's. The ECO stage's
-  extract_corners would serve there too.
-* The trial ECO extracts with the router's extraction, so the slack of
-  its new paths reads about 0.26 ns pessimistic at ss on average.
-* The ECO stage's make stamp does not list flow/extract.tcl, so a change
-  to that file alone does not rebuild the stage.
-* The margins and the 0.235 ns gap that the power budget document
-  quotes in its section on cells added by layout are those of release
-  1.1.
+* The final stage and the trial ECO's final stage extracted with the
+  router's extraction when this review was written. Both now use
+  extract_corners (commit 468f08e), and the ECO and final stamps list
+  flow/extract.tcl; the power budget document gives the new margins.
 * The ECO stage reads hold on input ports up to 0.025 ns better than
   sign-off at ff (section 2.3), inside its hold margin of 0.05 ns. The
   SDC helper's choice of reference register over three corners was not
