@@ -215,3 +215,56 @@ each on the release sign-off run (``runs/11_release_signoff.rst``, commit
      - SRAM read hold at the capturing edge, flow check at every corner
      - passes, worst margin 0.540 ns at ss (estimate on the model's
        1.0 ns output hold)
+
+4. Findings on release 1.1
+==========================
+
+The review of release 1.1 gave five findings. Each is listed with its fix
+and the test or run that covers it; the outcomes on the release 1.2 layout
+are in section 5.
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 5 35 32 28
+
+   * - ID
+     - finding
+     - fix
+     - covered by
+   * - T1
+     - The floorplan sized the die from the synthesized cell area, so the
+       outline moved 2.88 um against release 1.0 and pins by up to 2.9 um.
+     - Die, core and every pin are fixed figures of the floorplan, from
+       release 1.1's hand-off layout (floorplan document, section 9).
+     - sign-off's frozen check (pins, pin order, outline) against the
+       committed start layout, and the fault moved_pin, which it catches
+   * - T2
+     - The ECO stage read -0.102 ns at ss where sign-off read +0.133 ns on
+       the same layout.
+     - The cause was the router's extraction (6.6% more capacitance). The
+       ECO and final stages extract with sign-off's extractor and rules
+       (timing review document, section 2).
+     - comparison of the worst 100 endpoints at each corner; the ECO
+       stage's last view against sign-off on the release layout
+   * - T3
+     - Mutants 23 and 27 (the output peak's part selection) were seen only
+       by the sequencer's hold assertion.
+     - Sequencer unit bench cases lone_lane0 and held_part.
+     - tb/unit/seq_peak.sh: both cases pass on the RTL, and each mutant
+       fails an output check with the assertions off
+   * - T4
+     - The route stage's repair margins (0.30 ns, 20%) were round
+       numbers.
+     - Setup margins set from the measured gaps: route 0.20 ns, ECO
+       0.02 ns; hold and slew margins kept, with reasons (timing review
+       document, section 3).
+     - the ECO stage's view against sign-off on the release layout
+   * - T5
+     - Setup at ss fell from +1.213 to +0.133 ns on u_seq.jr_k[3] to
+       u_seq.rd1_addr[16].
+     - Not the sequencer's clock gates (both registers ungated); the
+       stages' setup repair went by a scan_en path that sign-off never
+       times. Setup from scan_en is cut in every stage (timing review
+       document, section 4).
+     - sign-off slack on the release layout; slack at the release 1.3 tap
+       points (timing review document, section 5.2)
