@@ -538,6 +538,104 @@ thinnest figure of release 1.1 at +0.098 ns, is +0.225 ns there.
      - 0.561
      - 0.321
 
+5.3 Release 1.2 layout
+----------------------
+
+The release run (run 14, commit da7c640) built the base with the spare
+sites of the planned change and the clock tree's bound on a tap's direct
+sinks. Sign-off read setup +1.413 ns at ss and hold +0.071 ns at ff; the
+ECO stage's last view read +1.412 ns and +0.089 ns on the same layout.
+The slack at the tap points of the planned change, from
+scripts/tap_slack.tcl on the release layout with the release run's
+parasitics, is given below. The tightest are the cmp_ready paths
+(+2.403 ns at ss) and the loads of the ring address registers
+(+2.923 ns); the trial ECO's new paths met with +1.404 ns at ss (run
+record 13, section 7).
+
+.. list-table:: Slack at the tap points on the release 1.2 layout (run 14), ns
+   :header-rows: 1
+
+   * - item
+     - ends
+     - setup ss
+     - setup tt
+     - setup ff
+     - hold ss
+     - hold tt
+     - hold ff
+   * - cmp_valid register
+     - 1
+     - 3.332
+     - 4.892
+     - 5.501
+     - 0.841
+     - 0.391
+     - 0.226
+   * - cmp_valid port
+     - 1
+     - 4.577
+     - 5.487
+     - 5.844
+     - 1.213
+     - 0.578
+     - 0.350
+   * - cmp_ready first gates
+     - 53
+     - 2.403
+     - 4.366
+     - 5.138
+     - 0.841
+     - 0.391
+     - 0.226
+   * - START register
+     - 1
+     - 6.374
+     - 9.394
+     - 10.483
+     - 3.113
+     - 1.533
+     - 0.955
+   * - START loads in the sequencer
+     - 74
+     - 7.459
+     - 9.829
+     - 10.711
+     - 1.720
+     - 0.818
+     - 0.485
+   * - read data registers
+     - 32
+     - 4.526
+     - 8.324
+     - 9.948
+     - 1.002
+     - 0.455
+     - 0.259
+   * - read status register
+     - 1
+     - 6.804
+     - 9.622
+     - 10.615
+     - 1.389
+     - 0.665
+     - 0.395
+   * - ring address registers
+     - 8
+     - 42.781
+     - 46.154
+     - 47.479
+     - 1.165
+     - 0.537
+     - 0.308
+   * - ring address loads
+     - 143
+     - 2.923
+     - 7.553
+     - 9.412
+     - 1.165
+     - 0.537
+     - 0.308
+
 6. Commands
 ===========
 
