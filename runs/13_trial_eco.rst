@@ -1,6 +1,6 @@
-======================================================
-13 Trial metal-only ECO of release 1.3 on the spare base
-======================================================
+=========================================================
+13 Trial metal-only ECO of release 1.3 on the spare bases
+=========================================================
 
 Release 1.3's change (the OUT_STALLS counter at 0x06 and the revision
 0x0002) was made on the first layout with spare cells, as a metal-only
@@ -18,8 +18,10 @@ clusters of 40 cells each (4 sdfrtp_1, 4 inv_2, 4 nand2_1, 6 nor2_1,
 sixteen revision tie cells. The patched repository was made from commit
 ee5ebe5.
 
-The trial shows that this base cannot serve the change: the patch met
-every function and layout check that does not time it, but missed setup
+Section 7 gives the trial on the release 1.2 base, which passes. On the
+first base the trial showed that the base could not serve the change:
+the patch met every function and layout check that does not time it,
+but missed setup
 at ss by 5.64 ns and broke the slew limit on 185 pins. Section 5 gives
 the cause, a trial on the same base with two large clusters added, which
 meets setup at every corner, and what the base needs.
@@ -386,10 +388,169 @@ The base therefore needs, before the release run:
   limit after routing is reported by sign-off but not mended with spare
   buffers.
 - The trial with two large clusters was judged by sign-off's frozen,
-  slack and electrical checks only, and it still fails electrical.
+  slack and electrical checks only, and it still failed electrical; the
+  spare sites of section 7 replaced it.
 - The mapping is a greedy one. It places each cell near its target and
   its neighbours, and keeps a counter's flops in one cluster where one
   has room for all of them; a better mapping on this base could gain
   some of the 5.6 ns, but not the hops that the cluster sizes force.
-- The diff stage's equivalence run lists the first differing points
-  only; it ends not equivalent with 3,027 points undecided.
+- On the first spare base the diff stage's equivalence run ended not
+  equivalent with 3,027 points undecided; on the release base it found
+  the 17 differing points with none undecided.
+
+7. Trial on the release 1.2 base
+================================
+
+The trial was made again on the layout of the release 1.2 sign-off run
+(run 14, commit da7c640, final DEF SHA-256 93c25f690c03...), with the
+spare sites of the planned change, the clock tree's bound on a tap's
+direct sinks, and the mapper and route stage of commit e92af0b::
+
+   make trial TRIAL=build/trial12 BASE=<release build>/flow THREADS=4
+   make trial-signoff trial-checks TRIAL=build/trial12 BASE=<release build>/flow
+
+The patched repository was made from commit e92af0b. The stages gave
+the results below.
+
+.. list-table:: Stages of the trial on the release base
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - result
+   * - unit
+     - both unit benches of the change pass
+   * - synth
+     - 16 registers added (8,749 against 8,733), none removed
+   * - diff
+     - not equivalent, 17 points differ (``u_regs.core_rdata[15:0]`` and
+       ``core_ok``, seen at ``ring_out_data[0]``), none undecided
+   * - patch
+     - 108 cells on spare masters, 498 um2; 16 levels to the counter's
+       next state, 7 to ``core_ok`` and 8 to ``core_rdata``
+   * - map
+     - 158 spares (108 gates, 16 flops, 34 buffers on long nets), 462
+       pin changes, revision tie cells 0 and 1 switched (0x0001 to
+       0x0002), no cell added, removed, moved or resized
+   * - route
+     - 237 nets routed again on met1 to met4, no routing violation, no
+       antenna violation, no spare diode needed
+   * - final
+     - extraction per corner by sign-off's extractor, GDS
+
+The spares used by type and their distance from their targets are
+given below (Manhattan, um; for a buffer, from its net's driver).
+
+.. list-table:: Spares used on the release base
+   :header-rows: 1
+
+   * - master
+     - free in the base
+     - used
+     - mean
+     - most
+   * - sdfrtp_2 (counter bits, counter site)
+     - 32
+     - 16
+     - 503
+     - 622
+   * - a21o_1 (answer registers)
+     - 120
+     - 16
+     - 12
+     - 30
+   * - nor2_2, nor2_1
+     - 70, 258
+     - 22, 10
+     - 104, 117
+     - 229, 244
+   * - nand2_2, nand2_1
+     - 60, 172
+     - 20, 5
+     - 122, 172
+     - 349, 270
+   * - o21ai_2, o21ai_1
+     - 24, 129
+     - 9, 4
+     - 119, 136
+     - 158, 356
+   * - a21oi_2, a21oi_1
+     - 8, 129
+     - 3, 2
+     - 129, 40
+     - 176, 56
+   * - inv_2
+     - 196
+     - 15
+     - 153
+     - 573
+   * - xor2_2
+     - 16
+     - 2
+     - 101
+     - 104
+   * - buf_8, buf_2
+     - 73, 57
+     - 33, 1
+     - 49, 4
+     - 114, 4
+
+The counter's flops all went to the counter site, whose 32 flops are
+twice the need; their distance is from targets that lie between the
+output unit and the register block. The patch took 90 of its cells from
+the counter site (clusters 43 to 46), and its AND-OR gates lie 4 to 30 um
+from their answer registers.
+
+The slack of the new paths by the trial's own extraction is given
+below, in ns.
+
+.. list-table:: Slack of the patch's paths on the release base, ns
+   :header-rows: 1
+
+   * - paths
+     - ss setup / hold
+     - tt setup / hold
+     - ff setup / hold
+   * - to the counter flops
+     - +1.404 / +1.311
+     - +3.872 / +0.626
+     - +4.892 / +0.368
+   * - from the counter flops
+     - +4.577 / +1.196
+     - +8.303 / +0.568
+     - +9.816 / +0.334
+   * - to the answer registers
+     - +4.263 / +1.320
+     - +8.146 / +0.642
+     - +9.938 / +0.373
+
+Sign-off of the trial ran from a copy of the patched repository with
+``--only frozen,bench,gatesim,equiv,rtl,slack,clocks,electrical,routing,antenna,drc,lvs``
+and passed every check it ran (SIGNOFF PARTIAL, since the others were
+left out on purpose)::
+
+   PASS  equiv        6 of 6 items passed, 409 s
+   PASS  bench        13 of 13 items passed, 437 s
+   PASS  electrical   19 of 19 items passed, 698 s
+   PASS  slack        42 of 42 items passed, 706 s
+   PASS  frozen       5 of 5 items passed, 730 s
+   PASS  clocks       16 of 16 items passed, 1177 s
+   PASS  gatesim      18 of 18 items passed, 2114 s
+   PASS  lvs          10 of 10 items passed, 2579 s
+   PASS  drc          3 of 3 items passed, 4508 s
+
+Antenna, routing and rtl passed as well. The frozen check found no
+change in base layers, pins, pin order, outline or ports (no cell added,
+removed, resized or moved) and counted 597 nets rerouted, against the
+237 that the trial destroyed: the router moved neighbouring wires too.
+The trial's setup at ss is +1.414 ns and hold at ff +0.071 ns, the
+base's own worst paths. The project's own checks on the trial layout
+passed::
+
+   PASS  check-clocks      PASS: clock insertion, skew and slew
+   PASS  check-scan        1303 cycles, four states
+   PASS  check-macro-hold  PASS: SRAM read data holds past every capturing edge
+
+The base therefore serves the planned change: the spare kinds suffice
+with spares to spare, the counter fits its site, the answer registers'
+AND-OR gates lie beside them, and no new wire breaks a limit.
