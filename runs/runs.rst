@@ -131,6 +131,14 @@ cell and macro area from the layout tool's report, without fill.
      - none left at detailed route
      - 0 (KLayout deck)
      - patch of 135 spares, no cell added
+   * - 14 release 1.2 sign-off (commit da7c640)
+     - sign-off
+     - +1.413 (sign-off, all modes and corners)
+     - 0.000
+     - +0.071
+     - none left at detailed route
+     - 0 (KLayout deck)
+     - cells 646,609 (sign-off figure, macros apart), 2,084 spares
 
-Records 07, 09, 11 and 12 are whole sign-off runs; their slack is sign-off's, with
+Records 07, 09, 11, 12 and 14 are whole sign-off runs; their slack is sign-off's, with
 extracted parasitics at every mode and corner.
