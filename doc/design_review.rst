@@ -268,3 +268,38 @@ are in section 5.
        document, section 4).
      - sign-off slack on the release layout; slack at the release 1.3 tap
        points (timing review document, section 5.2)
+
+5. Outcomes of the release 1.1 findings on release 1.2
+======================================================
+
+The table below gives the outcome of each finding of section 4 on the
+release 1.2 sign-off run (run 14, commit da7c640).
+
+.. list-table:: Outcomes on the release 1.2 layout
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - test or run
+     - outcome
+   * - T1
+     - sign-off frozen check (pins, pin order, outline) and fault
+       moved_pin
+     - frozen passes with 0 changes in each item; the fault is caught
+   * - T2
+     - ECO stage's last view against sign-off
+     - ECO stage +1.412 ns setup at ss against sign-off's +1.413 ns;
+       hold at ff +0.089 ns against +0.071 ns (the view is up to 25 ps
+       optimistic on input ports, inside the 0.05 ns hold margin)
+   * - T3
+     - tb/unit/seq_peak.sh with mutants 23 and 27
+     - both cases pass on the RTL; each mutant fails an output check
+       (sign-off's mutant draw still counts both as survivors, since it
+       runs the locked testbench only)
+   * - T4
+     - route and ECO stages with the new margins
+     - sign-off passes with setup +1.413 ns
+   * - T5
+     - sign-off slack; slack at the release 1.3 tap points
+     - setup +1.413 ns at ss; tightest tap point cmp_ready's first gates
+       at +2.403 ns (timing review document, section 5.3)
