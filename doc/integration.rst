@@ -19,15 +19,24 @@ by the first digits of the final DEF's SHA-256. The tables are refreshed
 for a new layout with ``make handoff handoff-check handoff-tables``, with
 ``HANDOFF_SIGNOFF`` naming the output folder of the sign-off run that judged
 the layout and ``HANDOFF_IR`` that of the run with the drop check. The
-release layout (commit 52b5dc6) is signed off. The state of each check is
-given in *Chilkat-CCE*, section 2.
+release 1.2 layout (commit da7c640) is signed off. The state of each check
+is given in *Chilkat-CCE*, section 2.
+
+From release 1.2 on, the die, the core and every pin's layer, rectangle
+and place are fixed figures, equal to release 1.1's hand-off, and a new
+release keeps them. The layout carries 2,084 spare cells (instances named
+``spare_c<NN>_<kind><K>``, inputs tied, outputs open, flops in the scan
+chains) and one tie cell for each of the ID register's revision bits, so
+that a late change can be made in metal alone (*Chilkat-CCE sky130
+floorplan and clocking*, sections 9 and 10). The spares appear in the
+hand-off netlist and draw 1.2 mW with their clock leaves.
 
 The outline of the layout is summarized in the table below.
 
 .. begin generated outline
 .. Written by a script; do not edit by hand.
 
-.. table:: Outline (scripts/pin_map.py, final.def 9979fe336f0f)
+.. table:: Outline (scripts/pin_map.py, final.def 93c25f690c03)
 
    =======================  =====================================================
    figure                   value
@@ -125,15 +134,15 @@ below.
 .. begin generated readback
 .. Written by a script; do not edit by hand.
 
-.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def 9979fe336f0f, build/signoff/cce/report.json)
+.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def 93c25f690c03, build/signoff/cce/report.json)
 
    =====  ======  =====  ==============  =============  ===============  ======
    mode   corner  check  read-back (ns)  sign-off (ns)  difference (ns)  result
    =====  ======  =====  ==============  =============  ===============  ======
-   func   ss      setup  0.1328          0.1328         +0.0000          pass
-   func   ff      hold   0.0742          0.0722         +0.0020          pass
-   shift  ss      setup  19.2868         19.2868        +0.0000          pass
-   shift  ff      hold   0.0742          0.0722         +0.0020          pass
+   func   ss      setup  1.4126          1.4126         -0.0000          pass
+   func   ff      hold   0.0711          0.0708         +0.0003          pass
+   shift  ss      setup  19.2996         19.2996        -0.0000          pass
+   shift  ff      hold   0.0711          0.0708         +0.0003          pass
    =====  ======  =====  ==============  =============  ===============  ======
 
 .. end generated readback
@@ -156,7 +165,7 @@ south edge carries the core clock, the core reset and the sample link.
 .. begin generated pins-south
 .. Written by a script; do not edit by hand.
 
-.. table:: South edge pins (scripts/pin_map.py, final.def 9979fe336f0f)
+.. table:: South edge pins (scripts/pin_map.py, final.def 93c25f690c03)
 
    =============  ===  =====  ========  ======  ===================
    port           dir  layer  x (um)    y (um)  width x height (um)
@@ -239,7 +248,7 @@ The north edge carries the compression link.
 .. begin generated pins-north
 .. Written by a script; do not edit by hand.
 
-.. table:: North edge pins (scripts/pin_map.py, final.def 9979fe336f0f)
+.. table:: North edge pins (scripts/pin_map.py, final.def 93c25f690c03)
 
    ============  ===  =====  ========  ========  ===================
    port          dir  layer  x (um)    y (um)    width x height (um)
@@ -289,7 +298,7 @@ inputs and the test controls.
 .. begin generated pins-west
 .. Written by a script; do not edit by hand.
 
-.. table:: West edge pins (scripts/pin_map.py, final.def 9979fe336f0f)
+.. table:: West edge pins (scripts/pin_map.py, final.def 93c25f690c03)
 
    ===============  ===  =====  ======  ========  ===================
    port             dir  layer  x (um)  y (um)    width x height (um)
@@ -325,7 +334,7 @@ scan outputs.
 .. begin generated pins-east
 .. Written by a script; do not edit by hand.
 
-.. table:: East edge pins (scripts/pin_map.py, final.def 9979fe336f0f)
+.. table:: East edge pins (scripts/pin_map.py, final.def 93c25f690c03)
 
    ================  ===  =====  ========  =======  ===================
    port              dir  layer  x (um)    y (um)   width x height (um)
@@ -368,17 +377,17 @@ come from the project's clock check (``make check-clocks``).
 .. begin generated clocks
 .. Written by a script; do not edit by hand.
 
-.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def 9979fe336f0f, build/signoff/cce/report.json)
+.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def 93c25f690c03, build/signoff/cce/report.json)
 
    ========  ============  =====  =================  ===================  =========  ==============
    clock     corner        sinks  mean latency (ns)  latest latency (ns)  skew (ns)  tree slew (ns)
    ========  ============  =====  =================  ===================  =========  ==============
-   clk       ss_100C_1v60  8539   3.066              3.391                0.466      0.478
-   clk       tt_025C_1v80  8539   1.706              1.911                0.266      0.279
-   clk       ff_n40C_1v95  8539   1.145              1.292                0.193      0.198
-   ring_clk  ss_100C_1v60  267    1.478              1.534                0.026      0.327
-   ring_clk  tt_025C_1v80  267    0.833              0.858                0.020      0.192
-   ring_clk  ff_n40C_1v95  267    0.563              0.581                0.019      0.133
+   clk       ss_100C_1v60  8743   3.055              3.441                0.501      0.449
+   clk       tt_025C_1v80  8743   1.698              1.969                0.316      0.275
+   clk       ff_n40C_1v95  8743   1.138              1.336                0.222      0.200
+   ring_clk  ss_100C_1v60  267    1.131              1.192                0.013      0.306
+   ring_clk  tt_025C_1v80  267    0.643              0.679                0.011      0.192
+   ring_clk  ff_n40C_1v95  267    0.439              0.464                0.009      0.133
    ========  ============  =====  =================  ===================  =========  ==============
 
 .. end generated clocks
@@ -403,13 +412,13 @@ sign-off's 5% derate and the SDC's 15 fF load.
 .. begin generated forwarding
 .. Written by a script; do not edit by hand.
 
-.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def 9979fe336f0f)
+.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def 93c25f690c03)
 
    ============  ================================  ==============================  ==================================
    corner        ring_clk_out after ring_clk (ns)  ring_out_* after ring_clk (ns)  ring_out_* after ring_clk_out (ns)
    ============  ================================  ==============================  ==================================
-   ss_100C_1v60  6.92 to 7.64                      14.24 to 17.29                  6.60 to 10.38
-   ff_n40C_1v95  2.52 to 2.78                      4.99 to 5.78                    2.21 to 3.26
+   ss_100C_1v60  5.21 to 5.75                      7.26 to 15.58                   1.50 to 10.37
+   ff_n40C_1v95  1.93 to 2.14                      2.51 to 5.30                    0.37 to 3.37
    ============  ================================  ==============================  ==================================
 
 .. end generated forwarding
@@ -432,7 +441,7 @@ asynchronous resets are bounded from the pin to every register they reach.
 .. begin generated budgets
 .. Written by a script; do not edit by hand.
 
-.. table:: Port budgets (scripts/handoff_tables.py, final.def 9979fe336f0f)
+.. table:: Port budgets (scripts/handoff_tables.py, final.def 93c25f690c03)
 
    ======================================  ==================  ============  =============  ===================  ====================
    ports                                   budget              clock         edge taken at  func min / max (ns)  shift min / max (ns)
@@ -502,7 +511,7 @@ met1 to met4 only. The straps are listed below.
 .. begin generated straps
 .. Written by a script; do not edit by hand.
 
-.. table:: Supply straps (scripts/pin_map.py, final.def 9979fe336f0f)
+.. table:: Supply straps (scripts/pin_map.py, final.def 93c25f690c03)
 
    ===  =====  ======  ==========  =============  ==============  ==========  ===================
    net  layer  straps  width (um)  lowest y (um)  highest y (um)  pitch (um)  reach
@@ -523,13 +532,13 @@ specification's estimate of 4 mW each.
 .. begin generated ir
 .. Written by a script; do not edit by hand.
 
-.. table:: Static drop (scripts/handoff_tables.py, final.def 9979fe336f0f, build/signoff/cce/report.json)
+.. table:: Static drop (scripts/handoff_tables.py, final.def 93c25f690c03, build/signoff/cce/report.json)
 
    ===  ========  =========  ==============================  =========  ==============  =====================
    net  drop (%)  drop (mV)  worst point                     limit (%)  share of limit  left for the chip (%)
    ===  ========  =========  ==============================  =========  ==============  =====================
-   VDD  0.75      13.5       _053884_ (2545.41, 998.24)      3          25%             2.25 (41 mV)
-   VSS  0.70      12.6       clk_leaf_469 (2573.24, 1060.8)  3          23%             2.30 (42 mV)
+   VDD  0.77      13.9       clk_leaf_505 (2645.46, 889.44)  3          26%             2.23 (40 mV)
+   VSS  0.72      12.9       clk_leaf_509 (2669.38, 1006.4)  3          24%             2.28 (41 mV)
    ===  ========  =========  ==============================  =========  ==============  =====================
 
 .. end generated ir
@@ -587,18 +596,18 @@ shifted in.
 .. begin generated scan
 .. Written by a script; do not edit by hand.
 
-.. table:: Scan chains (scripts/handoff_tables.py, final.def 9979fe336f0f)
+.. table:: Scan chains (scripts/handoff_tables.py, final.def 93c25f690c03)
 
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
    chain  input       output       clock     shift (MHz)  flops  lockup latches  scan_out against scan_in
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
-   0      scan_in[0]  scan_out[0]  clk       20           1209   11              not inverted
-   1      scan_in[1]  scan_out[1]  clk       20           1209   13              not inverted
-   2      scan_in[2]  scan_out[2]  clk       20           1210   10              not inverted
-   3      scan_in[3]  scan_out[3]  clk       20           1209   15              not inverted
-   4      scan_in[4]  scan_out[4]  clk       20           1210   2               not inverted
-   5      scan_in[5]  scan_out[5]  clk       20           1209   0               not inverted
-   6      scan_in[6]  scan_out[6]  clk       20           1210   6               not inverted
+   0      scan_in[0]  scan_out[0]  clk       20           1238   10              not inverted
+   1      scan_in[1]  scan_out[1]  clk       20           1239   12              not inverted
+   2      scan_in[2]  scan_out[2]  clk       20           1238   10              not inverted
+   3      scan_in[3]  scan_out[3]  clk       20           1239   15              not inverted
+   4      scan_in[4]  scan_out[4]  clk       20           1238   2               not inverted
+   5      scan_in[5]  scan_out[5]  clk       20           1239   0               not inverted
+   6      scan_in[6]  scan_out[6]  clk       20           1239   8               not inverted
    7      scan_in[7]  scan_out[7]  ring_clk  20           267    0               not inverted
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
 
@@ -655,14 +664,14 @@ no layout. The wrappers are listed below.
 .. begin generated macro-hold
 .. Written by a script; do not edit by hand.
 
-.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def 9979fe336f0f)
+.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def 93c25f690c03)
 
    ============  =================  =================  ===================================  ====================
    corner        capture registers  worst margin (ns)  worst register                       hold after rise (ns)
    ============  =================  =================  ===================================  ====================
-   ss_100C_1v60  512                0.646              g_bank[1].u_bank.cap0[38]$_DFF_P_/D  1.0
-   tt_025C_1v80  512                0.779              g_bank[1].u_bank.cap0[38]$_DFF_P_/D  1.0
-   ff_n40C_1v95  512                0.848              g_bank[1].u_bank.cap0[38]$_DFF_P_/D  1.0
+   ss_100C_1v60  512                0.733              g_bank[1].u_bank.cap0[43]$_DFF_P_/D  1.0
+   tt_025C_1v80  512                0.835              g_bank[1].u_bank.cap0[44]$_DFF_P_/D  1.0
+   ff_n40C_1v95  512                0.886              g_bank[1].u_bank.cap0[55]$_DFF_P_/D  1.0
    ============  =================  =================  ===================================  ====================
 
 .. end generated macro-hold
