@@ -209,3 +209,10 @@ checks.
   (release 1.1: +0.067 ns), with no wire +0.623 ns. It has no layout.
 - The run shared its cores with the trial's sign-off and a CI run, so its
   92 minutes are not a figure of the run alone.
+
+After the run, in the same work tree, ``make ihp-synth ihp-sta ihp-equiv``
+synthesized the IHP reference again (64,651 cells, equivalence exit 0),
+``signoff run signoff/cce_ihp.toml --only design,bench,size`` passed, and
+``make handoff handoff-check`` rebuilt the hand-off folder from this
+layout and read it back (``READBACK PASS  4 slack figures, 0 failures``);
+``make handoff-tables`` wrote the tables of ``doc/integration.rst``.
