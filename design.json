@@ -68,7 +68,8 @@
       "+test=resets +case=correlated +seed=5",
       "+test=errors +seed=6",
       "+test=aborts +case=sat_accum +seed=7",
-      "+test=pivots +cases=dup_coil,near_dup_coil,quiet_coil,limit_zero +seed=8"
+      "+test=pivots +cases=dup_coil,near_dup_coil,quiet_coil,limit_zero +seed=8",
+      "+test=out_stalls +case=job_k4 +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -86,6 +86,7 @@ module cce
     logic [11:0] mem_addr;
     logic        mem_ack;
     logic [31:0] mem_rdata;
+    logic [15:0] out_stalls;
 
     cce_regs u_regs (
         .clk         (clk),
@@ -103,6 +104,7 @@ module cce
         .abort       (abort),
         .resume      (resume),
         .status      (status),
+        .out_stalls  (out_stalls),
         .mem_req     (mem_req),
         .mem_addr    (mem_addr),
         .mem_ack     (mem_ack),
@@ -459,6 +461,7 @@ module cce
 
     cce_out u_out (
         .clk         (out_clk),
+        .root_clk    (clk),
         .rst_n       (core_rst_n),
         .unit_enable (out_enable),
         .word_valid (word_valid),
@@ -470,6 +473,8 @@ module cce
         .cmp_last   (cmp_last),
         .cmp_data   (cmp_data),
         .cmp_ready  (cmp_ready),
+        .start      (start),
+        .stall_count (out_stalls),
         .sel_start  (sel_start),
         .sel_valid  (sel_valid),
         .sel_index  (sel_index),

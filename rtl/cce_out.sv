@@ -7,6 +7,7 @@ module cce_out #(
     parameter int LATENCY = 9           // most cycles from a word's read to word_valid
 ) (
     input  logic        clk,
+    input  logic        root_clk,       // free clock of the stall counter
     input  logic        rst_n,
     output logic        unit_enable,    // clock-gate enable
 
@@ -20,6 +21,8 @@ module cce_out #(
     output logic        cmp_last,
     output logic [31:0] cmp_data,
     input  logic        cmp_ready,
+    input  logic        start,
+    output logic [15:0] stall_count,
 
     input  logic        sel_start,
     input  logic        sel_valid,
@@ -113,6 +116,22 @@ module cce_out #(
         end
         if (pop) begin
             cmp_data <= entry[read_ptr][31:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Link stall counter
+    // ------------------------------------------------------------------------
+
+    // The counter takes the free clock, because the unit's gate is closed
+    // between jobs, when START comes.
+    always_ff @(posedge root_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stall_count <= '0;
+        end else if (start) begin
+            stall_count <= '0;
+        end else if (cmp_valid && !cmp_ready && stall_count != 16'hFFFF) begin
+            stall_count <= stall_count + 16'd1;
         end
     end
 

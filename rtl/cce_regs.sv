@@ -22,13 +22,14 @@ module cce_regs
     output logic        abort,
     output logic        resume,
     input  status_t     status,
+    input  logic [15:0] out_stalls,
     output logic        mem_req,
     output logic [11:0] mem_addr,
     input  logic        mem_ack,
     input  logic [31:0] mem_rdata
 );
 
-    localparam logic [31:0] BLOCK_ID = 32'h0CCE_0001;
+    localparam logic [31:0] BLOCK_ID = 32'h0CCE_0002;
 
     // Register addresses
     localparam logic [7:0] ADDR_ID            = 8'h00;
@@ -37,6 +38,7 @@ module cce_regs
     localparam logic [7:0] ADDR_PROGRESS      = 8'h03;
     localparam logic [7:0] ADDR_JACOBI_CYCLES = 8'h04;
     localparam logic [7:0] ADDR_ROTATIONS     = 8'h05;
+    localparam logic [7:0] ADDR_OUT_STALLS    = 8'h06;
     localparam logic [7:0] ADDR_NOISE_COUNT   = 8'h08;
     localparam logic [7:0] ADDR_CAL_COUNT     = 8'h09;
     localparam logic [7:0] ADDR_JOB_CONFIG    = 8'h0A;
@@ -116,6 +118,7 @@ module cce_regs
                                               3'd0, status.round, status.sweeps};
             ADDR_JACOBI_CYCLES: read_value = status.jacobi_cycles;
             ADDR_ROTATIONS:     read_value = {16'd0, status.rotations};
+            ADDR_OUT_STALLS:    read_value = {16'd0, out_stalls};
             ADDR_NOISE_COUNT:   read_value = {16'd0, cfg.n_noise};
             ADDR_CAL_COUNT:     read_value = {16'd0, cfg.n_cal};
             ADDR_JOB_CONFIG:    read_value = {cfg.round_halt, 3'd0, cfg.max_sweeps, 3'd0, cfg.k,

@@ -38,6 +38,7 @@ package cce_tb_pkg;
     localparam logic [7:0] REG_PROGRESS      = 8'h03;
     localparam logic [7:0] REG_JACOBI_CYCLES = 8'h04;
     localparam logic [7:0] REG_ROTATIONS     = 8'h05;
+    localparam logic [7:0] REG_OUT_STALLS    = 8'h06;
     localparam logic [7:0] REG_NOISE_COUNT   = 8'h08;
     localparam logic [7:0] REG_CAL_COUNT     = 8'h09;
     localparam logic [7:0] REG_JOB_CONFIG    = 8'h0A;
@@ -45,7 +46,7 @@ package cce_tb_pkg;
     localparam logic [7:0] REG_MEM_ADDRESS   = 8'h10;
     localparam logic [7:0] REG_MEM_DATA      = 8'h11;
 
-    localparam logic [31:0] ID_VALUE = 32'h0CCE_0001;
+    localparam logic [31:0] ID_VALUE = 32'h0CCE_0002;
 
     localparam logic [31:0] CTRL_START  = 32'h1;
     localparam logic [31:0] CTRL_ABORT  = 32'h2;

@@ -20,6 +20,7 @@ module cce_ring_tb;
     localparam logic [7:0] A_PROGRESS  = 8'h03;
     localparam logic [7:0] A_CYCLES    = 8'h04;
     localparam logic [7:0] A_ROTATIONS = 8'h05;
+    localparam logic [7:0] A_STALLS    = 8'h06;
     localparam logic [7:0] A_NOISE     = 8'h08;
     localparam logic [7:0] A_CAL       = 8'h09;
     localparam logic [7:0] A_CONFIG    = 8'h0A;
@@ -121,6 +122,7 @@ module cce_ring_tb;
         .abort       (abort),
         .resume      (resume),
         .status      (status),
+        .out_stalls  (16'h5A3C),
         .mem_req     (mem_req),
         .mem_addr    (mem_addr),
         .mem_ack     (mem_ack),
@@ -438,7 +440,7 @@ module cce_ring_tb;
         logic [31:0] value;
         int          count;
 
-        expect_read(A_ID, 32'h0CCE_0001);
+        expect_read(A_ID, 32'h0CCE_0002);
         expect_read(A_CONTROL, 32'd0);
 
         // Configuration
@@ -543,15 +545,15 @@ module cce_ring_tb;
         expect_write(A_PROGRESS, 32'd0, ST_REFUSED);
         expect_write(A_CYCLES, 32'd0, ST_REFUSED);
         expect_write(A_ROTATIONS, 32'd0, ST_REFUSED);
+        expect_write(A_STALLS, 32'd0, ST_REFUSED);
+        expect_read(A_STALLS, 32'h0000_5A3C);
         for (int i = 0; i < 8; i++) begin
             logic [7:0] address;
             address = 8'($urandom_range(18, 255));
             expect_read_status(address, ST_REFUSED);
             expect_write(address, $urandom, ST_REFUSED);
         end
-        for (int address = 6; address < 8; address++) begin
-            expect_read_status(8'(address), ST_REFUSED);
-        end
+        expect_read_status(8'h07, ST_REFUSED);
         for (int address = 12; address < 16; address++) begin
             expect_read_status(8'(address), ST_REFUSED);
         end

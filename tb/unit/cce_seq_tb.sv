@@ -725,7 +725,7 @@ module cce_seq_tb #(
             $display("ERROR no peak source checked");
         end
         ring_read(8'h00, value);
-        if (value != 32'h0cce_0001) begin
+        if (value != 32'h0cce_0002) begin
             errors++;
             $display("ERROR ID register read as %h", value);
         end
