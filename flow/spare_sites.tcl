@@ -160,6 +160,7 @@ proc site_um {value} {
 # site's flops into chains by place. Returns the site's cells, which the
 # caller holds with the grid's after legalization.
 proc place_counter_site {} {
+    if {!$::site_plan_active} { return {} }
     set start [site_registers $::site_counter_anchor]
     if {[llength $start] != 1} { utl::error FLW 61 "Spare sites: [llength $start] cells match $::site_counter_anchor" }
     lassign [inst_centre [lindex $start 0]] sx sy
@@ -239,6 +240,7 @@ proc site_groups {insts radius} {
 # of the read path's registers, legalized with the design and then held.
 # Returns the sites' cells.
 proc place_read_sites {} {
+    if {!$::site_plan_active} { return {} }
     set gap [spare_um $::site_read_clear]
     set blocked [concat [spare_keepouts] [site_spare_boxes $gap]]
     set window [spare_um $::site_read_window]

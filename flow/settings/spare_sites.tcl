@@ -1,6 +1,12 @@
 # ============================================================================
-# spare_sites.tcl   spare sites of the planned release 1.3 change
+# spare_sites.tcl   spare sites of a planned change
 # ============================================================================
+
+# No change is planned after release 1.3. The sites below held the 1.3
+# change (OUT_STALLS and the revision), which the RTL now carries, so they
+# are switched off and a layout made from the RTL gets the grid clusters
+# alone. The settings below stay as the pattern for the next change.
+set site_plan_active     0
 
 set site_tie_master      sky130_fd_sc_hd__conb_1
 set site_row_fill        0.75     ;# share of a site row taken by cells
