@@ -2,14 +2,14 @@
 Chilkat-CCE change request for release 1.3
 ==============================================
 
-This chapter describes a change planned for release 1.3 and is not part of
-the hardware of this release, whose registers are given in "Chilkat-CCE
-ports and registers". The integrator asks for a count of the cycles in
-which the compression link stalls, read over the register ring, and for a
-new revision in the ID register. The change will be made as a metal-only
-ECO on the release 1.2 layout, with its spare cells and revision tie cells.
-Its RTL form is kept as a patch (``eco/r1v3/rtl.patch``) that the build of
-this release does not read.
+This chapter is the request for the change that release 1.3 makes. The
+integrator asks for a count of the cycles in which the compression link
+stalls, read over the register ring, and for a new revision in the ID
+register. The RTL of release 1.3 carries the change, applied from the
+patch ``eco/r1v3/rtl.patch`` unchanged, and the layout takes it as a
+metal-only ECO on the release 1.2 layout, with its spare cells and
+revision tie cells. The register map of release 1.3 is given in
+"Chilkat-CCE ports and registers", section 4.
 
 1. Registers
 ============
@@ -42,8 +42,8 @@ table below gives both in the form of the register map.
 
 OUT_STALLS follows the access rules of JACOBI_CYCLES. A read is answered
 OK with the count of the cycle in which the access is accepted, and a
-write is REFUSED and changes nothing. Until release 1.3 address 0x06 is
-unlisted, so both a read and a write of it are refused.
+write is REFUSED and changes nothing. In releases 1.0 to 1.2 address 0x06
+is unlisted, so both a read and a write of it are refused.
 
 2. Behaviour
 ============
@@ -236,8 +236,8 @@ from LO to HI (bit 1). The long-net buffers depend on where the counter is
 placed (section 6). The synthesis tool, given the same kinds and the
 counter alone, built a smaller counter for area (74 gates: 10 inverters,
 16 NAND2, 21 NOR2, 7 AOI, 17 OAI, 3 XOR2) but with 21 levels from a
-register and 11 after ``cmp_ready``, so the mapping below is the one
-planned.
+register and 11 after ``cmp_ready``, so this request keeps the mapping
+below.
 
 4.2 Counter
 -----------
@@ -460,6 +460,7 @@ The following are not settled by this chapter:
 - the slack of the answer registers' D inputs and of ``cmp_ready`` on the
   release 1.2 base, which the timing review gives;
 - the wire delays, which above are estimates (10 fF a net, 0.2 fF/um)
-  until the trial ECO's extraction;
-- the testbench's OUT_STALLS case and ID value, which change with the
-  renewed testbench lock in release 1.3.
+  until the trial ECO's extraction.
+
+The top testbench of release 1.3 reads the new ID and checks OUT_STALLS
+against sections 1 and 2 in its run ``out_stalls`` (case ``job_k4``).

@@ -31,6 +31,14 @@ that a late change can be made in metal alone (*Chilkat-CCE sky130
 floorplan and clocking*, sections 9 and 10). The spares appear in the
 hand-off netlist and draw 1.2 mW with their clock leaves.
 
+Release 1.3 is such a change, made on the release 1.2 layout with spare
+cells and revision tie cells only. It adds the read-only register
+OUT_STALLS at address 0x06, a count of the ``clk`` cycles in which
+``cmp_valid`` is high and ``cmp_ready`` low, and sets the ID register to
+``0x0CCE0002``. Releases 1.0 to 1.2 read ``0x0CCE0001`` and refuse an
+access to 0x06. The ports and the register ring's protocol are unchanged
+(*Chilkat-CCE ports and registers*, section 4).
+
 The outline of the layout is summarized in the table below.
 
 .. begin generated outline

@@ -277,7 +277,7 @@ values in the table at core reset.
    * - ``0x00``
      - ID
      - R
-     - ``0x0CCE0001``
+     - ``0x0CCE0002``
      - bits 31:16 block identifier ``0x0CCE``, bits 15:0 revision
    * - ``0x01``
      - CONTROL
@@ -304,6 +304,11 @@ values in the table at core reset.
      - R
      - 0
      - bits 15:0: rotations applied in the last job
+   * - ``0x06``
+     - OUT_STALLS
+     - R
+     - 0
+     - bits 15:0: clk cycles in which the compression link stalled, below
    * - ``0x08``
      - NOISE_COUNT
      - RW
@@ -338,6 +343,38 @@ values in the table at core reset.
 
 Each bit of the ID revision (bits 15:0) is driven by a tie cell of its own,
 so a later revision can be set by a change of the metal layers alone.
+The revision is ``0x0002`` in release 1.3. Releases 1.0 to 1.2 have
+revision ``0x0001`` and no OUT_STALLS, and refuse both a read and a write
+of address ``0x06``, so software checks the revision before it reads the
+stall count.
+
+OUT_STALLS counts the ``clk`` cycles in which the compression link holds a
+word that is not taken. At every rising edge of ``clk`` the count takes the
+first value of the table below whose event holds.
+
+.. list-table:: OUT_STALLS at a clk edge
+   :header-rows: 1
+   :widths: 46 54
+
+   * - event at the edge
+     - OUT_STALLS after the edge
+   * - core reset
+     - 0
+   * - start pulse (CONTROL written with START set and ABORT clear, and
+       answered OK)
+     - 0
+   * - ``cmp_valid`` high, ``cmp_ready`` low, count below ``0xFFFF``
+     - count + 1
+   * - ``cmp_valid`` high, ``cmp_ready`` low, count ``0xFFFF``
+     - ``0xFFFF``
+   * - any other cycle (a word transferred, link idle, abort, job end)
+     - unchanged
+
+The count therefore covers the stalls since the last accepted START. It
+stays readable after DONE, ERROR or an abort until the next START, and a
+refused START leaves it unchanged. A ring reset does not touch it. The
+count saturates after 65,535 stalled cycles (0.82 ms at 80 MHz). Bits
+31:16 read 0.
 
 The fields of JOB_CONFIG are listed below. Their arithmetic meaning is
 given in the specification.
@@ -444,7 +481,8 @@ nothing. The table below gives the answer for every access.
    * - access
      - condition
      - answer and effect
-   * - read ID, STATUS, PROGRESS, JACOBI_CYCLES, ROTATIONS, CONTROL
+   * - read ID, STATUS, PROGRESS, JACOBI_CYCLES, ROTATIONS, OUT_STALLS,
+       CONTROL
      - any
      - OK; CONTROL reads 0
    * - read NOISE_COUNT, CAL_COUNT, JOB_CONFIG, THRESHOLD, MEM_ADDRESS
@@ -480,7 +518,8 @@ nothing. The table below gives the answer for every access.
    * - write CONTROL with no bit set
      - any
      - OK, no effect
-   * - write ID, STATUS, PROGRESS, JACOBI_CYCLES, ROTATIONS, MEM_DATA
+   * - write ID, STATUS, PROGRESS, JACOBI_CYCLES, ROTATIONS, OUT_STALLS,
+       MEM_DATA
      - any
      - REFUSED
    * - any access to an unlisted address
@@ -530,6 +569,8 @@ never drops or repeats a word. The job ends (DONE) after the last word has
 been transferred.
 
 ``cmp_valid`` is low during core reset and outside the output phase.
+The cycles in which ``cmp_valid`` is high and ``cmp_ready`` low are counted
+in OUT_STALLS (section 4).
 
 8. Requests that meet
 =====================
@@ -543,9 +584,11 @@ together, and an access in flight is answered before the next is issued.
 
 Configuration registers are written only by the ring and only while BUSY
 is low, so the sequencer reads a constant configuration during a job. A
-STATUS, PROGRESS, JACOBI_CYCLES or ROTATIONS read while the job updates
-them returns the values of one ``clk`` cycle. A memory window read meets no
-job access, because it is refused while the job runs and is not halted.
+STATUS, PROGRESS, JACOBI_CYCLES, ROTATIONS or OUT_STALLS read while the
+job or the link updates them returns the values of one ``clk`` cycle, the
+cycle in which the register file accepts the access. A memory window read
+meets no job access, because it is refused while the job runs and is not
+halted.
 While halted, the memory holds the state at the end of the last round.
 
 8.2 Jobs

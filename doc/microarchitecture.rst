@@ -48,8 +48,9 @@ stand in ``rtl/sky130/`` and ``rtl/ihp/`` and have the same ports in both.
      - clk
      - phase state machine, address generation, schedules
    * - ``cce_out``
-     - output unit clock
-     - top-K selection, back substitution control, skid buffer, cmp link
+     - output unit clock, clk
+     - top-K selection, back substitution control, skid buffer, cmp link,
+       link stall counter
    * - ``cce_regs``
      - clk
      - configuration and status registers, memory window
@@ -426,6 +427,7 @@ ports and registers".
        output cce_pkg::cfg_t        cfg,
        output logic                 start, abort, resume,
        input  cce_pkg::status_t     status,
+       input  logic [15:0]          out_stalls,          // link stall count of cce_out, read at 0x06
        output logic                 mem_req,             // memory-window read, held until mem_ack
        output logic [11:0]          mem_addr,            // {bank[1:0], macro, word[8:0]}
        input  logic                 mem_ack,
@@ -438,7 +440,16 @@ it is halted at a round boundary, and returns ``mem_ack`` within 8 cycles.
 Bits 15:0 of the ID register (the revision) come from the instances
 ``g_revision[i].u_bit`` of ``cce_revision_bit``, one per bit. Synthesis
 keeps each as one tie cell of its own that drives only that bit's read
-logic, so the revision can be switched by metal alone.
+logic, so the revision can be switched by metal alone. Release 1.3 has
+revision ``0x0002`` (``BLOCK_ID`` ``0x0CCE0002``). Against the ``0x0001``
+of the earlier releases, bit 0 is tied low and bit 1 high.
+
+OUT_STALLS at 0x06 is one more term of the read multiplexer that serves
+the status registers, with ``out_stalls`` in bits 15:0 and zeros above.
+The term is loaded into ``core_rdata`` at every accepted access to 0x06,
+and a read is answered OK. Address 0x06 is not a configuration address,
+so a write to it is refused, and the ring node drops the read data of a
+write frame. The read path adds no register of its own.
 
 10. Lane, ingest and output unit ports
 ======================================
@@ -505,6 +516,7 @@ is staged for it.
 
    module cce_out #(parameter int DEPTH = 16, LATENCY = 9) (
        input  logic                 clk, rst_n,          // output unit clock, behind its gate
+       input  logic                 root_clk,            // root clock, for the stall counter
        output logic                 unit_enable,         // enable of the unit's gate
        input  logic                 word_valid,          // T word from the sequencer
        input  logic [31:0]          word_data,           // {Im, Re}
@@ -514,6 +526,8 @@ is staged for it.
        output logic                 cmp_valid, cmp_last,
        output logic [31:0]          cmp_data,
        input  logic                 cmp_ready,
+       input  logic                 start,               // start pulse of cce_regs
+       output logic [15:0]          stall_count,         // to cce_regs as out_stalls
        // top-K selection: one pass over the 32 diagonal values a rank
        input  logic                 sel_start,
        input  logic                 sel_valid,
@@ -526,6 +540,16 @@ is staged for it.
 
 The sequencer issues a read for an output word only while ``space`` is not
 zero, so ``cmp_ready`` never stalls a macro read.
+
+The link stall counter ``stall_count`` (16 bits) is the only register of
+``cce_out`` on ``root_clk``, which the top level connects to the root
+clock ``clk`` without a gate. The counter clears when the ``start`` pulse
+is high. Otherwise it adds 1 at every edge at which ``cmp_valid`` is high
+and ``cmp_ready`` low, and it holds at ``0xFFFF`` instead of wrapping. Its
+reset is the unit's asynchronous core reset. The counter cannot sit behind
+the unit's gate, because that gate is closed between jobs when the start
+pulse comes, and the clear would be lost. Like the skid buffer's pop, its
+enable takes ``cmp_ready`` from the port, which arrives late in the cycle.
 
 11. Clock gating
 ================
@@ -561,7 +585,7 @@ The table below gives the clock and gate ports of each unit.
      - ``clk``
      - ``test_enable``, ``unit_enable``
    * - ``cce_out``
-     - ``clk`` (output unit gate)
+     - ``clk`` (output unit gate), ``root_clk`` (stall counter)
      - ``unit_enable`` (out) to its gate
    * - ``cce_seq``
      - ``clk``
@@ -598,7 +622,8 @@ command pipeline, for example), so its register counts are lower.
        (``store_enable``)
    * - ``cce``
      - ``u_out_gate``
-     - every register of ``cce_out``, ``count_negated`` included
+     - every register of ``cce_out`` except ``stall_count``,
+       ``count_negated`` included
      - 662
      - clear, a word arrives, words are muted after a clear, the skid
        buffer or the output register holds a word, or a selection pass
@@ -813,14 +838,14 @@ values at a clock edge, also in a simulator that starts with the reset
 already low, and the registers without a reset keep the unknown value that
 they had on the free clock.
 
-Of the 8,875 register bits, 7,871 are behind a gate. The 737 that remain
+Of the 8,891 register bits, 7,871 are behind a gate. The 753 that remain
 on ``clk`` without a gate are 628 in the sequencer (the operation fields
 of the slots, read enables and port 1 addresses, and the state of the
 schedules), 15 in each bank (read enables, ``wb_en``, the port 1 address),
 36 in the ingest (link state, the previous coil selects and read half),
-9 in the register block (handshake, control pulses and the request
-synchronizer), 2 in the crossbar (``late_valid``) and 2 in the core reset
-synchronizer. The register ring node's 267 run on ``ring_clk``, which has
-no gate. Each bank also holds 180 registers of read history that only its
-schedule assertions read, and synthesis removes them. They are not counted
-here.
+16 in the output unit (``stall_count``), 9 in the register block
+(handshake, control pulses and the request synchronizer), 2 in the
+crossbar (``late_valid``) and 2 in the core reset synchronizer. The
+register ring node's 267 run on ``ring_clk``, which has no gate. Each
+bank also holds 180 registers of read history that only its schedule
+assertions read, and synthesis removes them. They are not counted here.

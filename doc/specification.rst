@@ -835,6 +835,14 @@ The status fields of ``status_t`` that this chapter defines are these.
      - a saturation in 5.2, an accepted pass of 5.4, 5.5 or the output
        pass of 5.7
 
+Beside the job's status, the output unit counts the ``clk`` cycles in
+which the compression link offers a word that is not taken (``cmp_valid``
+high, ``cmp_ready`` low). The count is cleared by every start pulse, one
+that fails the checks of section 4.1 included, and by the core reset. It
+saturates at 65,535 and enters no result of the job. It is read as
+OUT_STALLS, and the ID register gives the revision, ``0x0002`` since
+release 1.3 ("Chilkat-CCE ports and registers", section 4).
+
 8. Sizes and margins
 ====================
 
@@ -947,7 +955,8 @@ counts with the modules below it, and the bank without its macros. These
 netlists were made from the RTL before the clock gates of the power
 release, when five gates clocked the lanes, the ingest store, the pivot
 unit and the output unit, and the sequencer, crossbar, banks and register
-block ran on the free clock. The gated RTL has not been counted by unit.
+block ran on the free clock, and before the link stall counter of release
+1.3. The gated RTL has not been counted by unit.
 
 .. list-table:: Cells by unit, two lanes
    :header-rows: 1
@@ -1042,11 +1051,12 @@ a true output (sky130's a22o), so a multiplexer bit takes an inverting
 cell and an inverter.
 
 The RTL now has 57 clock gates, each on the root clock with ``scan_en`` as
-its test enable. Of its 8,875 register bits, as declared, 7,871 are behind
-a gate, 737 stay on the root clock without one (628 of them in the
-sequencer, whose other 755 are behind 16 gates) and 267 run on the ring
-clock. "Chilkat-CCE microarchitecture and unit ports", section 11, lists
-the gates with their registers and enables.
+its test enable. Of its 8,891 register bits, as declared, 7,871 are behind
+a gate, 753 stay on the root clock without one (628 of them in the
+sequencer, whose other 755 are behind 16 gates, and the 16 of the link
+stall counter) and 267 run on the ring clock. "Chilkat-CCE
+microarchitecture and unit ports", section 11, lists the gates with their
+registers and enables.
 
 9. Verification
 ===============
