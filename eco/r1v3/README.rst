@@ -68,32 +68,7 @@ by the ring and sequencer unit benches. The ring unit bench drives the
 register block's new ``out_stalls`` port with a fixed count (0x5A3C) and
 reads it at 0x06, where it expected a refusal before.
 
-The unit test in ``unit/`` checks the changed units against the change
-request. The table below gives its two benches.
-
-.. list-table:: Unit benches of the change
-   :header-rows: 1
-   :widths: 26 74
-
-   * - bench
-     - checks
-   * - ``cce_out_stalls_tb.sv``
-     - ``stall_count`` of ``cce_out`` against a model at every edge, under
-       random jobs and back-pressure, a clear with a word held, START over
-       a count, a core reset, and a word held across saturation (65,535)
-       and 2,500 stalls beyond it
-   * - ``cce_regs_stalls_tb.sv``
-     - the register block's read of 0x06 (each bit, random values, bits
-       31:16 zero, a count running into saturation), the refused write,
-       the ID value 0x0CCE0002 and the neighbouring addresses
-
-The test runs from the root of a patched copy in Verilator and fails on
-the unpatched RTL, whose units lack the new ports:
-
-.. code-block:: sh
-
-   cd build/trial/src
-   eco/r1v3/unit/run.sh 1
-
-``RTL=DIR`` takes the design files from another folder (a mutant), and
-``OUT=DIR`` sets the build folder (``build/r13tb-unit`` by default).
+The two unit benches of the change (``cce_out_stalls_tb.sv`` and
+``cce_regs_stalls_tb.sv``) have moved to ``tb/unit/`` beside the other
+unit benches, and ``tb/unit/run.sh`` runs them in CI on main's RTL. They
+are described in "Chilkat-CCE top-level testbench", section 10.

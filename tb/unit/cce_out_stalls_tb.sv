@@ -265,12 +265,18 @@ module cce_out_stalls_tb;
         // Jobs under random back-pressure, some cut by a clear
         for (int job = 0; job < JOBS; job++) begin
             int percent;
+            int words;
+            bit cut;
             case (pick(4))
                 0:       percent = 2;
                 1:       percent = 100;
                 default: percent = 1 + pick(99);
             endcase
-            stall_job(32 * (4 + pick(13)), percent, pick(4) == 0);
+            // One pick a statement, because simulators evaluate a call's
+            // arguments in different orders and the seed must mean one job.
+            words = 32 * (4 + pick(13));
+            cut   = pick(4) == 0;
+            stall_job(words, percent, cut);
         end
 
         // Up to saturation and past it, across a clear

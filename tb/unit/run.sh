@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh   run the datapath unit testbenches in both simulators
+# run.sh   run the unit testbenches in both simulators
 # ============================================================================
 # Usage: tb/unit/run.sh [BENCH ..], with SEED from the environment (default 1).
 # Without BENCH it also runs the sequencer bench on the job_k4 case and on
@@ -12,7 +12,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 benches=("$@")
 sequencer=0
 if [ ${#benches[@]} -eq 0 ]; then
-    benches=(cce_lane_tb cce_ingest_tb cce_out_tb)
+    benches=(cce_lane_tb cce_ingest_tb cce_out_tb cce_out_stalls_tb cce_regs_stalls_tb)
     sequencer=1
 fi
 
