@@ -52,6 +52,15 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"]
 
 read_sdc -read_dir /opt/signoff $::env(IHP_SDC)
 
+# Clocks stay ideal, as in the reference's static timing. Without a given
+# latency, synthesis credits input ports with an estimated clock tree, and
+# cmp_ready into the skid count got 1.25 ns that the timing does not give.
+set_clock_latency 0 [all_clocks]
+
+# A late derate 5% above the constraints' leaves room for the library's 1k
+# wire load model, which loads wide local fan-outs more than the estimate.
+set_timing_derate -late 1.10 -cell_delay
+
 # ----------------------------------------------------------------------------
 # Build and report
 # ----------------------------------------------------------------------------
