@@ -57,8 +57,9 @@ read_sdc -read_dir /opt/signoff $::env(IHP_SDC)
 # cmp_ready into the skid count got 1.25 ns that the timing does not give.
 set_clock_latency 0 [all_clocks]
 
-# A late derate 5% above the constraints' leaves room for the library's 1k
-# wire load model, which loads wide local fan-outs more than the estimate.
+# Synthesis aims at zero slack against its own wire estimate. A late
+# derate 5% above the constraints' leaves room for the library's 1k wire
+# load model, which times some register paths later than that estimate.
 set_timing_derate -late 1.10 -cell_delay
 
 # ----------------------------------------------------------------------------
