@@ -423,3 +423,227 @@ design PASS (14 of 14), size PASS (64,643 cells without macros, 64,610
 without buffers and ties) and bench PASS (5 of 5 at 264 cycles a vector and
 128 a rotation). Hold timing, gate-level simulation, structure and
 crossing checks of the reference were not run.
+
+8. Release 1.3 RTL
+==================
+
+Release 1.3 (RTL of commit ed45758) adds the link stall counter
+(``u_out.stall_count``, 16 registers on the free clock, counting while
+``cmp_valid`` is high and ``cmp_ready`` low) and sets the revision to
+0x0002. ``make ihp-synth ihp-sta`` was first run on it with the settings of
+section 5, in a build folder of its own (``IHP_DIR=ihp-r13``). The data
+paths of clk then missed 8.333 ns with the 1k wire load, so the synthesis
+settings were changed (commits 409b67b and 19cc2ba). The RTL was not
+changed.
+
+8.1 Result
+----------
+
+The figures of the release 1.2 netlist (section 7) and of the release 1.3
+netlist on both settings are listed below.
+
+.. list-table:: IHP reference netlist of releases 1.2 and 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, section 5 settings
+     - release 1.3, section 5 settings
+     - release 1.3, ideal clocks and derate
+   * - cells, macros included
+     - 64,651
+     - 65,020
+     - 65,087
+   * - registers
+     - 8,733
+     - 8,749
+     - 8,749
+   * - tie cells
+     - 26
+     - 26
+     - 26
+   * - clock gates (sg13g2_slgcp_1)
+     - 57
+     - 57
+     - 57
+   * - standard-cell area
+     - 941,870 um2
+     - 945,598 um2
+     - 946,785 um2
+   * - sequential area
+     - 427,836 um2
+     - 428,616 um2
+     - 428,621 um2
+   * - total area
+     - 2,147,071 um2
+     - 2,150,799 um2
+     - 2,151,986 um2
+   * - slack, synthesis layout estimate
+     - +0.007 ns
+     - +0.03 ns
+     - +0.02 ns
+   * - setup slack of the data paths of clk, no wire
+     - +0.623 ns
+     - +0.272 ns
+     - +0.843 ns
+   * - setup slack of the data paths of clk, wire load 1k
+     - -0.027 ns
+     - -0.613 ns (10 endpoints miss)
+     - +0.380 ns
+   * - equivalence with the RTL
+     - proved, unknowns free (exit 0)
+     - not run
+     - proved, unknowns free (exit 0)
+
+The 16 more registers are the stall counter. The new settings cost
+1,187 um2 of standard cells (0.13%). ``make ihp-synth`` took 55 s (115 s
+of CPU on four threads), ``make ihp-sta`` a few seconds for each model.
+
+8.2 Worst paths
+---------------
+
+On the settings of section 5 the worst data path, under either model, ran
+from the ``cmp_ready`` port into the skid count. The stall counter reads
+the port too, so its first gate now drives seven pins where it drove two
+in release 1.2, and the path has eight cells, with a drive-1 NOR on eight
+pins. With the wire load 1k it read as follows::
+
+   Startpoint: cmp_ready (input port clocked by clk)
+   Endpoint: u_out.count[0]$_DFFE_PP0P_
+   Fanout      Cap     Slew    Delay     Time   Description
+                            5.600    5.600 v input external delay
+        7    0.037    0.239    0.283    5.894 v _071358_/Y (sg13g2_nand2b_2)
+        3    0.025    0.089    0.275    6.169 v _080110_/X (sg13g2_and2_2)
+        8    0.047    0.157    0.177    6.346 ^ _080113_/Y (sg13g2_inv_2)
+        8    0.043    0.149    0.191    6.537 v _080121_/Y (sg13g2_inv_2)
+        5    0.027    0.373    0.374    6.911 ^ _080540_/Y (sg13g2_nor2_1)
+        8    0.045    0.582    0.666    7.577 ^ _080559_/Y (sg13g2_nor2b_1)
+        5    0.027    0.264    0.408    7.985 v _080589_/Y (sg13g2_nor2_1)
+        1    0.003    0.181    0.299    8.284 ^ _080592_/Y (sg13g2_a221oi_1)
+                                     7.671   data required time
+                                    -0.613   slack (VIOLATED)
+
+The other nine misses were the rest of the skid count and its negated
+copy (-0.588 to -0.213 ns) and ``u_pivot.scale_acc_q[37]`` (-0.094 ns).
+
+On the new settings the worst data path with the wire load 1k is a
+register path of the sequencer, 27 cells from the Jacobi state to the read
+address::
+
+   Startpoint: u_seq.jr_state[2]$_DFFE_PP0P_
+   Endpoint: u_seq.rd1_addr[15]$_DFF_P_
+        8    0.046    0.241    0.424    0.424 v u_seq.jr_state[2]$_DFFE_PP0P_/Q (sg13g2_dfrbpq_1)
+        ...
+        1    0.004    0.110    0.138    7.326 v _112175_/Y (sg13g2_nand3_1)
+                                     7.707   data required time
+                                     0.380   slack (MET)
+
+The next are the lane's complex sum (``u_cmul.sum_re[63]``, +0.422 ns) and
+the stall counter (``u_out.stall_count[7]``, +0.495 ns). The port path
+into the skid count has +0.808 ns (``u_out.count[1]``). With no wire the
+500 latest endpoints of clk are all capture registers of the banks behind
+the macro read (+0.843 ns), which synthesis does not shorten.
+
+8.3 Cause and fix
+-----------------
+
+Two settings of the synthesis script caused the miss, and neither lies in
+the RTL.
+
+- The constraints give no clock latency, and synthesis then takes the port
+  delays as after clock tree synthesis: an input gains the depth of an
+  estimated tree. The skid count sits behind the output unit's clock gate,
+  so the estimate started ``cmp_ready`` at 4.353 ns where the constraints,
+  and the reference's static timing with ideal clocks, put it at 5.6 ns.
+  Synthesis therefore saw 1.25 ns of room on the port path that the timing
+  does not give, and it left the wider fan-out of the stall counter on
+  small cells. The script now sets a zero latency on every clock, so that
+  synthesis times ideal clocks as the reference does. The port path then
+  starts at 5.433 ns in the estimate; the 0.17 ns left is the tree that
+  synthesis still estimates behind the clock gates.
+- Synthesis keeps no margin of its own and aims at zero slack against its
+  wire estimate (the platform's wire values over a rough placement). The
+  1k model times some register paths later than that estimate, so the 1k
+  figure lands on either side of zero with each new draw of the cells
+  (release 1.1 +0.067 ns, release 1.2 -0.027 ns). With ideal clocks alone
+  the release 1.3 netlist read -0.021 ns at ``u_pivot.scale_acc_q[37]``
+  with the wire load 1k, where the estimate had met every path with
+  0.046 ns to spare. The script now sets a late cell derate of 1.10 for
+  synthesis, 5% above the 1.05 of the constraints, which the static timing
+  keeps. On a path of 7.3 ns of cells that is about 0.37 ns, which covers
+  the 0.067 ns seen between the two wire models and the 0.094 ns by which
+  one draw moved the 1k figure between releases 1.1 and 1.2.
+
+Each trial ran synthesis and both timings on the release 1.3 RTL in a
+build folder of its own. They are listed below.
+
+.. list-table:: Synthesis trials on the release 1.3 RTL
+   :header-rows: 1
+
+   * - settings
+     - cells
+     - standard-cell area
+     - no wire
+     - wire load 1k
+   * - section 5
+     - 65,020
+     - 945,598 um2
+     - +0.272 ns
+     - -0.613 ns (``u_out.count[0]``)
+   * - zero clock latency
+     - 64,795
+     - 944,406 um2
+     - +0.843 ns
+     - -0.021 ns (``u_pivot.scale_acc_q[37]``)
+   * - zero clock latency, late derate 1.10 (chosen)
+     - 65,087
+     - 946,785 um2
+     - +0.843 ns
+     - +0.380 ns (``u_seq.rd1_addr[15]``)
+   * - zero clock latency, 97% of the period as aim
+     - 64,952
+     - 945,824 um2
+     - +0.843 ns
+     - +0.219 ns (``u_pivot.scale_acc_q[37]``)
+   * - tree depth figure 0 in place of a zero latency, late derate 1.10
+     - 64,835
+     - 947,461 um2
+     - +0.843 ns
+     - +0.287 ns (``u_pivot.scale_acc_q[37]``)
+
+The derate was chosen over the shorter aim because it leaves 0.161 ns
+more room for 961 um2 more area, and it is the form of margin that the
+constraints already use. Setting the tree depth figure to 0 as well as
+the zero latency gave the same netlist as the chosen row. The release 1.2
+RTL (commit da7c640) synthesized with the new settings reads +0.315 ns
+with the wire load 1k (``u_pivot.z_q[23]``) and +0.843 ns with no wire,
+so the finding of section 7 closes with the same change. That netlist
+was not proved.
+
+The unbuffered reset net of section 5.2 still fails its recovery checks
+(-27.423 ns with no wire, -41.631 ns with the wire load 1k) until a layout
+builds its tree.
+
+8.4 Equivalence and checks
+--------------------------
+
+``make ihp-equiv IHP_DIR=ihp-r13`` proved the netlist of the new settings
+equal to the RTL in 24 s, under the settings of section 5.3::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
+   of mode replace, with registers free (not paired one to one) ...
+
+The committed ``signoff/cce_ihp.toml`` reads the netlist of the default
+IHP folder, so ``make ihp-synth`` was run there with the committed script.
+It gave the same netlist byte for byte (SHA-256 5b53eae61dc5...). The
+sign-off subset was then run as CI runs it::
+
+   signoff run signoff/cce_ihp.toml --only design,bench,size -j 4 --out build/ihp-r13-so
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 23 s
+   PASS  bench        5 of 5 items passed, 40 s
+   SIGNOFF PARTIAL cce_ihp (not signed off): 3 passed; not run: lock, ...
+
+Size counted 65,079 cells without macros and 65,042 without buffers and
+ties, and the bench ran 264 cycles a vector and 128 a rotation. The
+netlist of the section 5 settings was not proved. Hold timing, gate-level
+simulation, structure and crossing checks of the reference were not run.
