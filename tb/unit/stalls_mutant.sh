@@ -43,6 +43,10 @@ changes = {
     'old_id': ('cce_regs.sv',
                "BLOCK_ID = 32'h0CCE_0002;",
                "BLOCK_ID = 32'h0CCE_0001;"),
+    # Mutant 29 of the sign-off draw on the release 1.3 RTL
+    '29': ('cce_out.sv',
+           "cmp_valid && !cmp_ready && stall_count",
+           'cmp_valid && cmp_ready && stall_count'),
 }
 if name == 'rtl':
     sys.exit(0)
