@@ -1,17 +1,21 @@
 # ============================================================================
-# trial.mk   tool calls of the trial ECO: patch synthesis, netlist diff
+# metal.mk   tool calls of the metal-only ECO: patch synthesis, diff
 # ============================================================================
 
 PATCH_SCRIPT     := tools/synth_patch.tcl
-DIFF_JOB         := tools/trial_diff.yaml
+DIFF_JOB         := tools/metal_diff.yaml
 DIFF_BUDGET      ?= 900
-TRIAL_TOOL_FILES := tools/trial.mk $(PATCH_SCRIPT) $(DIFF_JOB)
+# The checker's answer on this pair depends on its thread count: at 8 it
+# found no relation between the registers (exit 2), at 4 it names the
+# changed points (exit 1). The count is fixed so that the diff repeats.
+DIFF_THREADS     := 4
+METAL_TOOL_FILES := tools/metal.mk $(PATCH_SCRIPT) $(DIFF_JOB)
 
 # run_patch_synth RTL TOP MASTERS_FILE NETLIST LOG SDC: gatesyn on the
 # masters listed in MASTERS_FILE alone, for area or, with
-# TRIAL_PATCH_GOAL=speed, for the fewest levels.
+# METAL_PATCH_GOAL=speed, for the fewest levels.
 define run_patch_synth
-	THREADS=$(THREADS) PATCH_GOAL=$(TRIAL_PATCH_GOAL) PATCH_RTL=$(1) PATCH_TOP=$(2) PATCH_CELLS="$$(cat $(3))" PATCH_NETLIST=$(4) PATCH_SDC=$(6) \
+	THREADS=$(THREADS) PATCH_GOAL=$(METAL_PATCH_GOAL) PATCH_RTL=$(1) PATCH_TOP=$(2) PATCH_CELLS="$$(cat $(3))" PATCH_NETLIST=$(4) PATCH_SDC=$(6) \
 	    gatesyn $(PATCH_SCRIPT) > $(5) 2>&1 || (tail -20 $(5); exit 1)
 endef
 
@@ -23,9 +27,9 @@ endef
 # exit code is kept in DIR/exit.txt for the report.
 define run_netlist_equiv
 	rm -rf $(3) && mkdir -p $(3)/in
-	cp $(1) $(3)/in/base.v && cp $(2) $(3)/in/trial.v
+	cp $(1) $(3)/in/base.v && cp $(2) $(3)/in/eco.v
 	sed -e "s|@STDCELL_LIB@|$$(readlink -f $(LIB_SS))|" -e "s|@SRAM_LIB@|$$(readlink -f $(4))|" \
-	    -e 's|@BUDGET@|$(DIFF_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' $(DIFF_JOB) > $(3)/job.yaml
+	    -e 's|@BUDGET@|$(DIFF_BUDGET)|' -e 's|@THREADS@|$(DIFF_THREADS)|' $(DIFF_JOB) > $(3)/job.yaml
 	cd $$(readlink -f $(3)) && status=0 && { eqcheck --config job.yaml > run.log 2>&1 || status=$$?; } \
 	    && echo $$status > exit.txt && grep -h "Verdict:" equiv.log run.log | tail -n 1 || true
 endef
