@@ -7,6 +7,7 @@ THREADS      ?= 8
 PYTHON       ?= python3
 
 BUILD        ?= build/flow
+SCRATCH      ?= build/scratch
 KIT          := $(BUILD)/kit
 LOGS         := $(BUILD)/logs
 STAMPS       := $(BUILD)/stamps
@@ -16,7 +17,7 @@ include tools/tools.mk
 -include tools/checks.mk
 include tools/equiv.mk
 -include flow/handoff.mk
--include flow/trial.mk
+include flow/metal.mk
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -64,7 +65,7 @@ export DONT_USE      := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_
 
 stamp = @mkdir -p $(STAMPS) $(LOGS) && $(PYTHON) scripts/stamp.py $@ $(1)
 
-.PHONY: all synth floorplan place cts route eco final views picture ci-flow early signoff \
+.PHONY: all synth floorplan place cts scratch-route scratch-eco scratch-final final views picture ci-flow early signoff \
         check-floorplan check-clocks check-macro-hold power-budget clean-flow FORCE
 FORCE:
 
@@ -99,53 +100,60 @@ $(BUILD)/synth.v: $(STAMPS)/synth.hash
 # Layout stages
 # ----------------------------------------------------------------------------
 
-floorplan: $(BUILD)/floorplan.odb
-place:     $(BUILD)/place.odb
-cts:       $(BUILD)/cts.odb
-route:     $(BUILD)/route.odb
-eco:       $(BUILD)/eco.odb
-final:     $(BUILD)/final.gds
+# A layout made from the RTL alone, in a folder of its own, serves CI's
+# placement checks and the next full release. The release's layout is the
+# ECO of flow/metal.mk in $(BUILD).
+SCRATCH_STAMPS := $(SCRATCH)/stamps
+SCRATCH_LOGS   := $(SCRATCH)/logs
+scratch_stamp   = @mkdir -p $(SCRATCH_STAMPS) $(SCRATCH_LOGS) && $(PYTHON) scripts/stamp.py $@ $(1)
+scratch_pnr     = export FLOW_BUILD=$(SCRATCH); $(call run_pnr,$(1),$(SCRATCH_LOGS)/$(2).log)
 
-$(STAMPS)/floorplan.hash: $(BUILD)/synth.v $(SRAM_LEF) FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/outline.tcl flow/scan.tcl \
-	    flow/power_grid.tcl $(FLOW_COMMON))
+floorplan:     $(SCRATCH)/floorplan.odb
+place:         $(SCRATCH)/place.odb
+cts:           $(SCRATCH)/cts.odb
+scratch-route: $(SCRATCH)/route.odb
+scratch-eco:   $(SCRATCH)/eco.odb
+scratch-final: $(SCRATCH)/final.odb
+final:         $(BUILD)/final.gds
 
-$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
-	$(call run_pnr,flow/floorplan.tcl,$(LOGS)/floorplan.log)
+$(SCRATCH_STAMPS)/floorplan.hash: $(BUILD)/synth.v $(SRAM_LEF) FORCE
+	$(call scratch_stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/outline.tcl \
+	    flow/scan.tcl flow/power_grid.tcl $(FLOW_COMMON))
 
-$(STAMPS)/place.hash: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/macros.tcl flow/spares.tcl \
+$(SCRATCH)/floorplan.odb: $(SCRATCH_STAMPS)/floorplan.hash
+	$(call scratch_pnr,flow/floorplan.tcl,floorplan)
+
+$(SCRATCH_STAMPS)/place.hash: $(SCRATCH)/floorplan.odb FORCE
+	$(call scratch_stamp,$< flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/macros.tcl flow/spares.tcl \
 	    flow/settings/spares.tcl flow/spare_sites.tcl flow/settings/spare_sites.tcl $(FLOW_COMMON))
 
-$(BUILD)/place.odb: $(STAMPS)/place.hash
-	$(call run_pnr,flow/place.tcl,$(LOGS)/place.log)
+$(SCRATCH)/place.odb: $(SCRATCH_STAMPS)/place.hash
+	$(call scratch_pnr,flow/place.tcl,place)
 
-$(STAMPS)/cts.hash: $(BUILD)/place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/settings/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON))
+$(SCRATCH_STAMPS)/cts.hash: $(SCRATCH)/place.odb FORCE
+	$(call scratch_stamp,$< flow/cts.tcl flow/settings/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON))
 
-$(BUILD)/cts.odb: $(STAMPS)/cts.hash
-	$(call run_pnr,flow/cts.tcl,$(LOGS)/cts.log)
+$(SCRATCH)/cts.odb: $(SCRATCH_STAMPS)/cts.hash
+	$(call scratch_pnr,flow/cts.tcl,cts)
 
-$(STAMPS)/route.hash: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/settings/route.tcl flow/spares.tcl flow/settings/spares.tcl $(FLOW_COMMON))
+$(SCRATCH_STAMPS)/route.hash: $(SCRATCH)/cts.odb FORCE
+	$(call scratch_stamp,$< flow/route.tcl flow/settings/route.tcl flow/spares.tcl flow/settings/spares.tcl $(FLOW_COMMON))
 
-$(BUILD)/route.odb: $(STAMPS)/route.hash
-	$(call run_pnr,flow/route.tcl,$(LOGS)/route.log)
+$(SCRATCH)/route.odb: $(SCRATCH_STAMPS)/route.hash
+	$(call scratch_pnr,flow/route.tcl,route)
 
-$(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/extract.tcl flow/settings/eco.tcl flow/settings/route.tcl $(FLOW_COMMON))
+$(SCRATCH_STAMPS)/eco.hash: $(SCRATCH)/route.odb FORCE
+	$(call scratch_stamp,$< flow/eco.tcl flow/extract.tcl flow/settings/eco.tcl flow/settings/route.tcl $(FLOW_COMMON))
 
-$(BUILD)/eco.odb: $(STAMPS)/eco.hash
-	$(call run_pnr,flow/eco.tcl,$(LOGS)/eco.log)
+$(SCRATCH)/eco.odb: $(SCRATCH_STAMPS)/eco.hash
+	$(call scratch_pnr,flow/eco.tcl,eco)
 
-$(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
-	$(call stamp,$< flow/final.tcl flow/extract.tcl flow/settings/eco.tcl flow/gds.py flow/spares.tcl \
+$(SCRATCH_STAMPS)/final.hash: $(SCRATCH)/eco.odb FORCE
+	$(call scratch_stamp,$< flow/final.tcl flow/extract.tcl flow/settings/eco.tcl flow/spares.tcl \
 	    flow/settings/spares.tcl $(FLOW_COMMON))
 
-$(BUILD)/final.gds: $(STAMPS)/final.hash
-	$(call run_pnr,flow/final.tcl,$(LOGS)/final.log)
-	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) > $(LOGS)/gds.log 2>&1
+$(SCRATCH)/final.odb: $(SCRATCH_STAMPS)/final.hash
+	$(call scratch_pnr,flow/final.tcl,final)
 
 # ----------------------------------------------------------------------------
 # Fixed outline and pins
@@ -168,7 +176,7 @@ outline-table:
 views: $(BUILD)/views/cce.lef
 
 $(STAMPS)/views.hash: $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/eco.odb flow/views.tcl flow/view_liberty.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/final.odb flow/views.tcl flow/view_liberty.tcl $(FLOW_COMMON))
 
 $(BUILD)/views/cce.lef: $(STAMPS)/views.hash
 	mkdir -p $(BUILD)/views
@@ -185,8 +193,8 @@ $(BUILD)/cce.png: $(BUILD)/final.gds flow/picture.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	test -s $@
 
-$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 \
+$(SCRATCH)/place.png: $(SCRATCH)/place.odb flow/picture.tcl
+	PICTURE_DEF=$(SCRATCH)/place.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(LOGS)/picture_place.log 2>&1
 	test -s $@
 
@@ -195,17 +203,17 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 # ----------------------------------------------------------------------------
 
 # Through global placement: the flow's own checks on the placed design.
-ci-flow: $(BUILD)/place.odb
-	$(PYTHON) scripts/check_placed.py --def $(BUILD)/place.def --out $(BUILD)/reports/placed_check.rpt
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings \
-	    --out $(BUILD)/reports/floorplan_check.rpt
+ci-flow: $(SCRATCH)/place.odb
+	$(PYTHON) scripts/check_placed.py --def $(SCRATCH)/place.def --out $(SCRATCH)/reports/placed_check.rpt
+	$(PYTHON) scripts/check_floorplan.py --def $(SCRATCH)/place.def --settings flow/settings \
+	    --out $(SCRATCH)/reports/floorplan_check.rpt
 
 check-floorplan: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings \
 	    --out $(BUILD)/reports/floorplan_final.rpt
 
-early: $(BUILD)/place.odb
-	signoff run signoff/cce.toml --early $(BUILD)/place.def
+early: $(SCRATCH)/place.odb
+	signoff run signoff/cce.toml --early $(SCRATCH)/place.def
 
 check-clocks: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_clocks.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
@@ -236,11 +244,13 @@ signoff: final views picture
 	$(MAKE) check-macro-hold  || status=1; \
 	$(MAKE) check-scan        || status=1; \
 	$(MAKE) check-xprop       || status=1; \
+	$(MAKE) check-revision    || status=1; \
+	$(MAKE) eco-reports       || status=1; \
 	signoff run signoff/cce.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean-flow:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(SCRATCH)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -261,8 +271,8 @@ ci:
 ci-function:
 	signoff run signoff/cce.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
 
-ci-early: $(BUILD)/place.odb
-	signoff run signoff/cce.toml --early $(BUILD)/place.def -j $(CI_THREADS) --out $(CI_OUT)/early
+ci-early: $(SCRATCH)/place.odb
+	signoff run signoff/cce.toml --early $(SCRATCH)/place.def -j $(CI_THREADS) --out $(CI_OUT)/early
 
 ci-unit:
 	tb/unit/run.sh

@@ -56,7 +56,11 @@ def main():
                 top.shapes(drawn).insert(shape)
                 copied += 1
 
-    layout.write(args.out)
+    # No dates in the library and structure headers, so that the same
+    # layout gives the same file and its SHA-256 can name it.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: {args.out} with {layout.cells()} cells, {copied} pin shapes drawn")
 
 

@@ -1,206 +1,180 @@
 # ============================================================================
-# trial.mk   trial metal-only ECO of release 1.3 on a base layout
+# metal.mk   release 1.3 as a metal-only ECO on release 1.2
 # ============================================================================
 
-TRIAL         ?= build/trial
-BASE          ?= build/flow
-TRIAL_SRC     := $(TRIAL)/src
-TRIAL_FLOW    := $(TRIAL)/flow
-TRIAL_STAMPS  := $(TRIAL)/stamps
-TRIAL_LOGS    := $(TRIAL)/logs
-TRIAL_REPORTS := $(TRIAL)/reports
-TRIAL_SIGNOFF ?= $(TRIAL)/signoff
+# The base is release 1.2's layout, made again from its commit in a folder
+# of its own and accepted only if every stage's file has the released
+# SHA-256. The ECO then changes metal alone: spare cells and revision ties
+# take the new logic, and only the nets whose pins changed are routed.
+BASE_COMMIT   := da7c6408a6a244b8c63b384ac2652c07ccc48528
+BASE_DIGESTS  := flow/settings/base_1v2.sha256
+BASE_THREADS  := 8
+BASE          ?= build/base
+BASE_FLOW     := $(BASE)/flow
+METAL         := $(BUILD)/metal
+METAL_REPORTS := $(BUILD)/reports
 ECO_DIR       := eco/r1v3
-TRIAL_PATCH_KINDS := inv nand nor aoi oai ao xor mux buf bufx
-TRIAL_PATCH_GOAL  ?= area
-TRIAL_KIND_PATTERN := $(shell echo $(TRIAL_PATCH_KINDS) | tr " " "|")
+METAL_PATCH_KINDS   := inv nand nor aoi oai ao xor mux buf bufx
+METAL_PATCH_GOAL    ?= area
+METAL_KIND_PATTERN  := $(shell echo $(METAL_PATCH_KINDS) | tr " " "|")
 
--include tools/trial.mk
+-include tools/metal.mk
 
-# Trial stages run with the trial's own layout folder and SRAM views.
-trial_env = export TRIAL_DIR=$(TRIAL) TRIAL_BASE=$(BASE) FLOW_BUILD=$(TRIAL_FLOW) \
-    SRAM_LEF=$(TRIAL_FLOW)/kit/$(SRAM).lef SRAM_LIB=$(TRIAL_FLOW)/kit/$(SRAM)_TT_1p8V_25C.lib
-trial_stamp = @mkdir -p $(TRIAL_STAMPS) $(TRIAL_LOGS) $(TRIAL_REPORTS) && $(PYTHON) scripts/stamp.py $@ $(1)
-trial_files = $(shell test -d $(1) && find $(1) -type f | sort)
+metal_env = export METAL_DIR=$(METAL) METAL_BASE=$(BASE_FLOW)
+metal_stamp = @mkdir -p $(STAMPS) $(LOGS) $(METAL) $(METAL_REPORTS) && $(PYTHON) scripts/stamp.py $@ $(1)
 
-TRIAL_COMMON := flow/trial/common.tcl flow/trial/settings.tcl flow/common.tcl flow/extract.tcl flow/settings/eco.tcl flow/settings/common.tcl \
+METAL_COMMON := flow/metal/common.tcl flow/metal/settings.tcl flow/common.tcl flow/settings/common.tcl \
                 flow/settings/route.tcl $(SDC_FILES) $(TOOL_FILES)
 
-.PHONY: trial trial-src trial-unit trial-synth trial-diff trial-patch trial-map trial-route trial-final \
-        trial-signoff trial-checks
-
-trial: trial-unit trial-diff trial-final
+.PHONY: base eco-diff eco-patch eco-map eco-route eco-reports check-revision
 
 # ----------------------------------------------------------------------------
-# 1. Patched copy of the committed repository
+# 1. Base: release 1.2's layout from its commit
 # ----------------------------------------------------------------------------
 
-trial-src: $(TRIAL)/src.done
+# The base's own make runs stage by stage at its own thread count, and its
+# content stamps redo only what changed. Each stage's file is compared with
+# the released one before the next starts.
+base: $(BASE)/base.done
 
-$(TRIAL_STAMPS)/src.hash: FORCE
-	$(call trial_stamp,value:$(shell git rev-parse HEAD^{tree}))
+$(BASE)/stamps/base.hash: FORCE
+	@mkdir -p $(BASE)/stamps && $(PYTHON) scripts/stamp.py $@ value:$(BASE_COMMIT) value:threads=$(BASE_THREADS) \
+	    $(BASE_DIGESTS) scripts/base_build.sh scripts/base_check.py
 
-$(TRIAL)/src.done: $(TRIAL_STAMPS)/src.hash
-	rm -rf $(TRIAL_SRC) && mkdir -p $(TRIAL_SRC)
-	git archive HEAD | tar -x -C $(TRIAL_SRC)
-	cd $(TRIAL_SRC) && patch -p1 --no-backup-if-mismatch < $(ECO_DIR)/rtl.patch \
-	    && patch -p1 --no-backup-if-mismatch < $(ECO_DIR)/tb.patch
-	git rev-parse HEAD > $@
-
-# ----------------------------------------------------------------------------
-# 2. Unit test of the change
-# ----------------------------------------------------------------------------
-
-trial-unit: $(TRIAL)/unit.done
-
-$(TRIAL_STAMPS)/unit.hash: $(TRIAL)/src.done FORCE
-	$(call trial_stamp,$(call trial_files,$(TRIAL_SRC)/rtl) $(call trial_files,$(TRIAL_SRC)/tb) \
-	    $(call trial_files,$(TRIAL_SRC)/$(ECO_DIR)/unit))
-
-$(TRIAL)/unit.done: $(TRIAL_STAMPS)/unit.hash
-	cd $(TRIAL_SRC) && { if [ -d $(ECO_DIR)/unit ]; then $(ECO_DIR)/unit/run.sh; else $(ECO_DIR)/unit; fi; } \
-	    > $(abspath $(TRIAL_LOGS))/unit.log 2>&1 || { tail -20 $(TRIAL_LOGS)/unit.log; exit 1; }
-	grep -E '^(PASS|FAIL) ' $(TRIAL_LOGS)/unit.log
+$(BASE)/base.done: $(BASE)/stamps/base.hash
+	scripts/base_build.sh $(BASE_COMMIT) $(BASE) $(BASE_THREADS) $(BASE_DIGESTS)
 	date > $@
 
-# ----------------------------------------------------------------------------
-# 3. Synthesis of the patched RTL by the project's own script
-# ----------------------------------------------------------------------------
-
-trial-synth: $(TRIAL)/synth.v
-
-$(TRIAL_STAMPS)/synth.hash: $(TRIAL)/src.done FORCE
-	$(call trial_stamp,$(call trial_files,$(TRIAL_SRC)/rtl) $(TRIAL_SRC)/design.json \
-	    $(addprefix $(TRIAL_SRC)/,$(SDC_FILES) $(TOOL_FILES)) value:$(SYNTH_EFFORT))
-
-$(TRIAL)/synth.v: $(TRIAL_STAMPS)/synth.hash
-	$(MAKE) --no-print-directory -C $(TRIAL_SRC) BUILD=$(abspath $(TRIAL))/synth THREADS=$(THREADS) \
-	    SYNTH_STAGES=$(abspath $(TRIAL))/synth/synth_stages synth > $(TRIAL_LOGS)/synth.log 2>&1 \
-	    || { tail -20 $(TRIAL_LOGS)/synth.log; exit 1; }
-	cp $(TRIAL)/synth/synth.v $@
-	cat $(TRIAL)/synth/synth_cells.rpt
-
-# SRAM views of the base, for the diff and every later stage
-$(TRIAL_FLOW)/kit.done: $(BASE)/final.odb
-	rm -rf $(TRIAL_FLOW)/kit && mkdir -p $(TRIAL_FLOW) && cp -r $(BASE)/kit $(TRIAL_FLOW)/kit
-	date > $@
+$(BASE_FLOW)/final.odb $(BASE_FLOW)/final.def $(BASE_FLOW)/synth.v: $(BASE)/base.done
 
 # ----------------------------------------------------------------------------
-# 4. Difference against the base netlist
+# 2. Difference of the release 1.3 netlist against the base's
 # ----------------------------------------------------------------------------
 
-trial-diff: $(TRIAL_REPORTS)/diff.rpt
+eco-diff: $(METAL_REPORTS)/diff.rpt
 
-$(TRIAL_STAMPS)/diff.hash: $(TRIAL)/synth.v FORCE
-	$(call trial_stamp,$(TRIAL)/synth.v $(BASE)/synth.v scripts/eco_diff.py $(TRIAL_TOOL_FILES))
+$(STAMPS)/diff.hash: $(BUILD)/synth.v $(BASE)/base.done FORCE
+	$(call metal_stamp,$(BUILD)/synth.v $(BASE_FLOW)/synth.v scripts/eco_diff.py $(METAL_TOOL_FILES))
 
-$(TRIAL_REPORTS)/diff.rpt: $(TRIAL_STAMPS)/diff.hash $(TRIAL_FLOW)/kit.done
-	$(PYTHON) scripts/eco_diff.py registers --base $(BASE)/synth.v --trial $(TRIAL)/synth.v \
-	    --out $(TRIAL_REPORTS)/diff_registers.rpt
-	$(call run_netlist_equiv,$(BASE)/synth.v,$(TRIAL)/synth.v,$(TRIAL)/diff,$(TRIAL_FLOW)/kit/$(SRAM)_TT_1p8V_25C.lib)
-	$(PYTHON) scripts/eco_diff.py points --registers $(TRIAL_REPORTS)/diff_registers.rpt \
-	    --equiv $(TRIAL)/diff --out $@
+$(METAL_REPORTS)/diff.rpt: $(STAMPS)/diff.hash
+	$(PYTHON) scripts/eco_diff.py registers --base $(BASE_FLOW)/synth.v --trial $(BUILD)/synth.v \
+	    --out $(METAL_REPORTS)/diff_registers.rpt
+	$(call run_netlist_equiv,$(BASE_FLOW)/synth.v,$(BUILD)/synth.v,$(METAL)/diff,$(SRAM_LIB))
+	$(PYTHON) scripts/eco_diff.py points --registers $(METAL_REPORTS)/diff_registers.rpt \
+	    --equiv $(METAL)/diff --out $@
 	cat $@
 
 # ----------------------------------------------------------------------------
-# 5. Patch logic on the spare kinds of the base
+# 3. Patch logic on the masters of the base's spare gates
 # ----------------------------------------------------------------------------
 
-trial-patch: $(TRIAL)/patch.v
+eco-patch: $(METAL)/patch.v
 
-$(TRIAL)/spare_masters.txt: $(BASE)/final.def
-	@mkdir -p $(TRIAL)
-	grep -oE '^ *- spare_c[0-9]+_($(TRIAL_KIND_PATTERN))[0-9]+ [^ ]+' $< \
+$(METAL)/spare_masters.txt: $(BASE)/base.done
+	@mkdir -p $(METAL)
+	grep -oE '^ *- spare_c[0-9]+_($(METAL_KIND_PATTERN))[0-9]+ [^ ]+' $(BASE_FLOW)/final.def \
 	    | awk '{print $$3}' | sort -u > $@
-	test -s $@ || { echo "FAIL  no spare gates in $<"; rm -f $@; exit 1; }
+	test -s $@ || { echo "FAIL  no spare gates in $(BASE_FLOW)/final.def"; rm -f $@; exit 1; }
 
-$(TRIAL_STAMPS)/patch.hash: $(TRIAL)/spare_masters.txt FORCE
-	$(call trial_stamp,$< $(ECO_DIR)/patch_logic.sv flow/trial/patch.sdc scripts/eco_patch.py $(TRIAL_TOOL_FILES) \
-	    value:$(TRIAL_PATCH_GOAL))
+$(STAMPS)/patch.hash: $(METAL)/spare_masters.txt $(METAL_REPORTS)/diff.rpt FORCE
+	$(call metal_stamp,$(METAL)/spare_masters.txt $(ECO_DIR)/patch_logic.sv flow/metal/patch.sdc \
+	    scripts/eco_patch.py $(METAL_TOOL_FILES) value:$(METAL_PATCH_GOAL))
 
-$(TRIAL)/patch.v: $(TRIAL_STAMPS)/patch.hash
-	$(call run_patch_synth,$(ECO_DIR)/patch_logic.sv,cce_eco_r1v3,$(TRIAL)/spare_masters.txt,$@,$(TRIAL_LOGS)/patch.log,flow/trial/patch.sdc)
-	$(PYTHON) scripts/eco_patch.py --netlist $@ --liberty $(LIB_SS) --timing $(TRIAL_LOGS)/patch.log \
-	    --out $(TRIAL_REPORTS)/patch.rpt
-	cat $(TRIAL_REPORTS)/patch.rpt
-
-# ----------------------------------------------------------------------------
-# 6. Mapping onto spares and revision ties
-# ----------------------------------------------------------------------------
-
-trial-map: $(TRIAL)/map.odb
-
-$(TRIAL_STAMPS)/map.hash: $(TRIAL)/patch.v FORCE
-	$(call trial_stamp,$(TRIAL)/patch.v $(BASE)/final.odb flow/trial/taps.tcl flow/trial/map.tcl \
-	    scripts/eco_map.py $(TRIAL_COMMON))
-
-$(TRIAL)/map.odb: $(TRIAL_STAMPS)/map.hash $(TRIAL_FLOW)/kit.done
-	mkdir -p $(TRIAL)/map
-	$(trial_env); $(call run_pnr,flow/trial/taps.tcl,$(TRIAL_LOGS)/taps.log)
-	$(PYTHON) scripts/eco_map.py --base $(TRIAL)/map/base.tsv --patch $(TRIAL)/patch.v \
-	    --plan $(TRIAL)/map/plan.tsv --report $(TRIAL_REPORTS)/map.rpt
-	$(trial_env); $(call run_pnr,flow/trial/map.tcl,$(TRIAL_LOGS)/map.log)
-	grep "trial:" $(TRIAL_LOGS)/map.log
+$(METAL)/patch.v: $(STAMPS)/patch.hash
+	$(call run_patch_synth,$(ECO_DIR)/patch_logic.sv,cce_eco_r1v3,$(METAL)/spare_masters.txt,$@,$(LOGS)/patch.log,flow/metal/patch.sdc)
+	$(PYTHON) scripts/eco_patch.py --netlist $@ --liberty $(LIB_SS) --timing $(LOGS)/patch.log \
+	    --out $(METAL_REPORTS)/patch.rpt
+	cat $(METAL_REPORTS)/patch.rpt
 
 # ----------------------------------------------------------------------------
-# 7. Incremental routing of the touched nets
+# 4. Mapping onto spares and revision ties
 # ----------------------------------------------------------------------------
 
-trial-route: $(TRIAL)/route.odb
+eco-map: $(METAL)/map.def
 
-$(TRIAL_STAMPS)/route.hash: $(TRIAL)/map.odb FORCE
-	$(call trial_stamp,$(TRIAL)/map.odb flow/trial/route.tcl $(TRIAL_COMMON))
+$(STAMPS)/map.hash: $(METAL)/patch.v $(BASE)/base.done FORCE
+	$(call metal_stamp,$(METAL)/patch.v $(BASE_FLOW)/final.odb flow/metal/taps.tcl flow/metal/map.tcl \
+	    scripts/eco_map.py $(METAL_COMMON))
 
-$(TRIAL)/route.odb: $(TRIAL_STAMPS)/route.hash
-	$(trial_env); $(call run_pnr,flow/trial/route.tcl,$(TRIAL_LOGS)/route.log)
-	grep "trial:" $(TRIAL_LOGS)/route.log
-
-# ----------------------------------------------------------------------------
-# 8. Extraction and the trial's final files
-# ----------------------------------------------------------------------------
-
-trial-final: $(TRIAL_FLOW)/final.gds
-
-$(TRIAL_STAMPS)/final.hash: $(TRIAL)/route.odb FORCE
-	$(call trial_stamp,$(TRIAL)/route.odb flow/trial/final.tcl flow/gds.py flow/trial/timing.tcl \
-	    flow/settings/floorplan.tcl $(TRIAL_COMMON))
-
-$(TRIAL_FLOW)/final.gds: $(TRIAL_STAMPS)/final.hash $(TRIAL)/synth.v
-	$(trial_env); $(call run_pnr,flow/trial/final.tcl,$(TRIAL_LOGS)/final.log)
-	cp $(TRIAL)/synth.v $(TRIAL_FLOW)/synth.v
-	$(PYTHON_EXE) flow/gds.py --def $(TRIAL_FLOW)/final.def --out $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(TRIAL_FLOW)/kit/$(SRAM).lef --gds $(CELL_GDS) $(SRAM_GDS) \
-	    > $(TRIAL_LOGS)/gds.log 2>&1
-	$(trial_env); $(call run_pnr,flow/trial/timing.tcl,$(TRIAL_LOGS)/timing.log)
-	cat $(TRIAL_REPORTS)/timing.rpt
+$(METAL)/map.def: $(STAMPS)/map.hash $(SRAM_LEF)
+	mkdir -p $(METAL)/map
+	$(metal_env); $(call run_pnr,flow/metal/taps.tcl,$(LOGS)/taps.log)
+	$(PYTHON) scripts/eco_map.py --base $(METAL)/map/base.tsv --patch $(METAL)/patch.v \
+	    --plan $(METAL)/map/plan.tsv --report $(METAL_REPORTS)/map.rpt
+	$(metal_env); $(call run_pnr,flow/metal/map.tcl,$(LOGS)/map.log)
+	grep "metal:" $(LOGS)/map.log
 
 # ----------------------------------------------------------------------------
-# 9. Sign-off and the project's own checks on the trial layout
+# 5. Route of the changed nets, the others held
 # ----------------------------------------------------------------------------
 
-TRIAL_CHECKS ?= frozen,bench,gatesim,equiv,rtl,slack,clocks,electrical,routing,antenna,drc,lvs
+eco-route: $(METAL)/route.def
 
-# Neither target builds the layout, so that no stage writes the trial's
-# files while a check reads them.
-trial_layout = @test -s $(TRIAL_FLOW)/final.gds || { echo "FAIL  no trial layout in $(TRIAL_FLOW)"; exit 1; }
+$(STAMPS)/route.hash: $(METAL)/map.def FORCE
+	$(call metal_stamp,$(METAL)/map.def $(METAL)/map/touched.txt flow/metal/route.tcl scripts/def_splice.py \
+	    $(METAL_COMMON))
 
-# Run from a copy of the patched repository, so that the bench and the
-# equivalence read the patched RTL and testbench, and a new commit, which
-# makes the patched copy again, does not pull it from under the run.
-trial-signoff:
-	$(trial_layout)
-	rm -rf $(TRIAL_SIGNOFF)-src && mkdir -p $(TRIAL_SIGNOFF)-src
-	tar -C $(TRIAL_SRC) --exclude=./build -cf - . | tar -C $(TRIAL_SIGNOFF)-src -xf -
-	cd $(TRIAL_SIGNOFF)-src && signoff run signoff/cce_trial.toml -D flow=$(abspath $(TRIAL_FLOW)) \
-	    -D base=$(abspath $(BASE)) --only $(TRIAL_CHECKS) --out $(abspath $(TRIAL_SIGNOFF)) -j 4
+$(METAL)/route.def: $(STAMPS)/route.hash
+	$(metal_env); $(call run_pnr,flow/metal/route.tcl,$(LOGS)/route.log)
+	grep "metal:" $(LOGS)/route.log
+	$(PYTHON) scripts/def_splice.py --base $(METAL)/map.def --routed $(METAL)/routed_nets.def \
+	    --nets $(METAL)/rerouted.txt --out $@
 
-# -o keeps make from building the trial folder as a layout of the main flow.
-trial-checks:
-	$(trial_layout)
-	status=0; \
-	for check in check-clocks check-scan check-macro-hold; do \
-	    $(MAKE) --no-print-directory BUILD=$(TRIAL_FLOW) SIMCHECKS=$(TRIAL)/simchecks -o $(TRIAL_FLOW)/final.gds \
-	        $$check > $(TRIAL_LOGS)/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
-	    echo "$$result  $$check  $$(tail -1 $(TRIAL_LOGS)/$$check.log)"; \
-	done; \
-	exit $$status
+# ----------------------------------------------------------------------------
+# 6. Final database, extraction and GDS
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/final.hash: $(METAL)/route.def FORCE
+	$(call metal_stamp,$(METAL)/route.def flow/metal/final.tcl flow/gds.py flow/spares.tcl flow/settings/spares.tcl \
+	    flow/settings/floorplan.tcl flow/extract.tcl $(METAL_COMMON))
+
+$(BUILD)/final.gds: $(STAMPS)/final.hash
+	$(metal_env); $(call run_pnr,flow/metal/final.tcl,$(LOGS)/final.log)
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) > $(LOGS)/gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# 7. Reports: new paths, worst paths and clock sinks against the base
+# ----------------------------------------------------------------------------
+
+# One timer session a corner and mode, as sign-off times them, on the ECO
+# and on the base; then the tables. The clock report fails if a clock
+# net's wiring changed.
+eco-reports: $(METAL_REPORTS)/eco_paths.txt $(METAL_REPORTS)/eco_clocks.txt
+
+REPORT_SCRIPTS := flow/reports/load.tcl flow/reports/paths.tcl flow/reports/clock_sinks.tcl
+
+define report_session
+	REPORT_LAYOUT=$(1) REPORT_PLAN=$(METAL)/map/plan.tsv REPORT_CORNER=$(3) REPORT_MODE=$(4) REPORT_OUT=$(2) \
+	    $(call run_pnr,$(5),$(2)/$(notdir $(basename $(5)))_$(4)_$(3).log)
+endef
+
+$(METAL)/timing.done: $(BUILD)/final.gds $(REPORT_SCRIPTS)
+	rm -rf $(METAL)/timing && mkdir -p $(METAL)/timing/eco $(METAL)/timing/base
+	for side in eco base; do \
+	    layout=$$([ $$side = eco ] && echo $(BUILD) || echo $(BASE_FLOW)); \
+	    for mode in func shift; do for corner in ss tt ff; do \
+	        $(call report_session,$$layout,$(METAL)/timing/$$side,$$corner,$$mode,flow/reports/paths.tcl) || exit 1; \
+	    done; done; \
+	    $(call report_session,$$layout,$(METAL)/timing/$$side,ss,func,flow/reports/clock_sinks.tcl) || exit 1; \
+	done
+	date > $@
+
+$(METAL_REPORTS)/eco_paths.txt: $(METAL)/timing.done scripts/eco_timing.py
+	$(PYTHON) scripts/eco_timing.py paths --eco $(METAL)/timing/eco --base $(METAL)/timing/base --out $@
+	cat $@
+
+$(METAL_REPORTS)/eco_clocks.txt: $(METAL)/timing.done scripts/eco_timing.py
+	$(PYTHON) scripts/eco_timing.py clocks --eco-clock $(METAL)/timing/eco/clock_func_ss.tsv \
+	    --base-clock $(METAL)/timing/base/clock_func_ss.tsv --eco-def $(BUILD)/final.def --base-def $(BASE_FLOW)/final.def \
+	    --eco-spef $(BUILD)/spef/ss.spef --base-spef $(BASE_FLOW)/spef/ss.spef --out $@
+	head -40 $@
+
+# ----------------------------------------------------------------------------
+# 8. Revision read back from the layout's tie cells
+# ----------------------------------------------------------------------------
+
+METAL_REVISION := 0x0002
+
+check-revision: $(BUILD)/final.gds
+	$(PYTHON) scripts/revision_readback.py --netlist $(BUILD)/final.v --expect $(METAL_REVISION)

@@ -483,7 +483,7 @@ proc spare_clusters {} {
 
 # Each cluster keeps exactly its two tie cells, each the only driver of its
 # net, and every input of its gates stays on one of them.
-proc check_spare_ties {} {
+proc check_spare_ties {{used {}}} {
     set block [ord::get_db_block]
     set clusters [spare_clusters]
     set errors {}
@@ -506,6 +506,7 @@ proc check_spare_ties {} {
     set ties 0
     foreach inst [$block getInsts] {
         if {![regexp {^spare_c([0-9]+)_([a-z]+)[0-9]+$} [$inst getName] -> cluster kind]} continue
+        if {[dict exists $used [$inst getName]]} continue
         if {$kind eq "tie"} {
             incr ties
             continue
@@ -536,7 +537,7 @@ proc write_spare_record {file} {
 
 # Every spare of the record is there with the same master, place and
 # orientation, held, and no spare is added. Counts by kind are reported.
-proc check_spares {record} {
+proc check_spares {record {used {}}} {
     set block [ord::get_db_block]
     set in [open $record]
     set lines [split [string trim [read $in]] \n]
@@ -570,7 +571,7 @@ proc check_spares {record} {
         lappend errors "$revision revision tie cells, $::spare_revision_ties expected"
     }
     if {[llength $errors]} { utl::error FLW 54 "Spares: [llength $errors] changes: [lrange $errors 0 9]" }
-    check_spare_ties
-    utl::report "Spares: all [llength $lines] spares unchanged in $clusters clusters: $kinds"
+    check_spare_ties $used
+    utl::report "Spares: all [llength $lines] spares in place in $clusters clusters: $kinds"
     utl::report "Spares: $revision revision tie cells held"
 }

@@ -7,7 +7,7 @@ source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 hook views_start
 
-open_stage eco
+open_stage final
 set ::clock_tree_built 1
 read_constraints
 

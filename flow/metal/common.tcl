@@ -1,13 +1,13 @@
 # ============================================================================
-# common.tcl   base database and name lookup of the trial stages
+# common.tcl   base database and name lookup of the ECO stages
 # ============================================================================
 
 source flow/common.tcl
 source flow/settings/route.tcl
-source flow/trial/settings.tcl
+source flow/metal/settings.tcl
 
-set trial_dir  $::env(TRIAL_DIR)
-set trial_base $::env(TRIAL_BASE)
+set metal_dir  $::env(METAL_DIR)
+set metal_base $::env(METAL_BASE)
 
 # DEF escapes brackets in instance names; lookups go by the plain name.
 proc plain {name} { return [string map {\\ {}} $name] }
@@ -56,14 +56,14 @@ proc register_table {} {
 }
 
 proc register {table name} {
-    if {![dict exists $table $name]} { utl::error FLW 300 "trial: no register $name in the base" }
+    if {![dict exists $table $name]} { utl::error FLW 300 "metal: no register $name in the base" }
     return [dict get $table $name]
 }
 
 proc pin_net {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 301 "trial: [plain [$inst getName]]/$pin has no net"
+        utl::error FLW 301 "metal: [plain [$inst getName]]/$pin has no net"
     }
     return [$iterm getNet]
 }
@@ -78,7 +78,7 @@ proc pin_location {inst pin} {
 # The net behind a port's input buffer, and that buffer
 proc port_buffer {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
-    if {$bterm eq "NULL"} { utl::error FLW 302 "trial: no port $port" }
+    if {$bterm eq "NULL"} { utl::error FLW 302 "metal: no port $port" }
     foreach iterm [[$bterm getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -86,7 +86,7 @@ proc port_buffer {port} {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return [list $inst [[$out getMTerm] getName]] }
         }
     }
-    utl::error FLW 303 "trial: port $port has no input buffer"
+    utl::error FLW 303 "metal: port $port has no input buffer"
 }
 
 # Tap spec to instance and pin
@@ -96,7 +96,7 @@ proc tap_pin {table spec} {
         q       { return [list [register $table $name] Q] }
         d       { return [list [register $table $name] D] }
         port    { return [port_buffer $name] }
-        default { utl::error FLW 304 "trial: tap kind $kind" }
+        default { utl::error FLW 304 "metal: tap kind $kind" }
     }
 }
 

@@ -1,22 +1,49 @@
 # ============================================================================
-# final.tcl   trial database, DEF, netlist and extracted parasitics
+# final.tcl   ECO database, DEF, netlist and extracted parasitics
 # ============================================================================
 
-# The main flow's final stage also checks that every spare is unused and
-# tied, which a used spare breaks; the files are written here alike.
-source flow/trial/common.tcl
+source flow/metal/common.tcl
 source flow/settings/floorplan.tcl
+source flow/settings/spares.tcl
+source flow/spares.tcl
 
 read_kit
-read_db [file join $trial_dir route.odb]
+read_def [file join $metal_dir route.def]
 set ::clock_tree_built 1
 read_constraints
 
-set flow_dir [file join $trial_dir flow]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Spares left
+# ----------------------------------------------------------------------------
+
+# DEF carries no dont_touch, so the holds of the base are set again: every
+# spare, its tie nets and the revision ties. Spares that the ECO used are
+# named by the plan and by the route's diodes and are left out of the tie
+# check; all the others must be as placed and tied.
+set used [dict create]
+set in [open [file join $metal_dir map plan.tsv]]
+foreach line [split [read $in] \n] {
+    lassign [split $line \t] action inst_name
+    if {$action eq "connect" && [string match spare_c* $inst_name]} { dict set used $inst_name 1 }
+}
+close $in
+set in [open [file join $metal_dir diodes.txt]]
+foreach line [split [string trim [read $in]] \n] { if {$line ne ""} { dict set used [lindex $line 0] 1 } }
+close $in
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_c* $name] || [string match $spare_revision_pattern $name]} { $inst setDoNotTouch 1 }
+}
+check_spares [file join $metal_base spares.txt] $used
+utl::report "metal: [dict size $used] spares used"
+
 check_placement
-write_db      [file join $flow_dir final.odb]
-write_def     [file join $flow_dir final.def]
-write_verilog -remove_cells [concat $rt_fill_masters $fp_tap_master] [file join $flow_dir final.v]
+write_db      [file join $build_dir final.odb]
+write_def     [file join $build_dir final.def]
+write_verilog -remove_cells [concat $rt_fill_masters $fp_tap_master] [file join $build_dir final.v]
 
 # Parasitics by sign-off's extractor and rules, one process a corner
-extract_corners [file join $flow_dir spef]
+extract_corners [file join $build_dir spef]

@@ -2,10 +2,10 @@
 # map.tcl   patch wired onto spares and revision ties of the base
 # ============================================================================
 
-source flow/trial/common.tcl
+source flow/metal/common.tcl
 
 read_kit
-read_db [file join $trial_base final.odb]
+read_db [file join $metal_base final.odb]
 
 set block [ord::get_db_block]
 
@@ -15,9 +15,9 @@ set block [ord::get_db_block]
 
 proc attach {inst_name pin net_name} {
     set inst [find_inst $inst_name]
-    if {$inst eq "NULL"} { utl::error FLW 310 "trial: no instance $inst_name" }
+    if {$inst eq "NULL"} { utl::error FLW 310 "metal: no instance $inst_name" }
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { utl::error FLW 311 "trial: no pin $inst_name/$pin" }
+    if {$iterm eq "NULL"} { utl::error FLW 311 "metal: no pin $inst_name/$pin" }
     set net [find_net $net_name]
     if {$net eq "NULL"} { set net [odb::dbNet_create [ord::get_db_block] $net_name] }
     set old [$iterm getNet]
@@ -33,7 +33,7 @@ proc touch {net} { dict set ::touched [$net getName] $net }
 
 set touched [dict create]
 set changes 0
-set in [open [file join $trial_dir map plan.tsv]]
+set in [open [file join $metal_dir map plan.tsv]]
 foreach line [split [read $in] \n] {
     if {$line eq ""} continue
     lassign [split $line \t] action inst_name from to
@@ -47,7 +47,7 @@ foreach line [split [read $in] \n] {
             touch $net
         }
         rename   { [find_inst $inst_name] rename $from }
-        default  { utl::error FLW 312 "trial: plan action $action" }
+        default  { utl::error FLW 312 "metal: plan action $action" }
     }
     incr changes
 }
@@ -58,12 +58,13 @@ close $in
 # ----------------------------------------------------------------------------
 
 # Their wires go now; the route stage connects them again.
-set out [open [file join $trial_dir map touched.txt] w]
+set out [open [file join $metal_dir map touched.txt] w]
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     puts $out [plain $name]
 }
 close $out
-utl::report "trial: $changes pin changes, [dict size $touched] nets to route again"
+utl::report "metal: $changes pin changes, [dict size $touched] nets to route again"
 
-write_db  [file join $trial_dir map.odb]
+# The route stage reads the design from DEF in a session of its own.
+write_def [file join $metal_dir map.def]

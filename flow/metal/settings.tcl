@@ -1,5 +1,5 @@
 # ============================================================================
-# settings.tcl   taps, spares and layers of the trial ECO
+# settings.tcl   taps, spares and layers of the metal-only ECO
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -8,7 +8,7 @@
 
 # q REGISTER: the net of the register's Q pin; d REGISTER: its D net;
 # port NAME: the net behind the input buffer of a top-level port.
-set trial_taps {
+set metal_taps {
     cmp_valid        {q u_out.cmp_valid}
     cmp_ready        {port cmp_ready}
     start            {q u_regs.start}
@@ -19,49 +19,51 @@ set trial_taps {
     ok_in            {d u_regs.core_ok}
 }
 for {set i 0} {$i < 8} {incr i} {
-    lappend trial_taps "ring_addr\[$i\]" [list q "u_ring.ring_addr\[$i\]"]
+    lappend metal_taps "ring_addr\[$i\]" [list q "u_ring.ring_addr\[$i\]"]
 }
 for {set i 0} {$i < 16} {incr i} {
-    lappend trial_taps "rdata_in\[$i\]" [list d "u_regs.core_rdata\[$i\]"]
+    lappend metal_taps "rdata_in\[$i\]" [list d "u_regs.core_rdata\[$i\]"]
 }
 
 # Patch outputs that replace a register's D net
-set trial_sinks {ok_out {u_regs.core_ok D}}
+set metal_sinks {ok_out {u_regs.core_ok D}}
 for {set i 0} {$i < 16} {incr i} {
-    lappend trial_sinks "rdata_out\[$i\]" [list "u_regs.core_rdata\[$i\]" D]
+    lappend metal_sinks "rdata_out\[$i\]" [list "u_regs.core_rdata\[$i\]" D]
 }
 
 # ----------------------------------------------------------------------------
 # Counter on spare flops
 # ----------------------------------------------------------------------------
 
-set trial_counter_name  u_out.stall_count
-set trial_counter_width 16
-set trial_counter_q     count
-set trial_counter_next  count_next
+set metal_counter_name  u_out.stall_count
+set metal_counter_width 16
+set metal_counter_q     count
+set metal_counter_next  count_next
 
 # A spare flop whose clock or reset pin is tied or open takes the net of
 # this register, which is on the free core clock and the core reset.
-set trial_counter_like  u_regs.start
+set metal_counter_like  u_regs.start
 
 # Spare flops keep their names unless the equivalence check asks for the
 # RTL's register names.
-set trial_rename_flops  0
+set metal_rename_flops  0
 
 # ----------------------------------------------------------------------------
 # Revision bits switched on their own tie cells
 # ----------------------------------------------------------------------------
 
-set trial_revision_cell {u_regs.g_revision[%d].u_bit}
-set trial_revision_old  0x0001
-set trial_revision_new  0x0002
+set metal_revision_cell {u_regs.g_revision[%d].u_bit}
+set metal_revision_old  0x0001
+set metal_revision_new  0x0002
 
 # ----------------------------------------------------------------------------
 # Spares and routing
 # ----------------------------------------------------------------------------
 
-set trial_spare_pattern {spare_c*}
-set trial_flop_kind     dff
-set trial_diode_kind    diode
-set trial_layers        met1-met4
-set trial_antenna_rounds 3
+set metal_spare_pattern {spare_c*}
+set metal_flop_kind     dff
+set metal_diode_kind    diode
+set metal_layers        met1-met4
+set metal_route_rounds  6
+set metal_marker_margin 2.0      ;# um around a marker whose held nets are let go
+set metal_diode_reach   100.0    ;# um from a gate of the net to a spare diode
