@@ -189,7 +189,7 @@ $(BUILD)/views/cce.lef: $(STAMPS)/views.hash
 picture: $(BUILD)/cce.png
 
 $(BUILD)/cce.png: $(BUILD)/final.gds flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 \
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 PICTURE_USED=$(METAL)/used_spares.txt \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	test -s $@
 
@@ -246,6 +246,8 @@ signoff: final views picture
 	$(MAKE) check-xprop       || status=1; \
 	$(MAKE) check-revision    || status=1; \
 	$(MAKE) eco-reports       || status=1; \
+	$(MAKE) eco-layers        || status=1; \
+	$(MAKE) eco-spares        || status=1; \
 	signoff run signoff/cce.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

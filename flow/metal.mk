@@ -9,6 +9,8 @@
 BASE_COMMIT   := da7c6408a6a244b8c63b384ac2652c07ccc48528
 BASE_DIGESTS  := flow/settings/base_1v2.sha256
 BASE_THREADS  := 8
+# Release 1.2's hand-off GDS, from its hand-off manifest (run record 14)
+BASE_HANDOFF_GDS := d6bb1c127973d3a0659fb0bad3ade73ab433dbce3cd55a70bb5dec21f7298b84
 BASE          ?= build/base
 BASE_FLOW     := $(BASE)/flow
 METAL         := $(BUILD)/metal
@@ -26,7 +28,7 @@ metal_stamp = @mkdir -p $(STAMPS) $(LOGS) $(METAL) $(METAL_REPORTS) && $(PYTHON)
 METAL_COMMON := flow/metal/common.tcl flow/metal/settings.tcl flow/common.tcl flow/settings/common.tcl \
                 flow/settings/route.tcl $(SDC_FILES) $(TOOL_FILES)
 
-.PHONY: base eco-diff eco-patch eco-map eco-route eco-reports check-revision
+.PHONY: base eco-diff eco-patch eco-map eco-route eco-reports eco-layers eco-spares check-revision
 
 # ----------------------------------------------------------------------------
 # 1. Base: release 1.2's layout from its commit
@@ -57,7 +59,7 @@ $(STAMPS)/diff.hash: $(BUILD)/synth.v $(BASE)/base.done FORCE
 	$(call metal_stamp,$(BUILD)/synth.v $(BASE_FLOW)/synth.v scripts/eco_diff.py $(METAL_TOOL_FILES))
 
 $(METAL_REPORTS)/diff.rpt: $(STAMPS)/diff.hash
-	$(PYTHON) scripts/eco_diff.py registers --base $(BASE_FLOW)/synth.v --trial $(BUILD)/synth.v \
+	$(PYTHON) scripts/eco_diff.py registers --base $(BASE_FLOW)/synth.v --eco $(BUILD)/synth.v \
 	    --out $(METAL_REPORTS)/diff_registers.rpt
 	$(call run_netlist_equiv,$(BASE_FLOW)/synth.v,$(BUILD)/synth.v,$(METAL)/diff,$(SRAM_LIB))
 	$(PYTHON) scripts/eco_diff.py points --registers $(METAL_REPORTS)/diff_registers.rpt \
@@ -118,7 +120,7 @@ $(METAL)/route.def: $(STAMPS)/route.hash
 	$(metal_env); $(call run_pnr,flow/metal/route.tcl,$(LOGS)/route.log)
 	grep "metal:" $(LOGS)/route.log
 	$(PYTHON) scripts/def_splice.py --base $(METAL)/map.def --routed $(METAL)/routed_nets.def \
-	    --nets $(METAL)/rerouted.txt --out $@
+	    --held $(METAL)/held.txt --changed $(METAL)/rerouted.txt --out $@
 
 # ----------------------------------------------------------------------------
 # 6. Final database, extraction and GDS
@@ -178,3 +180,33 @@ METAL_REVISION := 0x0002
 
 check-revision: $(BUILD)/final.gds
 	$(PYTHON) scripts/revision_readback.py --netlist $(BUILD)/final.v --expect $(METAL_REVISION)
+
+# ----------------------------------------------------------------------------
+# 9. Masks that change, and the spares left
+# ----------------------------------------------------------------------------
+
+# Merged shapes of each GDS layer, base against ECO; the front end, via4
+# and met5 must not change.
+eco-layers: $(METAL_REPORTS)/layers.rst
+
+$(METAL_REPORTS)/layers.rst: $(BUILD)/final.gds $(BASE)/base.done scripts/eco_layers.py
+	$(PYTHON_EXE) scripts/eco_layers.py --base $(BASE_FLOW)/final.gds --eco $(BUILD)/final.gds \
+	    --must-match front-end via4 met5 --threads $(THREADS) --label "release 1.2's layout and release 1.3's" \
+	    --rst $@.tmp --tsv $(METAL_REPORTS)/layers.tsv > $(LOGS)/layers.log 2>&1 || { tail -20 $(LOGS)/layers.log; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# Free spares by kind, cluster and unit, and the spare map with the used
+# ones marked
+eco-spares: $(METAL_REPORTS)/spares.rst $(METAL_REPORTS)/spare_map.rst
+
+$(METAL_REPORTS)/spares.rst: $(BUILD)/final.gds $(BASE)/base.done scripts/spare_reserve.py
+	$(PYTHON) scripts/spare_reserve.py --def $(BUILD)/final.def --base $(BASE_FLOW)/final.def \
+	    --lef $(CELL_LEF) $(SRAM_LEF) --settings flow/settings/spares.tcl --plan $(METAL)/map/plan.tsv \
+	    --rst $@.tmp --tsv $(METAL_REPORTS)/spares.tsv
+	mv $@.tmp $@
+
+$(METAL_REPORTS)/spare_map.rst: $(BUILD)/final.gds scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py --def $(BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEF) \
+	    --label "release 1.3 (metal-only ECO on release 1.2)" --used-from $(BUILD)/final.def \
+	    --used-label "release 1.3's ECO" --out $@

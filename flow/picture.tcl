@@ -10,11 +10,19 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Nets/Power"  visible false
 gui::set_display_controls "Nets/Ground" visible false
 
+# Spares that an ECO used, from a list, in a colour of their own
+set used [dict create]
+if {[info exists ::env(PICTURE_USED)] && $::env(PICTURE_USED) ne ""} {
+    set in [open $::env(PICTURE_USED)]
+    foreach name [split [string trim [read $in]] \n] { dict set used $name 1 }
+    close $in
+}
+
 # Spare clusters: their cells highlighted and a label at each middle
 set clusters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^spare_c([0-9]+)_} [$inst getName] -> index]} continue
-    gui::highlight_inst [$inst getName] 1
+    gui::highlight_inst [$inst getName] [expr {[dict exists $used [$inst getName]] ? 3 : 1}]
     set box [$inst getBBox]
     if {[dict exists $clusters $index]} {
         lassign [dict get $clusters $index] x0 y0 x1 y1

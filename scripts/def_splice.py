@@ -2,10 +2,12 @@
 # ============================================================================
 # def_splice.py   routes of the changed nets into the patched DEF
 # ============================================================================
-# Usage: def_splice.py --base MAP.def --routed ROUTED.def --nets LIST --out OUT.def
-# Every net named in LIST (first column) takes its whole entry, pins and
-# routing, from ROUTED; every other line of MAP is copied unchanged. The
-# two DEFs must hold the same components and the same set of nets.
+# Usage: def_splice.py --base MAP.def --routed ROUTED.def --held LIST --out OUT.def
+#                      --changed CHANGED.txt
+# Every net named in LIST (the nets held in the route's session) keeps its
+# entry from MAP; every other net takes its whole entry, pins and routing,
+# from ROUTED, and those whose entry differs from MAP's are listed in
+# CHANGED. The two DEFs must hold the same components and the same nets.
 
 import argparse
 import sys
@@ -51,21 +53,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
     parser.add_argument("--routed", required=True)
-    parser.add_argument("--nets", required=True)
+    parser.add_argument("--held", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--changed", required=True)
     args = parser.parse_args()
 
     with open(args.base) as handle:
         base = handle.readlines()
     with open(args.routed) as handle:
         routed = handle.readlines()
-    wanted = []
-    with open(args.nets) as handle:
+    held = []
+    with open(args.held) as handle:
         for line in handle:
             if line.strip():
-                wanted.append(line.split("\t")[0].strip())
-    if not wanted:
-        sys.exit(f"def_splice: no nets in {args.nets}")
+                held.append(line.split("\t")[0].strip())
+    if not held:
+        sys.exit(f"def_splice: no nets in {args.held}")
 
     # Cells and pins must be those of the patched DEF: the route moves none.
     for name in ("COMPONENTS", "PINS"):
@@ -80,10 +83,11 @@ def main():
 
     # DEF names escape brackets; the list has plain names.
     plain = {name.replace("\\", ""): name for name in base_order}
-    missing = [name for name in wanted if name not in plain]
+    missing = [name for name in held if name not in plain]
     if missing:
         sys.exit(f"def_splice: {len(missing)} listed nets not in the DEF, such as {missing[:5]}")
-    replace = {plain[name] for name in wanted}
+    keep = {plain[name] for name in held}
+    replace = set(base_order) - keep
 
     out = base[:base_start + 1]
     for name in base_order:
@@ -94,8 +98,13 @@ def main():
     with open(args.out, "w") as handle:
         handle.writelines(out)
 
-    print(f"def_splice: {len(replace)} net entries from {args.routed}, "
-          f"{len(base_order) - len(replace)} unchanged from {args.base}")
+    changed = [name for name in base_order if name in replace
+               and routed[routed_entries[name][0]:routed_entries[name][1] + 1]
+               != base[base_entries[name][0]:base_entries[name][1] + 1]]
+    with open(args.changed, "w") as handle:
+        handle.writelines(name.replace("\\", "") + "\n" for name in changed)
+    print(f"def_splice: {len(changed)} nets changed in {args.routed}, {len(keep)} held nets "
+          f"and {len(replace) - len(changed)} others as in {args.base}")
     return 0
 
 

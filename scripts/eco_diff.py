@@ -36,11 +36,11 @@ def bus(names):
 
 def command_registers(args):
     base = registers(args.base)
-    trial = registers(args.trial)
-    added = sorted(set(trial) - set(base))
-    removed = sorted(set(base) - set(trial))
+    eco = registers(args.eco)
+    added = sorted(set(eco) - set(base))
+    removed = sorted(set(base) - set(eco))
     with open(args.out, "w") as out:
-        print(f"registers  base {len(base)}  trial {len(trial)}  added {len(added)}  removed {len(removed)}",
+        print(f"registers  base {len(base)}  ECO {len(eco)}  added {len(added)}  removed {len(removed)}",
               file=out)
         for line in bus(added):
             print(f"added    {line}", file=out)
@@ -75,13 +75,13 @@ def command_points(args):
             sys.exit(1)
         code = int(exit_file.read_text().split()[0])
         verdict = {0: "equivalent", 1: "not equivalent", 2: "no answer"}.get(code, f"refused or failed ({code})")
-        print(f"Equivalence of the base netlist and the patched one: exit {code}, {verdict}\n", file=out)
+        print(f"Equivalence of the base netlist and the ECO netlist: exit {code}, {verdict}\n", file=out)
         report = json.load(open(report_file))
         points, diagnosis = failing_points(report)
         print(f"Verdict: {report.get('verdict')}, {report.get('why', '')}", file=out)
         print(f"Points found to differ: {diagnosis.get('failing_found', len(points))}, "
               f"undecided: {diagnosis.get('undecided', 0)}\n", file=out)
-        print(f"{'base':44s} {'patched':44s}", file=out)
+        print(f"{'base':44s} {'ECO':44s}", file=out)
         for golden, candidate in points:
             print(f"{golden:44s} {candidate:44s}", file=out)
         # A change cannot prove equal, so only not equivalent (1) is an answer.
@@ -95,7 +95,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     parser_registers = commands.add_parser("registers")
     parser_registers.add_argument("--base", required=True)
-    parser_registers.add_argument("--trial", required=True)
+    parser_registers.add_argument("--eco", required=True)
     parser_registers.add_argument("--out", required=True)
     parser_points = commands.add_parser("points")
     parser_points.add_argument("--registers", required=True)

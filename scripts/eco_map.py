@@ -113,6 +113,11 @@ def function_of(master):
     return re.sub(r"_\d+$", "", master)
 
 
+def drive_of(master):
+    drive = re.search(r"_(\d+)$", master)
+    return int(drive.group(1)) if drive else 0
+
+
 def nearest(spares, master, point, taken):
     best = None
     for spare in spares:
@@ -282,6 +287,12 @@ def plan(base, cells, aliases, flop_reach=600.0, home_reach=80.0, end_reach=40.0
         if cell["name"] in cone:
             near = [spare for spare in spares if free(spare, cell)
                     and abs(spare["x"] - home_point[0]) + abs(spare["y"] - home_point[1]) <= home_reach]
+            # A gate that drives a counter flop's D input takes a spare of
+            # drive 2 or more where one is near: on release 1.2's layout an
+            # a21oi_1 of the grid cluster beside the counter site reached
+            # the flop 106 um off with a 1.003 ns edge at ss (limit 1.0).
+            if any(pin in OUTPUT_PINS and aliases.get(net, net) in next_ports for pin, net in cell["pins"].items()):
+                near = [spare for spare in near if drive_of(spare["master"]) >= 2] or near
             pool = near or spares
         best = None
         for spare in pool:

@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
     if {[string match spare_c* $name] || [string match $spare_revision_pattern $name]} { $inst setDoNotTouch 1 }
 }
 check_spares [file join $metal_base spares.txt] $used
+set out [open [file join $metal_dir used_spares.txt] w]
+foreach name [lsort [dict keys $used]] { puts $out $name }
+close $out
 utl::report "metal: [dict size $used] spares used"
 
 check_placement

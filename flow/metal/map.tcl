@@ -66,5 +66,6 @@ dict for {name net} $touched {
 close $out
 utl::report "metal: $changes pin changes, [dict size $touched] nets to route again"
 
-# The route stage reads the design from DEF in a session of its own.
+# The DEF is the reference of the splice after the route
+write_db  [file join $metal_dir map.odb]
 write_def [file join $metal_dir map.def]

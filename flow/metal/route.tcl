@@ -1,20 +1,30 @@
 # ============================================================================
-# route.tcl   route of the changed nets with every other net held
+# route.tcl   route of the changed nets with the clock nets held
 # ============================================================================
 
 source flow/metal/common.tcl
 
-# The router rips up and moves any regular net near its work, clock nets
-# included, and FIXED wires do not stop it. Every net that the ECO does not
-# change is therefore turned into a special net, its shapes special wires,
-# for the time of the route. The session reads the design from DEF, since
-# the conversion crashes on a database read from .odb. Only the changed
-# nets' routes leave this session; the DEF splice puts them into the
-# patched DEF, so every other net keeps its wiring byte for byte.
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-read_lef $::env(SRAM_LEF)
-read_def [file join $metal_dir map.def]
+# The router moves regular nets near its work to make way, clock nets
+# included, and FIXED wires do not stop it. The clock nets are therefore
+# turned into special nets, their shapes special wires, for the time of
+# the route, and every other net keeps its wires unless the router moves
+# it. The DEF splice then takes the clock nets from the patched DEF, so
+# their wiring stays byte for byte.
+#
+# Three other ways were tried on this change. Holding every unchanged net
+# as a special net left the new nets too few tracks over the used spares:
+# they detoured (46.8 mm against the trial's 37.1 mm) and broke the slew
+# limit on 38 pins. Letting go the signal nets over the used spares moved
+# 1,356 base nets, some to twice their length, with as many slew misses. A
+# session read from DEF, with a full global route, sent the counter's nets
+# round the held clock wires (eco_r1v3_count_next_12 287 um against
+# 115 um) and missed setup by 0.36 ns; the incremental global route below
+# keeps the base's routes as they are and leads the new nets straight.
+read_kit
+read_db [file join $metal_dir map.odb]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -45,6 +55,7 @@ set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [plain [$net getName]]]} continue
+    if {![dict exists $clock_nets [plain [$net getName]]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set swire [odb::dbSWire_create $net ROUTED]
@@ -64,91 +75,11 @@ foreach net [$block getNets] {
     $net setSpecial
     lappend held $net
 }
-utl::report "metal: [llength $held] nets held, [dict size $changed] to route"
+utl::report "metal: [llength $held] clock nets held, [dict size $changed] nets to route"
 
 # ----------------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------------
-
-# A held net is let go when its shapes wall in a pin of a changed net or
-# sit in a routing marker. It loses its wires and is routed with the
-# changed nets. Clock nets are never let go.
-proc release {net reason} {
-    if {![$net isSpecial] || [dict exists $::clock_nets [plain [$net getName]]]} { return 0 }
-    if {[lsearch -exact $::held $net] < 0} { return 0 }
-    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-    $net clearSpecial
-    dict set ::changed [plain [$net getName]] "released ($reason)"
-    return 1
-}
-
-proc overlaps {box x0 y0 x1 y1} {
-    expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
-}
-
-# Held nets with shapes on li1 or met1, or vias from them, near a pin
-proc release_around_pin {inst_name pin_name} {
-    set inst [find_inst $inst_name]
-    if {$inst eq "NULL"} { return 0 }
-    set box [[$inst findITerm $pin_name] getBBox]
-    set margin 200
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    set count 0
-    foreach net $::held {
-        if {![$net isSpecial]} continue
-        set hit 0
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                if {[$sbox isVia]} {
-                    set via [$sbox getTechVia]
-                    if {$via eq "NULL"} { set via [$sbox getBlockVia] }
-                    set layer [[$via getBottomLayer] getName]
-                } else {
-                    set layer [[$sbox getTechLayer] getName]
-                }
-                if {$layer in {li1 met1} && [overlaps $sbox $x0 $y0 $x1 $y1]} { set hit 1; break }
-            }
-            if {$hit} break
-        }
-        if {$hit} { incr count [release $net "walls in $inst_name/$pin_name"] }
-    }
-    return $count
-}
-
-# Held nets with wires in or near a marker of the router's report. Most
-# markers lie between changed nets where more nets than tracks cross, so
-# the held nets around them are let go to give the router room.
-proc release_markers {file margin} {
-    if {![file exists $file]} { return 0 }
-    set in [open $file]
-    set text [read $in]
-    close $in
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set boxes {}
-    foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-        lappend boxes [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
-                            [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
-    }
-    set count 0
-    foreach net $::held {
-        if {![$net isSpecial]} continue
-        set hit 0
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                foreach box $boxes {
-                    if {[overlaps $sbox {*}$box]} { set hit 1; break }
-                }
-                if {$hit} break
-            }
-            if {$hit} break
-        }
-        if {$hit} { incr count [release $net "near a routing marker"] }
-    }
-    return $count
-}
 
 proc marker_count {file} {
     if {![file exists $file]} { return 0 }
@@ -201,11 +132,9 @@ proc spare_diode {net taken reach} {
     return $best
 }
 
+# The tie net that gave up the diode is routed again
 proc release_tie {net} {
-    if {[$net isSpecial]} {
-        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-        $net clearSpecial
-    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     dict set ::changed [plain [$net getName]] "diode taken"
 }
 
@@ -213,45 +142,51 @@ proc release_tie {net} {
 # Route
 # ----------------------------------------------------------------------------
 
-# A round routes every regular net: the changed ones, and the held ones
-# that the round before let go. Pins that the held wires wall in stop the
-# router before it starts (DRT-0073); markers left after it are cleared by
-# letting go the held nets in them, and antennas by spare diodes.
+# A round routes the changed nets and the spare diodes' nets. Where a
+# clock wire walls in a pin, the router stops before it starts (DRT-0073);
+# antennas are cured by bridges, then by spare diodes.
 set diodes [dict create]
 set markers -1
 set antennas -1
 set dbu [$tech getDbUnitsPerMicron]
-proc route_changed {round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::drc_report -verbose 0 -bridge_antennas} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} { return 1 }
-    set count 0
-    foreach {all inst_name pin_name} [regexp -all -inline {No access point for (\S+)/(\S+) } $log] {
-        incr count [release_around_pin $inst_name $pin_name]
+proc route_changed {} {
+    if {[catch {detailed_route -output_drc $::drc_report -verbose 0 -bridge_antennas} message]} {
+        utl::error FLW 330 "metal: the route stopped, such as on a pin that a clock wire walls in: $message"
     }
-    utl::report "metal: round $round stopped ($message), $count held nets let go"
-    if {$count == 0} { utl::error FLW 330 "metal: pins walled in by held or clock wires: $message" }
-    return 0
 }
 
-for {set round 1} {$round <= $metal_route_rounds} {incr round} {
-    global_route -allow_congestion
-    if {![route_changed $round]} continue
+# The map stage changed the pins in another session. Taking each pin off
+# and putting it back within the incremental window marks the net as
+# changed for the global router, which then routes it alone.
+proc global_route_nets {nets} {
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        foreach iterm [$net getITerms] { move_pin $iterm $net }
+    }
+    global_route -end_incremental
+}
 
-    # Held nets carry no wire in this session, so the antenna check sees
-    # the routed nets alone. Bridges come first, as they add no cell.
+set pending {}
+foreach name [dict keys $changed] { lappend pending [find_net $name] }
+for {set round 1} {$round <= $metal_route_rounds} {incr round} {
+    global_route_nets $pending
+    set pending {}
+    route_changed
+
+    # Bridges come first, as they add no cell
     set antennas [check_antennas -report_file $antenna_report]
     if {$antennas > 0} {
         repair_antennas $rt_diode_master -jumper_only
-        if {![route_changed $round]} continue
+        route_changed
         set antennas [check_antennas -report_file $antenna_report]
     }
     set markers [marker_count $drc_report]
     utl::report "metal: round $round, [dict size $changed] nets routed, $markers markers, $antennas antenna nets"
     if {$markers == 0 && $antennas == 0} break
 
-    set count [release_markers $drc_report $metal_marker_margin]
+    if {$markers > 0} break
+    set count 0
     foreach name [expr {$antennas > 0 ? [antenna_nets $antenna_report] : {}}] {
         set net [find_net $name]
         if {$net eq "NULL"} continue
@@ -261,13 +196,16 @@ for {set round 1} {$round <= $metal_route_rounds} {incr round} {
             continue
         }
         set iterm [$diode findITerm DIODE]
-        if {[$iterm getNet] ne "NULL"} { release_tie [$iterm getNet] }
+        if {[$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+            release_tie [$iterm getNet]
+        }
         move_pin $iterm $net
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend pending $net
         dict set diodes [$diode getName] [plain $name]
         incr count
     }
-    utl::report "metal: round $round let go $count held nets and took [dict size $diodes] spare diodes"
+    utl::report "metal: round $round took [dict size $diodes] spare diodes"
     if {$count == 0} break
 }
 set out [open [file join $metal_dir diodes.txt] w]
@@ -281,8 +219,8 @@ close $out
 # Routed nets out
 # ----------------------------------------------------------------------------
 
-# The held nets' special wires go, so that the DEF below holds the routes
-# of the changed nets alone; their other nets are taken from map.def.
+# The held nets' special wires go, so that their entries in the DEF below
+# are empty; the splice takes them from map.def.
 foreach net $held {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
@@ -290,16 +228,14 @@ foreach net $held {
 }
 write_def [file join $metal_dir routed_nets.def]
 
-set clock_count 0
-set out [open [file join $metal_dir rerouted.txt] w]
-dict for {name reason} $changed {
-    puts $out "$name\t$reason"
-    set net [find_net $name]
-    if {[dict exists $clock_nets $name]} { incr clock_count }
-}
+set out [open [file join $metal_dir held.txt] w]
+foreach net $held { puts $out [plain [$net getName]] }
 close $out
-utl::report "metal: [dict size $changed] nets routed ([dict size [dict filter $changed value touched]] changed by the ECO),\
-    $clock_count clock nets, $markers markers, $antennas antenna nets, [dict size $diodes] spare diodes"
+set out [open [file join $metal_dir changed.txt] w]
+dict for {name reason} $changed { puts $out "$name\t$reason" }
+close $out
+utl::report "metal: [dict size $changed] nets changed or let go ([dict size [dict filter $changed value touched]] changed by the ECO),\
+    [llength $held] clock nets held, $markers markers, $antennas antenna nets, [dict size $diodes] spare diodes"
 if {$markers != 0 || $antennas != 0} {
     utl::error FLW 332 "metal: $markers routing markers and $antennas antenna nets remain, see $drc_report"
 }

@@ -65,5 +65,4 @@ set metal_flop_kind     dff
 set metal_diode_kind    diode
 set metal_layers        met1-met4
 set metal_route_rounds  6
-set metal_marker_margin 2.0      ;# um around a marker whose held nets are let go
 set metal_diode_reach   100.0    ;# um from a gate of the net to a spare diode
