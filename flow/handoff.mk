@@ -52,7 +52,7 @@ HANDOFF_WRAPPERS := $(sort $(wildcard rtl/sky130/*.sv rtl/ihp/*.sv))
 HANDOFF_FILES := $(HANDOFF)/cce.gds $(HANDOFF)/cce.lef $(HANDOFF)/cce.v $(HANDOFF)/cce_lvs.v \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cce_$(corner).lib $(HANDOFF)/cce_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/cce_$(mode).sdc) \
-                 $(HANDOFF)/cce_scan_chains.rpt $(HANDOFF)/cce_scan_chains.json \
+                 $(HANDOFF)/cce_scan_chains.rpt $(HANDOFF)/cce_scan_chains.json $(HANDOFF)/cce_eco_notes.rst \
                  $(addprefix $(HANDOFF)/,$(HANDOFF_WRAPPERS)) \
                  $(HANDOFF)/ihp/cce_ihp.v $(HANDOFF)/ihp/cce_ihp.sdc
 
@@ -65,6 +65,15 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py write --dir $(HANDOFF) --layout $(HANDOFF_LAYOUT) \
 	    --extraction $(HANDOFF_EXTRACTION) --signoff $(HANDOFF_SIGNOFF) --out $@
 	cat $@
+
+# Notes of the metal-only ECO, from the layout's own reports
+$(HANDOFF)/cce_eco_notes.rst: $(HANDOFF_LAYOUT)/final.gds scripts/eco_notes.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_notes.py --digests $(BASE_DIGESTS) --base-handoff-gds $(BASE_HANDOFF_GDS) \
+	    --gds $(HANDOFF_LAYOUT)/final.gds --def $(HANDOFF_LAYOUT)/final.def --layers $(HANDOFF_LAYOUT)/reports/layers.tsv \
+	    --nets $(HANDOFF_LAYOUT)/metal/rerouted.txt --clock-nets $(HANDOFF_LAYOUT)/metal/map/clock_nets.txt \
+	    --spares $(HANDOFF_LAYOUT)/metal/used_spares.txt --netlist $(HANDOFF_LAYOUT)/final.v \
+	    --revision $(METAL_REVISION) --out $@
 
 $(HANDOFF)/cce.gds: $(HANDOFF_LAYOUT)/final.gds
 	mkdir -p $(@D) $(HANDOFF_WORK)
