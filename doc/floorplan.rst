@@ -605,3 +605,93 @@ read logic. Bit i uses the HI or LO output, and a metal change moves the
 net to the cell's other output. The tie cells and their nets are held from
 placement on. The RTL keeps each bit in a kept instance of
 cce_revision_bit, so that no kit cell appears in the RTL.
+
+11. Metal-only ECO of release 1.3
+=================================
+
+Release 1.3 is release 1.2's layout with metal changed only. Every cell,
+placement, fill cell and tap, the met5 grid and the clock tree's cells
+stay as release 1.2 has them, and the change of "Chilkat-CCE change
+request for release 1.3" is wired onto spare cells and two revision tie
+cells. The stages are in ``flow/metal.mk`` and ``flow/metal/``.
+
+11.1 Base
+---------
+
+The base is release 1.2's layout, made again from commit da7c640 (not
+from a tag, which a new checkout may lack) in ``build/base`` by that
+commit's own flow, at 8 threads whatever the caller gives, one stage at a
+time. After each stage its file is compared with release 1.2's SHA-256
+(``flow/settings/base_1v2.sha256``) and the build stops at the first one
+that differs, so that the ECO is laid on the released layout or on none.
+The final DEF must read 93c25f690c03. A checkout without the commit (a
+shallow clone) stops with a message that a full clone is needed. The
+check was seen to fail on a copy of the base folder with one byte of
+place.def changed (it names place.def and passes synth.v and
+floorplan.def), and the full-clone message was seen in a clone made with
+``--depth 1``. The base's own content stamps redo a stage only when its
+inputs change. The rebuilt base's GDS carries other time stamps than
+release 1.2's hand-off GDS (SHA-256 d6bb1c127973), and a comparison of
+merged shapes found all 53 layers of the two the same.
+
+11.2 Stages
+-----------
+
+The stages below run in ``build/flow``, each with its own content stamp.
+
+.. list-table:: Stages of the metal-only ECO
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - work
+   * - synthesis
+     - the release 1.3 RTL, as for a full layout; the reference of the
+       difference and the netlist that sign-off's equivalence reads
+   * - difference
+     - the base's netlist against the release 1.3 netlist, register by
+       register; the 16 registers of ``u_out.stall_count`` are added and
+       the ID's read logic and the answer registers' D nets differ
+   * - patch
+     - ``eco/r1v3/patch_logic.sv`` synthesized on the masters of the base's
+       spare gates alone
+   * - map
+     - the patch's cells onto free spares and the revision onto the tie
+       pins (``scripts/eco_map.py``): the counter's flops into one site, the
+       gates of its next state near them, a gate that drives a counter
+       flop onto a spare of drive 2, the answer gates beside their
+       registers; the changed nets lose their wires
+   * - route
+     - the changed nets routed with the clock nets held (11.3), antennas
+       by metal bridges and then by spare diodes
+   * - final
+     - the spares left checked against release 1.2's record, the final
+       database, DEF and netlist, extraction by sign-off's extractor and a
+       GDS written without time stamps
+   * - reports
+     - the patch's paths and the design's worst paths beside the base's,
+       every clock sink's latency against the base, the clock nets'
+       wiring, the masks that differ, the spares left, the revision read
+       back from the tie cells
+
+11.3 Held clock wiring
+----------------------
+
+The router moves regular nets near its work to make way, clock nets
+included, and neither FIXED wires nor dont_touch stop it. For the route,
+every clock net (a net whose driver the timer finds in a clock network;
+the tree builder leaves most of them typed SIGNAL) is turned into a
+special net with its shapes as special wires. The router then treats
+them as obstructions. The other nets keep their wires and may be moved
+to make way. After the route the clock nets' DEF entries are taken from
+the patched DEF unchanged, and the report stage fails if any clock net's
+wiring differs from the base.
+
+Three other ways were tried on this change. Holding every unchanged net
+left the new nets too few tracks over the used spares, so they detoured
+(46.8 mm of wire against 37.1 mm) and 38 pins broke the slew limit.
+Letting go the signal nets over the used spares moved 1,356 base nets,
+some to twice their length, with as many slew misses. A session read from
+DEF with a full global route sent the counter's nets around the held
+clock wires and missed setup by 0.36 ns. The incremental global route of
+the stage keeps the base's routes and leads the new nets straight.
