@@ -71,7 +71,7 @@ $(HANDOFF)/cce_eco_notes.rst: $(HANDOFF_LAYOUT)/final.gds scripts/eco_notes.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/eco_notes.py --digests $(BASE_DIGESTS) --base-handoff-gds $(BASE_HANDOFF_GDS) \
 	    --gds $(HANDOFF_LAYOUT)/final.gds --def $(HANDOFF_LAYOUT)/final.def --layers $(HANDOFF_LAYOUT)/reports/layers.tsv \
-	    --nets $(HANDOFF_LAYOUT)/metal/rerouted.txt --clock-nets $(HANDOFF_LAYOUT)/metal/map/clock_nets.txt \
+	    --base-def $(BASE_FLOW)/final.def --clock-nets $(HANDOFF_LAYOUT)/metal/map/clock_nets.txt \
 	    --spares $(HANDOFF_LAYOUT)/metal/used_spares.txt --netlist $(HANDOFF_LAYOUT)/final.v \
 	    --revision $(METAL_REVISION) --out $@
 

@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: eco_notes.py --digests base_1v2.sha256 --base-handoff-gds SHA
 #                     --gds ECO.gds --def ECO.def --layers layers.tsv
-#                     --nets rerouted.txt --clock-nets clock_nets.txt
+#                     --base-def BASE.def --clock-nets clock_nets.txt
 #                     --spares used_spares.txt --netlist final.v
 #                     --revision 0x0002 --out cce_eco_notes.rst
 
@@ -30,6 +30,33 @@ def lines(path):
         return [line.split("\t")[0].strip() for line in handle if line.strip()]
 
 
+def net_entries(path):
+    """Text of each net entry in the NETS section, by plain name."""
+    entries = {}
+    inside = False
+    name = None
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                name = stripped[2:].split()[0].replace("\\", "")
+                lines = []
+            lines.append(line)
+            if stripped.endswith(";"):
+                entries[name] = "".join(lines)
+    if not entries:
+        sys.exit(f"eco_notes: no NETS section in {path}")
+    return entries
+
+
 def table(rows, header):
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -41,7 +68,7 @@ def table(rows, header):
 
 def main():
     parser = argparse.ArgumentParser()
-    for name in ("digests", "base-handoff-gds", "gds", "def", "layers", "nets", "clock-nets", "spares",
+    for name in ("digests", "base-handoff-gds", "gds", "def", "base-def", "layers", "clock-nets", "spares",
                  "netlist", "revision", "out"):
         parser.add_argument("--" + name, required=True)
     args = parser.parse_args()
@@ -64,7 +91,11 @@ def main():
     if not changed_layers:
         sys.exit(f"eco_notes: no changed layer in {args.layers}")
 
-    nets = lines(args.nets)
+    base_nets = net_entries(args.base_def)
+    eco_nets = net_entries(getattr(args, "def"))
+    nets = [name for name in eco_nets if base_nets.get(name) != eco_nets[name]]
+    new_nets = [name for name in nets if name not in base_nets]
+    gone = [name for name in base_nets if name not in eco_nets]
     clock_nets = set(lines(args.clock_nets))
     clock_changed = [name for name in nets if name in clock_nets]
 
@@ -119,7 +150,8 @@ def main():
         "3. Nets and cells",
         "=================",
         "",
-        f"{len(nets)} nets are routed anew, {len(clock_changed)} of them clock nets. "
+        f"{len(nets)} nets differ from release 1.2 in pins or wiring ({len(new_nets)} of them new, "
+        f"{len(gone)} removed), {len(clock_changed)} of them clock nets. "
         f"{len(used)} spare cells are used, by master:",
         "",
         table([[master, count] for master, count in sorted(by_master.items())], ["master", "cells"]),
