@@ -30,7 +30,10 @@ def read(path):
 def report_layout(report):
     """The final DEF that a sign-off report judged, as a short tag."""
     inputs = json.loads(read(report)).get("inputs", {})
-    judged = [(name, digest) for name, digest in inputs.items() if name.endswith("final.def")]
+    # The frozen check's start, release 1.2's layout in build/base, is an
+    # input of release 1.3's sign-off too, and is not the layout judged.
+    judged = [(name, digest) for name, digest in inputs.items()
+              if name.endswith("final.def") and not name.startswith("build/base/")]
     if len(judged) != 1:
         fail(f"{report} does not name exactly one final.def")
     return f"{judged[0][0]} {judged[0][1][:12]}"
