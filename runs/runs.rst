@@ -139,6 +139,16 @@ cell and macro area from the layout tool's report, without fill.
      - none left at detailed route
      - 0 (KLayout deck)
      - cells 646,609 (sign-off figure, macros apart), 2,084 spares
+   * - 15 release 1.3 sign-off, metal-only ECO on release 1.2 (commit
+       a3c8d27)
+     - sign-off
+     - +1.419 (sign-off, all modes and corners)
+     - 0.000
+     - +0.072
+     - none left at detailed route
+     - 0 (KLayout deck)
+     - 158 spares used, no cell added, moved or resized; 562 nets
+       rerouted, no clock net
 
-Records 07, 09, 11, 12 and 14 are whole sign-off runs; their slack is sign-off's, with
+Records 07, 09, 11, 12, 14 and 15 are whole sign-off runs; their slack is sign-off's, with
 extracted parasitics at every mode and corner.
