@@ -455,12 +455,51 @@ counter's flops and gates.
 
 The following are not settled by this chapter:
 
-- the place of the counter, which the trial ECO decides from the spares
-  near each unit;
+- the place of the counter, which the ECO decides from the spares near
+  each unit (settled in section 8);
 - the slack of the answer registers' D inputs and of ``cmp_ready`` on the
   release 1.2 base, which the timing review gives;
-- the wire delays, which above are estimates (10 fF a net, 0.2 fF/um)
-  until the trial ECO's extraction.
+- the wire delays, which above are estimates (10 fF a net, 0.2 fF/um);
+  section 8 gives the extracted figures.
 
 The top testbench of release 1.3 reads the new ID and checks OUT_STALLS
 against sections 1 and 2 in its run ``out_stalls`` (case ``job_k4``).
+
+8. What was made
+================
+
+Release 1.3 makes the change as a metal-only ECO on release 1.2's layout
+(floorplan document, section 11). The RTL and the top testbench carry it
+from commit ed45758. The layout keeps every cell, place and fill cell of
+release 1.2 and its met5 grid, and the change uses spare cells and two
+revision tie cells. The figures below come from the release 1.3 sign-off
+run (run record 15), whose layout equals the build used for the
+timing review (final DEF SHA-256 b8063aece108).
+
+.. list-table:: Cells of the change on release 1.3
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - release 1.3
+   * - spares used
+     - 158 of 2,084: 16 sdfrtp_2 (counter, in cluster 43 of the counter
+       site), 108 gates (nand2, nor2, o21ai, a21oi, a21o, xor2, inv_2)
+       and 34 buffers (33 buf_8, 1 buf_2); no spare diode
+   * - revision
+     - tie cells of bits 0 and 1 moved to their other output pin;
+       the ID reads 0x0CCE0002 from the netlist's tie cells
+   * - cells added, removed, moved or resized
+     - none (sign-off's frozen check)
+   * - nets changed
+     - 562: 142 new, 95 with changed pins and 325 moved by the router;
+       no clock net
+   * - masks that differ
+     - mcon, met1 to met4 and via to via3; the front end, li1 (merged),
+       via4 and met5 are unchanged
+
+The counter sits in the counter site beside START, its flops 30.8 um on
+average from the gates that drive them. Its paths from ``cmp_ready`` are
+the tightest of the change, at +1.937 ns of setup at ss; the answer
+registers' paths have +4.254 ns (timing review document, section 5.4).
+The estimates of section 5 are replaced by these extracted figures.

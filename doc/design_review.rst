@@ -303,3 +303,81 @@ release 1.2 sign-off run (run 14, commit da7c640).
      - sign-off slack; slack at the release 1.3 tap points
      - setup +1.413 ns at ss; tightest tap point cmp_ready's first gates
        at +2.403 ns (timing review document, section 5.3)
+
+6. Findings on release 1.2
+==========================
+
+The findings below were raised on the release 1.2 layout and its IHP
+reference, and each is answered by a run or a check of release 1.3.
+
+.. list-table:: Findings on release 1.2
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - ID
+     - finding
+     - answered by
+   * - U1
+     - The IHP reference's worst data path with the library's 1k wire
+       load read -0.027 ns at u_pivot.rem_q[32] (release 1.1: +0.067 ns)
+       after synthesis picked other cells for the revision-bit RTL. The
+       cause is to be found in the IHP synthesis, not the RTL.
+     - IHP synthesis and static timing of the release 1.3 RTL, with and
+       without the wire load; equivalence; sign-off's design, bench and
+       size checks on cce_ihp
+   * - U2
+     - The trial's counter flops lay far from their targets, with
+       +1.404 ns at ss. The new paths need their slack at every corner
+       and mode on the release layout, with their wire length, and the
+       design's worst paths beside release 1.2's.
+     - the ECO's report stage (``make eco-reports``) on the release
+       layout
+   * - U3
+     - The own clock check's insertion at ss is 3.441 ns against
+       3.5 ns, so the ECO must leave the clock's wires alone.
+     - the route holds every clock net (floorplan document, section
+       11.3); the report stage compares each clock net's wiring and each
+       sink's latency with release 1.2's; the own clock check
+
+7. Outcomes of the release 1.2 findings on release 1.3
+======================================================
+
+The table below gives the outcome of each finding of section 6 on the
+release 1.3 sign-off run (run record 15) and on the IHP reference of the
+release 1.3 RTL.
+
+.. list-table:: Outcomes on the release 1.3 layout
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - test or run
+     - outcome
+   * - U1
+     - IHP synthesis, static timing with no wire model and with the 1k
+       wire load, equivalence, and cce_ihp's design, bench and size
+       checks (``runs/ihp_reference.rst``, section 8)
+     - closed: synthesis had credited the cmp_ready port with an estimated
+       clock tree (1.25 ns) and aimed at zero slack against its own wire
+       estimate. It now times ideal clocks with a late derate 5% above
+       the constraints'. Worst data path +0.380 ns with the 1k wire load
+       and +0.843 ns with none; proved equivalent (exit 0); design, bench
+       and size pass
+   * - U2
+     - the report stage on the release layout (timing review document,
+       section 5.4)
+     - the patch's paths meet at every corner and mode, the tightest
+       +1.937 ns of setup at ss from cmp_ready to the counter (2,082 um of
+       wire) and +0.333 ns of hold at ff; the counter flops lie 30.8 um on
+       average from their D drivers. The 503 um of the trial was the
+       distance of the counter site from the mapper's first targets,
+       where the patch would sit among its taps, and it is the same here.
+       The design's worst paths are release 1.2's (setup +1.419 ns,
+       hold +0.072 ns)
+   * - U3
+     - the route with every clock net held, the report stage's clock
+       wiring and latency comparison, the own clock check
+     - no clock net's wiring changed (0 of 1,704); the latest clock
+       arrival at ss rose 18 ps to 3.460 ns by coupling from rerouted
+       nets, and the own clock check passes (insertion 3.459 ns, skew
+       0.519 ns, tree slew 0.449 ns at ss)

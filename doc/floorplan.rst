@@ -695,3 +695,52 @@ some to twice their length, with as many slew misses. A session read from
 DEF with a full global route sent the counter's nets around the held
 clock wires and missed setup by 0.36 ns. The incremental global route of
 the stage keeps the base's routes and leads the new nets straight.
+
+11.4 Spares after the ECO
+-------------------------
+
+Release 1.3 used 158 of the 2,084 spares and left 1,926, listed by kind,
+cluster and unit in doc/generated/spare_reserve_1v3.rst, with the map of
+doc/generated/spares_1v3.rst marking the used ones (both written by
+``make eco-spares`` from run 15's layout). The counter site gave 96 of
+its cells (its 16 flops of drive 2 among them), the answer, tap and link
+sites 30 (the 16 a21o_1 gates among them), and seven grid clusters 32
+gates and buffers. The table
+below gives what the next change has within the 450 um reach of the
+middle of the units it most likely touches.
+
+.. list-table:: Free spares near each unit after release 1.3
+   :header-rows: 1
+
+   * - unit
+     - clusters in reach
+     - free spares
+     - free flops
+   * - u_regs (register block)
+     - 19
+     - 467
+     - 48
+   * - u_out (output unit)
+     - 10
+     - 304
+     - 32
+   * - u_seq (sequencer)
+     - 8
+     - 303
+     - 32
+   * - u_xbar (crossbar)
+     - 5
+     - 210
+     - 24
+   * - u_pivot (pivot unit)
+     - 6
+     - 170
+     - 18
+   * - u_ingest (ingest)
+     - 2
+     - 83
+     - 8
+   * - u_ring (register ring)
+     - 13
+     - 71
+     - 8

@@ -636,6 +636,118 @@ record 13, section 7).
      - 0.537
      - 0.308
 
+5.4 Release 1.3 layout
+----------------------
+
+Release 1.3 is the metal-only ECO of the change on release 1.2's layout
+(floorplan document, section 11). The report stage (``make eco-reports``)
+times the layout in one session for each corner and mode, loaded as
+sign-off loads it, and the base in the same way. The table below gives
+the worst slack of each group of the patch's paths on the release 1.3
+layout, with the routed length of the worst setup path's nets. The
+counter's paths from cmp_ready are the tightest, at +1.937 ns at ss, where
+the trial on the same base read +1.474 ns in the same loading (+1.404 ns
+in the trial's own three-corner session).
+
+.. list-table:: Worst slack of the patch's paths on the release 1.3 layout, ns
+   :header-rows: 1
+
+   * - group
+     - mode
+     - setup ss
+     - setup tt
+     - setup ff
+     - hold ss
+     - hold tt
+     - hold ff
+     - setup path wire, um
+   * - to the counter flops
+     - func
+     - +1.937
+     - +4.154
+     - +5.055
+     - +1.299
+     - +0.619
+     - +0.358
+     - 2,082
+   * - to the counter flops
+     - shift
+     - +39.437
+     - +41.654
+     - +42.555
+     - +1.299
+     - +0.619
+     - +0.358
+     - 2,082
+   * - from the counter flops
+     - func
+     - +5.150
+     - +8.591
+     - +9.958
+     - +1.194
+     - +0.566
+     - +0.333
+     - 1,154
+   * - from the counter flops
+     - shift
+     - +42.650
+     - +46.092
+     - +47.458
+     - +1.194
+     - +0.566
+     - +0.333
+     - 1,154
+   * - to the answer registers
+     - func
+     - +4.254
+     - +8.137
+     - +9.816
+     - +1.321
+     - +0.641
+     - +0.376
+     - 3,466
+   * - to the answer registers
+     - shift
+     - +41.754
+     - +45.637
+     - +47.316
+     - +1.321
+     - +0.641
+     - +0.376
+     - 3,466
+   * - to other new endpoints (scan inputs after the counter flops)
+     - func
+     - +9.940
+     - +11.032
+     - +11.448
+     - +1.194
+     - +0.566
+     - +0.333
+     - 203
+
+The worst counter path runs from cmp_ready through the port buffer, a
+buf_8 spare beside it (spare_c65_bufx0) and 1,198 um of net to the
+counter site, then four gates of the site to spare_c43_dff7's D input.
+The counter flops lie 30.8 um on average from the gates that drive their
+D inputs (largest 92.7 um, spare_c43_dff7), where the trial's lay 40.9 um;
+a gate that drives a counter flop now takes a drive-2 spare of the site.
+The answer registers' D drivers lie within 29 um of them, except
+u_regs.core_ok, whose patch buffer (spare_c04_buf0) is 724 um off, as in
+the trial.
+
+The design's worst paths are release 1.2's. Setup at ss reads +1.419 ns
+on u_pivot.diag_sum_q[37] (release 1.2: +1.412 ns in the same loading),
+hold at ff +0.072 ns on u_ingest.write_data[0] (+0.071 ns); at tt the
+counter's path is the fourth worst setup end (+4.154 ns) behind three
+scan lockup latches of the base (+3.952 ns). The clock nets keep their
+wiring, but the rerouted signal nets beside them add coupling: the
+latest clock arrival at ss rose from 3.442 to 3.460 ns, and the largest
+change at one sink is +58.2 ps (the spare flops of clusters 02 and 04,
+whose leaf nets gained under 0.5 fF). The change comes from higher in the
+tree: the trunk nets of bank 0's tap (clk_tap_bank0_*) gained 12 to 16 fF
+each from rerouted nets beside them, and 74 clock nets changed by more
+than 0.1 fF, none of them in its wiring.
+
 6. Commands
 ===========
 
