@@ -19,8 +19,9 @@ by the first digits of the final DEF's SHA-256. The tables are refreshed
 for a new layout with ``make handoff handoff-check handoff-tables``, with
 ``HANDOFF_SIGNOFF`` naming the output folder of the sign-off run that judged
 the layout and ``HANDOFF_IR`` that of the run with the drop check. The
-release 1.2 layout (commit da7c640) is signed off. The state of each check
-is given in *Chilkat-CCE*, section 2.
+release 1.3 layout (commit a3c8d27, run 15) is signed off, and the tables
+below come from it. The state of each check is given in *Chilkat-CCE*,
+section 2.
 
 From release 1.2 on, the die, the core and every pin's layer, rectangle
 and place are fixed figures, equal to release 1.1's hand-off, and a new
@@ -37,14 +38,19 @@ OUT_STALLS at address 0x06, a count of the ``clk`` cycles in which
 ``cmp_valid`` is high and ``cmp_ready`` low, and sets the ID register to
 ``0x0CCE0002``. Releases 1.0 to 1.2 read ``0x0CCE0001`` and refuse an
 access to 0x06. The ports and the register ring's protocol are unchanged
-(*Chilkat-CCE ports and registers*, section 4).
+(*Chilkat-CCE ports and registers*, section 4). The hand-off folder holds
+``cce_eco_notes.rst`` for the mask shop, written by scripts/eco_notes.py:
+the SHA-256 of release 1.2's final DEF and hand-off GDS and of release
+1.3's GDS and DEF, the mask layers that differ (mcon, met1 to met4 and
+via to via3), the nets and spare cells changed, and the revision read
+back from the tie cells. A copy from run 15 is doc/generated/eco_notes_1v3.rst.
 
 The outline of the layout is summarized in the table below.
 
 .. begin generated outline
 .. Written by a script; do not edit by hand.
 
-.. table:: Outline (scripts/pin_map.py, final.def 93c25f690c03)
+.. table:: Outline (scripts/pin_map.py, final.def b8063aece108)
 
    =======================  =====================================================
    figure                   value
@@ -75,30 +81,31 @@ below.
 
 .. table:: Hand-off files (scripts/handoff_tables.py, build/handoff/manifest.txt)
 
-   =============================  ===========================================  =============================================================================
-   file                           content                                      generator
-   =============================  ===========================================  =============================================================================
-   cce.gds                        layout GDS                                   final stage of the flow (flow/final.tcl, flow/gds.py), copied
-   cce.lef                        abstract                                     flow/handoff_views.tcl (write_abstract_lef)
-   cce.v                          gate netlist                                 flow/handoff_views.tcl (write_verilog -remove_cells)
-   cce_ff.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_ff.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
-   cce_func.sdc                   constraints, resolved on the layout          flow/handoff_sdc.tcl (write_sdc)
-   cce_lvs.v                      netlist with every cell and supply, for LVS  flow/handoff_views.tcl (write_verilog -include_pwr_gnd)
-   cce_scan_chains.json           order of every scan chain, scan_in first     scripts/scan_chains.py trace
-   cce_scan_chains.rpt            scan chains of the gate netlist              scripts/scan_chains.py trace
-   cce_shift.sdc                  constraints, resolved on the layout          flow/handoff_sdc.tcl (write_sdc)
-   cce_ss.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_ss.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
-   cce_tt.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_tt.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
-   ihp/cce_ihp.sdc                IHP reference constraints, resolved          flow/handoff_ihp_sdc.tcl (write_sdc)
-   ihp/cce_ihp.v                  IHP reference netlist                        make ihp-synth (tools/synth_ihp.tcl), copied
-   rtl/ihp/cce_clkgate.sv         kit wrapper                                  committed source, copied
-   rtl/ihp/cce_sram_512x32.sv     kit wrapper                                  committed source, copied
-   rtl/sky130/cce_clkgate.sv      kit wrapper                                  committed source, copied
-   rtl/sky130/cce_sram_512x32.sv  kit wrapper                                  committed source, copied
-   =============================  ===========================================  =============================================================================
+   =============================  ===============================================================  =============================================================================
+   file                           content                                                          generator
+   =============================  ===============================================================  =============================================================================
+   cce.gds                        layout GDS                                                       final stage of the flow (flow/metal/final.tcl, flow/gds.py), copied
+   cce.lef                        abstract                                                         flow/handoff_views.tcl (write_abstract_lef)
+   cce.v                          gate netlist                                                     flow/handoff_views.tcl (write_verilog -remove_cells)
+   cce_eco_notes.rst              notes of the metal-only ECO: base, masks, nets, cells, revision  scripts/eco_notes.py
+   cce_ff.lib                     timing view, functional mode                                     flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_ff.spef                    parasitics                                                       sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
+   cce_func.sdc                   constraints, resolved on the layout                              flow/handoff_sdc.tcl (write_sdc)
+   cce_lvs.v                      netlist with every cell and supply, for LVS                      flow/handoff_views.tcl (write_verilog -include_pwr_gnd)
+   cce_scan_chains.json           order of every scan chain, scan_in first                         scripts/scan_chains.py trace
+   cce_scan_chains.rpt            scan chains of the gate netlist                                  scripts/scan_chains.py trace
+   cce_shift.sdc                  constraints, resolved on the layout                              flow/handoff_sdc.tcl (write_sdc)
+   cce_ss.lib                     timing view, functional mode                                     flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_ss.spef                    parasitics                                                       sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
+   cce_tt.lib                     timing view, functional mode                                     flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_tt.spef                    parasitics                                                       sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
+   ihp/cce_ihp.sdc                IHP reference constraints, resolved                              flow/handoff_ihp_sdc.tcl (write_sdc)
+   ihp/cce_ihp.v                  IHP reference netlist                                            make ihp-synth (tools/synth_ihp.tcl), copied
+   rtl/ihp/cce_clkgate.sv         kit wrapper                                                      committed source, copied
+   rtl/ihp/cce_sram_512x32.sv     kit wrapper                                                      committed source, copied
+   rtl/sky130/cce_clkgate.sv      kit wrapper                                                      committed source, copied
+   rtl/sky130/cce_sram_512x32.sv  kit wrapper                                                      committed source, copied
+   =============================  ===============================================================  =============================================================================
 
 .. end generated files
 
@@ -142,15 +149,15 @@ below.
 .. begin generated readback
 .. Written by a script; do not edit by hand.
 
-.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def 93c25f690c03, build/signoff/cce/report.json)
+.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def b8063aece108, build/signoff/cce/report.json)
 
    =====  ======  =====  ==============  =============  ===============  ======
    mode   corner  check  read-back (ns)  sign-off (ns)  difference (ns)  result
    =====  ======  =====  ==============  =============  ===============  ======
-   func   ss      setup  1.4126          1.4126         -0.0000          pass
-   func   ff      hold   0.0711          0.0708         +0.0003          pass
-   shift  ss      setup  19.2996         19.2996        -0.0000          pass
-   shift  ff      hold   0.0711          0.0708         +0.0003          pass
+   func   ss      setup  1.4195          1.4195         +0.0000          pass
+   func   ff      hold   0.0731          0.0724         +0.0007          pass
+   shift  ss      setup  19.3416         19.3416        +0.0000          pass
+   shift  ff      hold   0.0731          0.0724         +0.0007          pass
    =====  ======  =====  ==============  =============  ===============  ======
 
 .. end generated readback
@@ -173,7 +180,7 @@ south edge carries the core clock, the core reset and the sample link.
 .. begin generated pins-south
 .. Written by a script; do not edit by hand.
 
-.. table:: South edge pins (scripts/pin_map.py, final.def 93c25f690c03)
+.. table:: South edge pins (scripts/pin_map.py, final.def b8063aece108)
 
    =============  ===  =====  ========  ======  ===================
    port           dir  layer  x (um)    y (um)  width x height (um)
@@ -256,7 +263,7 @@ The north edge carries the compression link.
 .. begin generated pins-north
 .. Written by a script; do not edit by hand.
 
-.. table:: North edge pins (scripts/pin_map.py, final.def 93c25f690c03)
+.. table:: North edge pins (scripts/pin_map.py, final.def b8063aece108)
 
    ============  ===  =====  ========  ========  ===================
    port          dir  layer  x (um)    y (um)    width x height (um)
@@ -306,7 +313,7 @@ inputs and the test controls.
 .. begin generated pins-west
 .. Written by a script; do not edit by hand.
 
-.. table:: West edge pins (scripts/pin_map.py, final.def 93c25f690c03)
+.. table:: West edge pins (scripts/pin_map.py, final.def b8063aece108)
 
    ===============  ===  =====  ======  ========  ===================
    port             dir  layer  x (um)  y (um)    width x height (um)
@@ -342,7 +349,7 @@ scan outputs.
 .. begin generated pins-east
 .. Written by a script; do not edit by hand.
 
-.. table:: East edge pins (scripts/pin_map.py, final.def 93c25f690c03)
+.. table:: East edge pins (scripts/pin_map.py, final.def b8063aece108)
 
    ================  ===  =====  ========  =======  ===================
    port              dir  layer  x (um)    y (um)   width x height (um)
@@ -385,17 +392,17 @@ come from the project's clock check (``make check-clocks``).
 .. begin generated clocks
 .. Written by a script; do not edit by hand.
 
-.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def 93c25f690c03, build/signoff/cce/report.json)
+.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def b8063aece108, build/signoff/cce/report.json)
 
    ========  ============  =====  =================  ===================  =========  ==============
    clock     corner        sinks  mean latency (ns)  latest latency (ns)  skew (ns)  tree slew (ns)
    ========  ============  =====  =================  ===================  =========  ==============
-   clk       ss_100C_1v60  8743   3.055              3.441                0.501      0.449
-   clk       tt_025C_1v80  8743   1.698              1.969                0.316      0.275
-   clk       ff_n40C_1v95  8743   1.138              1.336                0.222      0.200
-   ring_clk  ss_100C_1v60  267    1.131              1.192                0.013      0.306
-   ring_clk  tt_025C_1v80  267    0.643              0.679                0.011      0.192
-   ring_clk  ff_n40C_1v95  267    0.439              0.464                0.009      0.133
+   clk       ss_100C_1v60  8743   3.060              3.459                0.519      0.449
+   clk       tt_025C_1v80  8743   1.701              1.984                0.331      0.275
+   clk       ff_n40C_1v95  8743   1.140              1.347                0.232      0.200
+   ring_clk  ss_100C_1v60  267    1.133              1.194                0.014      0.337
+   ring_clk  tt_025C_1v80  267    0.644              0.680                0.011      0.213
+   ring_clk  ff_n40C_1v95  267    0.439              0.465                0.009      0.144
    ========  ============  =====  =================  ===================  =========  ==============
 
 .. end generated clocks
@@ -420,13 +427,13 @@ sign-off's 5% derate and the SDC's 15 fF load.
 .. begin generated forwarding
 .. Written by a script; do not edit by hand.
 
-.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def 93c25f690c03)
+.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def b8063aece108)
 
    ============  ================================  ==============================  ==================================
    corner        ring_clk_out after ring_clk (ns)  ring_out_* after ring_clk (ns)  ring_out_* after ring_clk_out (ns)
    ============  ================================  ==============================  ==================================
-   ss_100C_1v60  5.21 to 5.75                      7.26 to 15.58                   1.50 to 10.37
-   ff_n40C_1v95  1.93 to 2.14                      2.51 to 5.30                    0.37 to 3.37
+   ss_100C_1v60  5.25 to 5.80                      7.27 to 15.58                   1.46 to 10.33
+   ff_n40C_1v95  1.95 to 2.15                      2.51 to 5.31                    0.36 to 3.36
    ============  ================================  ==============================  ==================================
 
 .. end generated forwarding
@@ -449,7 +456,7 @@ asynchronous resets are bounded from the pin to every register they reach.
 .. begin generated budgets
 .. Written by a script; do not edit by hand.
 
-.. table:: Port budgets (scripts/handoff_tables.py, final.def 93c25f690c03)
+.. table:: Port budgets (scripts/handoff_tables.py, final.def b8063aece108)
 
    ======================================  ==================  ============  =============  ===================  ====================
    ports                                   budget              clock         edge taken at  func min / max (ns)  shift min / max (ns)
@@ -519,7 +526,7 @@ met1 to met4 only. The straps are listed below.
 .. begin generated straps
 .. Written by a script; do not edit by hand.
 
-.. table:: Supply straps (scripts/pin_map.py, final.def 93c25f690c03)
+.. table:: Supply straps (scripts/pin_map.py, final.def b8063aece108)
 
    ===  =====  ======  ==========  =============  ==============  ==========  ===================
    net  layer  straps  width (um)  lowest y (um)  highest y (um)  pitch (um)  reach
@@ -540,7 +547,7 @@ specification's estimate of 4 mW each.
 .. begin generated ir
 .. Written by a script; do not edit by hand.
 
-.. table:: Static drop (scripts/handoff_tables.py, final.def 93c25f690c03, build/signoff/cce/report.json)
+.. table:: Static drop (scripts/handoff_tables.py, final.def b8063aece108, build/signoff/cce/report.json)
 
    ===  ========  =========  ==============================  =========  ==============  =====================
    net  drop (%)  drop (mV)  worst point                     limit (%)  share of limit  left for the chip (%)
@@ -604,7 +611,7 @@ shifted in.
 .. begin generated scan
 .. Written by a script; do not edit by hand.
 
-.. table:: Scan chains (scripts/handoff_tables.py, final.def 93c25f690c03)
+.. table:: Scan chains (scripts/handoff_tables.py, final.def b8063aece108)
 
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
    chain  input       output       clock     shift (MHz)  flops  lockup latches  scan_out against scan_in
@@ -672,14 +679,14 @@ no layout. The wrappers are listed below.
 .. begin generated macro-hold
 .. Written by a script; do not edit by hand.
 
-.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def 93c25f690c03)
+.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def b8063aece108)
 
    ============  =================  =================  ===================================  ====================
    corner        capture registers  worst margin (ns)  worst register                       hold after rise (ns)
    ============  =================  =================  ===================================  ====================
-   ss_100C_1v60  512                0.733              g_bank[1].u_bank.cap0[43]$_DFF_P_/D  1.0
-   tt_025C_1v80  512                0.835              g_bank[1].u_bank.cap0[44]$_DFF_P_/D  1.0
-   ff_n40C_1v95  512                0.886              g_bank[1].u_bank.cap0[55]$_DFF_P_/D  1.0
+   ss_100C_1v60  512                0.712              g_bank[1].u_bank.cap0[43]$_DFF_P_/D  1.0
+   tt_025C_1v80  512                0.822              g_bank[1].u_bank.cap0[44]$_DFF_P_/D  1.0
+   ff_n40C_1v95  512                0.880              g_bank[1].u_bank.cap0[55]$_DFF_P_/D  1.0
    ============  =================  =================  ===================================  ====================
 
 .. end generated macro-hold
