@@ -748,7 +748,108 @@ tree: the trunk nets of bank 0's tap (clk_tap_bank0_*) gained 12 to 16 fF
 each from rerouted nets beside them, and 74 clock nets changed by more
 than 0.1 fF, none of them in its wiring.
 
-6. Commands
+6. The 100 MHz grade: trial at 10.0 ns
+======================================
+
+6.1 What the shorter period costs
+---------------------------------
+
+Release 2.0 runs clk at 10.0 ns instead of 12.5 ns. Every check against
+the next rising edge loses 2.5 ns of required time, ports, clock gate
+enables, the reset's recovery and the max-delay bounds of the crossings
+included, since the SDC sets those bounds to one core period. A path
+from the SRAMs' read data, which starts on the falling edge, loses
+1.25 ns. The port budgets stay as locked (5.0 ns on ``samp_*``, 5.6 ns
+on ``cmp_*``), so the sample link keeps 4.6 ns and the compression link
+4.0 ns inside the block at 10.0 ns.
+
+6.2 Release 1.3 layout at 10.0 ns
+---------------------------------
+
+The release 1.3 layout (run 15) was timed twice in one loading of its
+sign-off parasitics at ss: once at 12.5 ns, once with the same SDC at
+10.0 ns (scripts/period_table.tcl). The endpoints are paired by name.
+Of the 639 endpoints below +2.5 ns at 12.5 ns, 637 fall below zero at
+10.0 ns, and one more that read +2.500 ns (-0.0003 ns at 10.0 ns). Two
+lose less and still meet: a scan input at ``u_seq.fast1[78]`` (+0.91 ns,
+its port delay is 40% of the period, so it loses 1.5 ns) and the lockup
+latch ``scan_lockup_4_1`` (+1.15 ns, half a period). 638 endpoints fail
+in ten groups, and each group lost exactly 2.5 ns at its worst endpoint.
+No SRAM read capture is among them: at 10.0 ns every path from a read
+data pin keeps more than 3 ns (section 6.5). The closest groups that still meet at
+10.0 ns are the clock gate enables of the sequencer and the banks
+(+0.17 ns), the ring address's max-delay bound into the configuration
+registers (+0.20 ns) and the reset's recovery into the spare flops
+(+0.21 ns).
+
+The cause of each group was read from its worst path.
+
+* Pivot unit (``u_pivot.diag_sum_q``, 92 endpoints, -1.08 ns): logic
+  depth. The scaled accumulate runs through 41 cells within 80 um, all
+  of its 9.1 ns in cells.
+* Sequencer (``u_seq.rd1_addr`` and the read address registers, 157
+  endpoints, -0.98 ns): logic depth, 15 cells of 9.15 ns from the
+  Cholesky row count, within 156 um.
+* Lanes (the complex multiply's sum registers, 313 endpoints,
+  -0.96 ns): logic depth, 13 cells of 9.2 ns from the partial products
+  within 127 um.
+* Output unit's stall counter (on spare flops in release 1.3, 5
+  endpoints, -0.57 ns): wire. The counter's site lies 1.2 mm from the
+  ``cmp_ready`` pin, a placement fixed by the metal-only change.
+* Crossbar, output unit, ingest and the sequencer's clock gate enables
+  (54 endpoints, -0.47 to -0.42 ns): logic and wire mixed, 18 to 29
+  cells of which 3 to 8 are repair buffers, over 390 to 510 um.
+* Ports: ``samp_ready`` (-0.15 ns, 10 cells over 1.26 mm from the
+  sequencer to the south edge) and ``cmp_ready`` into the output unit
+  (16 endpoints, -0.12 ns, 8 cells with 5 repair buffers over 108 um).
+
+6.3 Trial from the release 1.3 RTL
+----------------------------------
+
+The trial ran the flow from synthesis to the final stage on the release
+1.3 RTL, unchanged, with the functional SDC at 10.0 ns, scan flops,
+clock gates, the SDC's on-chip variation and uncertainty in, and no
+other setting changed. Synthesis at 10.0 ns gave 51,451 cells against
+48,186 at 12.5 ns (+3,281 logic cells) and estimated -2.42 ns by its own
+wire model before any repair (-2.73 ns at 12.5 ns). The table below
+gives each group of section 6.2 with its worst slack on the trial's
+placed database (ideal clocks, wires estimated from the placement) and
+after the clock tree and its repair (propagated clocks), timed at ss by
+the same script. An entry "> +0.5" means that no endpoint of the group
+was below +0.5 ns there.
+
+.. include:: generated/period_trial_2v0.rst
+
+The flow's own views gave the same picture. After global routing, the
+route stage found 64 endpoints below its margin, the worst -0.625 ns at
+``u_seq.fast0[13]``, and its repair closed them (+0.521 ns against its
+margin). On extracted wires the ECO stage read +0.621 ns setup and
++0.097 ns hold before its repair, and +0.417 ns setup at ss and
++0.068 ns hold at ff after it, with no slew, capacitance or fanout miss.
+The trial's final netlist holds 68,245 cells (release 1.3: 64,956).
+
+6.4 Fixes
+---------
+
+Every group of section 6.2 closed in the trial by synthesis at the new
+period and the flow's repair, with no RTL change. The deep-logic groups
+(pivot, sequencer, lanes) were rebuilt by synthesis for 10.0 ns, and the
+wire groups (the stall counter, ``samp_ready``, ``cmp_ready``) by
+placement from the RTL, where the counter sits beside the output unit.
+The pivot's accumulate split, the lanes' rebalancing and the address
+look-ahead were therefore not made, and the RTL stays frozen at release
+1.3's. The one group below zero after the tree in the table above is
+the read port gate of the sequencer (-0.147 ns), which the route stage
+closed.
+
+6.5 SRAM read capture
+---------------------
+
+The read data's capture paths at 10.0 ns, with the Liberty's
+clock-to-output and with the kit model's 3 ns, are given in the SRAM
+read timing note.
+
+7. Commands
 ===========
 
 The figures of sections 2 to 5 were produced by the commands below,
@@ -777,7 +878,24 @@ and the place-and-route tool runs through the make environment.
      --out build/review3-so -j 4
    make BUILD=build/review3 THREADS=1 check-clocks
 
-7. Open items
+Section 6 used the commands below, where R13 is run 15's build folder
+and T the trial's, with the slow corner's Liberty and the SRAM's run-time
+view in TABLE_LIB_SS and TABLE_SRAM_LIB.
+
+.. code-block:: text
+
+   TABLE_DB=R13/signoff/cce/layout/final.odb TABLE_SPEF=R13/.../ss_100C_1v60.spef \
+     TABLE_PERIOD=12.5 TABLE_SLACK_MAX=3.0 TABLE_OUT=r13_12.5.json \
+     <tool> scripts/period_table.tcl               # and TABLE_PERIOD=10.0
+   TABLE_IDEAL=1 TABLE_DB=T/place.odb TABLE_SPEF= TABLE_PERIOD=10.0 \
+     TABLE_SLACK_MAX=0.5 TABLE_OUT=t20_place.json <tool> scripts/period_table.tcl
+   TABLE_DB=T/cts.odb TABLE_SPEF= TABLE_PERIOD=10.0 TABLE_SLACK_MAX=0.5 \
+     TABLE_OUT=t20_cts.json <tool> scripts/period_table.tcl
+   python3 scripts/period_table.py --old r13_12.5.json --new r13_10.0.json \
+     --old-period 12.5 --new-period 10.0 --label "Release 1.3 layout" \
+     --also "trial placed=t20_place.json:0.5" --also "trial after tree=t20_cts.json:0.5"
+
+8. Open items
 =============
 
 The following were not changed or not checked in this review.
