@@ -1058,6 +1058,34 @@ stall counter) and 267 run on the ring clock. "Chilkat-CCE
 microarchitecture and unit ports", section 11, lists the gates with their
 registers and enables.
 
+8.7 Grades
+----------
+
+The block is made in two speed grades of one RTL, with the same function,
+register map, ID (0x0CCE0002), outline, pins and pin order. The grade is
+the core clock at which its layout is signed off, in the functional mode
+at ss 1.60 V 100 C.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - release
+     - core clock
+     - period
+   * - 1.3
+     - 80 MHz
+     - 12.5 ns
+   * - 2.0
+     - 100 MHz
+     - 10.0 ns
+
+Both grades keep the ring clock at 50 ns, scan shift at 50 ns and the
+port budgets of the interface (5.0 ns on the sample link, 5.6 ns on the
+compression link, in both directions), which belong to the neighbouring
+blocks and do not scale with the clock. Cycle counts are the same in both
+grades, so the 100 MHz grade reads a 32-coil vector in 2.64 us instead of
+3.3 us.
+
 9. Verification
 ===============
 
