@@ -7,7 +7,8 @@ THREADS      ?= 8
 PYTHON       ?= python3
 
 BUILD        ?= build/flow
-SCRATCH      ?= build/scratch
+# Until tools/equiv.mk names the layout folder itself
+SCRATCH      := $(BUILD)
 KIT          := $(BUILD)/kit
 LOGS         := $(BUILD)/logs
 STAMPS       := $(BUILD)/stamps
@@ -65,8 +66,8 @@ export DONT_USE      := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_
 
 stamp = @mkdir -p $(STAMPS) $(LOGS) && $(PYTHON) scripts/stamp.py $@ $(1)
 
-.PHONY: all synth floorplan place cts scratch-route scratch-eco scratch-final final views picture ci-flow early signoff \
-        check-floorplan check-clocks check-macro-hold power-budget clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco final views picture ci-flow early signoff \
+        check-floorplan check-clocks check-macro-hold check-spares check-revision power-budget clean-flow FORCE
 FORCE:
 
 all: final views picture
@@ -100,60 +101,56 @@ $(BUILD)/synth.v: $(STAMPS)/synth.hash
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# A layout made from the RTL alone, in a folder of its own, serves CI's
-# placement checks and the next full release. The release's layout is the
-# ECO of flow/metal.mk in $(BUILD).
-SCRATCH_STAMPS := $(SCRATCH)/stamps
-SCRATCH_LOGS   := $(SCRATCH)/logs
-scratch_stamp   = @mkdir -p $(SCRATCH_STAMPS) $(SCRATCH_LOGS) && $(PYTHON) scripts/stamp.py $@ $(1)
-scratch_pnr     = export FLOW_BUILD=$(SCRATCH); $(call run_pnr,$(1),$(SCRATCH_LOGS)/$(2).log)
+floorplan: $(BUILD)/floorplan.odb
+place:     $(BUILD)/place.odb
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
+eco:       $(BUILD)/eco.odb
+final:     $(BUILD)/final.gds
 
-floorplan:     $(SCRATCH)/floorplan.odb
-place:         $(SCRATCH)/place.odb
-cts:           $(SCRATCH)/cts.odb
-scratch-route: $(SCRATCH)/route.odb
-scratch-eco:   $(SCRATCH)/eco.odb
-scratch-final: $(SCRATCH)/final.odb
-final:         $(BUILD)/final.gds
+pnr = $(call run_pnr,$(1),$(LOGS)/$(2).log)
 
-$(SCRATCH_STAMPS)/floorplan.hash: $(BUILD)/synth.v $(SRAM_LEF) FORCE
-	$(call scratch_stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/outline.tcl \
+$(STAMPS)/floorplan.hash: $(BUILD)/synth.v $(SRAM_LEF) FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/outline.tcl \
 	    flow/scan.tcl flow/power_grid.tcl $(FLOW_COMMON))
 
-$(SCRATCH)/floorplan.odb: $(SCRATCH_STAMPS)/floorplan.hash
-	$(call scratch_pnr,flow/floorplan.tcl,floorplan)
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call pnr,flow/floorplan.tcl,floorplan)
 
-$(SCRATCH_STAMPS)/place.hash: $(SCRATCH)/floorplan.odb FORCE
-	$(call scratch_stamp,$< flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/macros.tcl flow/spares.tcl \
+$(STAMPS)/place.hash: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/macros.tcl flow/spares.tcl \
 	    flow/settings/spares.tcl flow/spare_sites.tcl flow/settings/spare_sites.tcl $(FLOW_COMMON))
 
-$(SCRATCH)/place.odb: $(SCRATCH_STAMPS)/place.hash
-	$(call scratch_pnr,flow/place.tcl,place)
+$(BUILD)/place.odb: $(STAMPS)/place.hash
+	$(call pnr,flow/place.tcl,place)
 
-$(SCRATCH_STAMPS)/cts.hash: $(SCRATCH)/place.odb FORCE
-	$(call scratch_stamp,$< flow/cts.tcl flow/settings/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON))
+$(STAMPS)/cts.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/settings/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON))
 
-$(SCRATCH)/cts.odb: $(SCRATCH_STAMPS)/cts.hash
-	$(call scratch_pnr,flow/cts.tcl,cts)
+$(BUILD)/cts.odb: $(STAMPS)/cts.hash
+	$(call pnr,flow/cts.tcl,cts)
 
-$(SCRATCH_STAMPS)/route.hash: $(SCRATCH)/cts.odb FORCE
-	$(call scratch_stamp,$< flow/route.tcl flow/settings/route.tcl flow/spares.tcl flow/settings/spares.tcl $(FLOW_COMMON))
+$(STAMPS)/route.hash: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/settings/route.tcl flow/spares.tcl flow/settings/spares.tcl $(FLOW_COMMON))
 
-$(SCRATCH)/route.odb: $(SCRATCH_STAMPS)/route.hash
-	$(call scratch_pnr,flow/route.tcl,route)
+$(BUILD)/route.odb: $(STAMPS)/route.hash
+	$(call pnr,flow/route.tcl,route)
 
-$(SCRATCH_STAMPS)/eco.hash: $(SCRATCH)/route.odb FORCE
-	$(call scratch_stamp,$< flow/eco.tcl flow/extract.tcl flow/settings/eco.tcl flow/settings/route.tcl $(FLOW_COMMON))
+$(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl \
+	    flow/clock_tree.tcl $(FLOW_COMMON))
 
-$(SCRATCH)/eco.odb: $(SCRATCH_STAMPS)/eco.hash
-	$(call scratch_pnr,flow/eco.tcl,eco)
+$(BUILD)/eco.odb: $(STAMPS)/eco.hash
+	$(call pnr,flow/eco.tcl,eco)
 
-$(SCRATCH_STAMPS)/final.hash: $(SCRATCH)/eco.odb FORCE
-	$(call scratch_stamp,$< flow/final.tcl flow/extract.tcl flow/settings/eco.tcl flow/spares.tcl \
+$(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
+	$(call stamp,$< flow/final.tcl flow/extract.tcl flow/settings/eco.tcl flow/gds.py flow/spares.tcl \
 	    flow/settings/spares.tcl $(FLOW_COMMON))
 
-$(SCRATCH)/final.odb: $(SCRATCH_STAMPS)/final.hash
-	$(call scratch_pnr,flow/final.tcl,final)
+$(BUILD)/final.gds: $(STAMPS)/final.hash
+	$(call pnr,flow/final.tcl,final)
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) > $(LOGS)/gds.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Fixed outline and pins
@@ -189,12 +186,12 @@ $(BUILD)/views/cce.lef: $(STAMPS)/views.hash
 picture: $(BUILD)/cce.png
 
 $(BUILD)/cce.png: $(BUILD)/final.gds flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 PICTURE_USED=$(METAL)/used_spares.txt \
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	test -s $@
 
-$(SCRATCH)/place.png: $(SCRATCH)/place.odb flow/picture.tcl
-	PICTURE_DEF=$(SCRATCH)/place.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 \
+$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(LOGS)/picture_place.log 2>&1
 	test -s $@
 
@@ -203,17 +200,17 @@ $(SCRATCH)/place.png: $(SCRATCH)/place.odb flow/picture.tcl
 # ----------------------------------------------------------------------------
 
 # Through global placement: the flow's own checks on the placed design.
-ci-flow: $(SCRATCH)/place.odb
-	$(PYTHON) scripts/check_placed.py --def $(SCRATCH)/place.def --out $(SCRATCH)/reports/placed_check.rpt
-	$(PYTHON) scripts/check_floorplan.py --def $(SCRATCH)/place.def --settings flow/settings \
-	    --out $(SCRATCH)/reports/floorplan_check.rpt
+ci-flow: $(BUILD)/place.odb
+	$(PYTHON) scripts/check_placed.py --def $(BUILD)/place.def --out $(BUILD)/reports/placed_check.rpt
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings \
+	    --out $(BUILD)/reports/floorplan_check.rpt
 
 check-floorplan: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings \
 	    --out $(BUILD)/reports/floorplan_final.rpt
 
-early: $(SCRATCH)/place.odb
-	signoff run signoff/cce.toml --early $(SCRATCH)/place.def
+early: $(BUILD)/place.odb
+	signoff run signoff/cce.toml --early $(BUILD)/place.def
 
 check-clocks: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_clocks.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
@@ -228,6 +225,25 @@ power-budget:
 	$(PYTHON) scripts/power_budget.py --run $(POWER_RUN) --netlist $(BUILD)/final.v --liberty $(LIB_TT) \
 	    --label "$(POWER_LABEL)" > $(POWER_OUT).tmp && mv $(POWER_OUT).tmp $(POWER_OUT)
 	@cat $(POWER_OUT)
+
+# Revision read back from the layout's tie cells
+REVISION := 0x0002
+
+check-revision: $(BUILD)/final.gds
+	$(PYTHON) scripts/revision_readback.py --netlist $(BUILD)/final.v --expect $(REVISION)
+
+# Free spares by kind, cluster and unit within reach, and the spare map
+check-spares: $(BUILD)/reports/spares.rst $(BUILD)/reports/spare_map.rst
+
+$(BUILD)/reports/spares.rst: $(BUILD)/final.gds scripts/spare_reserve.py
+	$(PYTHON) scripts/spare_reserve.py --def $(BUILD)/final.def --base $(BUILD)/final.def \
+	    --lef $(CELL_LEF) $(SRAM_LEF) --settings flow/settings/spares.tcl --label "the layout" \
+	    --rst $@.tmp --tsv $(BUILD)/reports/spares.tsv
+	mv $@.tmp $@
+
+$(BUILD)/reports/spare_map.rst: $(BUILD)/final.gds scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py --def $(BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEF) \
+	    --label "release 2.0" --out $@
 
 check-macro-hold: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_macro_hold.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
@@ -245,14 +261,12 @@ signoff: final views picture
 	$(MAKE) check-scan        || status=1; \
 	$(MAKE) check-xprop       || status=1; \
 	$(MAKE) check-revision    || status=1; \
-	$(MAKE) eco-reports       || status=1; \
-	$(MAKE) eco-layers        || status=1; \
-	$(MAKE) eco-spares        || status=1; \
+	$(MAKE) check-spares      || status=1; \
 	signoff run signoff/cce.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean-flow:
-	rm -rf $(BUILD) $(SCRATCH)
+	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -273,8 +287,8 @@ ci:
 ci-function:
 	signoff run signoff/cce.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
 
-ci-early: $(SCRATCH)/place.odb
-	signoff run signoff/cce.toml --early $(SCRATCH)/place.def -j $(CI_THREADS) --out $(CI_OUT)/early
+ci-early: $(BUILD)/place.odb
+	signoff run signoff/cce.toml --early $(BUILD)/place.def -j $(CI_THREADS) --out $(CI_OUT)/early
 
 ci-unit:
 	tb/unit/run.sh

@@ -52,7 +52,7 @@ HANDOFF_WRAPPERS := $(sort $(wildcard rtl/sky130/*.sv rtl/ihp/*.sv))
 HANDOFF_FILES := $(HANDOFF)/cce.gds $(HANDOFF)/cce.lef $(HANDOFF)/cce.v $(HANDOFF)/cce_lvs.v \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cce_$(corner).lib $(HANDOFF)/cce_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/cce_$(mode).sdc) \
-                 $(HANDOFF)/cce_scan_chains.rpt $(HANDOFF)/cce_scan_chains.json $(HANDOFF)/cce_eco_notes.rst \
+                 $(HANDOFF)/cce_scan_chains.rpt $(HANDOFF)/cce_scan_chains.json \
                  $(addprefix $(HANDOFF)/,$(HANDOFF_WRAPPERS)) \
                  $(HANDOFF)/ihp/cce_ihp.v $(HANDOFF)/ihp/cce_ihp.sdc
 
@@ -66,14 +66,18 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	    --extraction $(HANDOFF_EXTRACTION) --signoff $(HANDOFF_SIGNOFF) --out $@
 	cat $@
 
-# Notes of the metal-only ECO, from the layout's own reports
-$(HANDOFF)/cce_eco_notes.rst: $(HANDOFF_LAYOUT)/final.gds scripts/eco_notes.py
+# Notes of a metal-only ECO for the mask shop, from the ECO layout's own
+# reports (make eco-release first)
+.PHONY: eco-notes
+eco-notes: $(ECO_BUILD)/handoff/cce_eco_notes.rst
+
+$(ECO_BUILD)/handoff/cce_eco_notes.rst: $(ECO_BUILD)/final.gds scripts/eco_notes.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/eco_notes.py --digests $(BASE_DIGESTS) --base-handoff-gds $(BASE_HANDOFF_GDS) \
-	    --gds $(HANDOFF_LAYOUT)/final.gds --def $(HANDOFF_LAYOUT)/final.def --layers $(HANDOFF_LAYOUT)/reports/layers.tsv \
-	    --base-def $(BASE_FLOW)/final.def --clock-nets $(HANDOFF_LAYOUT)/metal/map/clock_nets.txt \
-	    --spares $(HANDOFF_LAYOUT)/metal/used_spares.txt --netlist $(HANDOFF_LAYOUT)/final.v \
-	    --revision $(METAL_REVISION) --out $@
+	    --gds $(ECO_BUILD)/final.gds --def $(ECO_BUILD)/final.def --layers $(ECO_BUILD)/reports/layers.tsv \
+	    --base-def $(BASE_FLOW)/final.def --clock-nets $(ECO_BUILD)/metal/map/clock_nets.txt \
+	    --spares $(ECO_BUILD)/metal/used_spares.txt --netlist $(ECO_BUILD)/final.v \
+	    --revision $(REVISION) --out $@
 
 $(HANDOFF)/cce.gds: $(HANDOFF_LAYOUT)/final.gds
 	mkdir -p $(@D) $(HANDOFF_WORK)

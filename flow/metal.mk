@@ -1,11 +1,14 @@
 # ============================================================================
-# metal.mk   release 1.3 as a metal-only ECO on release 1.2
+# metal.mk   metal-only ECO on a released layout
 # ============================================================================
 
-# The base is release 1.2's layout, made again from its commit in a folder
-# of its own and accepted only if every stage's file has the released
-# SHA-256. The ECO then changes metal alone: spare cells and revision ties
-# take the new logic, and only the nets whose pins changed are routed.
+# The base is a released layout, made again from its commit in a folder of
+# its own and accepted only if every stage's file has the released SHA-256.
+# The ECO then changes metal alone: spare cells and revision ties take the
+# new logic, and only the nets whose pins changed are routed. Its stages
+# write to ECO_BUILD and stand apart from make all and make signoff, which
+# end on the layout made from the RTL. The stages and ECO_DIR still hold
+# release 1.3's change on release 1.2's base.
 BASE_COMMIT   := da7c6408a6a244b8c63b384ac2652c07ccc48528
 BASE_DIGESTS  := flow/settings/base_1v2.sha256
 BASE_THREADS  := 8
@@ -13,8 +16,11 @@ BASE_THREADS  := 8
 BASE_HANDOFF_GDS := d6bb1c127973d3a0659fb0bad3ade73ab433dbce3cd55a70bb5dec21f7298b84
 BASE          ?= build/base
 BASE_FLOW     := $(BASE)/flow
-METAL         := $(BUILD)/metal
-METAL_REPORTS := $(BUILD)/reports
+ECO_BUILD     ?= build/eco
+ECO_STAMPS    := $(ECO_BUILD)/stamps
+ECO_LOGS      := $(ECO_BUILD)/logs
+METAL         := $(ECO_BUILD)/metal
+METAL_REPORTS := $(ECO_BUILD)/reports
 ECO_DIR       := eco/r1v3
 METAL_PATCH_KINDS   := inv nand nor aoi oai ao xor mux buf bufx
 METAL_PATCH_GOAL    ?= area
@@ -22,16 +28,19 @@ METAL_KIND_PATTERN  := $(shell echo $(METAL_PATCH_KINDS) | tr " " "|")
 
 -include tools/metal.mk
 
-metal_env = export METAL_DIR=$(METAL) METAL_BASE=$(BASE_FLOW)
-metal_stamp = @mkdir -p $(STAMPS) $(LOGS) $(METAL) $(METAL_REPORTS) && $(PYTHON) scripts/stamp.py $@ $(1)
+metal_env = export FLOW_BUILD=$(ECO_BUILD) METAL_DIR=$(METAL) METAL_BASE=$(BASE_FLOW)
+metal_stamp = @mkdir -p $(ECO_STAMPS) $(ECO_LOGS) $(METAL) $(METAL_REPORTS) && $(PYTHON) scripts/stamp.py $@ $(1)
 
 METAL_COMMON := flow/metal/common.tcl flow/metal/settings.tcl flow/common.tcl flow/settings/common.tcl \
                 flow/settings/route.tcl $(SDC_FILES) $(TOOL_FILES)
 
-.PHONY: base eco-diff eco-patch eco-map eco-route eco-reports eco-layers eco-spares check-revision
+.PHONY: base eco-release eco-diff eco-patch eco-map eco-route eco-reports eco-layers eco-spares
+
+# The ECO layout and its reports
+eco-release: $(ECO_BUILD)/final.gds eco-reports eco-layers eco-spares
 
 # ----------------------------------------------------------------------------
-# 1. Base: release 1.2's layout from its commit
+# 1. Base: the released layout from its commit
 # ----------------------------------------------------------------------------
 
 # The base's own make runs stage by stage at its own thread count, and its
@@ -55,10 +64,10 @@ $(BASE_FLOW)/final.odb $(BASE_FLOW)/final.def $(BASE_FLOW)/synth.v: $(BASE)/base
 
 eco-diff: $(METAL_REPORTS)/diff.rpt
 
-$(STAMPS)/diff.hash: $(BUILD)/synth.v $(BASE)/base.done FORCE
+$(ECO_STAMPS)/diff.hash: $(BUILD)/synth.v $(BASE)/base.done FORCE
 	$(call metal_stamp,$(BUILD)/synth.v $(BASE_FLOW)/synth.v scripts/eco_diff.py $(METAL_TOOL_FILES))
 
-$(METAL_REPORTS)/diff.rpt: $(STAMPS)/diff.hash
+$(METAL_REPORTS)/diff.rpt: $(ECO_STAMPS)/diff.hash
 	$(PYTHON) scripts/eco_diff.py registers --base $(BASE_FLOW)/synth.v --eco $(BUILD)/synth.v \
 	    --out $(METAL_REPORTS)/diff_registers.rpt
 	$(call run_netlist_equiv,$(BASE_FLOW)/synth.v,$(BUILD)/synth.v,$(METAL)/diff,$(SRAM_LIB))
@@ -78,13 +87,13 @@ $(METAL)/spare_masters.txt: $(BASE)/base.done
 	    | awk '{print $$3}' | sort -u > $@
 	test -s $@ || { echo "FAIL  no spare gates in $(BASE_FLOW)/final.def"; rm -f $@; exit 1; }
 
-$(STAMPS)/patch.hash: $(METAL)/spare_masters.txt $(METAL_REPORTS)/diff.rpt FORCE
+$(ECO_STAMPS)/patch.hash: $(METAL)/spare_masters.txt $(METAL_REPORTS)/diff.rpt FORCE
 	$(call metal_stamp,$(METAL)/spare_masters.txt $(ECO_DIR)/patch_logic.sv flow/metal/patch.sdc \
 	    scripts/eco_patch.py $(METAL_TOOL_FILES) value:$(METAL_PATCH_GOAL))
 
-$(METAL)/patch.v: $(STAMPS)/patch.hash
-	$(call run_patch_synth,$(ECO_DIR)/patch_logic.sv,cce_eco_r1v3,$(METAL)/spare_masters.txt,$@,$(LOGS)/patch.log,flow/metal/patch.sdc)
-	$(PYTHON) scripts/eco_patch.py --netlist $@ --liberty $(LIB_SS) --timing $(LOGS)/patch.log \
+$(METAL)/patch.v: $(ECO_STAMPS)/patch.hash
+	$(call run_patch_synth,$(ECO_DIR)/patch_logic.sv,cce_eco_r1v3,$(METAL)/spare_masters.txt,$@,$(ECO_LOGS)/patch.log,flow/metal/patch.sdc)
+	$(PYTHON) scripts/eco_patch.py --netlist $@ --liberty $(LIB_SS) --timing $(ECO_LOGS)/patch.log \
 	    --out $(METAL_REPORTS)/patch.rpt
 	cat $(METAL_REPORTS)/patch.rpt
 
@@ -94,17 +103,17 @@ $(METAL)/patch.v: $(STAMPS)/patch.hash
 
 eco-map: $(METAL)/map.def
 
-$(STAMPS)/map.hash: $(METAL)/patch.v $(BASE)/base.done FORCE
+$(ECO_STAMPS)/map.hash: $(METAL)/patch.v $(BASE)/base.done FORCE
 	$(call metal_stamp,$(METAL)/patch.v $(BASE_FLOW)/final.odb flow/metal/taps.tcl flow/metal/map.tcl \
 	    scripts/eco_map.py $(METAL_COMMON))
 
-$(METAL)/map.def: $(STAMPS)/map.hash $(SRAM_LEF)
+$(METAL)/map.def: $(ECO_STAMPS)/map.hash $(SRAM_LEF)
 	mkdir -p $(METAL)/map
-	$(metal_env); $(call run_pnr,flow/metal/taps.tcl,$(LOGS)/taps.log)
+	$(metal_env); $(call run_pnr,flow/metal/taps.tcl,$(ECO_LOGS)/taps.log)
 	$(PYTHON) scripts/eco_map.py --base $(METAL)/map/base.tsv --patch $(METAL)/patch.v \
 	    --plan $(METAL)/map/plan.tsv --report $(METAL_REPORTS)/map.rpt
-	$(metal_env); $(call run_pnr,flow/metal/map.tcl,$(LOGS)/map.log)
-	grep "metal:" $(LOGS)/map.log
+	$(metal_env); $(call run_pnr,flow/metal/map.tcl,$(ECO_LOGS)/map.log)
+	grep "metal:" $(ECO_LOGS)/map.log
 
 # ----------------------------------------------------------------------------
 # 5. Route of the changed nets, the others held
@@ -112,13 +121,13 @@ $(METAL)/map.def: $(STAMPS)/map.hash $(SRAM_LEF)
 
 eco-route: $(METAL)/route.def
 
-$(STAMPS)/route.hash: $(METAL)/map.def FORCE
+$(ECO_STAMPS)/route.hash: $(METAL)/map.def FORCE
 	$(call metal_stamp,$(METAL)/map.def $(METAL)/map/touched.txt flow/metal/route.tcl scripts/def_splice.py \
 	    $(METAL_COMMON))
 
-$(METAL)/route.def: $(STAMPS)/route.hash
-	$(metal_env); $(call run_pnr,flow/metal/route.tcl,$(LOGS)/route.log)
-	grep "metal:" $(LOGS)/route.log
+$(METAL)/route.def: $(ECO_STAMPS)/route.hash
+	$(metal_env); $(call run_pnr,flow/metal/route.tcl,$(ECO_LOGS)/route.log)
+	grep "metal:" $(ECO_LOGS)/route.log
 	$(PYTHON) scripts/def_splice.py --base $(METAL)/map.def --routed $(METAL)/routed_nets.def \
 	    --held $(METAL)/held.txt --changed $(METAL)/rerouted.txt --out $@
 
@@ -126,14 +135,14 @@ $(METAL)/route.def: $(STAMPS)/route.hash
 # 6. Final database, extraction and GDS
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/final.hash: $(METAL)/route.def FORCE
+$(ECO_STAMPS)/final.hash: $(METAL)/route.def FORCE
 	$(call metal_stamp,$(METAL)/route.def flow/metal/final.tcl flow/gds.py flow/spares.tcl flow/settings/spares.tcl \
 	    flow/settings/floorplan.tcl flow/extract.tcl $(METAL_COMMON))
 
-$(BUILD)/final.gds: $(STAMPS)/final.hash
-	$(metal_env); $(call run_pnr,flow/metal/final.tcl,$(LOGS)/final.log)
-	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) > $(LOGS)/gds.log 2>&1
+$(ECO_BUILD)/final.gds: $(ECO_STAMPS)/final.hash
+	$(metal_env); $(call run_pnr,flow/metal/final.tcl,$(ECO_LOGS)/final.log)
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/final.def --out $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) > $(ECO_LOGS)/gds.log 2>&1
 
 # ----------------------------------------------------------------------------
 # 7. Reports: new paths, worst paths and clock sinks against the base
@@ -151,10 +160,10 @@ define report_session
 	    $(call run_pnr,$(5),$(2)/$(notdir $(basename $(5)))_$(4)_$(3).log)
 endef
 
-$(METAL)/timing.done: $(BUILD)/final.gds $(REPORT_SCRIPTS)
+$(METAL)/timing.done: $(ECO_BUILD)/final.gds $(REPORT_SCRIPTS)
 	rm -rf $(METAL)/timing && mkdir -p $(METAL)/timing/eco $(METAL)/timing/base
 	for side in eco base; do \
-	    layout=$$([ $$side = eco ] && echo $(BUILD) || echo $(BASE_FLOW)); \
+	    layout=$$([ $$side = eco ] && echo $(ECO_BUILD) || echo $(BASE_FLOW)); \
 	    for mode in func shift; do for corner in ss tt ff; do \
 	        $(call report_session,$$layout,$(METAL)/timing/$$side,$$corner,$$mode,flow/reports/paths.tcl) || exit 1; \
 	    done; done; \
@@ -168,31 +177,22 @@ $(METAL_REPORTS)/eco_paths.txt: $(METAL)/timing.done scripts/eco_timing.py
 
 $(METAL_REPORTS)/eco_clocks.txt: $(METAL)/timing.done scripts/eco_timing.py
 	$(PYTHON) scripts/eco_timing.py clocks --eco-clock $(METAL)/timing/eco/clock_func_ss.tsv \
-	    --base-clock $(METAL)/timing/base/clock_func_ss.tsv --eco-def $(BUILD)/final.def --base-def $(BASE_FLOW)/final.def \
-	    --eco-spef $(BUILD)/spef/ss.spef --base-spef $(BASE_FLOW)/spef/ss.spef --out $@
+	    --base-clock $(METAL)/timing/base/clock_func_ss.tsv --eco-def $(ECO_BUILD)/final.def --base-def $(BASE_FLOW)/final.def \
+	    --eco-spef $(ECO_BUILD)/spef/ss.spef --base-spef $(BASE_FLOW)/spef/ss.spef --out $@
 	head -40 $@
 
 # ----------------------------------------------------------------------------
-# 8. Revision read back from the layout's tie cells
-# ----------------------------------------------------------------------------
-
-METAL_REVISION := 0x0002
-
-check-revision: $(BUILD)/final.gds
-	$(PYTHON) scripts/revision_readback.py --netlist $(BUILD)/final.v --expect $(METAL_REVISION)
-
-# ----------------------------------------------------------------------------
-# 9. Masks that change, and the spares left
+# 8. Masks that change, and the spares left
 # ----------------------------------------------------------------------------
 
 # Merged shapes of each GDS layer, base against ECO; the front end, via4
 # and met5 must not change.
 eco-layers: $(METAL_REPORTS)/layers.rst
 
-$(METAL_REPORTS)/layers.rst: $(BUILD)/final.gds $(BASE)/base.done scripts/eco_layers.py
-	$(PYTHON_EXE) scripts/eco_layers.py --base $(BASE_FLOW)/final.gds --eco $(BUILD)/final.gds \
+$(METAL_REPORTS)/layers.rst: $(ECO_BUILD)/final.gds $(BASE)/base.done scripts/eco_layers.py
+	$(PYTHON_EXE) scripts/eco_layers.py --base $(BASE_FLOW)/final.gds --eco $(ECO_BUILD)/final.gds \
 	    --must-match front-end via4 met5 --threads $(THREADS) --label "release 1.2's layout and release 1.3's" \
-	    --rst $@.tmp --tsv $(METAL_REPORTS)/layers.tsv > $(LOGS)/layers.log 2>&1 || { tail -20 $(LOGS)/layers.log; exit 1; }
+	    --rst $@.tmp --tsv $(METAL_REPORTS)/layers.tsv > $(ECO_LOGS)/layers.log 2>&1 || { tail -20 $(ECO_LOGS)/layers.log; exit 1; }
 	mv $@.tmp $@
 	cat $@
 
@@ -200,13 +200,13 @@ $(METAL_REPORTS)/layers.rst: $(BUILD)/final.gds $(BASE)/base.done scripts/eco_la
 # ones marked
 eco-spares: $(METAL_REPORTS)/spares.rst $(METAL_REPORTS)/spare_map.rst
 
-$(METAL_REPORTS)/spares.rst: $(BUILD)/final.gds $(BASE)/base.done scripts/spare_reserve.py
-	$(PYTHON) scripts/spare_reserve.py --def $(BUILD)/final.def --base $(BASE_FLOW)/final.def \
+$(METAL_REPORTS)/spares.rst: $(ECO_BUILD)/final.gds $(BASE)/base.done scripts/spare_reserve.py
+	$(PYTHON) scripts/spare_reserve.py --def $(ECO_BUILD)/final.def --base $(BASE_FLOW)/final.def \
 	    --lef $(CELL_LEF) $(SRAM_LEF) --settings flow/settings/spares.tcl --plan $(METAL)/map/plan.tsv \
 	    --rst $@.tmp --tsv $(METAL_REPORTS)/spares.tsv
 	mv $@.tmp $@
 
-$(METAL_REPORTS)/spare_map.rst: $(BUILD)/final.gds scripts/spare_map.py
-	$(PYTHON) scripts/spare_map.py --def $(BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEF) \
-	    --label "release 1.3 (metal-only ECO on release 1.2)" --used-from $(BUILD)/final.def \
+$(METAL_REPORTS)/spare_map.rst: $(ECO_BUILD)/final.gds scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py --def $(ECO_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEF) \
+	    --label "release 1.3 (metal-only ECO on release 1.2)" --used-from $(ECO_BUILD)/final.def \
 	    --used-label "release 1.3's ECO" --out $@
