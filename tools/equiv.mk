@@ -6,7 +6,7 @@
 # in its working folder, so the job runs in the real folder behind build/
 # with its inputs in in/ one level below.
 EQUIV_DIR     ?= $(shell readlink -f build)/ci/equiv_place
-EQUIV_DEF     ?= $(SCRATCH)/place.def
+EQUIV_DEF     ?= $(BUILD)/place.def
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET  ?= 1800
 
@@ -21,7 +21,7 @@ export SYNTH_STAGES ?= $(BUILD)/synth_stages
 # ----------------------------------------------------------------------------
 
 # Only exit 0 of eqcheck is a pass; 2 (no answer) can hide a real fault.
-equiv-place: $(SCRATCH)/place.odb $(SRAM_LIB)
+equiv-place: $(BUILD)/place.odb $(SRAM_LIB)
 	@test -s $(EQUIV_DEF) || { echo "FAIL  no placed layout at $(EQUIV_DEF)"; exit 1; }
 	@test -s $(SYNTH_STAGES)/ladder.txt || { echo "FAIL  no synthesis stages at $(SYNTH_STAGES); synthesize again"; exit 1; }
 	rm -rf $(EQUIV_DIR)
