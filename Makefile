@@ -7,8 +7,6 @@ THREADS      ?= 8
 PYTHON       ?= python3
 
 BUILD        ?= build/flow
-# Until tools/equiv.mk names the layout folder itself
-SCRATCH      := $(BUILD)
 KIT          := $(BUILD)/kit
 LOGS         := $(BUILD)/logs
 STAMPS       := $(BUILD)/stamps
@@ -212,9 +210,13 @@ check-floorplan: $(BUILD)/final.gds
 early: $(BUILD)/place.odb
 	signoff run signoff/cce.toml --early $(BUILD)/place.def
 
+# The SRAM read data's capture registers are clocked later on purpose
+# (flow/settings/cts.tcl), and their planned lateness is not skew.
+CLOCK_LATE_OFFSET := $(shell sed -n 's/^set clock_late_offset *\([0-9.]*\).*/\1/p' flow/settings/cts.tcl)
+
 check-clocks: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_clocks.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
-	    --out $(BUILD)/reports/clocks.rpt
+	    --late-sinks 'u_bank\.cap[01]\[' --late-offset $(CLOCK_LATE_OFFSET) --out $(BUILD)/reports/clocks.rpt
 
 # Power by unit and class from a sign-off run's power and activity files
 POWER_RUN    ?= build/signoff/cce

@@ -846,8 +846,11 @@ closed.
 ---------------------
 
 The read data's capture paths at 10.0 ns, with the Liberty's
-clock-to-output and with the kit model's 3 ns, are given in the SRAM
-read timing note.
+clock-to-output and with the kit model's 3 ns, are given in "Chilkat-CCE
+sky130 SRAM read timing", section 5. With the model's 3 ns scaled to ss
+by the kit's views, the worst capture misses by 0.111 ns on release 1.3's
+layout, so release 2.0 clocks the capture registers 0.30 ns after the
+latest clock group (section 6 of that note, flow/settings/cts.tcl).
 
 7. Commands
 ===========

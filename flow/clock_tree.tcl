@@ -282,8 +282,20 @@ proc leads_to_gate {inst} {
     return 0
 }
 
+# Planned lateness of a group behind a clock gate, ns: the gates named in
+# clock_late_gates are balanced to the latest group plus
+# clock_late_offset.
+proc group_offset {driver} {
+    if {$driver in {"" NULL} || ![info exists ::clock_late_gates]} { return 0.0 }
+    foreach pattern $::clock_late_gates {
+        if {[string match $pattern [$driver getName]]} { return $::clock_late_offset }
+    }
+    return 0.0
+}
+
 # One round of balance: a delay cell in front of the tap or clock gate of
-# each group that lies more than tolerance before the latest. In front of
+# each group that lies more than tolerance before the latest, or before the
+# latest plus its planned lateness. In front of
 # a tap's clkinv_16 no cell of drive 1 serves: a clkbuf_1 there gave a
 # 0.78 ns edge at ss. The cell is
 # the longest whose delay fits inside the deficit, or with closest set,
@@ -294,14 +306,17 @@ proc insert_group_delays {groups scene tolerance delays prefix {closest 0}} {
     set nets [dict create]
     foreach object [$block getNets] { dict set nets [$object getName] $object }
     set means [dict create]
+    set targets [dict create]
     dict for {net pins} $groups {
         set mean [group_mean $pins $scene]
-        if {$mean ne ""} { dict set means $net $mean }
+        if {$mean eq ""} continue
+        dict set means $net $mean
+        dict set targets $net [expr {$mean - [group_offset [net_driver [dict get $nets $net]]]}]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set latest [tcl::mathfunc::max {*}[dict values $targets]]
     set inserted {}
     dict for {net mean} $means {
-        set deficit [expr {$latest - $mean}]
+        set deficit [expr {$latest - [dict get $targets $net]}]
         if {$deficit <= $tolerance} continue
         set driver [net_driver [dict get $nets $net]]
         set at_gate [expr {[[$driver getMaster] getName] eq $::clock_gate_master}]

@@ -5,6 +5,7 @@
 
 import argparse
 import pathlib
+import re
 
 import flowcheck
 
@@ -54,11 +55,14 @@ def main():
     parser.add_argument("--out", default="build/flow/reports/clocks.rpt")
     parser.add_argument("--max-insertion", type=float, default=3.5)
     parser.add_argument("--max-skew", type=float, default=0.6)
+    parser.add_argument("--late-sinks", help="clock pins balanced later than the rest on purpose (regular expression)")
+    parser.add_argument("--late-offset", type=float, default=0.0, help="their planned lateness, ns")
     args = parser.parse_args()
+    late_pins = re.compile(args.late_sinks) if args.late_sinks else None
 
     slew_limit = flowcheck.sdc_clock_slew_limit()
     lines = [f"{'mode':<6} {'corner':<6} {'clock':<9} {'sinks':>6} {'insertion':>10} {'skew':>7} "
-             f"{'slew':>7}  result"]
+             f"{'spread':>7} {'slew':>7}  result"]
     failed = []
     for mode in flowcheck.MODES:
         for corner in flowcheck.CORNERS:
@@ -66,16 +70,22 @@ def main():
             script = flowcheck.session_head(args.def_file, corner, mode, spef) + SESSION
             text = flowcheck.run_timer(script, pathlib.Path(args.out).parent / "clocks" / f"{mode}_{corner}.log")
             for clock in ("clk", "ring_clk"):
-                sinks = [(float(early), float(late)) for port, _, early, late in flowcheck.records(text, "SINK")
+                sinks = [(pin, float(early), float(late)) for port, pin, early, late in flowcheck.records(text, "SINK")
                          if port == clock]
                 slews = [float(slew) for port, _, slew in flowcheck.records(text, "SLEW") if port == clock]
                 if not sinks:
                     flowcheck.fail(f"{mode} {corner}: no clock pins found on {clock}")
                 # Skew is taken between arrivals midway between early and
-                # late, as the budgets count them; insertion is the latest.
-                middle = [(early + late) / 2 for early, late in sinks]
-                insertion = max(late for _, late in sinks)
-                skew = max(middle) - min(middle)
+                # late, as the budgets count them, less the planned
+                # lateness of the late sinks; the spread is taken without
+                # it. Insertion is the latest.
+                middle = [(early + late) / 2 for _, early, late in sinks]
+                planned = [(early + late) / 2 - (args.late_offset if late_pins and late_pins.search(pin) else 0.0)
+                           for pin, early, late in sinks]
+                late_count = sum(1 for pin, _, _ in sinks if late_pins and late_pins.search(pin))
+                insertion = max(last for _, _, last in sinks)
+                skew = max(planned) - min(planned)
+                spread = max(middle) - min(middle)
                 slew = max(slews)
                 bad = []
                 if insertion > args.max_insertion:
@@ -88,12 +98,15 @@ def main():
                 if bad:
                     failed.append(f"{mode} {corner} {clock}: {', '.join(bad)}")
                 lines.append(f"{mode:<6} {corner:<6} {clock:<9} {len(sinks):>6} {insertion:>10.3f} {skew:>7.3f} "
-                             f"{slew:>7.3f}  {result}")
+                             f"{spread:>7.3f} {slew:>7.3f}  {result}")
 
     report = "\n".join(lines) + "\n"
     pathlib.Path(args.out).write_text(report)
     print(report, end="")
     print(f"limits: insertion {args.max_insertion} ns, skew {args.max_skew} ns, clock-tree slew {slew_limit} ns")
+    if late_pins:
+        print(f"skew: less {args.late_offset} ns planned at the clock pins matching {args.late_sinks} "
+              f"({late_count} of clk in the last session); spread: without it")
     if failed:
         flowcheck.fail("; ".join(failed))
     print("PASS: clock insertion, skew and slew")

@@ -32,6 +32,14 @@ set cts_max_skew         0.10     ;# ns within each leaf tree
 set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_balance_tolerance 0.20    ;# ns between group means
 set cts_balance_rounds   4
+
+# The capture registers of the SRAMs' read data are balanced 0.30 ns after
+# the latest group, in the tree stage and in the ECO stage's balance, so
+# that the read keeps its setup with the kit model's 3 ns clock-to-output
+# scaled to ss ("Chilkat-CCE sky130 SRAM read timing", sections 5 and 6).
+# The read hold keeps about 0.4 ns.
+set clock_late_gates     {*u_cap0_gate* *u_cap1_gate*}
+set clock_late_offset    0.30     ;# ns
 set cts_setup_margin     0.05
 set cts_hold_margin      0.10
 
