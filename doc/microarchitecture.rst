@@ -592,19 +592,25 @@ The table below gives the clock and gate ports of each unit.
      - ``pivot_gate`` (out) to the pivot unit's ``unit_enable``
 
 The design has 57 clock gates. The table below lists them with the
-register bits behind each, as declared in the RTL. A row of ``cce_lane``
-or ``cce_bank`` stands for each of the two lanes or four banks. A memory counts bit by
-bit. Synthesis removes bits that drive nothing (parts of the lane's
-command pipeline, for example), so its register counts are lower.
+register bits behind each, both as declared in the RTL and as counted in
+the synthesized netlist of the release 2.0 RTL. A row of ``cce_lane`` or
+``cce_bank`` stands for each of the two lanes or four banks, and the
+counts of the three crossbar operand gates are given in the order 0, 1, 2.
+A memory counts bit by bit. The counts come from
+``scripts/count_registers.py``, which traces the clock pin of every
+flip-flop through buffers and inverters to its gate or clock port. The
+generated table "Register bits of the release 2.0 netlist" lists them by
+gate and by unit.
 
 .. list-table:: Clock gates
    :header-rows: 1
-   :widths: 10 20 34 8 28
+   :widths: 10 20 30 8 8 24
 
    * - unit
      - gate
      - registers
-     - bits
+     - declared
+     - counted
      - open when
    * - ``cce``
      - ``g_lane[l].u_gate`` (one a lane)
@@ -612,11 +618,13 @@ command pipeline, for example), so its register counts are lower.
        ``scaled_live``, ``out_valid``, ``out_sat``, and the multiplier
        (``cce_cmul``, 469)
      - 591
+     - 574
      - the sequencer issues a product to the lane, or a product is in a
        lane stage or the output register (``busy``)
    * - ``cce``
      - ``u_ingest_gate``
      - vector store ``sample``
+     - 2,048
      - 2,048
      - a beat was staged for the store at the edge before
        (``store_enable``)
@@ -625,6 +633,7 @@ command pipeline, for example), so its register counts are lower.
      - every register of ``cce_out`` except ``stall_count``,
        ``count_negated`` included
      - 662
+     - 662
      - clear, a word arrives, words are muted after a clear, the skid
        buffer or the output register holds a word, or a selection pass
        signal is high (``unit_enable``)
@@ -632,20 +641,24 @@ command pipeline, for example), so its register counts are lower.
      - ``u_operand_gate``
      - ``op_in``, ``a_in``, ``b_in``
      - 112
+     - 112
      - a product enters the lane (``in_valid``)
    * - ``cce_lane``
      - ``u_z_in_gate``
      - ``z_in``
+     - 64
      - 64
      - a product enters that is the last of its operation and adds Z
    * - ``cce_lane``
      - ``u_z_pre_gate``
      - ``z_pre``
      - 64
+     - 64
      - the input stage holds the last product of an operation that adds Z
    * - ``cce_lane``
      - ``u_scaled_gate``
      - ``scaled_re``, ``scaled_im``
+     - 128
      - 128
      - the pre-add stage holds the last product of an operation that adds
        Z, or holds a product while the scaled Z is not yet zero again
@@ -653,55 +666,66 @@ command pipeline, for example), so its register counts are lower.
      - ``u_result_gate``
      - ``out_tag``, ``out_data``
      - 80
+     - 80
      - the sum stage holds the last product of an operation
    * - ``cce_bank``
      - ``u_port0_gate``
      - ``wb_addr``, ``wb_data``
+     - 73
      - 73
      - a write or a port 0 read reaches the bank
    * - ``cce_bank``
      - ``u_cap1_gate``
      - ``cap1``
      - 64
+     - 64
      - port 1 read data is due (the read was taken at the edge before)
    * - ``cce_bank``
      - ``u_cap0_gate``
      - ``cap0``
+     - 64
      - 64
      - port 0 read data is due
    * - ``cce_xbar``
      - ``u_coef_gate``
      - ``coef_c``, ``coef_s``
      - 72
+     - 72
      - ``coef_load``
    * - ``cce_xbar``
      - ``u_peek_gate``
      - ``peek``
+     - 64
      - 64
      - ``peek_load``
    * - ``cce_xbar``
      - ``g_pivot[o].u_operand_gate`` (three)
      - ``pv_word``, ``pv_window``, ``pv_early``, ``pv_value`` of operand o
      - 80
+     - 48, 48, 80
      - the operand is loaded (``pv_load``) or its bypass window is open
    * - ``cce_xbar``
      - ``g_late[l].u_late_gate`` (one a lane)
      - ``late_tag``, ``late_data``
      - 80
+     - 78
      - lane l gives a result tagged late
    * - ``cce_regs``
      - ``u_access_gate``
      - ``cfg``, ``mem_addr``, ``core_rdata``, ``core_ok``
+     - 128
      - 128
      - a ring access is accepted, or the memory window answers
    * - ``cce_ingest``
      - ``u_write_gate``
      - ``write_target``, ``write_beat``, ``write_data``
      - 69
+     - 69
      - a beat is accepted and kept for the store
    * - ``cce_ingest``
      - ``u_read_gate``
      - ``rd_sample``
+     - 128
      - 128
      - a coil select or the read half differs from its value of the cycle
        before, or the store was written at the edge before
@@ -709,16 +733,19 @@ command pipeline, for example), so its register counts are lower.
      - ``u_unit_gate``
      - ``state_q``, ``step_q``, ``rotating_q``, ``done``
      - 11
+     - 11
      - ``unit_enable``
    * - ``cce_pivot``
      - ``u_cordic_gate``
      - ``x_q``, ``y_q``, ``z_q``, ``atan_q``
+     - 122
      - 122
      - a rotation starts, or the unit is in a CORDIC pass or its set-up
    * - ``cce_pivot``
      - ``u_scale_gate``
      - ``scale_acc_q``, ``scale_kind_q``, ``scale_term_q``,
        ``scale_run_q``, ``term_minus_q``, ``term_shift_q``, ``term_last_q``
+     - 52
      - 52
      - the constant scaler is loaded (start of a rotation or a set-up
        state) or has terms left
@@ -728,6 +755,7 @@ command pipeline, for example), so its register counts are lower.
        ``diag_sum_q``, ``mag``, ``diag_p``, ``diag_q``, ``coef_c``,
        ``coef_s``
      - 302
+     - 299
      - the scaler is loaded, at the first step of the second rotation pass,
        or in the finishing state
    * - ``cce_pivot``
@@ -735,6 +763,7 @@ command pipeline, for example), so its register counts are lower.
      - ``norm_q``, ``pairs_q``, ``rem_q``, ``quot_q``, ``count_q``,
        ``root_rem_q``, ``root_q``, ``rsq_mant``, ``rsq_shift``, ``rsq_bad``
      - 176
+     - 173
      - a reciprocal square root starts, or the unit normalizes, divides or
        takes the root
    * - ``cce_seq``
@@ -742,6 +771,7 @@ command pipeline, for example), so its register counts are lower.
      - ``slow0`` to ``slow3``: addend selects and sample coils of both
        slots, and the side fields
      - 140
+     - 110
      - a schedule that may set these fields is live at issue or in any of
        the four stages (accumulation, chains, memory window reads, the
        Cholesky phase, selection and words of the output phase)
@@ -749,16 +779,19 @@ command pipeline, for example), so its register counts are lower.
      - ``u_rd0_gate``
      - ``rd0_addr``
      - 36
+     - 36
      - a port 0 read is issued, or was issued in the cycle before
    * - ``cce_seq``
      - ``u_pv_where_gate``
      - ``pv_stage_where``, ``pv_where``
+     - 22
      - 22
      - a pivot read is issued, or was issued in one of the two cycles
        before
    * - ``cce_seq``
      - ``u_dw_gate``
      - ``dw_bank``, ``dw_mask``, ``dw_addr``, ``dw_data``
+     - 77
      - 77
      - a direct write is issued, or was issued in the cycle before (the
        fields return to zero)
@@ -767,26 +800,31 @@ command pipeline, for example), so its register counts are lower.
      - ``acc_second``, ``acc_word``, ``acc_row``, ``acc_col``,
        ``acc_vectors``
      - 56
+     - 56
      - an accumulation step, or the walk returns to its start after a
        dropped vector or at the end of the phase
    * - ``cce_seq``
      - ``u_ch_check_gate``
      - ``ch_pivot``, ``ch_limit``
      - 64
+     - 64
      - the limit word of a Cholesky pivot check arrives
    * - ``cce_seq``
      - ``u_ce_factor_gate``
      - ``ce_k_second``, ``ce_factor_bank``, ``ce_factor_word``
+     - 27
      - 27
      - the chain engine takes its next factor index
    * - ``cce_seq``
      - ``u_ce_row_gate``
      - ``ce_row_base_u``, ``ce_row_base_z``
      - 18
+     - 18
      - the chain engine starts or takes its next row
    * - ``cce_seq``
      - ``u_wh_diag_gate``
      - ``wh_diag_sum``
+     - 37
      - 37
      - a lane gives a flagged result in the whitening phase, or did so in
        the cycle before (the register returns to zero)
@@ -794,10 +832,12 @@ command pipeline, for example), so its register counts are lower.
      - ``u_wh_trace_gate``
      - ``wh_trace_low``, ``wh_trace_high``, ``wh_carry``
      - 38
+     - 38
      - a W pass starts or runs in the whitening phase
    * - ``cce_seq``
      - ``u_jr_peak_gate``
      - ``jr_peak``
+     - 32
      - 32
      - a pivot magnitude above the peak arrives, the last rotation of a
        sweep ends, or the peak is not zero outside the Jacobi phase
@@ -805,11 +845,13 @@ command pipeline, for example), so its register counts are lower.
      - ``u_jr_high_gate``
      - upper half of the Jacobi cycle count, rotation count
      - 32
+     - 32
      - a job starts, the lower half of the cycle count wraps, or a
        rotation ends
    * - ``cce_seq``
      - ``u_os_part_gate``
      - ``os_part_q``
+     - 32
      - 32
      - a lane gives a flagged result in the output phase or did so in the
        cycle before, or a selection of the output phase is at its first
@@ -818,16 +860,19 @@ command pipeline, for example), so its register counts are lower.
      - ``u_os_peak_gate``
      - ``os_peak``
      - 32
+     - 32
      - a part above the peak in the measuring pass, or the peak is not zero
        outside the output phase or while stopping
    * - ``cce_seq``
      - ``u_out_index_gate``
      - ``out_index``
      - 80
+     - 80
      - a selection pass ends in the output phase
    * - ``cce_seq``
      - ``u_mem_rdata_gate``
      - ``mem_rdata``
+     - 32
      - 32
      - a memory window word arrives
 
@@ -838,14 +883,88 @@ values at a clock edge, also in a simulator that starts with the reset
 already low, and the registers without a reset keep the unknown value that
 they had on the free clock.
 
-Of the 8,891 register bits, 7,871 are behind a gate. The 753 that remain
-on ``clk`` without a gate are 628 in the sequencer (the operation fields
-of the slots, read enables and port 1 addresses, and the state of the
-schedules), 15 in each bank (read enables, ``wb_en``, the port 1 address),
-36 in the ingest (link state, the previous coil selects and read half),
-16 in the output unit (``stall_count``), 9 in the register block
-(handshake, control pulses and the request synchronizer), 2 in the
-crossbar (``late_valid``) and 2 in the core reset synchronizer. The
-register ring node's 267 run on ``ring_clk``, which has no gate. Each
-bank also holds 180 registers of read history that only its schedule
-assertions read, and synthesis removes them. They are not counted here.
+The synthesized netlist of the release 2.0 RTL holds 8,749 register bits,
+counted with ``scripts/count_registers.py``. Of these, 7,733 are behind a
+gate. The 749 that remain on ``clk`` without a gate are 624 in the
+sequencer (the operation fields of the slots, read enables and port 1
+addresses, and the state of the schedules), 15 in each bank (read
+enables, ``wb_en``, the port 1 address), 36 in the ingest (link state,
+the previous coil selects and read half), 16 in the output unit
+(``stall_count``), 9 in the register block (handshake, control pulses and
+the request synchronizer), 2 in the crossbar (``late_valid``) and 2 in
+the core reset synchronizer. The register ring node's 267 run on
+``ring_clk``, which has no gate.
+
+The RTL declares 8,891 bits, 7,871 of them behind a gate and 753 on
+``clk`` without one. Synthesis removes the other 142 because they drive
+nothing: no logic reads them, or only an assertion does. The table below
+lists them. The lanes lose 17 bits each, the sequencer 34, the pivot unit
+6 and the crossbar 68. Each bank also holds 180 registers of read history
+that only its schedule assertions read. Synthesis removes them as well,
+and they are left out of both figures.
+
+.. list-table:: Register bits removed by synthesis
+   :header-rows: 1
+   :widths: 12 42 8 38
+
+   * - unit
+     - registers (clock)
+     - bits
+     - reason
+   * - ``cce_seq``
+     - ``coil_a`` and ``coil_b`` of both slots in stage 3
+       (``u_slow_gate``)
+     - 20
+     - the sample coils address the ingest in stage 2 and are not read
+       after it
+   * - ``cce_seq``
+     - ``vec_first`` and ``vec_last`` in stage 3 (``u_slow_gate``)
+     - 2
+     - the vector bounds are read in stage 2
+   * - ``cce_seq``
+     - ``z_sel[2]`` of both slots in the four stages (``u_slow_gate``)
+     - 8
+     - read only by the assertion ``a_addend_port``
+   * - ``cce_seq``
+     - ``a_sel[2]`` of lane 0 in the four stages (``clk``)
+     - 4
+     - read only by the assertion ``a_lane0_port``, because the crossbar
+       takes lane 0's A operand from port 1 alone
+   * - ``cce_lane`` (each)
+     - ``b_conj``, ``s_conj`` and ``negate`` in ``op_pre``, ``op_mul``
+       and ``op_sum``, ``add_z`` in ``op_mul`` and ``op_sum``, ``first``
+       in ``op_sum`` (``g_lane[l].u_gate``)
+     - 12
+     - no later stage reads these fields
+   * - ``cce_cmul`` (each)
+     - ``one_a``, ``two_a`` and ``neg_a`` of digit 9 in product tree 0
+       (``g_lane[l].u_gate``)
+     - 3
+     - never loaded, because tree 0 has nine Booth digits
+   * - ``cce_cmul`` (each)
+     - bit 24 of ``mcand_a`` in trees 1 and 2 (``g_lane[l].u_gate``)
+     - 2
+     - these trees read a multiplicand of 24 bits
+   * - ``cce_pivot``
+     - ``diag_sum_q[2:0]`` (``u_hold_gate``)
+     - 3
+     - only ``diag_sum_q >>> 3`` is read
+   * - ``cce_pivot``
+     - ``root_rem_q[20:19]`` (``u_root_gate``)
+     - 2
+     - shifted out when the next remainder is formed
+   * - ``cce_pivot``
+     - ``rsq_bad`` (``u_root_gate``)
+     - 1
+     - the port is left open in ``cce``
+   * - ``cce_xbar``
+     - bits 63:32 of ``pv_value`` for operands 0 and 1
+       (``g_pivot[0]`` and ``g_pivot[1]``, ``u_operand_gate``)
+     - 64
+     - only the real parts (``pv_app``, ``pv_aqq``) are read
+   * - ``cce_xbar``
+     - bits 13 and 14 of ``late_tag`` in each lane
+       (``g_late[l].u_late_gate``)
+     - 4
+     - bit 13 is not read from the held tag, and bit 14 feeds only
+       ``wr_check``, which only a bank assertion reads

@@ -1051,12 +1051,17 @@ a true output (sky130's a22o), so a multiplexer bit takes an inverting
 cell and an inverter.
 
 The RTL now has 57 clock gates, each on the root clock with ``scan_en`` as
-its test enable. Of its 8,891 register bits, as declared, 7,871 are behind
-a gate, 753 stay on the root clock without one (628 of them in the
-sequencer, whose other 755 are behind 16 gates, and the 16 of the link
-stall counter) and 267 run on the ring clock. "Chilkat-CCE
-microarchitecture and unit ports", section 11, lists the gates with their
-registers and enables.
+its test enable. The synthesized netlist of the release 2.0 RTL, counted
+with ``scripts/count_registers.py``, holds 8,749 register bits. Of these,
+7,733 are behind a gate, 749 stay on the root clock without one (624 of
+them in the sequencer, whose other 725 are behind 16 gates, and the 16 of
+the link stall counter) and 267 run on the ring clock. The RTL declares
+8,891 bits (7,871 gated, 753 on the root clock and 267 on the ring
+clock). Synthesis removes the other 142 because they drive nothing or
+only assertions read them: 17 in each lane, 34 in the sequencer, 6 in the
+pivot unit and 68 in the crossbar. "Chilkat-CCE microarchitecture and
+unit ports", section 11, lists the gates with their registers, enables
+and both counts, and the removed bits with their reasons.
 
 8.7 Grades
 ----------
