@@ -529,7 +529,7 @@ the pivot unit can work one rotation ahead.
 Rotation (p, q):
 
 1. The pivot unit takes a = Re U(p,p), b = Re U(q,q) and w = U(p,q) and
-   gives c, sigma = s e^(j phi), the new diagonal values and |w| (section
+   gives c, sigma = s e^(j phi), the new diagonal values and abs(w) (section
    6.1). The rotation is J = [[c, -sigma], [conj(sigma), c]] on columns p
    and q, and W becomes J^H W J.
 2. U(p,p) = ``diag_p`` + j0, U(q,q) = ``diag_q`` + j0, U(p,q) = 0.
@@ -858,7 +858,7 @@ diagonals near 2^28.
 8.2 Factor
 ----------
 
-Since |L(i,k)| <= sqrt(R(i,i)) < 2^15.5, L x 2^15 stays below 2^30.5 and
+Since abs(L(i,k)) <= sqrt(R(i,i)) < 2^15.5, L x 2^15 stays below 2^30.5 and
 its ``ELEMB`` form below 2^16.5 (18 bits). The column operation forms
 ELEM8(A) rsq_mant / 2^rsq_shift = A / sqrt(d) x 2^15 with
 rsq_shift = 9 - n, which is non-negative for d >= 2^12 only, hence the
@@ -870,8 +870,8 @@ to return to R units.
 
 Let T' be the trace of W in exact units after scaling, so the stored trace
 is T' 2^22. The block requires the stored trace below 2^30, that is
-T' < 2^8. By Cauchy-Schwarz, |Z(i,j)| <= sqrt(W(i,i) C'(j,j)), so
-|Z| 2^11 < 2^(4 + 15.5 + 11) = 2^30.5. A partial sum of the Z chain is
+T' < 2^8. By Cauchy-Schwarz, abs(Z(i,j)) <= sqrt(W(i,i) C'(j,j)), so
+abs(Z) 2^11 < 2^(4 + 15.5 + 11) = 2^30.5. A partial sum of the Z chain is
 bounded by sqrt(R(i,i) T' C'(j,j)) < 2^35 in C units and is kept at 2^-4
 of them, below 2^31. A partial sum of the W chain is bounded by
 sqrt(R(i,i)) T' < 2^23.5 and is kept at 2^7, below 2^30.5. These bounds
