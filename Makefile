@@ -213,10 +213,12 @@ early: $(BUILD)/place.odb
 # The SRAM read data's capture registers are clocked later on purpose
 # (flow/settings/cts.tcl), and their planned lateness is not skew.
 CLOCK_LATE_OFFSET := $(shell sed -n 's/^set clock_late_offset *\([0-9.]*\).*/\1/p' flow/settings/cts.tcl)
+CLOCK_LATE_GATES  := $(shell sed -n 's/^set clock_late_gates *{\(.*\)}.*/\1/p' flow/settings/cts.tcl)
 
 check-clocks: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_clocks.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
-	    --late-sinks 'u_bank\.cap[01]\[' --late-offset $(CLOCK_LATE_OFFSET) --out $(BUILD)/reports/clocks.rpt
+	    --late-gates $(foreach gate,$(CLOCK_LATE_GATES),'$(gate)') --late-offset $(CLOCK_LATE_OFFSET) \
+	    --out $(BUILD)/reports/clocks.rpt
 
 # Power by unit and class from a sign-off run's power and activity files
 POWER_RUN    ?= build/signoff/cce

@@ -5,7 +5,6 @@
 
 import argparse
 import pathlib
-import re
 
 import flowcheck
 
@@ -19,12 +18,20 @@ proc clock_cell {inst} {
           || [string match *bufinv* $cell]}
 }
 
+proc late_gate {inst} {
+    foreach pattern $::late_gates {
+        if {[string match $pattern [get_full_name $inst]]} { return 1 }
+    }
+    return 0
+}
+
 foreach port {clk ring_clk} {
-    set nets [get_nets $port]
+    set nets [list [list [get_nets $port] 0]]
     set seen {}
     while {[llength $nets]} {
         set next {}
-        foreach net $nets {
+        foreach item $nets {
+            lassign $item net late
             foreach pin [get_pins -of_objects $net -filter "direction == input"] {
                 set inst [get_cells -of_objects $pin]
                 set name [get_full_name $pin]
@@ -32,13 +39,14 @@ foreach port {clk ring_clk} {
                 dict set seen $name 1
                 puts "SLEW $port $name [get_property $pin slew_max]"
                 if {[clock_cell $inst]} {
+                    set below [expr {$late || [late_gate $inst]}]
                     foreach out [get_pins -of_objects $inst -filter "direction == output"] {
                         puts "SLEW $port [get_full_name $out] [get_property $out slew_max]"
-                        lappend next [get_nets -of_objects $out]
+                        lappend next [list [get_nets -of_objects $out] $below]
                     }
                 } elseif {![string match *diode* [get_property $inst ref_name]]} {
                     # Antenna diodes on a clock net are loads, not sinks.
-                    puts "SINK $port $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+                    puts "SINK $port $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $late"
                 }
             }
         }
@@ -55,10 +63,10 @@ def main():
     parser.add_argument("--out", default="build/flow/reports/clocks.rpt")
     parser.add_argument("--max-insertion", type=float, default=3.5)
     parser.add_argument("--max-skew", type=float, default=0.6)
-    parser.add_argument("--late-sinks", help="clock pins balanced later than the rest on purpose (regular expression)")
+    parser.add_argument("--late-gates", nargs="*", default=[],
+                        help="clock gates whose branches are balanced later than the rest on purpose (patterns)")
     parser.add_argument("--late-offset", type=float, default=0.0, help="their planned lateness, ns")
     args = parser.parse_args()
-    late_pins = re.compile(args.late_sinks) if args.late_sinks else None
 
     slew_limit = flowcheck.sdc_clock_slew_limit()
     lines = [f"{'mode':<6} {'corner':<6} {'clock':<9} {'sinks':>6} {'insertion':>10} {'skew':>7} "
@@ -67,24 +75,26 @@ def main():
     for mode in flowcheck.MODES:
         for corner in flowcheck.CORNERS:
             spef = pathlib.Path(args.spef_dir) / f"{corner}.spef"
-            script = flowcheck.session_head(args.def_file, corner, mode, spef) + SESSION
+            script = (flowcheck.session_head(args.def_file, corner, mode, spef)
+                      + "set ::late_gates {" + " ".join(args.late_gates) + "}\n" + SESSION)
             text = flowcheck.run_timer(script, pathlib.Path(args.out).parent / "clocks" / f"{mode}_{corner}.log")
             for clock in ("clk", "ring_clk"):
-                sinks = [(pin, float(early), float(late)) for port, pin, early, late in flowcheck.records(text, "SINK")
-                         if port == clock]
+                sinks = [(float(early), float(late), flag == "1")
+                         for port, _, early, late, flag in flowcheck.records(text, "SINK") if port == clock]
                 slews = [float(slew) for port, _, slew in flowcheck.records(text, "SLEW") if port == clock]
                 if not sinks:
                     flowcheck.fail(f"{mode} {corner}: no clock pins found on {clock}")
                 # Skew is taken between arrivals midway between early and
-                # late, as the budgets count them, less the planned
-                # lateness of the late sinks; the spread is taken without
-                # it. Insertion is the latest.
-                middle = [(early + late) / 2 for _, early, late in sinks]
-                planned = [(early + late) / 2 - (args.late_offset if late_pins and late_pins.search(pin) else 0.0)
-                           for pin, early, late in sinks]
-                late_count = sum(1 for pin, _, _ in sinks if late_pins and late_pins.search(pin))
-                insertion = max(last for _, _, last in sinks)
-                skew = max(planned) - min(planned)
+                # late, as the budgets count them. A sink behind a late gate
+                # may lie up to the planned lateness after the others: it
+                # counts less that lateness at the late end of the skew and
+                # as it is at the early end. The spread takes every sink as
+                # it is. Insertion is the latest arrival.
+                middle = [(early + late) / 2 for early, late, _ in sinks]
+                planned = [(early + late) / 2 - (args.late_offset if behind else 0.0) for early, late, behind in sinks]
+                late_count = sum(1 for _, _, behind in sinks if behind)
+                insertion = max(late for _, late, _ in sinks)
+                skew = max(planned) - min(middle)
                 spread = max(middle) - min(middle)
                 slew = max(slews)
                 bad = []
@@ -104,9 +114,9 @@ def main():
     pathlib.Path(args.out).write_text(report)
     print(report, end="")
     print(f"limits: insertion {args.max_insertion} ns, skew {args.max_skew} ns, clock-tree slew {slew_limit} ns")
-    if late_pins:
-        print(f"skew: less {args.late_offset} ns planned at the clock pins matching {args.late_sinks} "
-              f"({late_count} of clk in the last session); spread: without it")
+    if args.late_gates:
+        print(f"skew: up to {args.late_offset} ns planned after the rest at the {late_count} clock pins "
+              f"behind {' '.join(args.late_gates)}; spread: every pin as it is")
     if failed:
         flowcheck.fail("; ".join(failed))
     print("PASS: clock insertion, skew and slew")

@@ -33,13 +33,14 @@ set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sk
 set cts_balance_tolerance 0.20    ;# ns between group means
 set cts_balance_rounds   4
 
-# The capture registers of the SRAMs' read data are balanced 0.30 ns after
+# The capture registers of the SRAMs' read data are balanced 0.25 ns after
 # the latest group, in the tree stage and in the ECO stage's balance, so
 # that the read keeps its setup with the kit model's 3 ns clock-to-output
 # scaled to ss ("Chilkat-CCE sky130 SRAM read timing", sections 5 and 6).
-# The read hold keeps about 0.4 ns.
+# At 0.30 ns their branches reached 3.508 ns at ss, past the 3.5 ns
+# insertion budget; the read hold keeps about 0.4 ns.
 set clock_late_gates     {*u_cap0_gate* *u_cap1_gate*}
-set clock_late_offset    0.30     ;# ns
+set clock_late_offset    0.25     ;# ns
 set cts_setup_margin     0.05
 set cts_hold_margin      0.10
 
