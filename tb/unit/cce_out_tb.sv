@@ -106,6 +106,8 @@ module cce_out_tb;
     int          most_held;
     int          burst_left;
     int          issue_density;
+    int          space_checks;
+    int          space_errors;
 
     function automatic int pipeline_busy();
         int busy;
@@ -115,10 +117,29 @@ module cce_out_tb;
         return busy;
     endfunction
 
+    // Words held in the buffer and the output register: read, arrived and
+    // not yet taken. After a clear the words still in flight are dropped.
+    function automatic int space_model();
+        int held;
+        held = sent.size();
+        for (int k = 0; k < LATENCY; k++)
+            held -= int'(pipeline_valid[k]);
+        if (held < 0)
+            held = 0;
+        return (DEPTH + 1 - held > LATENCY) ? DEPTH + 1 - held - LATENCY : 0;
+    endfunction
+
     // One cycle: advance the read pipeline, drive cmp_ready, check the link
     task automatic link_cycle(input logic want, input logic [32:0] word, input logic abort, output logic issue);
         @(negedge clk);
         issue = want && (space != 0);
+        space_checks++;
+        if (int'(space) != space_model()) begin
+            if (space_errors < 4)
+                $error("space %0d with %0d words read and not taken, expected %0d", space, sent.size(), space_model());
+            space_errors++;
+            errors++;
+        end
         if (space == 0 && pipeline_busy() == 0 && !cmp_valid) begin
             $error("space is zero with the buffer empty and no word in flight");
             errors++;
@@ -343,6 +364,8 @@ module cce_out_tb;
         most_held     = 0;
         burst_left    = 0;
         issue_density = 100;
+        space_checks  = 0;
+        space_errors  = 0;
         selections    = 0;
         ties          = 0;
         offered       = 1'b0;
@@ -408,6 +431,7 @@ module cce_out_tb;
             errors++;
         end
         $display("cce_out_tb: %0d words taken, %0d stall cycles, at most %0d words held", words_taken, stall_cycles, most_held);
+        $display("cce_out_tb: space checked in %0d cycles, %0d wrong", space_checks, space_errors);
         $display("cce_out_tb: %0d selections, %0d with ties, %0d errors", selections, ties, errors);
         if (errors != 0)
             $fatal(1, "cce_out_tb: FAIL");

@@ -103,6 +103,7 @@ module cce_pivot_tb;
 
     task automatic run_vector(input int index, input logic [343:0] v);
         int cycles;
+        int busy_start;
         logic [199:0] rotation_now;
 
         op_rsqrt = op_of(v) == 4'd1;
@@ -118,10 +119,12 @@ module cce_pivot_tb;
         aqq = next_rand();
         apq = {next_rand(), next_rand()};
 
-        // Every seventh operation also sees a start while busy, which must be ignored
+        // A start of either kind comes in a random one of the first 80
+        // cycles of every operation, and is ignored while busy
+        busy_start = 1 + next_rand() % 80;
         cycles = 1;
         while (!done && cycles <= MAX_LATENCY) begin
-            start = (index % 7 == 0) && (cycles == 10);
+            start = (cycles == busy_start);
             op_rsqrt = next_rand() % 2 == 1;
             @(negedge clk);
             cycles++;

@@ -895,6 +895,25 @@ module cce_ring_tb;
                  kind.name(), trials, post_early, post_not_ready);
     endtask
 
+    // In test mode the tester drives both resets directly, so the node
+    // must serve accesses after a reset pulse with the synchronizers out of
+    // the path.
+    task automatic test_test_mode();
+        logic [31:0] value;
+        value = $urandom;
+        test_mode = 1'b1;
+        pulse_reset(RESET_BOTH, 0.0);
+        idle(8);
+        expect_read(A_ID, 32'h0CCE_0002);
+        expect_write(A_THRESHOLD, value, ST_OK);
+        expect_read(A_THRESHOLD, value);
+        test_mode = 1'b0;
+        pulse_reset(RESET_BOTH, 0.0);
+        idle(8);
+        expect_read(A_THRESHOLD, 32'd0);
+        $display("test mode: accesses served with the reset synchronizers bypassed");
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -929,6 +948,7 @@ module cce_ring_tb;
         if (test == "all" || test == "reset_core") test_resets(RESET_CORE);
         if (test == "all" || test == "reset_ring") test_resets(RESET_RING);
         if (test == "all" || test == "reset_both") test_resets(RESET_BOTH);
+        if (test == "all" || test == "test_mode") test_test_mode();
 
         $display("register block: %0d closed edges checked", access_holds);
         if (access_holds == 0) begin

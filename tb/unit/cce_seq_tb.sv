@@ -340,33 +340,45 @@ module cce_seq_tb #(
     // discards it, so that the next job starts on a vector boundary.
     int feed_next;
     int feed_base;
-    int feed_end;
     int cal_first;
+    int extra_noise;
+    int extra_sent;
 
     always @(posedge clk) begin
+        int beat;
+        beat = feed_next - feed_base;
         if (samp_valid && samp_ready) begin
             feed_next <= feed_next + 1;
+            if (beat >= cfg_n_noise * 16 && beat < (cfg_n_noise + extra_noise) * 16 && cal_first > beat)
+                extra_sent++;
         end
     end
 
+    // With +extra_noise=N the source goes on after the N_noise-th vector
+    // with N more, the first noise vectors again, while the noise phase
+    // lasts, and completes a vector under way after it. The phase must
+    // discard them.
     always @(negedge clk) begin
         phase_t phase;
         int     beat;
+        int     index;
         phase = phase_t'(dut.u_seq.phase);
         beat  = feed_next - feed_base;
+        index = -1;
         if (phase == PH_NOISE && beat < cfg_n_noise * 16)
-            feed_end = cfg_n_noise * 16;
+            index = beat;
+        else if (beat >= cfg_n_noise * 16 && beat < (cfg_n_noise + extra_noise) * 16
+                 && (phase == PH_NOISE || beat % 16 != 0) && cal_first > beat)
+            index = beat - cfg_n_noise * 16;
         else if (phase == PH_CAL && beat >= cal_first && beat < cal_first + cfg_n_cal * 16)
-            feed_end = cal_first + cfg_n_cal * 16;
-        else
-            feed_end = 0;
+            index = cfg_n_noise * 16 + beat - cal_first;
         if (beat < 0) begin
             samp_valid = 1'b1;
             samp_data  = '0;
             samp_last  = beat == -1;
-        end else if (beat < feed_end && beat < beats.size()) begin
+        end else if (index >= 0 && index < beats.size()) begin
             samp_valid = 1'b1;
-            samp_data  = beats[beat];
+            samp_data  = beats[index];
             samp_last  = (beat % 16) == 15;
         end else begin
             samp_valid = 1'b0;
@@ -582,6 +594,85 @@ module cce_seq_tb #(
     end
 
     // ------------------------------------------------------------------------
+    // Saturation in the output phase
+    // ------------------------------------------------------------------------
+
+    // With +sat_pass=measure or +sat_pass=output the lanes' saturation flag
+    // is forced high for one cycle with a valid result, in the measuring
+    // pass or in a later pass of the output phase. The measuring pass must
+    // not record it, and an output pass must set SAT_OTHER.
+    string sat_pass;
+    bit    sat_measured;
+    bit    sat_forcing;
+    int    sat_injected;
+
+    always @(negedge clk) begin
+        if (sat_forcing) begin
+            release dut.res_sat;
+            sat_forcing = 1'b0;
+        end
+        if (dut.u_seq.phase != PH_OUTPUT)
+            sat_measured = 1'b0;
+        else if (dut.u_seq.os_measure)
+            sat_measured = 1'b1;
+        if (sat_pass != "" && sat_injected == 0 && dut.u_seq.phase == PH_OUTPUT && dut.res_valid[0]
+                && ((sat_pass == "measure" && dut.u_seq.os_measure)
+                    || (sat_pass == "output" && sat_measured && !dut.u_seq.os_measure))) begin
+            force dut.res_sat = '1;
+            sat_forcing = 1'b1;
+            sat_injected++;
+            if (sat_pass == "measure")
+                $display("%0d: lane saturation flag forced in the measuring pass", cycle);
+            else
+                $display("%0d: lane saturation flag forced in an output pass", cycle);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Rotation period
+    // ------------------------------------------------------------------------
+
+    // Cycles between pivot starts of the Jacobi phase, leaving out the first
+    // of the phase and the first after a halt. ROUND_HALT drains the
+    // pipeline at round boundaries only, so with +halt and
+    // +rotation_period=P each rotation counted must start P cycles after
+    // the one before, as without the halt.
+    int     rotation_period;
+    longint start_last;
+    int     starts_seen;
+    int     spacing_least;
+    int     spacing_most;
+    int     spacing_count;
+    int     spacing_wrong;
+
+    always @(posedge clk) begin
+        if (dut.u_seq.phase != PH_JACOBI) begin
+            start_last  = -1;
+            starts_seen = 0;
+        end else if (dut.u_seq.halted) begin
+            start_last = -1;
+        end else if (dut.piv_start) begin
+            starts_seen++;
+            if (start_last >= 0 && starts_seen > 2) begin
+                int spacing;
+                spacing = int'(cycle - start_last);
+                spacing_count++;
+                if (spacing < spacing_least)
+                    spacing_least = spacing;
+                if (spacing > spacing_most)
+                    spacing_most = spacing;
+                if (round_halt != 0 && rotation_period != 0 && spacing != rotation_period) begin
+                    if (spacing_wrong < 4)
+                        $display("ERROR %0d: rotation started %0d cycles after the one before, expected %0d",
+                                 cycle, spacing, rotation_period);
+                    spacing_wrong++;
+                end
+            end
+            start_last = cycle;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
@@ -613,6 +704,10 @@ module cce_seq_tb #(
         quiet_writes    = 0;
         peak_model      = 32'd0;
         peak_checks     = 0;
+        spacing_least   = 1 << 30;
+        spacing_most    = 0;
+        spacing_count   = 0;
+        spacing_wrong   = 0;
         source_checks   = 0;
         flagged_q       = 1'b0;
         output_q        = 1'b0;
@@ -630,6 +725,16 @@ module cce_seq_tb #(
             abort_delay = 100;
         if (!$value$plusargs("peak_source=%s", peak_source))
             peak_source = "";
+        if (!$value$plusargs("extra_noise=%d", extra_noise))
+            extra_noise = 0;
+        extra_sent = 0;
+        if (!$value$plusargs("rotation_period=%d", rotation_period))
+            rotation_period = 0;
+        if (!$value$plusargs("sat_pass=%s", sat_pass))
+            sat_pass = "";
+        sat_measured = 1'b0;
+        sat_forcing  = 1'b0;
+        sat_injected = 0;
 
         read_pairs({case_dir, "/config.txt"}, config_values);
         read_pairs({case_dir, "/status.txt"}, expect_status);
@@ -695,6 +800,24 @@ module cce_seq_tb #(
         end else begin
             $display("words: %0d equal the model", word_count);
         end
+        if (extra_noise != 0) begin
+            $display("extra noise: %0d beats sent after the N_noise-th vector", extra_sent);
+            if (extra_sent == 0) begin
+                errors++;
+                $display("ERROR no beat sent after the N_noise-th vector");
+            end
+        end
+        if (sat_pass != "" && sat_injected == 0) begin
+            errors++;
+            $display("ERROR no result of the %s pass to flag", sat_pass);
+        end
+        if (sat_pass == "output") begin
+            expect_status.delete("sat_other");
+            if (dut.u_seq.status.sat_other !== 1'b1) begin
+                errors++;
+                $display("ERROR SAT_OTHER not set by a saturation in an output pass");
+            end
+        end
         check_status("done",        dut.u_seq.status.done);
         check_status("error",       dut.u_seq.status.error);
         check_status("err_code",    dut.u_seq.status.err_code);
@@ -720,6 +843,18 @@ module cce_seq_tb #(
             errors++;
             $display("ERROR no measuring pass of the output phase seen");
         end
+        if (spacing_count != 0)
+            $display("rotation period %0d, longest %0d, over %0d rotations", spacing_least, spacing_most,
+                     spacing_count);
+        if (spacing_wrong != 0) begin
+            errors++;
+            $display("ERROR %0d of %0d rotations did not follow the one before at %0d cycles",
+                     spacing_wrong, spacing_count, rotation_period);
+        end
+        if (round_halt != 0 && rotation_period != 0 && spacing_count == 0) begin
+            errors++;
+            $display("ERROR no rotation period checked");
+        end
         if (peak_source != "" && source_checks == 0) begin
             errors++;
             $display("ERROR no peak source checked");
@@ -742,6 +877,23 @@ module cce_seq_tb #(
         else
             $error("FAIL cce_seq_tb %s: %0d errors", case_dir, errors);
         $finish;
+    end
+
+    // Watchdog: a run still going at +limit_cycles (default 4,000,000,
+    // far beyond any job of the cases) has hung
+    longint limit_cycles;
+
+    initial begin
+        if (!$value$plusargs("limit_cycles=%d", limit_cycles))
+            limit_cycles = 4000000;
+    end
+
+    always @(posedge clk) begin
+        if (cycle == limit_cycles) begin
+            $display("ERROR watchdog: phase %s after %0d cycles", last_phase.name(), cycle);
+            $error("FAIL cce_seq_tb %s: no end of the job", case_dir);
+            $finish;
+        end
     end
 
     // Abort the running job, check that it ends cleanly, and prepare the

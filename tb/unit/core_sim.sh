@@ -3,7 +3,8 @@
 # core_sim.sh   build and run the bank and sequencer unit testbenches
 # ============================================================================
 # Usage: tb/unit/core_sim.sh bank | xbar | seq [CASE ...] [-- PLUSARGS]
-# CASE names a folder of tests/cases (default: every case in index.txt);
+# CASE names a folder of tests/cases (default: every case in index.txt), or
+# any case folder by a path with a slash in it;
 # LANES from the environment sets the lane count of the sequencer bench.
 
 set -euo pipefail
@@ -65,8 +66,13 @@ seq)
         > "$build/seq.log" 2>&1 || { cat "$build/seq.log"; exit 1; }
     status=0
     for name in "${cases[@]}"; do
-        python3 "$root/tb/unit/cce_seq_images.py" "$root/tests/cases/$name" "$build/cases/$name"
-        (cd "$root" && "$build/seq/Vcce_seq_tb" "+case=tests/cases/$name" \
+        folder=$root/tests/cases/$name
+        if [[ $name == */* ]]; then
+            folder=$(cd "$name" && pwd)
+            name=$(basename "$folder")
+        fi
+        python3 "$root/tb/unit/cce_seq_images.py" "$folder" "$build/cases/$name"
+        (cd "$root" && "$build/seq/Vcce_seq_tb" "+case=$folder" \
             "+images=$build/cases/$name" "${plusargs[@]}") || status=1
     done
     exit $status
