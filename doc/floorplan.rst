@@ -116,9 +116,13 @@ its clock tree stays local.
 =========================
 
 The macro's read data comes after the falling edge and is valid for one
-cycle. At ss, 6.25 - 0.58 (0.529 ns with the 10% derate) - 0.4 - setup -
-skew leaves about 4.3 ns from dout to the capture register, and dout may
-load no more than 27.5 fF. After the first global placement every capture
+cycle. At ss and 12.5 ns, 6.25 - 0.58 (0.529 ns with the 10% derate) -
+0.4 - setup - skew leaves about 4.3 ns from dout to the capture register;
+at 10.0 ns the half cycle is 5.0 ns and about 3.0 ns remain. dout may
+load no more than 27.5 fF. The Liberty's clock-to-output is a formula
+estimate, and the kit's model gives 3 ns. In release 2.0 the capture
+registers' branches are therefore balanced 0.25 ns after the latest clock
+group (section 6.1), as "Chilkat-CCE sky130 SRAM read timing" derives. After the first global placement every capture
 register is moved to the first row outside the macro's halo, centred on
 its data pin, and fixed there. The read data then leaves the macro on a
 wire of a few microns, and the register's output carries the crossbar

@@ -72,6 +72,7 @@ def main():
     lines = [f"{'mode':<6} {'corner':<6} {'clock':<9} {'sinks':>6} {'insertion':>10} {'skew':>7} "
              f"{'spread':>7} {'slew':>7}  result"]
     failed = []
+    late_counts = {}
     for mode in flowcheck.MODES:
         for corner in flowcheck.CORNERS:
             spef = pathlib.Path(args.spef_dir) / f"{corner}.spef"
@@ -92,7 +93,7 @@ def main():
                 # it is. Insertion is the latest arrival.
                 middle = [(early + late) / 2 for early, late, _ in sinks]
                 planned = [(early + late) / 2 - (args.late_offset if behind else 0.0) for early, late, behind in sinks]
-                late_count = sum(1 for _, _, behind in sinks if behind)
+                late_counts[clock] = sum(1 for _, _, behind in sinks if behind)
                 insertion = max(late for _, late, _ in sinks)
                 skew = max(planned) - min(middle)
                 spread = max(middle) - min(middle)
@@ -115,7 +116,7 @@ def main():
     print(report, end="")
     print(f"limits: insertion {args.max_insertion} ns, skew {args.max_skew} ns, clock-tree slew {slew_limit} ns")
     if args.late_gates:
-        print(f"skew: up to {args.late_offset} ns planned after the rest at the {late_count} clock pins "
+        print(f"skew: up to {args.late_offset} ns planned after the rest at the {late_counts.get('clk', 0)} clock pins "
               f"behind {' '.join(args.late_gates)}; spread: every pin as it is")
     if failed:
         flowcheck.fail("; ".join(failed))
