@@ -16,8 +16,7 @@ CORNERS = {"ss": "ss_100C_1v60", "tt": "tt_025C_1v80", "ff": "ff_n40C_1v95"}
 
 # File name pattern, what it is, and what wrote it
 GENERATORS = [
-    (r"cce\.gds", "layout GDS", "final stage of the flow (flow/metal/final.tcl, flow/gds.py), copied"),
-    (r"cce_eco_notes\.rst", "notes of the metal-only ECO: base, masks, nets, cells, revision", "scripts/eco_notes.py"),
+    (r"cce\.gds", "layout GDS", "final stage of the flow (flow/final.tcl, flow/gds.py), copied"),
     (r"cce\.lef", "abstract", "flow/handoff_views.tcl (write_abstract_lef)"),
     (r"cce\.v", "gate netlist", "flow/handoff_views.tcl (write_verilog -remove_cells)"),
     (r"cce_lvs\.v", "netlist with every cell and supply, for LVS",

@@ -72,14 +72,21 @@ def readback_table(readback):
 
 def clock_table(clocks_rpt, figures):
     rows = []
-    for line in read(clocks_rpt).splitlines():
+    lines = read(clocks_rpt).splitlines()
+    header = lines[0].split() if lines else []
+    needed = ("mode", "corner", "clock", "sinks", "insertion", "skew", "slew")
+    if any(name not in header for name in needed):
+        fail(f"{clocks_rpt} has no header with the columns {' '.join(needed)}")
+    column = {name: header.index(name) for name in header}
+    for line in lines[1:]:
         fields = line.split()
-        if len(fields) >= 8 and fields[0] == "func" and fields[1] in CORNERS:
-            corner, clock, sinks, insertion, skew, slew = fields[1:7]
+        if len(fields) >= len(header) and fields[column["mode"]] == "func" and fields[column["corner"]] in CORNERS:
+            corner, clock = fields[column["corner"]], fields[column["clock"]]
             key = f"clock_arrival_{clock}_func_{CORNERS[corner]}_ns"
             if key not in figures:
                 fail(f"the sign-off report has no {key}")
-            rows.append((clock, CORNERS[corner], sinks, f"{figures[key]:.3f}", insertion, skew, slew))
+            rows.append((clock, CORNERS[corner], fields[column["sinks"]], f"{figures[key]:.3f}",
+                         fields[column["insertion"]], fields[column["skew"]], fields[column["slew"]]))
     if len(rows) != 6:
         fail(f"{clocks_rpt} does not give both clocks at three corners")
     rows.sort(key=lambda row: (row[0], list(CORNERS.values()).index(row[1])))
