@@ -21,6 +21,7 @@ KINDS = ("dff", "inv", "nand", "nor", "aoi", "oai", "ao", "xor", "mux", "buf", "
 OUTPUTS = {"X", "Y", "Q", "Q_N", "HI", "LO"}
 SCAN_CLOCK = {"CLK", "SCD", "SCE", "RESET_B", "SET_B"}
 DIODE = re.compile(r"__diode_\d+$")
+ANTENNA_LOAD = re.compile(r"^antload\d+$")
 PASS = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|inv|clkinv|dlxtn|dlxtp)\w*_\d+$")
 
 
@@ -53,7 +54,7 @@ def unit_of(name):
 def functional_loads(design, pins, net, driver):
     # Scan paths leave a cluster through hold buffers, repair inverter pairs
     # and lockup latches, so these are followed to the scan input or port at
-    # their end. Antenna diodes on the way are no load.
+    # their end. Antenna diodes and loads on the way are no load.
     loads = []
     seen = {net}
     queue = [net]
@@ -64,6 +65,11 @@ def functional_loads(design, pins, net, driver):
                 continue
             master = design.components.get(instance, {}).get("master", "")
             if DIODE.search(master) and not SPARE.match(instance):
+                continue
+            # Antenna repair hangs a buffer with an open output on a long
+            # net as a load; it reads nothing.
+            own = pins.get(instance, {})
+            if ANTENNA_LOAD.match(instance) and not (own.get("X") or own.get("Y")):
                 continue
             own = pins.get(instance, {})
             following = own.get("X") or own.get("Y") or own.get("Q")
