@@ -7,13 +7,14 @@
 # The ECO then changes metal alone: spare cells and revision ties take the
 # new logic, and only the nets whose pins changed are routed. Its stages
 # write to ECO_BUILD and stand apart from make all and make signoff, which
-# end on the layout made from the RTL. The stages and ECO_DIR still hold
-# release 1.3's change on release 1.2's base.
-BASE_COMMIT   := da7c6408a6a244b8c63b384ac2652c07ccc48528
-BASE_DIGESTS  := flow/settings/base_1v2.sha256
+# end on the layout made from the RTL. The base is release 2.0's layout;
+# ECO_DIR still holds release 1.3's change, which release 2.0 already has,
+# and the next metal-only change puts its own patch logic in its place.
+BASE_COMMIT   := 760e4e0bdd38dcd267726b3faedf10c1d6700114
+BASE_DIGESTS  := flow/settings/base_2v0.sha256
 BASE_THREADS  := 8
-# Release 1.2's hand-off GDS, from its hand-off manifest (run record 14)
-BASE_HANDOFF_GDS := d6bb1c127973d3a0659fb0bad3ade73ab433dbce3cd55a70bb5dec21f7298b84
+# Release 2.0's hand-off GDS, a copy of its final GDS (run record 16)
+BASE_HANDOFF_GDS := 44cfcc4372401f17be1cff580ff759c872667db4e812746b0bd8aeba78aff637
 BASE          ?= build/base
 BASE_FLOW     := $(BASE)/flow
 ECO_BUILD     ?= build/eco

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
-# base_build.sh   release 1.2's layout from its commit, stage by stage
+# base_build.sh   a released layout from its commit, stage by stage
 # ============================================================================
 # Usage: scripts/base_build.sh COMMIT FOLDER THREADS DIGESTS
 # The committed files of COMMIT go to FOLDER/src, and that commit's own
 # make builds FOLDER/flow one stage at a time. After each stage its file is
-# compared with release 1.2's, and the build stops at the first difference.
+# compared with the released one, and the build stops at the first difference.
 set -euo pipefail
 
 commit=$1
@@ -15,7 +15,7 @@ digests=$4
 
 if ! git cat-file -e "$commit^{commit}" 2>/dev/null; then
     echo "FAIL  base: commit $commit is not in this checkout (a shallow clone?)."
-    echo "      Release 1.3 is laid on release 1.2's layout, which is made from that commit:"
+    echo "      The metal-only ECO is laid on a released layout, which is made from that commit:"
     echo "      clone the repository in full (git clone without --depth, or git fetch --unshallow)."
     exit 1
 fi

@@ -43,7 +43,7 @@ def main():
             return 1
         found = hashlib.sha256(path.read_bytes()).hexdigest()
         if found != expected:
-            print(f"FAIL  base: {path} differs from release 1.2's (first difference)")
+            print(f"FAIL  base: {path} differs from the released file (first difference)")
             print(f"      SHA-256 {found}, released {expected}")
             return 1
         print(f"pass  base: {name} {found[:12]}")
