@@ -28,7 +28,7 @@ def unit_of(name):
             return label
     if re.match(r"g_bank(\[\d\]|_\d)", name):
         return "banks (logic)"
-    match = re.match(r"(g_lane(\[\d\]|_\d))|(u_[a-z0-9]+)", name)
+    match = re.match(r"(g_lane(\[\d\]|_\d))|(u_core_reset|u_[a-z0-9]+)", name)
     if match:
         return "lanes" if match.group(1) else match.group(3)
     return "other logic"
