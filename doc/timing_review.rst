@@ -852,6 +852,21 @@ by the kit's views, the worst capture misses by 0.111 ns on release 1.3's
 layout, so release 2.0 clocks the capture registers 0.30 ns after the
 latest clock group (section 6 of that note, flow/settings/cts.tcl).
 
+6.6 Release 2.0 layout
+----------------------
+
+The release 2.0 layout (run 16, commit 760e4e0) was timed at 10.0 ns with
+its sign-off parasitics at ss by the same script. The table below gives
+each group of section 6.2 on it. The stall counter, which release 1.3
+kept on spare flops 1.2 mm from its pin, is ``u_out.stall_count`` here,
+beside the output unit: its paths from ``cmp_ready`` read +0.542 ns.
+The worst endpoint of the layout is in the lanes' multiply, +0.274 ns,
+and the worst path from ``cmp_ready`` ends at ``u_out.read_ptr[1]``,
++0.450 ns. The max-delay bounds of the crossings keep +1.82 ns, the
+reset's recovery +1.12 ns and the clock gate enables +0.68 ns.
+
+.. include:: generated/period_release_2v0.rst
+
 7. Commands
 ===========
 
@@ -881,8 +896,8 @@ and the place-and-route tool runs through the make environment.
      --out build/review3-so -j 4
    make BUILD=build/review3 THREADS=1 check-clocks
 
-Section 6 used the commands below, where R13 is run 15's build folder
-and T the trial's, with the slow corner's Liberty and the SRAM's run-time
+Section 6 used the commands below, where R13 is run 15's build folder,
+R20 run 16's and T the trial's, with the slow corner's Liberty and the SRAM's run-time
 view in TABLE_LIB_SS and TABLE_SRAM_LIB.
 
 .. code-block:: text
@@ -897,6 +912,9 @@ view in TABLE_LIB_SS and TABLE_SRAM_LIB.
    python3 scripts/period_table.py --old r13_12.5.json --new r13_10.0.json \
      --old-period 12.5 --new-period 10.0 --label "Release 1.3 layout" \
      --also "trial placed=t20_place.json:0.5" --also "trial after tree=t20_cts.json:0.5"
+   TABLE_DB=R20/signoff/cce/layout/final.odb TABLE_SPEF=R20/.../ss_100C_1v60.spef \
+     TABLE_PERIOD=10.0 TABLE_SLACK_MAX=3.0 TABLE_OUT=r20_10.0.json <tool> scripts/period_table.tcl
+   python3 scripts/period_table.py ... --also "release 2.0 layout=r20_10.0.json:3.0"
 
 8. Open items
 =============
