@@ -368,6 +368,57 @@ clock-to-output that any delay within the margins allows is 4.283 ns.
 Note that the margins rest on T_HOLD, which the model calls arbitrary,
 so the delay trades one estimate for another.
 
+6.1 Release 2.0 layout
+----------------------
+
+Release 2.0 carries the later capture clock: the capture branches are
+balanced 0.25 ns after the latest clock group (0.30 ns put them past the
+insertion budget, floorplan document, section 12.1). On its layout (run
+16, final.odb 0b439d626ebc, sign-off's ss parasitics, 10.0 ns) the
+command of section 7 gave the figures below, without ``--doc``, so the
+generated tables above keep release 1.3's figures.
+
+.. list-table:: Read capture on the release 2.0 layout at ss, 10.0 ns
+   :header-rows: 1
+
+   * - clock-to-output
+     - value (ns)
+     - worst slack (ns)
+   * - Liberty, as sign-off times it
+     - table x 1.10
+     - +3.596
+   * - Liberty x kit factors, 1/V law
+     - table x 1.258
+     - +3.534
+   * - model as stated
+     - 3.000
+     - +1.030
+   * - model with the SDC derate
+     - 3.300
+     - +0.730
+   * - model x kit factors, 1/V law
+     - 3.773
+     - +0.257
+   * - model x kit factors, linear in V
+     - 3.725
+     - +0.305
+   * - model x cells' ss/tt ratio
+     - 5.740
+     - -1.710
+   * - break-even, as timed
+     - 4.030
+     - 0.000
+
+Every capture group now meets the model's 3 ns scaled by the kit's
+factors, the worst at ``g_bank[0].u_bank.cap0[17]``. The break-even
+clock-to-output rose from 3.662 to 4.030 ns, 1.343 times the model's
+value. The worst read hold margin is 0.432 ns at
+``g_bank[1].u_bank.cap0[33]``, as the project's read hold check reads on
+the same layout, and the paths that the capture registers launch keep at
+least +1.186 ns. The reading with the standard cells' full ss to tt
+ratio still fails, by 1.710 ns, and no later clock within the hold
+margin can reach it.
+
 7. Commands
 ===========
 
@@ -400,10 +451,9 @@ The following were not run or not decided in this note.
   the clock-to-output that the Liberty and the model only estimate.
 * Only the slow corner was timed. Capture setup at tt and ff was not
   checked.
-* The proposed delay was not built. Shift-mode hold into the capture
-  registers' scan inputs, the clock skew target of the floorplan and the
-  paths after capture must be checked on the layout that carries it.
-* The figures are of the release 1.3 layout. The release 2.0 layout
-  must be run again with the command of section 7.
-* Sign-off was not run. Its slack check times the Liberty with the 10%
-  derate, as the first row of the slack table does.
+* The later capture clock was built at 0.25 ns, not the 0.30 ns
+  proposed in section 6. Sign-off's hold check, including the shift
+  mode's scan inputs, and the own clock check pass on the release 2.0
+  layout (run 16).
+* The generated tables of sections 2 to 6 are release 1.3's figures;
+  section 6.1 gives the release 2.0 layout's.
