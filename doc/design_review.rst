@@ -381,3 +381,112 @@ release 1.3 RTL.
        arrival at ss rose 18 ps to 3.460 ns by coupling from rerouted
        nets, and the own clock check passes (insertion 3.459 ns, skew
        0.519 ns, tree slew 0.449 ns at ss)
+
+8. Findings on release 1.3
+==========================
+
+The findings below were raised on release 1.3 and its records, and each
+is answered by a change, a test or a run of release 2.0.
+
+.. list-table:: Findings on release 1.3
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - ID
+     - finding
+     - answered by
+   * - V1
+     - A second mutant draw (seed 2) caught 22 of 30, under the bar, and
+       its twelve survivors were listed but not answered.
+     - the seed 2 draw run again on the RTL of release 1.3, which release
+       2.0 keeps: 21 of 30 and 16 of 20, 13 survivors (mutant 21 was
+       undecided this time); each answered by a unit check that fails on
+       it (8) or a proof with a control that fails (5)
+       (``tb/README.rst``, sections 7.5 to 7.7)
+   * - V2
+     - Release 1.3's first commit (ed45758) failed CI's placement.
+     - each commit of release 2.0 that changed the constraints, the
+       flow or the checks (f3f41aa, 370e5c3, b1a294d, 2213420 and the
+       release commit 65c49a9) was taken through ``make ci`` in a clean
+       clone with an empty build folder, and each passed 8 of 8 steps
+       (597 to 1,086 s, the longer ones beside the release run)
+   * - V3
+     - The register totals of the microarchitecture document were
+       derived, not counted.
+     - scripts/count_registers.py on the synthesized netlist of the
+       release 2.0 RTL: 8,749 bits, 7,733 behind a gate, 749 free on
+       clk, 267 on ring_clk, against 8,891 declared; the 142 removed
+       bits are listed with their reason ("Chilkat-CCE microarchitecture
+       and unit ports", section 11)
+   * - V4
+     - Tags do not reach the repository, and none of v1.0 to v1.3 is in
+       it. At a3c8d27, runs/signoff.csv still held release 1.2's figures.
+     - the README names each release by the commit of its README, whose
+       runs/signoff.csv holds that release's record: release 1.3 rebuilds
+       from a0179df
+
+9. Release 2.0 order
+====================
+
+The order of the 100 MHz grade was reviewed before it was filed
+("Chilkat-CCE architecture plan: design review", section "Release 2.0
+order"). The table below names each of its findings with the test or run
+of release 2.0 that covers it, and the outcome.
+
+.. list-table:: Release 2.0 order and its coverage
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - ID
+     - covered by
+     - outcome
+   * - S1
+     - trial table in the timing review document, section 6
+     - release 1.3's layout at 10.0 ns: 638 endpoints fail in ten groups
+       by unit and class, each with its worst slack, total and cause;
+       every group meets in the trial from the RTL after synthesis at
+       10.0 ns and repair, with no RTL change
+   * - S2
+     - placed and signed-off port slack; the stall runs of the bench
+     - ``cmp_ready``'s first gates read -0.123 ns on release 1.3's layout
+       at 10.0 ns; laid out from the RTL, the output unit sits under the
+       north pins and the group meets (run record 16, section 2); the
+       runs ``stalls`` and ``out_stalls`` pass, and the RTL and its
+       reservation are unchanged
+   * - S3
+     - the period goal of signoff/cce.toml and its fault
+     - SDC and design.json at 10.0 ns in commit f3f41aa; the goal
+       period_clk_ns at most 10.0 passes, and the fault period_12v5 (a
+       copy at 12.5 ns) fails it (run record 16, section 1)
+   * - S4
+     - power by class in run record 16, section 3
+     - logic power 65.23 mW against the 68.75 mW goal and 64.03 mW for
+       release 1.3's layout scaled to 100 MHz; the 1.20 mW above it are
+       priced by class and fix in "Chilkat-CCE sky130 power budget",
+       section 7 (synthesis at 10.0 ns +0.38, repair +0.86, registers
+       +0.27, tree -0.18, spares -0.13); no clock gate removed, 7,733 of
+       8,749 bits gated
+   * - S5
+     - bench_vector_cycles; the stall runs
+     - no RTL change, so no look-ahead and no deeper issue pipeline:
+       264 cycles a vector and 128 a rotation, and the output unit's
+       reservation stays equal to the issue depth
+   * - S6
+     - "Chilkat-CCE sky130 SRAM read timing", sections 5 and 6
+     - with the kit model's 3 ns scaled to ss the capture missed by
+       0.111 ns on release 1.3's layout; the capture branches are now
+       balanced 0.25 ns late, and the release layout meets it by
+       +0.257 ns with 0.432 ns of read hold at ss; the 100 C view is a
+       characterization error of the kit's temperature rule
+   * - S7
+     - README, hand-off SDC and datasheet
+     - 10.0 ns was met, so the release is the 100 MHz grade, and the
+       hand-off's SDC and the datasheet give 10.0 ns
+   * - S8
+     - a clean full clone's base build; README
+     - the ECO stages stand behind ``make eco-release``; [frozen] keeps
+       no base_layers, and the resized-cell fault is gone; the base
+       moved to release 2.0 (commit 760e4e0, final DEF 8e1639fa5c67) in
+       commit 7c9b8be, and ``make base`` on a clean full clone of that
+       commit made it again with every stage's SHA-256 as released (run
+       record 16, section 5); releases are named by commit in the README

@@ -748,3 +748,75 @@ middle of the units it most likely touches.
      - 13
      - 71
      - 8
+
+12. Release 2.0 layout
+======================
+
+Release 2.0 is the 100 MHz grade (core clock 10.0 ns) and is laid out
+from the RTL by ``make all``, in release 1.1's outline with its pins and
+pin order (section 9). The floorplan, macro places, grid, trunk and tap
+plan are those of sections 1 to 8. The layout keeps the grid clusters of
+section 10.1 and no spare sites, since no change is planned. The
+metal-only ECO stages of section 11 stand behind ``make eco-release``
+with a build folder of their own, and ``make all`` and ``make signoff``
+leave them out.
+
+12.1 Read capture branches
+--------------------------
+
+The capture registers of the SRAM read data (the banks' ``cap0`` and
+``cap1`` gates and their copies, 512 registers and the lockup latches on
+their branches) are balanced 0.25 ns after the latest clock group, in the
+tree stage and again in the ECO stage's balance on extracted wires
+(``clock_late_gates`` and ``clock_late_offset`` in
+flow/settings/cts.tcl). This gives the read the margin that "Chilkat-CCE
+sky130 SRAM read timing" asks for when the kit model's 3 ns
+clock-to-output is scaled to ss. An offset of 0.30 ns put those branches
+at 3.508 ns of insertion at ss, past the 3.5 ns budget, so 0.25 ns is
+used. The own clock check marks every sink behind these gates by walking
+the tree, and lets them lie up to the offset after the rest at the late
+end of the skew. At the early end they count as they are. The spread
+over all sinks is reported beside it.
+
+The table below gives the own check's figures on the release 2.0 layout
+in the functional mode (the shift mode reads the same).
+
+.. list-table:: Core clock on the release 2.0 layout, extracted
+   :header-rows: 1
+
+   * - corner
+     - insertion (ns)
+     - skew (ns)
+     - spread (ns)
+     - tree slew (ns)
+   * - ss_100C_1v60
+     - 3.494
+     - 0.363
+     - 0.507
+     - 0.465
+   * - tt_025C_1v80
+     - 1.943
+     - 0.260
+     - 0.280
+     - 0.283
+   * - ff_n40C_1v95
+     - 1.309
+     - 0.197
+     - 0.197
+     - 0.205
+
+The read hold at the capturing edge (section 7) falls from 0.712 ns on
+release 1.3 to 0.432 ns at ss, 0.681 ns at tt and 0.785 ns at ff, at
+``g_bank[1].u_bank.cap0``.
+
+12.2 Spares
+-----------
+
+The layout holds 1,760 spare cells in 44 grid clusters, 14,644 um2 or
+2.2% of the standard-cell area, and none is used. Every unit has at
+least one cluster within the 450 um reach of the middle of its
+registers, the output unit and the register block eight or more
+(doc/generated/spare_reserve_2v0.rst, written by ``make check-spares``).
+At 10.0 ns the path of section 10.1 through two 450 um legs and four
+spare gate levels keeps 4.4 to 5.4 ns of slack at ss, so slew still sets
+the reach.

@@ -647,3 +647,29 @@ Size counted 65,079 cells without macros and 65,042 without buffers and
 ties, and the bench ran 264 cycles a vector and 128 a rotation. The
 netlist of the section 5 settings was not proved. Hold timing, gate-level
 simulation, structure and crossing checks of the reference were not run.
+
+9. Release 2.0 RTL
+==================
+
+Release 2.0, the 100 MHz grade of the sky130 block, keeps the release 1.3
+RTL (commit ed45758) and moves only the sky130 constraints to 10.0 ns.
+The IHP reference stays at 120 MHz (8.333 ns) with its own constraints
+and the synthesis settings of section 8. ``make ihp-synth ihp-sta
+ihp-equiv IHP_THREADS=4`` and ``make ihp-sta IHP_WIRE=1k`` were run on the
+release 2.0 commit 65c49a9 in a clean clone. Synthesis gave the netlist
+of section 8 byte for byte (SHA-256 5b53eae61dc5...), so every figure of
+the last column of the table in section 8.1 holds for release 2.0:
+65,087 cells with the macros, 946,785 um2 of standard cells, 2,151,986
+um2 in all, and a worst data-path slack of clk of +0.843 ns with no wire
+model and +0.380 ns with the 1k wire load. The equivalence checker proved
+the netlist equal to the RTL::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
+   of mode replace, with registers free (not paired one to one) ...
+
+``signoff run signoff/cce_ihp.toml --only design,bench,size -j 4`` passed
+(design 14 of 14, size 2 of 2, bench 5 of 5; 264 cycles a vector, 128 a
+rotation, 65,079 cells without macros). The reset net is still
+unbuffered (recovery -27.4 ns with no wire model, as in section 8), and
+hold, gate-level simulation, structure and crossings were not run on the
+reference.
