@@ -816,7 +816,10 @@ The layout holds 1,760 spare cells in 44 grid clusters, 14,644 um2 or
 2.2% of the standard-cell area, and none is used. Every unit has at
 least one cluster within the 450 um reach of the middle of its
 registers, the output unit and the register block eight or more
-(doc/generated/spare_reserve_2v0.rst, written by ``make check-spares``).
+(doc/generated/spare_reserve_2v0.rst, and the map of every cluster in
+doc/generated/spares_2v0.rst, both written by the scripts of ``make
+check-spares`` from run 16's layout). Every register lies within 412 um
+of a cluster's middle.
 At 10.0 ns the path of section 10.1 through two 450 um legs and four
 spare gate levels keeps 4.4 to 5.4 ns of slack at ss, so slew still sets
 the reach.
