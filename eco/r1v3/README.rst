@@ -30,3 +30,11 @@ The two unit benches of the change (``cce_out_stalls_tb.sv`` and
 ``cce_regs_stalls_tb.sv``) have moved to ``tb/unit/`` beside the other
 unit benches, and ``tb/unit/run.sh`` runs them in CI on main's RTL. They
 are described in "Chilkat-CCE top-level testbench", section 10.
+
+3. After release 2.0
+====================
+
+From release 2.0 on, the ECO's base is release 2.0's layout, which was
+laid out from the RTL that already holds this change. This folder stays as
+the form that the next metal-only change's patch logic takes, and
+``make eco-release`` does not apply it to the new base.
