@@ -150,5 +150,15 @@ cell and macro area from the layout tool's report, without fill.
      - 158 spares used, no cell added, moved or resized; 562 nets
        rerouted, no clock net
 
-Records 07, 09, 11, 12, 14 and 15 are whole sign-off runs; their slack is sign-off's, with
+   * - 16 release 2.0 sign-off, the 100 MHz grade from the RTL (commit
+       760e4e0)
+     - sign-off
+     - +0.274 (sign-off, all modes and corners, 10.0 ns)
+     - 0.000
+     - +0.073
+     - none left at detailed route
+     - 0 (KLayout deck)
+     - cells 655,908 (macros apart), 1,760 spares
+
+Records 07, 09, 11, 12, 14, 15 and 16 are whole sign-off runs; their slack is sign-off's, with
 extracted parasitics at every mode and corner.
