@@ -7,11 +7,13 @@ Chilkat-CCE integration datasheet (sky130)
 
 ``cce`` is a flat hard block on sky130_fd_sc_hd for the strip between the
 receiver bank to the south and the reconstruction engine to the north. Its
-die is a 4:1 rectangle with eight 512 x 32 SRAM macros inside. The core runs
-on ``clk`` at 80 MHz and the register ring node on ``ring_clk`` at 20 MHz,
-asynchronous to ``clk``. Ports, registers and link rules are given in
-*Chilkat-CCE ports and registers*, and the floorplan, grid and clock tree
-in *Chilkat-CCE sky130 floorplan and clocking*.
+die is a 4:1 rectangle with eight 512 x 32 SRAM macros inside. Release 2.0
+is the 100 MHz grade: the core runs on ``clk`` at 100 MHz (10.0 ns) and the
+register ring node on ``ring_clk`` at 20 MHz, asynchronous to ``clk``.
+Release 1.3 is the 80 MHz grade of the same RTL, in the same slot, with
+the same ports, registers and ID. Ports, registers and link rules are
+given in *Chilkat-CCE ports and registers*, and the floorplan, grid and
+clock tree in *Chilkat-CCE sky130 floorplan and clocking*.
 
 Every table below marked as written by a script is generated from the
 layout and its reports, and its title names the generator and the layout
@@ -19,38 +21,32 @@ by the first digits of the final DEF's SHA-256. The tables are refreshed
 for a new layout with ``make handoff handoff-check handoff-tables``, with
 ``HANDOFF_SIGNOFF`` naming the output folder of the sign-off run that judged
 the layout and ``HANDOFF_IR`` that of the run with the drop check. The
-release 1.3 layout (commit a3c8d27, run 15) is signed off, and the tables
+release 2.0 layout (commit 760e4e0, run 16) is signed off, and the tables
 below come from it. The state of each check is given in *Chilkat-CCE*,
 section 2.
 
 From release 1.2 on, the die, the core and every pin's layer, rectangle
 and place are fixed figures, equal to release 1.1's hand-off, and a new
-release keeps them. The layout carries 2,084 spare cells (instances named
+release keeps them. Release 2.0 is laid out anew inside them. The layout
+carries 1,760 spare cells in 44 clusters (instances named
 ``spare_c<NN>_<kind><K>``, inputs tied, outputs open, flops in the scan
 chains) and one tie cell for each of the ID register's revision bits, so
 that a late change can be made in metal alone (*Chilkat-CCE sky130
-floorplan and clocking*, sections 9 and 10). The spares appear in the
-hand-off netlist and draw 1.2 mW with their clock leaves.
+floorplan and clocking*, sections 9, 10 and 12). The spares appear in the
+hand-off netlist.
 
-Release 1.3 is such a change, made on the release 1.2 layout with spare
-cells and revision tie cells only. It adds the read-only register
-OUT_STALLS at address 0x06, a count of the ``clk`` cycles in which
-``cmp_valid`` is high and ``cmp_ready`` low, and sets the ID register to
-``0x0CCE0002``. Releases 1.0 to 1.2 read ``0x0CCE0001`` and refuse an
-access to 0x06. The ports and the register ring's protocol are unchanged
-(*Chilkat-CCE ports and registers*, section 4). The hand-off folder holds
-``cce_eco_notes.rst`` for the mask shop, written by scripts/eco_notes.py:
-the SHA-256 of release 1.2's final DEF and hand-off GDS and of release
-1.3's GDS and DEF, the mask layers that differ (mcon, met1 to met4 and
-via to via3), the nets and spare cells changed, and the revision read
-back from the tie cells. A copy from run 15 is doc/generated/eco_notes_1v3.rst.
+The hand-off's SDC gives the core clock at 10.0 ns. The port budgets of
+section 5 are those of release 1.3, because they are the neighbours'
+own paths. The ID register reads ``0x0CCE0002`` and OUT_STALLS sits at
+0x06, as in release 1.3, whose metal-only change on release 1.2 is
+described in *Chilkat-CCE change request for release 1.3*.
 
 The outline of the layout is summarized in the table below.
 
 .. begin generated outline
 .. Written by a script; do not edit by hand.
 
-.. table:: Outline (scripts/pin_map.py, final.def b8063aece108)
+.. table:: Outline (scripts/pin_map.py, final.def 8e1639fa5c67)
 
    =======================  =====================================================
    figure                   value
@@ -81,31 +77,30 @@ below.
 
 .. table:: Hand-off files (scripts/handoff_tables.py, build/handoff/manifest.txt)
 
-   =============================  ===============================================================  =============================================================================
-   file                           content                                                          generator
-   =============================  ===============================================================  =============================================================================
-   cce.gds                        layout GDS                                                       final stage of the flow (flow/metal/final.tcl, flow/gds.py), copied
-   cce.lef                        abstract                                                         flow/handoff_views.tcl (write_abstract_lef)
-   cce.v                          gate netlist                                                     flow/handoff_views.tcl (write_verilog -remove_cells)
-   cce_eco_notes.rst              notes of the metal-only ECO: base, masks, nets, cells, revision  scripts/eco_notes.py
-   cce_ff.lib                     timing view, functional mode                                     flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_ff.spef                    parasitics                                                       sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
-   cce_func.sdc                   constraints, resolved on the layout                              flow/handoff_sdc.tcl (write_sdc)
-   cce_lvs.v                      netlist with every cell and supply, for LVS                      flow/handoff_views.tcl (write_verilog -include_pwr_gnd)
-   cce_scan_chains.json           order of every scan chain, scan_in first                         scripts/scan_chains.py trace
-   cce_scan_chains.rpt            scan chains of the gate netlist                                  scripts/scan_chains.py trace
-   cce_shift.sdc                  constraints, resolved on the layout                              flow/handoff_sdc.tcl (write_sdc)
-   cce_ss.lib                     timing view, functional mode                                     flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_ss.spef                    parasitics                                                       sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
-   cce_tt.lib                     timing view, functional mode                                     flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_tt.spef                    parasitics                                                       sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
-   ihp/cce_ihp.sdc                IHP reference constraints, resolved                              flow/handoff_ihp_sdc.tcl (write_sdc)
-   ihp/cce_ihp.v                  IHP reference netlist                                            make ihp-synth (tools/synth_ihp.tcl), copied
-   rtl/ihp/cce_clkgate.sv         kit wrapper                                                      committed source, copied
-   rtl/ihp/cce_sram_512x32.sv     kit wrapper                                                      committed source, copied
-   rtl/sky130/cce_clkgate.sv      kit wrapper                                                      committed source, copied
-   rtl/sky130/cce_sram_512x32.sv  kit wrapper                                                      committed source, copied
-   =============================  ===============================================================  =============================================================================
+   =============================  ===========================================  =============================================================================
+   file                           content                                      generator
+   =============================  ===========================================  =============================================================================
+   cce.gds                        layout GDS                                   final stage of the flow (flow/final.tcl, flow/gds.py), copied
+   cce.lef                        abstract                                     flow/handoff_views.tcl (write_abstract_lef)
+   cce.v                          gate netlist                                 flow/handoff_views.tcl (write_verilog -remove_cells)
+   cce_ff.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_ff.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
+   cce_func.sdc                   constraints, resolved on the layout          flow/handoff_sdc.tcl (write_sdc)
+   cce_lvs.v                      netlist with every cell and supply, for LVS  flow/handoff_views.tcl (write_verilog -include_pwr_gnd)
+   cce_scan_chains.json           order of every scan chain, scan_in first     scripts/scan_chains.py trace
+   cce_scan_chains.rpt            scan chains of the gate netlist              scripts/scan_chains.py trace
+   cce_shift.sdc                  constraints, resolved on the layout          flow/handoff_sdc.tcl (write_sdc)
+   cce_ss.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_ss.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
+   cce_tt.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_tt.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
+   ihp/cce_ihp.sdc                IHP reference constraints, resolved          flow/handoff_ihp_sdc.tcl (write_sdc)
+   ihp/cce_ihp.v                  IHP reference netlist                        make ihp-synth (tools/synth_ihp.tcl), copied
+   rtl/ihp/cce_clkgate.sv         kit wrapper                                  committed source, copied
+   rtl/ihp/cce_sram_512x32.sv     kit wrapper                                  committed source, copied
+   rtl/sky130/cce_clkgate.sv      kit wrapper                                  committed source, copied
+   rtl/sky130/cce_sram_512x32.sv  kit wrapper                                  committed source, copied
+   =============================  ===========================================  =============================================================================
 
 .. end generated files
 
@@ -149,15 +144,15 @@ below.
 .. begin generated readback
 .. Written by a script; do not edit by hand.
 
-.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def b8063aece108, build/signoff/cce/report.json)
+.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def 8e1639fa5c67, build/signoff/cce/report.json)
 
    =====  ======  =====  ==============  =============  ===============  ======
    mode   corner  check  read-back (ns)  sign-off (ns)  difference (ns)  result
    =====  ======  =====  ==============  =============  ===============  ======
-   func   ss      setup  1.4195          1.4195         +0.0000          pass
-   func   ff      hold   0.0731          0.0724         +0.0007          pass
-   shift  ss      setup  19.3416         19.3416        +0.0000          pass
-   shift  ff      hold   0.0731          0.0724         +0.0007          pass
+   func   ss      setup  0.2743          0.2743         -0.0000          pass
+   func   ff      hold   0.0725          0.0725         -0.0000          pass
+   shift  ss      setup  15.8974         15.8974        -0.0000          pass
+   shift  ff      hold   0.0725          0.0725         -0.0000          pass
    =====  ======  =====  ==============  =============  ===============  ======
 
 .. end generated readback
@@ -180,7 +175,7 @@ south edge carries the core clock, the core reset and the sample link.
 .. begin generated pins-south
 .. Written by a script; do not edit by hand.
 
-.. table:: South edge pins (scripts/pin_map.py, final.def b8063aece108)
+.. table:: South edge pins (scripts/pin_map.py, final.def 8e1639fa5c67)
 
    =============  ===  =====  ========  ======  ===================
    port           dir  layer  x (um)    y (um)  width x height (um)
@@ -263,7 +258,7 @@ The north edge carries the compression link.
 .. begin generated pins-north
 .. Written by a script; do not edit by hand.
 
-.. table:: North edge pins (scripts/pin_map.py, final.def b8063aece108)
+.. table:: North edge pins (scripts/pin_map.py, final.def 8e1639fa5c67)
 
    ============  ===  =====  ========  ========  ===================
    port          dir  layer  x (um)    y (um)    width x height (um)
@@ -313,7 +308,7 @@ inputs and the test controls.
 .. begin generated pins-west
 .. Written by a script; do not edit by hand.
 
-.. table:: West edge pins (scripts/pin_map.py, final.def b8063aece108)
+.. table:: West edge pins (scripts/pin_map.py, final.def 8e1639fa5c67)
 
    ===============  ===  =====  ======  ========  ===================
    port             dir  layer  x (um)  y (um)    width x height (um)
@@ -349,7 +344,7 @@ scan outputs.
 .. begin generated pins-east
 .. Written by a script; do not edit by hand.
 
-.. table:: East edge pins (scripts/pin_map.py, final.def b8063aece108)
+.. table:: East edge pins (scripts/pin_map.py, final.def 8e1639fa5c67)
 
    ================  ===  =====  ========  =======  ===================
    port              dir  layer  x (um)    y (um)   width x height (um)
@@ -392,24 +387,28 @@ come from the project's clock check (``make check-clocks``).
 .. begin generated clocks
 .. Written by a script; do not edit by hand.
 
-.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def b8063aece108, build/signoff/cce/report.json)
+.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def 8e1639fa5c67, build/signoff/cce/report.json)
 
    ========  ============  =====  =================  ===================  =========  ==============
    clock     corner        sinks  mean latency (ns)  latest latency (ns)  skew (ns)  tree slew (ns)
    ========  ============  =====  =================  ===================  =========  ==============
-   clk       ss_100C_1v60  8743   3.060              3.459                0.519      0.449
-   clk       tt_025C_1v80  8743   1.701              1.984                0.331      0.275
-   clk       ff_n40C_1v95  8743   1.140              1.347                0.232      0.200
-   ring_clk  ss_100C_1v60  267    1.133              1.194                0.014      0.337
-   ring_clk  tt_025C_1v80  267    0.644              0.680                0.011      0.213
-   ring_clk  ff_n40C_1v95  267    0.439              0.465                0.009      0.144
+   clk       ss_100C_1v60  8731   3.002              3.494                0.363      0.465
+   clk       tt_025C_1v80  8731   1.670              1.943                0.260      0.283
+   clk       ff_n40C_1v95  8731   1.122              1.309                0.197      0.205
+   ring_clk  ss_100C_1v60  267    1.154              1.218                0.014      0.313
+   ring_clk  tt_025C_1v80  267    0.659              0.697                0.011      0.195
+   ring_clk  ff_n40C_1v95  267    0.452              0.478                0.008      0.139
    ========  ============  =====  =================  ===================  =========  ==============
 
 .. end generated clocks
 
 The chip should balance the registers that drive or capture the sample and
 compression links to the block's mean latency at each corner. The clock
-check's own targets at ss are 3.5 ns of latency and 0.6 ns of skew.
+check's own targets at ss are 3.5 ns of latency and 0.6 ns of skew. The
+capture registers of the SRAM read data, inside the block, are clocked
+up to 0.25 ns later than the rest on purpose, and the skew above leaves
+that planned lateness out; the spread of all register pins at ss is
+0.507 ns.
 
 4.2 Forwarded ring clock
 ------------------------
@@ -427,13 +426,13 @@ sign-off's 5% derate and the SDC's 15 fF load.
 .. begin generated forwarding
 .. Written by a script; do not edit by hand.
 
-.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def b8063aece108)
+.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def 8e1639fa5c67)
 
    ============  ================================  ==============================  ==================================
    corner        ring_clk_out after ring_clk (ns)  ring_out_* after ring_clk (ns)  ring_out_* after ring_clk_out (ns)
    ============  ================================  ==============================  ==================================
-   ss_100C_1v60  5.25 to 5.80                      7.27 to 15.58                   1.46 to 10.33
-   ff_n40C_1v95  1.95 to 2.15                      2.51 to 5.31                    0.36 to 3.36
+   ss_100C_1v60  5.24 to 5.79                      7.06 to 16.48                   1.27 to 11.25
+   ff_n40C_1v95  1.95 to 2.15                      2.50 to 5.54                    0.35 to 3.59
    ============  ================================  ==============================  ==================================
 
 .. end generated forwarding
@@ -456,7 +455,7 @@ asynchronous resets are bounded from the pin to every register they reach.
 .. begin generated budgets
 .. Written by a script; do not edit by hand.
 
-.. table:: Port budgets (scripts/handoff_tables.py, final.def b8063aece108)
+.. table:: Port budgets (scripts/handoff_tables.py, final.def 8e1639fa5c67)
 
    ======================================  ==================  ============  =============  ===================  ====================
    ports                                   budget              clock         edge taken at  func min / max (ns)  shift min / max (ns)
@@ -464,15 +463,15 @@ asynchronous resets are bounded from the pin to every register they reach.
    cmp_ready                               input delay         clk           mean latency   0 / 5.6              0 / 5.6
    ring_in_data[7:0], ring_in_frame        input delay         ring_clk      pin            0 / 20               0 / 20
    samp_data[63:0], samp_last, samp_valid  input delay         clk           mean latency   0 / 5                0 / 5
-   scan_en, scan_in[6:0], test_mode        input delay         clk           mean latency   0 / 5                0 / 20
+   scan_en, scan_in[6:0], test_mode        input delay         clk           mean latency   0 / 4                0 / 20
    scan_in[7]                              input delay         ring_clk      mean latency   0 / 20               0 / 20
    cmp_data[31:0], cmp_last, cmp_valid     output delay        clk           mean latency   0 / 5.6              0 / 5.6
    ring_out_data[7:0], ring_out_frame      output delay        ring_clk_out  pin            0 / 20               0 / 20
    samp_ready                              output delay        clk           mean latency   0 / 5                0 / 5
-   scan_out[6:0]                           output delay        clk           mean latency   0 / 5                0 / 20
+   scan_out[6:0]                           output delay        clk           mean latency   0 / 4                0 / 20
    scan_out[7]                             output delay        ring_clk      mean latency   0 / 20               0 / 20
    ring_rst_n                              max delay from pin  -             -              50                   50
-   rst_n                                   max delay from pin  -             -              12.5                 50
+   rst_n                                   max delay from pin  -             -              10                   50
    ======================================  ==================  ============  =============  ===================  ====================
 
 .. end generated budgets
@@ -526,7 +525,7 @@ met1 to met4 only. The straps are listed below.
 .. begin generated straps
 .. Written by a script; do not edit by hand.
 
-.. table:: Supply straps (scripts/pin_map.py, final.def b8063aece108)
+.. table:: Supply straps (scripts/pin_map.py, final.def 8e1639fa5c67)
 
    ===  =====  ======  ==========  =============  ==============  ==========  ===================
    net  layer  straps  width (um)  lowest y (um)  highest y (um)  pitch (um)  reach
@@ -547,13 +546,13 @@ specification's estimate of 4 mW each.
 .. begin generated ir
 .. Written by a script; do not edit by hand.
 
-.. table:: Static drop (scripts/handoff_tables.py, final.def b8063aece108, build/signoff/cce/report.json)
+.. table:: Static drop (scripts/handoff_tables.py, final.def 8e1639fa5c67, build/signoff/cce/report.json)
 
    ===  ========  =========  ==============================  =========  ==============  =====================
    net  drop (%)  drop (mV)  worst point                     limit (%)  share of limit  left for the chip (%)
    ===  ========  =========  ==============================  =========  ==============  =====================
-   VDD  0.77      13.9       clk_leaf_505 (2645.46, 889.44)  3          26%             2.23 (40 mV)
-   VSS  0.72      12.9       clk_leaf_509 (2669.38, 1006.4)  3          24%             2.28 (41 mV)
+   VDD  0.93      16.7       clk_leaf_32 (2638.56, 1052.64)  3          31%             2.07 (37 mV)
+   VSS  0.87      15.6       _049725_ (2631.89, 1011.84)     3          29%             2.13 (38 mV)
    ===  ========  =========  ==============================  =========  ==============  =====================
 
 .. end generated ir
@@ -611,18 +610,18 @@ shifted in.
 .. begin generated scan
 .. Written by a script; do not edit by hand.
 
-.. table:: Scan chains (scripts/handoff_tables.py, final.def b8063aece108)
+.. table:: Scan chains (scripts/handoff_tables.py, final.def 8e1639fa5c67)
 
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
    chain  input       output       clock     shift (MHz)  flops  lockup latches  scan_out against scan_in
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
-   0      scan_in[0]  scan_out[0]  clk       20           1238   10              not inverted
-   1      scan_in[1]  scan_out[1]  clk       20           1239   12              not inverted
-   2      scan_in[2]  scan_out[2]  clk       20           1238   10              not inverted
-   3      scan_in[3]  scan_out[3]  clk       20           1239   15              not inverted
-   4      scan_in[4]  scan_out[4]  clk       20           1238   2               not inverted
-   5      scan_in[5]  scan_out[5]  clk       20           1239   0               not inverted
-   6      scan_in[6]  scan_out[6]  clk       20           1239   8               not inverted
+   0      scan_in[0]  scan_out[0]  clk       20           1236   11              not inverted
+   1      scan_in[1]  scan_out[1]  clk       20           1237   11              not inverted
+   2      scan_in[2]  scan_out[2]  clk       20           1237   9               not inverted
+   3      scan_in[3]  scan_out[3]  clk       20           1237   12              not inverted
+   4      scan_in[4]  scan_out[4]  clk       20           1237   0               not inverted
+   5      scan_in[5]  scan_out[5]  clk       20           1237   8               not inverted
+   6      scan_in[6]  scan_out[6]  clk       20           1237   6               not inverted
    7      scan_in[7]  scan_out[7]  ring_clk  20           267    0               not inverted
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
 
@@ -670,6 +669,10 @@ no layout. The wrappers are listed below.
 - The SRAM has a typical timing view only. Every path through a macro is
   timed with it at every corner, with a 10% derate either way, so those
   figures are estimates.
+- The Liberty's clock-to-output of the SRAM is a formula estimate, and the
+  kit's model gives 3 ns. Release 2.0 meets that 3 ns scaled to ss by the
+  kit's views (+0.257 ns) because its read capture registers are clocked
+  0.25 ns late ("Chilkat-CCE sky130 SRAM read timing", section 6.1).
 - The Liberty of the SRAM gives only falling-edge arcs on ``dout``. The read
   hold at the capturing rising edge uses the output hold of the macro's
   simulation model, 1.0 ns, a value the model itself calls arbitrary. The
@@ -679,14 +682,14 @@ no layout. The wrappers are listed below.
 .. begin generated macro-hold
 .. Written by a script; do not edit by hand.
 
-.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def b8063aece108)
+.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def 8e1639fa5c67)
 
    ============  =================  =================  ===================================  ====================
    corner        capture registers  worst margin (ns)  worst register                       hold after rise (ns)
    ============  =================  =================  ===================================  ====================
-   ss_100C_1v60  512                0.712              g_bank[1].u_bank.cap0[43]$_DFF_P_/D  1.0
-   tt_025C_1v80  512                0.822              g_bank[1].u_bank.cap0[44]$_DFF_P_/D  1.0
-   ff_n40C_1v95  512                0.880              g_bank[1].u_bank.cap0[55]$_DFF_P_/D  1.0
+   ss_100C_1v60  512                0.432              g_bank[1].u_bank.cap0[33]$_DFF_P_/D  1.0
+   tt_025C_1v80  512                0.681              g_bank[1].u_bank.cap0[32]$_DFF_P_/D  1.0
+   ff_n40C_1v95  512                0.785              g_bank[1].u_bank.cap0[32]$_DFF_P_/D  1.0
    ============  =================  =================  ===================================  ====================
 
 .. end generated macro-hold
