@@ -454,10 +454,12 @@ of release 2.0 that covers it, and the outcome.
        runs ``stalls`` and ``out_stalls`` pass, and the RTL and its
        reservation are unchanged
    * - S3
-     - the period goal of signoff/cce.toml and its fault
+     - the period goal of signoff/cce.toml and a patched copy
      - SDC and design.json at 10.0 ns in commit f3f41aa; the goal
-       period_clk_ns at most 10.0 passes, and the fault period_12v5 (a
-       copy at 12.5 ns) fails it (run record 16, section 1)
+       period_clk_ns at most 10.0 passes in run 16, and a copy patched
+       to keep 12.5 ns (tests/faults/period_12v5.patch) fails it (run
+       record 16, section 1); sign-off takes no fault in its goals, so
+       this is shown by a run of the copy, not by a [[fault]] entry
    * - S4
      - power by class in run record 16, section 3
      - logic power 65.23 mW against the 68.75 mW goal and 64.03 mW for
