@@ -6,7 +6,9 @@ SHELL        := /bin/bash
 THREADS      ?= 8
 PYTHON       ?= python3
 
-BUILD        ?= build/flow
+include flow/levels.mk
+
+BUILD        ?= $(LEVEL_BUILD)
 KIT          := $(BUILD)/kit
 LOGS         := $(BUILD)/logs
 STAMPS       := $(BUILD)/stamps
@@ -51,7 +53,8 @@ export RCX_MIN       := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
 RTL_FILES    ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES    := constraints/cce_func.sdc constraints/cce_shift.sdc constraints/cce_common.sdc
-FLOW_COMMON  := flow/common.tcl flow/settings/common.tcl $(SDC_FILES) $(TOOL_FILES)
+FLOW_COMMON  := flow/common.tcl flow/level.tcl flow/settings/common.tcl $(call level_settings,common) \
+                $(SDC_FILES) $(TOOL_FILES)
 
 export RTL_FILES
 export FLOW_SDC      := constraints/cce_func.sdc
@@ -64,11 +67,19 @@ export DONT_USE      := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_
 
 stamp = @mkdir -p $(STAMPS) $(LOGS) && $(PYTHON) scripts/stamp.py $@ $(1)
 
-.PHONY: all synth floorplan place cts route eco final views picture ci-flow early signoff \
+.PHONY: all level-all level-signoff synth floorplan place cts route eco final views picture ci-flow early signoff \
         check-floorplan check-clocks check-macro-hold check-spares check-revision power-budget clean-flow FORCE
 FORCE:
 
-all: final views picture
+ifeq ($(BOTH_LEVELS),yes)
+all:
+	$(MAKE) LEVEL=cce level-all
+	$(MAKE) LEVEL=cce_2x1 level-all
+else
+all: level-all
+endif
+
+level-all: final views picture
 
 # ----------------------------------------------------------------------------
 # Run-time copies of the SRAM views
@@ -90,10 +101,22 @@ synth: $(BUILD)/synth.v
 $(STAMPS)/synth.hash: $(SRAM_LIB) FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) $(SRAM_LIB) $(SRAM_LEF) value:$(SYNTH_EFFORT))
 
+ifeq ($(LEVEL),cce)
 $(BUILD)/synth.v: $(STAMPS)/synth.hash
 	export SDC=$(FLOW_SDC); $(call run_synth,$(LOGS)/synth.log)
 	$(PYTHON) scripts/count_cells.py $@ > $(BUILD)/synth_cells.rpt
 	cat $(BUILD)/synth_cells.rpt
+else
+# A derivative lays out the strip's netlist: the strip's synthesis, made
+# first if need be, is copied with its inner stages, so that both levels
+# start from one file.
+$(BUILD)/synth.v: $(STAMPS)/synth.hash
+	$(MAKE) --no-print-directory LEVEL=cce BUILD=$(STRIP_BUILD) synth
+	mkdir -p $(BUILD) && rm -rf $(BUILD)/synth_stages
+	cp $(STRIP_BUILD)/synth.v $(STRIP_BUILD)/synth_cells.rpt $(BUILD)/
+	cp -r $(STRIP_BUILD)/synth_stages $(BUILD)/synth_stages
+	cat $(BUILD)/synth_cells.rpt
+endif
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -110,45 +133,56 @@ pnr = $(call run_pnr,$(1),$(LOGS)/$(2).log)
 
 $(STAMPS)/floorplan.hash: $(BUILD)/synth.v $(SRAM_LEF) FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/outline.tcl \
-	    flow/scan.tcl flow/power_grid.tcl $(FLOW_COMMON))
+	    flow/scan.tcl flow/power_grid.tcl $(call level_settings,floorplan outline) $(FLOW_COMMON))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call pnr,flow/floorplan.tcl,floorplan)
 
 $(STAMPS)/place.hash: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$< flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/macros.tcl flow/spares.tcl \
-	    flow/settings/spares.tcl flow/spare_sites.tcl flow/settings/spare_sites.tcl $(FLOW_COMMON))
+	    flow/settings/spares.tcl flow/spare_sites.tcl flow/settings/spare_sites.tcl \
+	    $(call level_settings,place spares spare_sites) $(FLOW_COMMON))
 
 $(BUILD)/place.odb: $(STAMPS)/place.hash
 	$(call pnr,flow/place.tcl,place)
 
 $(STAMPS)/cts.hash: $(BUILD)/place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/settings/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/cts.tcl flow/settings/cts.tcl flow/clock_tree.tcl $(call level_settings,cts) $(FLOW_COMMON))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.hash
 	$(call pnr,flow/cts.tcl,cts)
 
 $(STAMPS)/route.hash: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/settings/route.tcl flow/spares.tcl flow/settings/spares.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/route.tcl flow/settings/route.tcl flow/spares.tcl flow/settings/spares.tcl \
+	    $(call level_settings,route spares) $(FLOW_COMMON))
 
 $(BUILD)/route.odb: $(STAMPS)/route.hash
 	$(call pnr,flow/route.tcl,route)
 
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/extract.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl \
-	    flow/clock_tree.tcl $(FLOW_COMMON))
+	    flow/clock_tree.tcl $(call level_settings,eco route cts) $(FLOW_COMMON))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	$(call pnr,flow/eco.tcl,eco)
 
 $(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/extract.tcl flow/settings/eco.tcl flow/gds.py flow/spares.tcl \
-	    flow/settings/spares.tcl $(FLOW_COMMON))
+	    flow/settings/spares.tcl $(call level_settings,eco spares floorplan route) $(FLOW_COMMON))
 
 $(BUILD)/final.gds: $(STAMPS)/final.hash
 	$(call pnr,flow/final.tcl,final)
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) > $(LOGS)/gds.log 2>&1
+
+# Floorplan trials stop after global route and its repair: figures in
+# reports/trial.txt, paths in reports/trial_paths.json.
+TRIAL_SLACK_MAX ?= 0.5
+
+.PHONY: trial-route
+trial-route: $(BUILD)/cts.odb
+	TRIAL_SLACK_MAX=$(TRIAL_SLACK_MAX) $(call pnr,scripts/trial_route.tcl,trial_route)
+	cat $(BUILD)/reports/trial.txt
 
 # ----------------------------------------------------------------------------
 # Fixed outline and pins
@@ -162,7 +196,7 @@ OUTLINE_DEF ?=
 outline-table:
 	@test -n "$(OUTLINE_DEF)" || { echo "FAIL: give OUTLINE_DEF=final.def"; exit 1; }
 	$(PYTHON) scripts/outline_table.py --def $(OUTLINE_DEF) --macro $(SRAM) \
-	    --settings flow/settings/outline.tcl --start signoff/outline_1v1.def
+	    --settings $(LEVEL_OUTLINE) --start $(LEVEL_START)
 
 # ----------------------------------------------------------------------------
 # Hand-off views and picture
@@ -200,20 +234,20 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 # Through global placement: the flow's own checks on the placed design.
 ci-flow: $(BUILD)/place.odb
 	$(PYTHON) scripts/check_placed.py --def $(BUILD)/place.def --out $(BUILD)/reports/placed_check.rpt
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings \
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --settings flow/settings $(LEVEL_SETTINGS) \
 	    --out $(BUILD)/reports/floorplan_check.rpt
 
 check-floorplan: $(BUILD)/final.gds
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings \
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings $(LEVEL_SETTINGS) \
 	    --out $(BUILD)/reports/floorplan_final.rpt
 
 early: $(BUILD)/place.odb
-	signoff run signoff/cce.toml --early $(BUILD)/place.def
+	signoff run $(LEVEL_CONFIG) --early $(BUILD)/place.def
 
 # The SRAM read data's capture registers are clocked later on purpose
 # (flow/settings/cts.tcl), and their planned lateness is not skew.
-CLOCK_LATE_OFFSET := $(shell sed -n 's/^set clock_late_offset *\([0-9.]*\).*/\1/p' flow/settings/cts.tcl)
-CLOCK_LATE_GATES  := $(shell sed -n 's/^set clock_late_gates *{\(.*\)}.*/\1/p' flow/settings/cts.tcl)
+CLOCK_LATE_OFFSET := $(call level_value,clock_late_offset,cts)
+CLOCK_LATE_GATES  := $(call level_list,clock_late_gates,cts)
 
 check-clocks: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_clocks.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
@@ -221,7 +255,7 @@ check-clocks: $(BUILD)/final.gds
 	    --out $(BUILD)/reports/clocks.rpt
 
 # Power by unit and class from a sign-off run's power and activity files
-POWER_RUN    ?= build/signoff/cce
+POWER_RUN    ?= $(LEVEL_SIGNOFF)
 POWER_LABEL  ?= the last sign-off run
 POWER_OUT    ?= $(BUILD)/reports/power_budget.rst
 
@@ -257,7 +291,23 @@ check-macro-hold: $(BUILD)/final.gds
 # records its figures with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS ?=
 
-signoff: final views picture
+# Both levels are signed off one after the other: side by side, the strip's
+# DRC alone would come near the sign-off command's time-out. Each level's
+# verdict lines are kept beside its sign-off folder and shown at the end.
+ifeq ($(BOTH_LEVELS),yes)
+signoff:
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level level-signoff || status=1; done; \
+	echo "== verdicts"; \
+	for level in $(LEVELS); do \
+	    grep -h "^SIGNOFF " build/signoff/$$level.log || { echo "SIGNOFF NONE $$level: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+else
+signoff: level-signoff
+endif
+
+level-signoff: final views picture
 	status=0; \
 	$(MAKE) check-floorplan   || status=1; \
 	$(MAKE) check-clocks      || status=1; \
@@ -266,7 +316,9 @@ signoff: final views picture
 	$(MAKE) check-xprop       || status=1; \
 	$(MAKE) check-revision    || status=1; \
 	$(MAKE) check-spares      || status=1; \
-	signoff run signoff/cce.toml $(SIGNOFF_ARGS) || status=1; \
+	mkdir -p build/signoff; \
+	signoff run $(LEVEL_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(LEVEL).log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 
 clean-flow:

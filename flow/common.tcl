@@ -2,7 +2,8 @@
 # common.tcl   kit, corners and checkpoints shared by every stage
 # ============================================================================
 
-source flow/settings/common.tcl
+source flow/level.tcl
+source_settings common
 
 set build_dir $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)

@@ -3,7 +3,8 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/settings/cts.tcl
+source flow/level.tcl
+source_settings cts
 source flow/clock_tree.tcl
 hook cts_start
 

@@ -3,9 +3,10 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/settings/route.tcl
-source flow/settings/eco.tcl
-source flow/settings/cts.tcl
+source flow/level.tcl
+source_settings route
+source_settings eco
+source_settings cts
 source flow/clock_tree.tcl
 hook eco_start
 

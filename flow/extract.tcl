@@ -2,7 +2,8 @@
 # extract.tcl   parasitics of one corner by the open extractor
 # ============================================================================
 
-source flow/settings/eco.tcl
+source flow/level.tcl
+source_settings eco
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)

@@ -3,9 +3,10 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/route.tcl
-source flow/settings/spares.tcl
+source flow/level.tcl
+source_settings floorplan
+source_settings route
+source_settings spares
 source flow/spares.tcl
 hook final_start
 

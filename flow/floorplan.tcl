@@ -3,8 +3,9 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/outline.tcl
+source flow/level.tcl
+source_settings floorplan
+source_settings outline
 source flow/scan.tcl
 hook floorplan_start
 
@@ -109,12 +110,21 @@ if {$placed != 8} { utl::error FLW 3 "Floorplan: $placed macros placed, 8 expect
 
 # The gaps between the two banks of a half get soft blockages: left open,
 # the placer fills them with centre logic, whose wires then crowd the
-# channel past the inner banks.
+# channel past the inner banks. A wide gap (fp_gap_blockage rows) is
+# blocked beside the macro rows only, and its part of the channel is free.
 foreach {left right} {0 1 2 3} {
     set x0 [expr {round(([lindex $column_x $left] + $macro_w + $fp_macro_halo) * $dbu)}]
     set x1 [expr {round(([lindex $column_x $right] - $fp_macro_halo) * $dbu)}]
-    set blockage [odb::dbBlockage_create $block $x0 [$core yMin] $x1 [$core yMax]]
-    $blockage setSoft
+    if {$fp_gap_blockage eq "rows"} {
+        set spans [list [list [$core yMin] [expr {round(([lindex $row_y 1] + $macro_h + $fp_macro_halo) * $dbu)}]] \
+                        [list [expr {round(([lindex $row_y 0] - $fp_macro_halo) * $dbu)}] [$core yMax]]]
+    } else {
+        set spans [list [list [$core yMin] [$core yMax]]]
+    }
+    foreach span $spans {
+        set blockage [odb::dbBlockage_create $block $x0 [lindex $span 0] $x1 [lindex $span 1]]
+        $blockage setSoft
+    }
 }
 
 # The ring node sits at the west end of the centre channel, next to the

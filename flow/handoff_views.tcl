@@ -2,9 +2,10 @@
 # handoff_views.tcl   abstract LEF and netlists of the final layout
 # ============================================================================
 
-source flow/settings/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/route.tcl
+source flow/level.tcl
+source_settings common
+source_settings floorplan
+source_settings route
 set_thread_count $::env(THREADS)
 set out $::env(HANDOFF_DIR)
 

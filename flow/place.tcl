@@ -3,12 +3,13 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/settings/place.tcl
+source flow/level.tcl
+source_settings place
 source flow/macros.tcl
 source flow/scan.tcl
-source flow/settings/spares.tcl
+source_settings spares
 source flow/spares.tcl
-source flow/settings/spare_sites.tcl
+source_settings spare_sites
 source flow/spare_sites.tcl
 hook place_start
 

@@ -3,8 +3,9 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/settings/route.tcl
-source flow/settings/spares.tcl
+source flow/level.tcl
+source_settings route
+source_settings spares
 source flow/spares.tcl
 hook route_start
 

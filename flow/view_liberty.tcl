@@ -4,7 +4,8 @@
 
 # One corner per session: with several loaded, a view can take another
 # corner's clock-to-output times.
-source flow/settings/common.tcl
+source flow/level.tcl
+source_settings common
 set build_dir $::env(FLOW_BUILD)
 set corner    $::env(VIEW_CORNER)
 set_thread_count $::env(THREADS)

@@ -3,8 +3,9 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/route.tcl
+source flow/level.tcl
+source_settings floorplan
+source_settings route
 hook views_start
 
 open_stage final

@@ -24,9 +24,10 @@ MAX_PLACED_UTILIZATION = 0.60
 SCAN_EN_MAX_FANOUT = 64
 
 
-def read_settings(folder):
+def read_settings(folders):
+    """Settings of the strip's folder, then of the level's own, which override."""
     values = {}
-    for path in sorted(pathlib.Path(folder).glob("*.tcl")):
+    for path in [p for folder in folders for p in sorted(pathlib.Path(folder).glob("*.tcl"))]:
         text = path.read_text()
         for match in re.finditer(r"^set\s+(\w+)\s+(\{.*?\}|\S+)", text, re.S | re.M):
             values[match.group(1)] = match.group(2).strip("{}")
@@ -69,7 +70,7 @@ def clock_domain(design, drivers, net, depth=0):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="the strip's folder, then the level's own")
     parser.add_argument("--lef", nargs="+", default=[os.environ.get("CELL_LEF", ""), os.environ.get("SRAM_LEF", "")])
     parser.add_argument("--out", default=None)
     args = parser.parse_args()
@@ -99,7 +100,8 @@ def main():
 
     die_x0, die_y0, die_x1, die_y1 = design.die
     aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
-    checks.expect(3.96 <= aspect <= 4.04, "die aspect", f"{aspect:.4f} (3.96 to 4.04)")
+    aspect_min, aspect_max = float(settings["fp_aspect_min"]), float(settings["fp_aspect_max"])
+    checks.expect(aspect_min <= aspect <= aspect_max, "die aspect", f"{aspect:.4f} ({aspect_min} to {aspect_max})")
     core = design.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 

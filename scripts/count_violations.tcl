@@ -3,8 +3,9 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/settings/route.tcl
-source flow/settings/eco.tcl
+source flow/level.tcl
+source_settings route
+source_settings eco
 
 open_stage cts
 set ::clock_tree_built 1

@@ -22,7 +22,8 @@ set corner_rules [dict create ss $::env(RCX_MAX) tt $::env(RCX_NOM) ff $::env(RC
 # Flow view, as the ECO stage reads it
 # ----------------------------------------------------------------------------
 
-source flow/settings/eco.tcl
+source flow/level.tcl
+source_settings eco
 
 proc load_flow {} {
     read_kit

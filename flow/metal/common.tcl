@@ -3,7 +3,8 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/settings/route.tcl
+source flow/level.tcl
+source_settings route
 source flow/metal/settings.tcl
 
 set metal_dir  $::env(METAL_DIR)

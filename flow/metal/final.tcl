@@ -3,8 +3,9 @@
 # ============================================================================
 
 source flow/metal/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/spares.tcl
+source flow/level.tcl
+source_settings floorplan
+source_settings spares
 source flow/spares.tcl
 
 read_kit
