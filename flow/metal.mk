@@ -22,18 +22,22 @@ ECO_STAMPS    := $(ECO_BUILD)/stamps
 ECO_LOGS      := $(ECO_BUILD)/logs
 METAL         := $(ECO_BUILD)/metal
 METAL_REPORTS := $(ECO_BUILD)/reports
-ECO_DIR       := eco/r1v3
+ECO_DIR       ?= eco/r1v3
+ECO_SETTINGS  := $(wildcard $(ECO_DIR)/settings.tcl)
+# A change of none (set metal_change none in the folder's settings.tcl)
+# expects the base and ECO netlists to be equal.
+METAL_CHANGE  := $(or $(shell sed -n 's/^set metal_change *\([a-z]*\).*/\1/p' $(ECO_DIR)/settings.tcl 2>/dev/null),some)
 METAL_PATCH_KINDS   := inv nand nor aoi oai ao xor mux buf bufx
 METAL_PATCH_GOAL    ?= area
 METAL_KIND_PATTERN  := $(shell echo $(METAL_PATCH_KINDS) | tr " " "|")
 
 -include tools/metal.mk
 
-metal_env = export FLOW_BUILD=$(ECO_BUILD) METAL_DIR=$(METAL) METAL_BASE=$(BASE_FLOW)
+metal_env = export FLOW_BUILD=$(ECO_BUILD) METAL_DIR=$(METAL) METAL_BASE=$(BASE_FLOW) ECO_DIR=$(ECO_DIR)
 metal_stamp = @mkdir -p $(ECO_STAMPS) $(ECO_LOGS) $(METAL) $(METAL_REPORTS) && $(PYTHON) scripts/stamp.py $@ $(1)
 
 METAL_COMMON := flow/metal/common.tcl flow/metal/settings.tcl flow/common.tcl flow/settings/common.tcl \
-                flow/settings/route.tcl $(SDC_FILES) $(TOOL_FILES)
+                flow/settings/route.tcl $(ECO_SETTINGS) $(SDC_FILES) $(TOOL_FILES)
 
 .PHONY: base eco-release eco-diff eco-patch eco-map eco-route eco-reports eco-layers eco-spares
 
@@ -66,14 +70,14 @@ $(BASE_FLOW)/final.odb $(BASE_FLOW)/final.def $(BASE_FLOW)/synth.v: $(BASE)/base
 eco-diff: $(METAL_REPORTS)/diff.rpt
 
 $(ECO_STAMPS)/diff.hash: $(BUILD)/synth.v $(BASE)/base.done FORCE
-	$(call metal_stamp,$(BUILD)/synth.v $(BASE_FLOW)/synth.v scripts/eco_diff.py $(METAL_TOOL_FILES))
+	$(call metal_stamp,$(BUILD)/synth.v $(BASE_FLOW)/synth.v scripts/eco_diff.py $(METAL_TOOL_FILES) value:$(METAL_CHANGE))
 
 $(METAL_REPORTS)/diff.rpt: $(ECO_STAMPS)/diff.hash
 	$(PYTHON) scripts/eco_diff.py registers --base $(BASE_FLOW)/synth.v --eco $(BUILD)/synth.v \
 	    --out $(METAL_REPORTS)/diff_registers.rpt
 	$(call run_netlist_equiv,$(BASE_FLOW)/synth.v,$(BUILD)/synth.v,$(METAL)/diff,$(SRAM_LIB))
 	$(PYTHON) scripts/eco_diff.py points --registers $(METAL_REPORTS)/diff_registers.rpt \
-	    --equiv $(METAL)/diff --out $@
+	    --equiv $(METAL)/diff --change $(METAL_CHANGE) --out $@
 	cat $@
 
 # ----------------------------------------------------------------------------
@@ -93,7 +97,7 @@ $(ECO_STAMPS)/patch.hash: $(METAL)/spare_masters.txt $(METAL_REPORTS)/diff.rpt F
 	    scripts/eco_patch.py $(METAL_TOOL_FILES) value:$(METAL_PATCH_GOAL))
 
 $(METAL)/patch.v: $(ECO_STAMPS)/patch.hash
-	$(call run_patch_synth,$(ECO_DIR)/patch_logic.sv,cce_eco_r1v3,$(METAL)/spare_masters.txt,$@,$(ECO_LOGS)/patch.log,flow/metal/patch.sdc)
+	$(call run_patch_synth,$(ECO_DIR)/patch_logic.sv,cce_eco_$(notdir $(ECO_DIR)),$(METAL)/spare_masters.txt,$@,$(ECO_LOGS)/patch.log,flow/metal/patch.sdc)
 	$(PYTHON) scripts/eco_patch.py --netlist $@ --liberty $(LIB_SS) --timing $(ECO_LOGS)/patch.log \
 	    --out $(METAL_REPORTS)/patch.rpt
 	cat $(METAL_REPORTS)/patch.rpt

@@ -84,6 +84,14 @@ def command_points(args):
         print(f"{'base':44s} {'ECO':44s}", file=out)
         for golden, candidate in points:
             print(f"{golden:44s} {candidate:44s}", file=out)
+        # An empty change must prove equal, with no register added or
+        # removed; anything else means the ECO netlist is not the base's.
+        if args.change == "none":
+            if code != 0 or any(line.startswith(("added", "removed")) for line in lines):
+                print("FAIL  the change is empty, but the netlists were not proved equal", file=out)
+                sys.exit(1)
+            print("The change is empty and the netlists are equal", file=out)
+            return
         # A change cannot prove equal. Not equivalent (1) names points; no
         # answer (2) is kept as it stands, since the added registers above
         # and sign-off's proof of the final netlist against the release
@@ -106,6 +114,8 @@ def main():
     parser_points = commands.add_parser("points")
     parser_points.add_argument("--registers", required=True)
     parser_points.add_argument("--equiv", required=True, help="folder of the equivalence run")
+    parser_points.add_argument("--change", choices=("some", "none"), default="some",
+                               help="none for an empty change, which must prove equal")
     parser_points.add_argument("--out", required=True)
     args = parser.parse_args()
     {"registers": command_registers, "points": command_points}[args.command](args)

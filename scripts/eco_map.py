@@ -79,6 +79,8 @@ def read_patch(path):
 
 def targets(cells, fixed, flop_names, rounds=40):
     """Each movable item sits at the mean of the pins it is wired to."""
+    if not cells and not flop_names:
+        return {}
     nets = collections.defaultdict(list)
     for cell in cells:
         for net in cell["pins"].values():
@@ -174,14 +176,15 @@ def plan(base, cells, aliases, flop_reach=600.0, home_reach=80.0, end_reach=40.0
     assignment = []
     spares = base["spares"]
     free_flops = [spare for spare in spares if spare["kind"] == "dff" and not spare["used"]]
-    middle = (sum(where[f"flop{bit}"][0] for bit in range(width)) / width,
-              sum(where[f"flop{bit}"][1] for bit in range(width)) / width)
     by_cluster = collections.defaultdict(list)
     for spare in free_flops:
         by_cluster[spare["cluster"]].append(spare)
     home = None
+    if width:
+        middle = (sum(where[f"flop{bit}"][0] for bit in range(width)) / width,
+                  sum(where[f"flop{bit}"][1] for bit in range(width)) / width)
     for cluster, members in by_cluster.items():
-        if len(members) < width:
+        if not width or len(members) < width:
             continue
         x = sum(spare["x"] for spare in members) / len(members)
         y = sum(spare["y"] for spare in members) / len(members)

@@ -82,7 +82,8 @@ def main():
         print(f"{'from':20s} {'to':20s} {'ns':>7s}", file=out)
         for start, end, _ in paths:
             print(f"{start:20s} {end:20s} {arrivals.get(end, float('nan')):7.3f}", file=out)
-        if not paths:
+        # An empty patch has no cells and so no paths to report
+        if not paths and cells:
             print("FAIL  no path report in the synthesis log", file=out)
             sys.exit(1)
 

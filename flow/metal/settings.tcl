@@ -66,3 +66,13 @@ set metal_diode_kind    diode
 set metal_layers        met1-met4
 set metal_route_rounds  6
 set metal_diode_reach   100.0    ;# um from a gate of the net to a spare diode
+
+# ----------------------------------------------------------------------------
+# Values of the change in the patch folder
+# ----------------------------------------------------------------------------
+
+# A patch folder may hold a settings.tcl of its own, which replaces the
+# values above with those of its change.
+if {[info exists ::env(ECO_DIR)] && [file exists [file join $::env(ECO_DIR) settings.tcl]]} {
+    source [file join $::env(ECO_DIR) settings.tcl]
+}
