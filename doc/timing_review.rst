@@ -849,8 +849,9 @@ The read data's capture paths at 10.0 ns, with the Liberty's
 clock-to-output and with the kit model's 3 ns, are given in "Chilkat-CCE
 sky130 SRAM read timing", section 5. With the model's 3 ns scaled to ss
 by the kit's views, the worst capture misses by 0.111 ns on release 1.3's
-layout, so release 2.0 clocks the capture registers 0.30 ns after the
-latest clock group (section 6 of that note, flow/settings/cts.tcl).
+layout, so release 2.0 clocks the capture registers 0.25 ns after the
+latest clock group (section 6 of that note, flow/settings/cts.tcl); 0.30 ns
+put the own clock check's insertion over 3.5 ns.
 
 6.6 Release 2.0 layout
 ----------------------
@@ -866,6 +867,101 @@ and the worst path from ``cmp_ready`` ends at ``u_out.read_ptr[1]``,
 reset's recovery +1.12 ns and the clock gate enables +0.68 ns.
 
 .. include:: generated/period_release_2v0.rst
+
+6.7 Clock skew figures
+----------------------
+
+Sign-off's clock skew figure (``clock_skew_ns``) is the spread of the
+clock latencies of the register clock pins of clk at ss, the latest less
+the earliest. Each pin counts with the latency of the edge that clocks
+it, midway between early and late. Clock gates and the macros' clock pins
+are left out, and no launch and capture pairs of timed paths are formed,
+so no pessimism is removed. Both modes read the same. On the release 2.0
+layout (run 16) the figure is 0.708 ns. Its earliest pin is the scan
+lockup latch ``scan_lockup_3_2``, which opens on the falling edge, and
+the falling edge reaches it at 2.619 ns, 0.255 ns before the rising
+edge does. Its latest pin is the read capture register
+``g_bank[1].u_bank.cap0[32]``, 3.327 ns, behind
+``g_bank[1].u_bank.u_cap0_gate.u_icg`` and so 0.25 ns late by plan. No
+timed path joins the two. On release 1.3 (run 15) the figure is
+0.566 ns, from the falling edge at ``scan_lockup_1_0`` (2.728 ns) to
+``u_seq.ch_half`` (3.295 ns), which has no late branch.
+
+The own clock check takes the rising edge at every register and macro
+clock pin, so the lockup latches lie inside its range. Its spread is
+0.507 ns, and its skew, which lets the 519 pins behind the read capture
+gates lie up to 0.25 ns late, is 0.363 ns. Taken from sign-off's own
+latencies, the lockup latches' falling edge adds 0.202 ns to the spread
+(0.708 against 0.507 ns without them), and the late branches add
+0.143 ns more (0.507 against 0.363 ns without either). The 0.6 ns target
+is the own check's ("Chilkat-CCE sky130 floorplan and clocking",
+section 6.1) and is met, with or without the planned lateness. Sign-off
+holds no bar on ``clock_skew_ns``. The earlier falling edge moves only
+the half-cycle paths into and out of the lockup latches, which sign-off
+times. The worst of them meets setup by +1.439 ns at ss and hold by
++0.216 ns at ff (both into ``scan_lockup_0_2``), and those into
+``scan_lockup_3_2`` meet by +3.197 ns and +1.037 ns at ss. The timer's
+``report_clock_skew``, which takes the worst launch and capture pair,
+reads 1.751 ns of setup skew at ss into the clock gate
+``u_out_gate_u_icg_copy3`` (clock uncertainty included), a third
+definition that neither figure uses.
+
+The table below gives the figures at ss for both releases.
+
+.. list-table:: Clock skew at ss, clk
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 15)
+     - release 2.0 (run 16)
+   * - sign-off ``clock_skew_ns``
+     - 0.566 ns
+     - 0.708 ns
+   * - earliest pin, latency
+     - ``scan_lockup_1_0/GATE_N``, falling edge, 2.728 ns
+     - ``scan_lockup_3_2/GATE_N``, falling edge, 2.619 ns
+   * - latest pin, latency
+     - ``u_seq.ch_half$_DFFE_PP0P_/CLK``, 3.295 ns
+     - ``g_bank[1].u_bank.cap0[32]$_DFF_P_/CLK``, late branch,
+       3.327 ns
+   * - sign-off's latencies without the lockup latches
+     - 0.519 ns
+     - 0.507 ns
+   * - sign-off's latencies without lockup latches and late branches
+     - 0.490 ns (the branches were not late)
+     - 0.363 ns
+   * - own check, spread of every sink
+     - 0.519 ns
+     - 0.507 ns
+   * - own check, skew with the planned lateness
+     - 0.519 ns (no late branches)
+     - 0.363 ns
+   * - sinks (sign-off, own check)
+     - 8,727, 8,743
+     - 8,715, 8,731
+   * - target 0.6 ns (own check)
+     - met
+     - met
+
+The lines below were printed by ``scripts/clock_skew_pairs.py`` on
+run 16's sign-off folder, timed in the functional mode at ss on its
+layout and parasitics.
+
+.. code-block:: text
+
+   clock_skew_ns   0.708106   clock_latency_ns 3.002123
+   spanned by the sink records of: func ss_100C_1v60 clk, shift ss_100C_1v60 clk
+   earliest sinks   latency     rise     fall edge  pin
+                     2.6194   2.8745   2.6194 fall  scan_lockup_3_2/GATE_N   [lockup latch]
+   latest sinks     latency     rise     fall edge  pin
+                     3.3275   3.3275   3.1854 rise  g_bank[1].u_bank.cap0[32]$_DFF_P_/CLK
+                                                    [late gate g_bank[1].u_bank.u_cap0_gate.u_icg]
+   all (the figure)                          8715   0.7081
+   without lockup latches                    8658   0.5065
+   without late capture branches             8196   0.5648
+   without either                            8146   0.3632
+   setup scan_lockup_3_2 -> g_bank[1].u_bank.cap0[32]$_DFF_P_: none
+   hold  g_bank[1].u_bank.cap0[32]$_DFF_P_ -> scan_lockup_3_2: none
 
 7. Commands
 ===========
