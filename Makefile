@@ -67,7 +67,7 @@ export DONT_USE      := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_
 
 stamp = @mkdir -p $(STAMPS) $(LOGS) && $(PYTHON) scripts/stamp.py $@ $(1)
 
-.PHONY: all level-all level-signoff synth floorplan place cts route eco final views picture ci-flow early signoff \
+.PHONY: clock-skew-pairs all level-all level-signoff synth floorplan place cts route eco final views picture ci-flow early signoff \
         check-floorplan check-clocks check-macro-hold check-spares check-revision power-budget clean-flow FORCE
 FORCE:
 
@@ -178,6 +178,7 @@ $(BUILD)/final.gds: $(STAMPS)/final.hash
 # Floorplan trials stop after global route and its repair: figures in
 # reports/trial.txt, paths in reports/trial_paths.json.
 TRIAL_SLACK_MAX ?= 0.5
+TRIAL_PICTURE_WIDTH ?= 1600
 
 .PHONY: trial-route
 trial-route: $(BUILD)/cts.odb
@@ -197,6 +198,18 @@ outline-table:
 	@test -n "$(OUTLINE_DEF)" || { echo "FAIL: give OUTLINE_DEF=final.def"; exit 1; }
 	$(PYTHON) scripts/outline_table.py --def $(OUTLINE_DEF) --macro $(SRAM) \
 	    --settings $(LEVEL_OUTLINE) --start $(LEVEL_START)
+
+# A derivative's outline table is derived from the strip's, and its start
+# DEF is written from its own floorplan once the arrangement is chosen.
+OUTLINE_NS_SHIFT := 166
+
+.PHONY: outline-derive outline-start
+outline-derive:
+	$(PYTHON) scripts/outline_derive.py --strip flow/settings/outline.tcl --sites 7700 --rows 645 \
+	    --ns-shift $(OUTLINE_NS_SHIFT) --out flow/settings_2x1/outline.tcl
+
+outline-start: $(BUILD)/floorplan.odb
+	$(PYTHON) scripts/outline_table.py --def $(BUILD)/floorplan.def --macro $(SRAM) --start $(LEVEL_START)
 
 # ----------------------------------------------------------------------------
 # Hand-off views and picture
@@ -220,6 +233,11 @@ picture: $(BUILD)/cce.png
 $(BUILD)/cce.png: $(BUILD)/final.gds flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=2400 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	test -s $@
+
+$(BUILD)/trial.png: flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/trial_route.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(TRIAL_PICTURE_WIDTH) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(LOGS)/picture_trial.log 2>&1
 	test -s $@
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
@@ -248,6 +266,11 @@ early: $(BUILD)/place.odb
 # (flow/settings/cts.tcl), and their planned lateness is not skew.
 CLOCK_LATE_OFFSET := $(call level_value,clock_late_offset,cts)
 CLOCK_LATE_GATES  := $(call level_list,clock_late_gates,cts)
+
+# The pins that set sign-off's clock skew figure, from a sign-off folder
+clock-skew-pairs:
+	$(PYTHON) scripts/clock_skew_pairs.py $(LEVEL_SIGNOFF) --late-gates $(foreach gate,$(CLOCK_LATE_GATES),'$(gate)') \
+	    --kit $(BUILD)/kit --threads $(THREADS) --work $(BUILD)/reports/clock_skew_pairs
 
 check-clocks: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_clocks.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \
@@ -331,7 +354,7 @@ clean-flow:
 CI_OUT      := build/ci
 CI_THREADS  ?= 4
 
-.PHONY: ci ci-function ci-early ci-unit ci-pivot ci-ring ci-ihp
+.PHONY: ci ci-function ci-early ci-2x1 ci-unit ci-pivot ci-ring ci-ihp
 
 # Three groups side by side (scripts/ci_run.sh); a group stops at its first
 # failing step. CI reads the last line.
@@ -345,6 +368,12 @@ ci-function:
 
 ci-early: $(BUILD)/place.odb
 	signoff run signoff/cce.toml --early $(BUILD)/place.def -j $(CI_THREADS) --out $(CI_OUT)/early
+
+# The derivative's floorplan, placement and early checks, after the
+# strip's, whose synthesis it copies
+ci-2x1:
+	$(MAKE) --no-print-directory LEVEL=cce_2x1 ci-flow
+	signoff run signoff/cce_2x1.toml --early build/flow_2x1/place.def -j $(CI_THREADS) --out $(CI_OUT)/early_2x1
 
 ci-unit:
 	tb/unit/run.sh

@@ -53,6 +53,22 @@ set trunk_y  [expr {($north_y0 + $south_y1) / 2.0}]
 set region_x0 [lindex $columns 1 1]
 set region_x1 [lindex $columns 2 0]
 set core_y1  [expr {[$core yMax] / double($dbu)}]
+
+# With cts_region channel, the centre taps and gate hubs serve the channel
+# between the macro rows over cts_region_width around the middle, where a
+# die whose channel is longer than its centre region gathers its logic.
+set channel_region [expr {$cts_region eq "channel"}]
+set gap_x0 $region_x0
+set gap_x1 $region_x1
+if {$channel_region} {
+    set region_x0 [expr {max($core_x0, $centre_x - $cts_region_width / 2.0)}]
+    set region_x1 [expr {min($core_x1, $centre_x + $cts_region_width / 2.0)}]
+}
+proc in_region {x y} {
+    if {$x >= $::gap_x0 && $x <= $::gap_x1} { return 1 }
+    if {!$::channel_region || $x < $::region_x0 || $x > $::region_x1} { return 0 }
+    expr {$y > $::south_y1 && $y < $::north_y0}
+}
 set north_band_y [expr {($north_y1 + $core_y1) / 2.0}]
 set south_band_y [expr {($core_y0 + $south_y0) / 2.0}]
 
@@ -63,7 +79,14 @@ set south_band_y [expr {($core_y0 + $south_y0) / 2.0}]
 set clk_net [[$block findBTerm clk] getNet]
 set root_sinks {}
 foreach iterm [$clk_net getITerms] { if {[$iterm isInputSignal]} { lappend root_sinks $iterm } }
-set root   [trunk_buffer clk_root $clk_net $centre_x [expr {$core_y0 + 4.0}] $cts_root_master]
+# With cts_root_at_pin the root sits below the clock pin rather than at
+# the middle of the core, for a pin that is off the middle.
+set root_x $centre_x
+if {$cts_root_at_pin} {
+    set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+}
+set root   [trunk_buffer clk_root $clk_net $root_x [expr {$core_y0 + 4.0}] $cts_root_master]
 dict set trunk_parity $root 1
 set centre [trunk_segment clk_centre $root $centre_x $trunk_y any]
 
@@ -72,17 +95,34 @@ set hub_east  [trunk_segment clk_hub_east  $centre [expr {$centre_x + 20.0}] $tr
 set hub_north [trunk_segment clk_hub_north $centre $centre_x [expr {$trunk_y + 20.0}] any]
 set hub_south [trunk_segment clk_hub_south $centre $centre_x [expr {$trunk_y - 20.0}] any]
 
+
 # Centre region: taps at the quarter points of its north and south halves;
 # the lanes, pivot unit and sequencer hang on these.
 set region_q [expr {($region_x1 - $region_x0) / 4.0}]
-set north_y [expr {($trunk_y + $core_y1) / 2.0}]
-set south_y [expr {($trunk_y + $core_y0) / 2.0}]
-set taps {}
-foreach {tap hub x y} [list \
+if {$channel_region} {
+    set north_y [expr {($trunk_y + $north_y0) / 2.0}]
+    set south_y [expr {($trunk_y + $south_y1) / 2.0}]
+} else {
+    set north_y [expr {($trunk_y + $core_y1) / 2.0}]
+    set south_y [expr {($trunk_y + $core_y0) / 2.0}]
+}
+if {$cts_region_taps == 2} {
+    set tap_places [list \
         clk_tap_nw $hub_north [expr {$region_x0 + $region_q}] $north_y \
         clk_tap_ne $hub_north [expr {$region_x1 - $region_q}] $north_y \
         clk_tap_sw $hub_south [expr {$region_x0 + $region_q}] $south_y \
-        clk_tap_se $hub_south [expr {$region_x1 - $region_q}] $south_y] {
+        clk_tap_se $hub_south [expr {$region_x1 - $region_q}] $south_y]
+} else {
+    set tap_places {}
+    foreach {half hub y} [list n $hub_north $north_y s $hub_south $south_y] {
+        for {set column 0} {$column < $cts_region_taps} {incr column} {
+            set x [expr {$region_x0 + ($region_x1 - $region_x0) * ($column + 0.5) / $cts_region_taps}]
+            lappend tap_places clk_tap_${half}$column $hub $x $y
+        }
+    }
+}
+set taps {}
+foreach {tap hub x y} $tap_places {
     lappend taps [trunk_segment $tap $hub $x $y even] $x $y
 }
 
@@ -139,12 +179,24 @@ foreach iterm $root_sinks {
 # the gates around them directly, so that each gate sees the same short
 # path from the centre. With one hub a quarter, 19 gates on a hub gave a
 # 0.47 ns edge.
+#
+# Over a long channel one hub a half driving the taps and every gate hub
+# was loaded with 0.5 to 0.7 pF and gave 0.55 to 0.77 ns of slew at ss.
+# There the gate hubs of each quarter hang on a parent of their own beside
+# the centre, at the hubs' parity, so that one step reaches each gate hub.
 set gate_hubs {}
-foreach {half parent y} [list north $hub_north [expr {$north_y + $cts_gate_hub_offset}] \
-                             south $hub_south [expr {$south_y - $cts_gate_hub_offset}]] {
-    for {set column 0} {$column < 4} {incr column} {
-        set x [expr {$region_x0 + $region_q * ($column + 0.5)}]
-        lappend gate_hubs [trunk_segment clk_gate_hub_${half}_$column $parent $x $y even] $x $y
+foreach {half parent y dy} [list north $hub_north [expr {$north_y + $cts_gate_hub_offset}] 40.0 \
+                                south $hub_south [expr {$south_y - $cts_gate_hub_offset}] -40.0] {
+    if {$channel_region} {
+        set parents [list \
+            [trunk_segment clk_gate_parent_${half}_west $centre [expr {$centre_x - 40.0}] [expr {$trunk_y + $dy}] odd] \
+            [trunk_segment clk_gate_parent_${half}_east $centre [expr {$centre_x + 40.0}] [expr {$trunk_y + $dy}] odd]]
+    }
+    for {set column 0} {$column < $cts_gate_hub_columns} {incr column} {
+        set x [expr {$cts_gate_hub_columns == 4 ? $region_x0 + $region_q * ($column + 0.5) :
+                     $region_x0 + ($region_x1 - $region_x0) * ($column + 0.5) / $cts_gate_hub_columns}]
+        set hub_parent [expr {$channel_region ? [lindex $parents [expr {$x >= $centre_x}]] : $parent}]
+        lappend gate_hubs [trunk_segment clk_gate_hub_${half}_$column $hub_parent $x $y even] $x $y
     }
 }
 detailed_placement
@@ -159,7 +211,7 @@ foreach gate $gate_parts {
     set iterm [$gate findITerm CLK]
     lassign [iterm_centre $iterm] x y
     dict set groups [[output_net $gate] getName] [gated_sinks $gate]
-    if {$x < $region_x0 || $x > $region_x1} {
+    if {![in_region $x $y]} {
         lappend column_gates $iterm
         continue
     }
@@ -188,7 +240,7 @@ foreach iterm $tap_sinks {
     set inst [$iterm getInst]
     set gate [expr {[[$inst getMaster] getName] eq $clock_gate_master}]
     lassign [iterm_centre $iterm] x y
-    if {$x >= $region_x0 && $x <= $region_x1} {
+    if {[in_region $x $y]} {
         set best ""
         set best_d 1e12
         foreach {tap tx ty} $taps {

@@ -2,11 +2,11 @@
 # handoff.mk   hand-off folder of the final layout and its read-back
 # ============================================================================
 
-HANDOFF            ?= build/handoff
+HANDOFF            ?= $(LEVEL_HANDOFF)
 HANDOFF_WORK       ?= build/$(notdir $(HANDOFF))-work
 HANDOFF_THREADS    ?= 2
 HANDOFF_TOLERANCE  ?= 0.020
-HANDOFF_SIGNOFF    ?= build/signoff/cce
+HANDOFF_SIGNOFF    ?= $(LEVEL_SIGNOFF)
 HANDOFF_EXTRACTION ?= signoff
 
 # The layout and the IHP netlist are named by paths that no rule of the
@@ -159,7 +159,7 @@ handoff-check:
 
 # The read-back must fail on a copy of the folder whose ss SPEF is cut to
 # half its length.
-HANDOFF_FAULTS := build/handoff-faults
+HANDOFF_FAULTS := $(HANDOFF)-faults
 
 handoff-check-faults:
 	rm -rf $(HANDOFF_FAULTS)
@@ -181,8 +181,8 @@ handoff-check-faults:
 HANDOFF_IR ?= $(HANDOFF_SIGNOFF)
 
 handoff-tables:
-	$(PYTHON) scripts/pin_map.py --def $(HANDOFF_LAYOUT)/final.def --doc doc/integration.rst
-	$(PYTHON) scripts/handoff_tables.py --doc doc/integration.rst --handoff $(HANDOFF) --check $(HANDOFF_CHECK) \
+	$(PYTHON) scripts/pin_map.py --def $(HANDOFF_LAYOUT)/final.def --doc $(LEVEL_DATASHEET)
+	$(PYTHON) scripts/handoff_tables.py --doc $(LEVEL_DATASHEET) --handoff $(HANDOFF) --check $(HANDOFF_CHECK) \
 	    --def $(HANDOFF_LAYOUT)/final.def --clocks $(HANDOFF_LAYOUT)/reports/clocks.rpt \
 	    --macro-hold $(HANDOFF_LAYOUT)/reports/macro_hold.rpt --signoff $(HANDOFF_SIGNOFF)/report.json \
-	    --ir $(HANDOFF_IR)/report.json --limits signoff/cce.limits.toml
+	    --ir $(HANDOFF_IR)/report.json --limits signoff/$(LEVEL).limits.toml

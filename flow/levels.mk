@@ -14,12 +14,16 @@ LEVEL_SETTINGS :=
 LEVEL_BUILD    := build/flow
 LEVEL_OUTLINE  := flow/settings/outline.tcl
 LEVEL_START    := signoff/outline_1v1.def
+LEVEL_HANDOFF  := build/handoff
+LEVEL_DATASHEET := doc/integration.rst
 SIMCHECKS      ?= build/simchecks
 else ifeq ($(LEVEL),cce_2x1)
 LEVEL_SETTINGS := flow/settings_2x1
 LEVEL_BUILD    := build/flow_2x1
 LEVEL_OUTLINE  := flow/settings_2x1/outline.tcl
 LEVEL_START    := signoff/outline_2x1.def
+LEVEL_HANDOFF  := build/handoff_2x1
+LEVEL_DATASHEET := doc/integration_2x1.rst
 SIMCHECKS      ?= build/simchecks_2x1
 else
 $(error LEVEL=$(LEVEL): one of $(LEVELS))

@@ -17,7 +17,7 @@ mkdir -p "$logs"
 # start at once.
 groups=(
     "ci-function"
-    "ci-flow equiv-place ci-early"
+    "ci-flow equiv-place ci-early ci-2x1"
     "ci-unit ci-pivot ci-ring ci-ihp"
 )
 if [ -n "${CI_GROUPS:-}" ]; then

@@ -155,7 +155,7 @@ def write_start(outline, source, digest, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", help="the outline table to write; without it, the start DEF only")
     parser.add_argument("--start", required=True)
     parser.add_argument("--macro", nargs="+", required=True, help="macro masters copied into the start DEF")
     args = parser.parse_args()
@@ -176,7 +176,8 @@ def main():
     if (x1 - x0) % outline["site_width"] or (y1 - y0) % outline["site_height"]:
         fail("core is not a whole number of sites and rows")
 
-    write_settings(outline, source, digest, pathlib.Path(args.settings))
+    if args.settings:
+        write_settings(outline, source, digest, pathlib.Path(args.settings))
     write_start(outline, source, digest, pathlib.Path(args.start))
     units = outline["units"]
     print(f"die {um(outline['die'][2] - outline['die'][0], units)} x {um(outline['die'][3] - outline['die'][1], units)} um, "

@@ -99,6 +99,9 @@ def main():
     ap.add_argument('--new-period', type=float, required=True)
     ap.add_argument('--label', default='')
     ap.add_argument('--paths', type=int, default=0, help='also list the N worst endpoints')
+    ap.add_argument('--brief', action='store_true',
+                    help='groups and the other layouts only, each with its worst slack, failing endpoints '
+                         'and their total')
     ap.add_argument('--also', action='append', default=[], metavar='LABEL=JSON:BAR',
                     help='another layout at the new period: the worst slack of each group there '
                          '(BAR: the report\'s -slack_max, shown for endpoints not in it)')
@@ -132,7 +135,13 @@ def main():
         seen = []
         for label, paths, bar in others:
             slacks = [paths[t[2]]['slack'] * 1e9 for t in items if t[2] in paths]
-            seen.append(f'{min(slacks):+.3f} ({sum(s < 0 for s in slacks)})' if slacks else f'> {bar:+.1f}')
+            failing = [x for x in slacks if x < 0]
+            if not slacks:
+                seen.append(f'> {bar:+.1f}')
+            elif a.brief:
+                seen.append(f'{min(slacks):+.3f} ({len(failing)}, {sum(failing):.2f})')
+            else:
+                seen.append(f'{min(slacks):+.3f} ({len(failing)})')
         rows.append((worst[0], unit, k, len(items), worst[1], sum(t[0] for t in items), lost,
                      cells, buffers, cell, wire, dist, worst[2], worst[3]['startpoint'], seen))
     rows.sort()
@@ -143,19 +152,27 @@ def main():
     print('.. list-table::')
     print('   :header-rows: 1')
     print()
-    hdr = ['unit', 'class', 'endpoints', f'worst at {a.old_period} ns', f'worst at {a.new_period} ns',
-           f'total at {a.new_period} ns', 'cells (repair buffers)', 'span (um)']
-    hdr += [f'{label} (failing)' for label, _, _ in others]
-    hdr += ['worst endpoint']
+    if a.brief:
+        hdr = ['unit', 'class', 'endpoints']
+        hdr += [f'{label} (failing, total)' for label, _, _ in others]
+    else:
+        hdr = ['unit', 'class', 'endpoints', f'worst at {a.old_period} ns', f'worst at {a.new_period} ns',
+               f'total at {a.new_period} ns', 'cells (repair buffers)', 'span (um)']
+        hdr += [f'{label} (failing)' for label, _, _ in others]
+        hdr += ['worst endpoint']
     print('   * - ' + '\n     - '.join(hdr))
     for r in rows:
         s_new, unit, k, n, s_old, tns, lost, cells, buffers, cell, wire, dist, end, start, seen = r
-        vals = [unit, k, str(n), '-' if s_old is None else f'{s_old:+.3f}', f'{s_new:+.3f}', f'{tns:.2f}',
-                f'{cells} ({buffers})', f'{dist:.0f}', *seen, f'``{end}``']
+        if a.brief:
+            vals = [unit, k, str(n), *seen]
+        else:
+            vals = [unit, k, str(n), '-' if s_old is None else f'{s_old:+.3f}', f'{s_new:+.3f}', f'{tns:.2f}',
+                    f'{cells} ({buffers})', f'{dist:.0f}', *seen, f'``{end}``']
         print('   * - ' + '\n     - '.join(vals))
     losses = sorted({round(r[6], 2) for r in rows if r[6] is not None})
-    print()
-    print(f'Slack lost by the worst endpoint of each group: {", ".join(f"{x:.2f}" for x in losses)} ns.')
+    if not a.brief:
+        print()
+        print(f'Slack lost by the worst endpoint of each group: {", ".join(f"{x:.2f}" for x in losses)} ns.')
     if a.paths:
         print()
         allv = sorted((t for items in groups.values() for t in items), key=lambda t: t[0])

@@ -18,6 +18,11 @@ set cts_tree_span        300.0    ;# um, largest side of the buffers below one b
 set cts_leaf_master      sky130_fd_sc_hd__clkbuf_16
 set cts_leaf_sizes       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set cts_leaf_slew        0.16     ;# ns at ss for a smaller leaf; 0.18 gave 141 ps at tt
+set cts_region           centre   ;# centre taps and gate hubs serve the centre region
+set cts_region_taps      2        ;# centre taps in each half of the region
+set cts_region_width     0.0      ;# um around the middle, with cts_region channel
+set cts_root_at_pin      0        ;# root below the clock pin instead of the core's middle
+set cts_gate_hub_columns 4        ;# gate hubs in each half of the region
 set cts_gate_hub_offset  40.0     ;# gate hubs beside the centre taps, um
 set cts_gate_hub_loads   6        ;# clock gates on one buffer below a gate hub
 set cts_gate_hub_span    200.0    ;# um, largest side of the gates on one buffer
