@@ -823,3 +823,75 @@ of a cluster's middle.
 At 10.0 ns the path of section 10.1 through two 450 um legs and four
 spare gate levels keeps 4.4 to 5.4 ns of slack at ss, so slew still sets
 the reach.
+
+13. The 2:1 derivative
+======================
+
+Release 2.1 adds a second layout of the release 2.0 netlist, level
+``cce_2x1``, for a slot of the strip's area in a 2:1 shape, with the
+receiver bank to the south, the reconstruction engine to the north, the
+register ring in on the west and out on the east. The strip, level
+``cce``, stays as released. ``make LEVEL=cce_2x1`` selects the
+derivative's settings in flow/settings_2x1, which are read after the
+strip's and hold only what differs.
+
+13.1 Outline and pins
+---------------------
+
+The die keeps the strip's core margins and area on the site and row
+grid: a core of 7,700 sites by 645 rows (3,542.0 x 1,754.4 um) in a die
+of 3,562.64 x 1,778.64 um, 6,336,654 um2 and an aspect of 2.003, against
+the strip's 6,341,533 um2. scripts/outline_derive.py writes the outline
+table flow/settings_2x1/outline.tcl from the strip's. Every pin keeps its
+edge, layer, shape, order and spacing. The west and east pins keep their
+offsets from the core's middle height, so the ring pins face the
+channel. The north and south pins keep their offsets from the core's
+middle and then move 166 um east together, so that the sample link's 69
+pins (447 um) and the compression link's 35 pins are centred on the
+core, where the links' logic lies, and the clock pin sits 166 um east of
+the middle.
+
+13.2 Macro arrangement trials
+-----------------------------
+
+Four bank columns of 683.1 um need 2,732 um of the 3,542 um core, which
+leaves 810 um for the strip's centre region and the two gaps between the
+banks of a half. The strip's 1,100 um centre region therefore does not
+fit, and a column of four stacked macros (1,666 um) leaves 88 um for the
+read ports' capture rows. Two arrangements that keep every macro
+unrotated, with port 0 facing the channel and port 1 the band at the
+core edge, were laid out:
+
+* A, the strip's arrangement: banks 0 and 3 flush with the core's short
+  edges, 61 um gaps between the banks of a half, and a 688 um centre
+  region between banks 1 and 2 (``fp_centre_width`` 688).
+* B, columns spread evenly: three equal gaps of 270 um
+  (``fp_centre_width`` 269), each blocked beside the macro rows only
+  (``fp_gap_blockage rows``), so that the channel stays whole.
+
+Both have the same outline, pins, macro rows (853 um channel, 30 um
+bands), power grid, spares and clock tree settings (section 13.4), and
+the same netlist. Each ran the flow through placement and the clock tree
+at 10.0 ns with scan flops, clock gates, the SDC's on-chip variation and
+0.4 ns uncertainty, and then scripts/trial_route.tcl (``make
+trial-route``), which runs the route stage's global route and its repair
+and stops before detailed routing. The strip's figures come from the
+same script on release 2.0's clock tree database. The crossbar nets are
+those with a pin on a register of ``u_xbar``, measured by half-perimeter
+after the repair. The latest clock arrival is the timer's at ss on
+global-route parasitics; on the strip it reads 3.561 ns, against 3.494 ns
+from the own clock check on its extracted layout.
+
+.. include:: generated/trial_2x1_figures.rst
+
+The table below gives each group of the timing review's trial table
+(section 6.2 there) at global route before repair, with its worst slack,
+failing endpoints and their total. An entry "> +0.5" means that no
+endpoint of the group was below +0.5 ns.
+
+.. include:: generated/trial_2x1_groups.rst
+
+The pictures are runs/trial_2x1_a.png and runs/trial_2x1_b.png. In both
+the logic gathers in the channel within about 1,100 um of the middle,
+west of the middle in the first trials, when the pins kept the strip's
+offsets, and around it once the links were centred.
