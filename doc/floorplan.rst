@@ -895,3 +895,59 @@ The pictures are runs/trial_2x1_a.png and runs/trial_2x1_b.png. In both
 the logic gathers in the channel within about 1,100 um of the middle,
 west of the middle in the first trials, when the pins kept the strip's
 offsets, and around it once the links were centred.
+
+13.3 Choice
+-----------
+
+B is taken. It meets setup at global route before repair (+0.073 ns,
+against -0.023 ns for A and -0.381 ns for the strip), its crossbar's
+longest net is 76 um shorter and its mean 2.4 um shorter, its wire is
+the shortest, and its latest clock arrival is 60 ps earlier. A has 4
+fewer gcell edges over the adjusted capacity, and both have free tracks
+on every edge. In B the centre region is 270 um wide, so the link pins
+lie partly over banks 1 and 2 and their wires reach the channel along
+the 30 um bands and through the centre gap; global routing shows no
+overflow there.
+
+13.4 Clock tree
+---------------
+
+The derivative keeps the strip's tree (section 6): a root, a centre
+inverter at the middle of the channel, hubs, taps, gate hubs, clustered
+leaf trees and the balance of every group to the latest, with the read
+capture branches 0.25 ns after it (section 12.1). Its spans differ. The
+root lies 873 um below the channel's middle instead of 620 um, and the
+logic spreads over about 2,200 um of the channel instead of the strip's
+1,100 um centre region. The tree was planned against a budget of 3.5 ns
+at ss, about 3.2 ns for the latest group at the tree stage and the
+planned 0.25 ns on top. The settings in flow/settings_2x1/cts.tcl were
+set one cause at a time, from the tree stage's group latencies and the
+clock paths of its latest groups:
+
+.. list-table:: Tree plan of the derivative, at ss
+   :header-rows: 1
+
+   * - step
+     - latest group at the tree stage
+     - cause found in the clock paths
+   * - the strip's settings
+     - 3.99 ns
+     - a column tap took 722 sinks and the channel's gates hung on
+       column twins
+   * - taps and gate hubs over the channel (``cts_region channel``)
+     - 3.73 ns
+     - the hub of each half drove 10 routes, 0.73 pF, 0.77 ns of slew
+   * - region over the logic's 2,200 um, gate hubs on parents beside
+       the centre at the hubs' parity, root below the pin, 1,100 um
+       trunk steps, gate hubs driving up to 10 gates
+     - 3.23 ns
+     - the hubs drove six routes each, 0.54 to 0.57 ns of slew at ss
+       on extracted wires
+   * - a hub for each column and each quarter's taps, and a twin of the
+       centre inverter
+     - 3.18 ns
+     - none; every clock net under 0.5 ns of slew
+
+On the final layout the own clock check reads an insertion of 3.461 ns,
+a skew of 0.422 ns (spread 0.556 ns) and a tree slew of 0.416 ns at ss,
+with 39 ps of margin on the insertion against the strip's 6 ps.
