@@ -304,7 +304,7 @@ $(BUILD)/reports/spares.rst: $(BUILD)/final.gds scripts/spare_reserve.py
 
 $(BUILD)/reports/spare_map.rst: $(BUILD)/final.gds scripts/spare_map.py
 	$(PYTHON) scripts/spare_map.py --def $(BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEF) \
-	    --label "release 2.0" --out $@
+	    --label "the $(LEVEL) layout" --out $@
 
 check-macro-hold: $(BUILD)/final.gds
 	$(PYTHON) scripts/check_macro_hold.py --def $(BUILD)/final.def --spef-dir $(BUILD)/spef \

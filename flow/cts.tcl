@@ -90,10 +90,31 @@ set root   [trunk_buffer clk_root $clk_net $root_x [expr {$core_y0 + 4.0}] $cts_
 dict set trunk_parity $root 1
 set centre [trunk_segment clk_centre $root $centre_x $trunk_y any]
 
-set hub_west  [trunk_segment clk_hub_west  $centre [expr {$centre_x - 20.0}] $trunk_y any]
-set hub_east  [trunk_segment clk_hub_east  $centre [expr {$centre_x + 20.0}] $trunk_y any]
-set hub_north [trunk_segment clk_hub_north $centre $centre_x [expr {$trunk_y + 20.0}] any]
-set hub_south [trunk_segment clk_hub_south $centre $centre_x [expr {$trunk_y - 20.0}] any]
+# Over a long channel each of the four hubs drove six routes of up to
+# 1,100 um and their slew reached 0.51 to 0.57 ns at ss. There every bank
+# column and each quarter's centre taps get a hub of their own instead.
+if {$channel_region} {
+    # Twelve hubs on one centre inverter gave it 0.54 ns of slew: a twin
+    # beside it, on the same input, drives the column hubs and the south
+    # gate parents.
+    set centre_twin [trunk_buffer clk_centre_twin [[$centre findITerm A] getNet] \
+        [expr {$centre_x + 10.0}] $trunk_y $cts_trunk_master]
+    dict set trunk_parity $centre_twin [dict get $trunk_parity $centre]
+    set quarter_hubs [dict create]
+    foreach {half dy} {north 20.0 south -20.0} {
+        foreach {side dx} {west -20.0 east 20.0} {
+            dict set quarter_hubs $half $side [trunk_segment clk_hub_${half}_$side $centre \
+                [expr {$centre_x + $dx}] [expr {$trunk_y + $dy}] any]
+        }
+    }
+    set hub_north ""
+    set hub_south ""
+} else {
+    set hub_west  [trunk_segment clk_hub_west  $centre [expr {$centre_x - 20.0}] $trunk_y any]
+    set hub_east  [trunk_segment clk_hub_east  $centre [expr {$centre_x + 20.0}] $trunk_y any]
+    set hub_north [trunk_segment clk_hub_north $centre $centre_x [expr {$trunk_y + 20.0}] any]
+    set hub_south [trunk_segment clk_hub_south $centre $centre_x [expr {$trunk_y - 20.0}] any]
+}
 
 
 # Centre region: taps at the quarter points of its north and south halves;
@@ -106,7 +127,7 @@ if {$channel_region} {
     set north_y [expr {($trunk_y + $core_y1) / 2.0}]
     set south_y [expr {($trunk_y + $core_y0) / 2.0}]
 }
-if {$cts_region_taps == 2} {
+if {$cts_region_taps == 2 && !$channel_region} {
     set tap_places [list \
         clk_tap_nw $hub_north [expr {$region_x0 + $region_q}] $north_y \
         clk_tap_ne $hub_north [expr {$region_x1 - $region_q}] $north_y \
@@ -117,6 +138,10 @@ if {$cts_region_taps == 2} {
     foreach {half hub y} [list n $hub_north $north_y s $hub_south $south_y] {
         for {set column 0} {$column < $cts_region_taps} {incr column} {
             set x [expr {$region_x0 + ($region_x1 - $region_x0) * ($column + 0.5) / $cts_region_taps}]
+            if {$channel_region} {
+                set hub [dict get $quarter_hubs [expr {$half eq "n" ? "north" : "south"}] \
+                    [expr {$x < $centre_x ? "west" : "east"}]]
+            }
             lappend tap_places clk_tap_${half}$column $hub $x $y
         }
     }
@@ -135,7 +160,13 @@ foreach column $columns {
     lassign $column x0 x1
     set x [expr {($x0 + $x1) / 2.0}]
     set bank [lsearch -exact $columns $column]
-    set hub [expr {$x < $centre_x ? $hub_west : $hub_east}]
+    if {$channel_region} {
+        set side [expr {$x < $centre_x ? -1.0 : 1.0}]
+        set hub [trunk_segment clk_hub_bank$bank $centre_twin \
+            [expr {$centre_x + $side * (20.0 + 10.0 * ($bank == 0 || $bank == 3))}] $trunk_y any]
+    } else {
+        set hub [expr {$x < $centre_x ? $hub_west : $hub_east}]
+    }
     set gap_x [expr {$x < $centre_x ? $x1 + $cts_gap_offset : $x0 - $cts_gap_offset}]
     set channel_tap [trunk_segment clk_tap_bank${bank}_channel $hub $x $trunk_y even]
     set north_tap [trunk_route clk_tap_bank${bank}_north $hub \
@@ -189,8 +220,10 @@ foreach {half parent y dy} [list north $hub_north [expr {$north_y + $cts_gate_hu
                                 south $hub_south [expr {$south_y - $cts_gate_hub_offset}] -40.0] {
     if {$channel_region} {
         set parents [list \
-            [trunk_segment clk_gate_parent_${half}_west $centre [expr {$centre_x - 40.0}] [expr {$trunk_y + $dy}] odd] \
-            [trunk_segment clk_gate_parent_${half}_east $centre [expr {$centre_x + 40.0}] [expr {$trunk_y + $dy}] odd]]
+            [trunk_segment clk_gate_parent_${half}_west [expr {$half eq "north" ? $centre : $centre_twin}] \
+                [expr {$centre_x - 40.0}] [expr {$trunk_y + $dy}] odd] \
+            [trunk_segment clk_gate_parent_${half}_east [expr {$half eq "north" ? $centre : $centre_twin}] \
+                [expr {$centre_x + 40.0}] [expr {$trunk_y + $dy}] odd]]
     }
     for {set column 0} {$column < $cts_gate_hub_columns} {incr column} {
         set x [expr {$cts_gate_hub_columns == 4 ? $region_x0 + $region_q * ($column + 0.5) :

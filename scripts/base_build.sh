@@ -2,7 +2,7 @@
 # ============================================================================
 # base_build.sh   a released layout from its commit, stage by stage
 # ============================================================================
-# Usage: scripts/base_build.sh COMMIT FOLDER THREADS DIGESTS
+# Usage: scripts/base_build.sh COMMIT FOLDER THREADS DIGESTS [LEVEL]
 # The committed files of COMMIT go to FOLDER/src, and that commit's own
 # make builds FOLDER/flow one stage at a time. After each stage its file is
 # compared with the released one, and the build stops at the first difference.
@@ -12,6 +12,9 @@ commit=$1
 folder=$2
 threads=$3
 digests=$4
+level=${5:-}
+level_arg=()
+[ -n "$level" ] && level_arg=(LEVEL="$level")
 
 if ! git cat-file -e "$commit^{commit}" 2>/dev/null; then
     echo "FAIL  base: commit $commit is not in this checkout (a shallow clone?)."
@@ -39,7 +42,7 @@ stages=(synth:synth.v floorplan:floorplan.def place:place.def cts:cts.def route:
 for entry in "${stages[@]}"; do
     target=${entry%%:*}
     file=${entry#*:}
-    make --no-print-directory -C "$src" BUILD="$flow" THREADS="$threads" "$target" \
+    make --no-print-directory -C "$src" "${level_arg[@]}" BUILD="$flow" THREADS="$threads" "$target" \
         > "$folder/$target.log" 2>&1 || { tail -20 "$folder/$target.log"; echo "FAIL  base: stage $target"; exit 1; }
     python3 "$check" "$digests" "$flow" "$file"
 done
