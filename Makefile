@@ -71,10 +71,15 @@ stamp = @mkdir -p $(STAMPS) $(LOGS) && $(PYTHON) scripts/stamp.py $@ $(1)
         check-floorplan check-clocks check-macro-hold check-spares check-revision power-budget clean-flow FORCE
 FORCE:
 
+# The layouts of both levels are made side by side once the strip's
+# synthesis, which the derivative copies, is there. Each runs at THREADS.
 ifeq ($(BOTH_LEVELS),yes)
 all:
-	$(MAKE) LEVEL=cce level-all
-	$(MAKE) LEVEL=cce_2x1 level-all
+	$(MAKE) LEVEL=cce synth
+	$(MAKE) -j2 $(addprefix layout-,$(LEVELS))
+
+layout-%:
+	$(MAKE) LEVEL=$* level-all
 else
 all: level-all
 endif
@@ -319,6 +324,8 @@ SIGNOFF_ARGS ?=
 # verdict lines are kept beside its sign-off folder and shown at the end.
 ifeq ($(BOTH_LEVELS),yes)
 signoff:
+	$(MAKE) LEVEL=cce synth
+	$(MAKE) -j2 $(addprefix layout-,$(LEVELS))
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level level-signoff || status=1; done; \
 	echo "== verdicts"; \

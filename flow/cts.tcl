@@ -388,6 +388,7 @@ foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} { set forward [$iterm getInst] }
 }
 if {$forward eq ""} { utl::error FLW 20 "Clock tree: ring_clk_out has no driver" }
+$forward setDoNotTouch 0
 $forward swapMaster [[ord::get_db] findMaster $cts_forward_master]
 set ring_box [lindex [[$block findRegion ring_node] getBoundaries] 0]
 $forward setLocation [$ring_box xMax] [expr {round($trunk_y * $dbu)}]

@@ -35,6 +35,21 @@ global_connect
 buffer_ports -inputs -outputs
 global_connect
 
+# With pl_hold_port_buffers the input ports' buffers are kept through every
+# later repair: on the derivative, repair took the buffer off ring_rst_n
+# and put the reset synchronizer's flops on the port's net. Output buffers
+# stay free, since a held one could not be moved or sized toward its pin.
+if {$pl_hold_port_buffers} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^input[0-9]+$} [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    utl::report "Placement: $held input port buffers held"
+}
+
 # Read capture registers go beside their data pins and stay there, as do
 # the spare clusters.
 set captures [place_capture_flops $sram_master $pl_macro_halo]

@@ -4,6 +4,7 @@
 
 set pl_density           0.55
 set pl_macro_halo        6.0      ;# as the floorplan's row cut around macros, um
+set pl_hold_port_buffers 0        ;# keep the input ports' buffers through later repairs
 
 # Scan
 set scan_core_chains     7
