@@ -18,3 +18,9 @@ set cts_gate_hub_span    250.0
 # sits below it, and one trunk step of up to 1,100 um reaches the channel.
 set cts_root_at_pin      1
 set cts_trunk_spacing    1100.0
+
+# Read capture branches: on the derivative's layout with the strip's
+# 0.25 ns, the kit model's 3 ns scaled to ss met by +0.353 ns and the own
+# check's insertion read 3.516 ns. 0.15 ns keeps about +0.25 ns, the
+# strip's release margin, and brings the insertion under 3.5 ns.
+set clock_late_offset    0.15     ;# ns
