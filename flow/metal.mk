@@ -7,17 +7,29 @@
 # The ECO then changes metal alone: spare cells and revision ties take the
 # new logic, and only the nets whose pins changed are routed. Its stages
 # write to ECO_BUILD and stand apart from make all and make signoff, which
-# end on the layout made from the RTL. The base is release 2.0's layout;
-# ECO_DIR still holds release 1.3's change, which release 2.0 already has,
-# and the next metal-only change puts its own patch logic in its place.
+# end on the layout made from the RTL. Each level has a base of its own:
+# the strip's is release 2.0's layout, the derivative's release 2.1's.
+# ECO_DIR still holds release 1.3's change, which both bases already have:
+# on them it is refused at the difference stage, eco/none is the empty
+# change, and the next metal-only change puts its own patch logic in a
+# folder of its own.
+BASE_THREADS  := 8
+ifeq ($(LEVEL),cce_2x1)
+BASE_COMMIT   := 01f78b34a1b0fb44173895189a8a42af5d0c5bd7
+BASE_DIGESTS  := flow/settings_2x1/base_2v1.sha256
+# Release 2.1's derivative GDS (run record 17)
+BASE_HANDOFF_GDS := 2d8fef66923e1aa037fdb0c17763d65681be3f7f4b1776563f86743672da3e8d
+BASE          ?= build/base_2x1
+ECO_BUILD     ?= build/eco_2x1
+else
 BASE_COMMIT   := 760e4e0bdd38dcd267726b3faedf10c1d6700114
 BASE_DIGESTS  := flow/settings/base_2v0.sha256
-BASE_THREADS  := 8
 # Release 2.0's hand-off GDS, a copy of its final GDS (run record 16)
 BASE_HANDOFF_GDS := 44cfcc4372401f17be1cff580ff759c872667db4e812746b0bd8aeba78aff637
 BASE          ?= build/base
-BASE_FLOW     := $(BASE)/flow
 ECO_BUILD     ?= build/eco
+endif
+BASE_FLOW     := $(BASE)/flow
 ECO_STAMPS    := $(ECO_BUILD)/stamps
 ECO_LOGS      := $(ECO_BUILD)/logs
 METAL         := $(ECO_BUILD)/metal
@@ -54,11 +66,11 @@ eco-release: $(ECO_BUILD)/final.gds eco-reports eco-layers eco-spares
 base: $(BASE)/base.done
 
 $(BASE)/stamps/base.hash: FORCE
-	@mkdir -p $(BASE)/stamps && $(PYTHON) scripts/stamp.py $@ value:$(BASE_COMMIT) value:threads=$(BASE_THREADS) \
+	@mkdir -p $(BASE)/stamps && $(PYTHON) scripts/stamp.py $@ value:$(BASE_COMMIT) value:threads=$(BASE_THREADS) value:$(LEVEL) \
 	    $(BASE_DIGESTS) scripts/base_build.sh scripts/base_check.py
 
 $(BASE)/base.done: $(BASE)/stamps/base.hash
-	scripts/base_build.sh $(BASE_COMMIT) $(BASE) $(BASE_THREADS) $(BASE_DIGESTS)
+	scripts/base_build.sh $(BASE_COMMIT) $(BASE) $(BASE_THREADS) $(BASE_DIGESTS) $(LEVEL)
 	date > $@
 
 $(BASE_FLOW)/final.odb $(BASE_FLOW)/final.def $(BASE_FLOW)/synth.v: $(BASE)/base.done
