@@ -3,7 +3,10 @@ Release 1.3 metal-only change
 ==============================
 
 This folder holds the patch logic of release 1.3's metal-only ECO on
-release 1.2's layout. The change itself (the OUT_STALLS register at 0x06
+release 1.2's layout. Both current bases, release 2.0's strip and release
+2.1's derivative, already hold this change, so the ECO stages refuse it
+there at the difference stage; ``eco/none`` is the empty change for a
+no-change run, and a new change goes in a folder of its own. The change itself (the OUT_STALLS register at 0x06
 and the revision 0x0002) is in main's RTL and top testbench since commit
 ed45758, which applied the former ``rtl.patch`` and ``tb.patch`` of this
 folder unchanged; the patches were removed after that. The change, its
