@@ -116,7 +116,7 @@ else
 # first if need be, is copied with its inner stages, so that both levels
 # start from one file.
 $(BUILD)/synth.v: $(STAMPS)/synth.hash
-	$(MAKE) --no-print-directory LEVEL=cce BUILD=$(STRIP_BUILD) synth
+	$(MAKE) --no-print-directory LEVEL=cce BUILD=$(STRIP_BUILD) SYNTH_STAGES=$(STRIP_BUILD)/synth_stages synth
 	mkdir -p $(BUILD) && rm -rf $(BUILD)/synth_stages
 	cp $(STRIP_BUILD)/synth.v $(STRIP_BUILD)/synth_cells.rpt $(BUILD)/
 	cp -r $(STRIP_BUILD)/synth_stages $(BUILD)/synth_stages

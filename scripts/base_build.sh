@@ -37,6 +37,15 @@ if [ "$(cat "$folder/src.tree" 2>/dev/null)" != "$tree" ]; then
     echo "$tree" > "$folder/src.tree"
 fi
 
+# The caller's make exports its own synthesis stage folder; the base's make
+# sets its own. A derivative copies the strip's synthesis, which is made
+# first in the base's own strip folder.
+unset SYNTH_STAGES
+if [ -n "$level" ] && [ "$level" != cce ]; then
+    make --no-print-directory -C "$src" LEVEL=cce BUILD=build/flow THREADS="$threads" synth \
+        > "$folder/strip_synth.log" 2>&1 || { tail -20 "$folder/strip_synth.log"; echo "FAIL  base: the strip's synthesis"; exit 1; }
+fi
+
 stages=(synth:synth.v floorplan:floorplan.def place:place.def cts:cts.def route:route.def eco:eco.def
         final:final.def final:final.v)
 for entry in "${stages[@]}"; do
