@@ -21,6 +21,6 @@ set cts_trunk_spacing    1100.0
 
 # Read capture branches: on the derivative's layout with the strip's
 # 0.25 ns, the kit model's 3 ns scaled to ss met by +0.353 ns and the own
-# check's insertion read 3.516 ns. 0.15 ns keeps about +0.25 ns, the
-# strip's release margin, and brings the insertion under 3.5 ns.
+# check's insertion read 3.516 ns. With 0.15 ns the read meets by
+# +0.137 ns (the strip: +0.257 ns) and the insertion reads 3.402 ns.
 set clock_late_offset    0.15     ;# ns
