@@ -419,6 +419,46 @@ least +1.186 ns. The reading with the standard cells' full ss to tt
 ratio still fails, by 1.710 ns, and no later clock within the hold
 margin can reach it.
 
+6.2 Release 2.1 derivative
+--------------------------
+
+The 2:1 derivative (level ``cce_2x1``) balances its capture branches
+0.15 ns after the latest clock group. With the strip's 0.25 ns its clock
+insertion at ss was 3.516 ns, over the 3.5 ns budget, and the read met
+the scaled model by +0.353 ns. On its release layout (final DEF
+fd3352c291b3, sign-off's ss parasitics, 10.0 ns) the command of section 7
+gave the figures below, without ``--doc``.
+
+.. list-table:: Read capture on the release 2.1 derivative at ss, 10.0 ns
+   :header-rows: 1
+
+   * - clock-to-output
+     - value (ns)
+     - worst slack (ns)
+   * - Liberty, as sign-off times it
+     - table x 1.10
+     - +3.478
+   * - model as stated
+     - 3.000
+     - +0.910
+   * - model x kit factors, 1/V law
+     - 3.773
+     - +0.137
+   * - model x kit factors, linear in V
+     - 3.725
+     - +0.185
+   * - model x cells' ss/tt ratio
+     - 5.740
+     - -1.830
+   * - break-even, as timed
+     - 3.910
+     - 0.000
+
+The worst capture is ``g_bank[3].u_bank.cap1[27]``, on port 1 at the
+north band. The margin over the scaled model is about half the strip's,
+and the worst read hold margin is 0.371 ns at
+``g_bank[1].u_bank.cap0[24]``.
+
 7. Commands
 ===========
 
