@@ -52,7 +52,7 @@ HANDOFF_WRAPPERS := $(sort $(wildcard rtl/sky130/*.sv rtl/ihp/*.sv))
 HANDOFF_FILES := $(HANDOFF)/cce.gds $(HANDOFF)/cce.lef $(HANDOFF)/cce.v $(HANDOFF)/cce_lvs.v \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cce_$(corner).lib $(HANDOFF)/cce_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/cce_$(mode).sdc) \
-                 $(HANDOFF)/cce_scan_chains.rpt $(HANDOFF)/cce_scan_chains.json \
+                 $(HANDOFF)/cce_scan_chains.rpt $(HANDOFF)/cce_scan_chains.json $(HANDOFF)/cce_pins.rpt \
                  $(addprefix $(HANDOFF)/,$(HANDOFF_WRAPPERS)) \
                  $(HANDOFF)/ihp/cce_ihp.v $(HANDOFF)/ihp/cce_ihp.sdc
 
@@ -112,6 +112,11 @@ $(HANDOFF)/cce_scan_chains.rpt $(HANDOFF)/cce_scan_chains.json &: $(HANDOFF)/cce
 	    > $(HANDOFF_WORK)/scan.log 2>&1 || { tail -5 $(HANDOFF_WORK)/scan.log; exit 1; }
 	cp $(HANDOFF_WORK)/scan/chains.rpt $(HANDOFF)/cce_scan_chains.rpt
 	cp $(HANDOFF_WORK)/scan/chains.json $(HANDOFF)/cce_scan_chains.json
+
+# Pin table: every signal pin's edge, layer and place, and the straps
+$(HANDOFF)/cce_pins.rpt: $(HANDOFF_LAYOUT)/final.def scripts/pin_map.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/pin_map.py --def $< > $@
 
 $(HANDOFF)/rtl/%.sv: rtl/%.sv
 	mkdir -p $(@D)

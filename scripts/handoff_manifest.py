@@ -27,6 +27,8 @@ GENERATORS = [
     (r"cce_(func|shift)\.sdc", "constraints, resolved on the layout", "flow/handoff_sdc.tcl (write_sdc)"),
     (r"cce_scan_chains\.rpt", "scan chains of the gate netlist", "scripts/scan_chains.py trace"),
     (r"cce_scan_chains\.json", "order of every scan chain, scan_in first", "scripts/scan_chains.py trace"),
+    (r"cce_pins\.rpt", "pin table: every signal pin's edge, layer and place, and the supply straps",
+     "scripts/pin_map.py"),
     (r"rtl/(sky130|ihp)/.*\.sv", "kit wrapper", "committed source, copied"),
     (r"ihp/cce_ihp\.v", "IHP reference netlist", "make ihp-synth (tools/synth_ihp.tcl), copied"),
     (r"ihp/cce_ihp\.sdc", "IHP reference constraints, resolved", "flow/handoff_ihp_sdc.tcl (write_sdc)"),
