@@ -492,3 +492,72 @@ of release 2.0 that covers it, and the outcome.
        commit 7c9b8be, and ``make base`` on a clean full clone of that
        commit made it again with every stage's SHA-256 as released (run
        record 16, section 5); releases are named by commit in the README
+
+10. Release 2.1 order
+=====================
+
+The order of the 2:1 derivative was reviewed before it was filed
+("Chilkat-CCE architecture plan: design review", section "Release 2.1
+order"). The table below names each of its findings with the test or run
+of release 2.1 that covers it, and the outcome.
+
+.. list-table:: Release 2.1 order and its coverage
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - ID
+     - covered by
+     - outcome
+   * - D1
+     - trial table in the floorplan document, section 13.2
+     - two arrangements that fit the 3,542 um core were laid out through
+       placement, the tree and global route: A, the strip's with a
+       688 um centre region, and B, the bank columns spread 270 um apart;
+       B was taken by its figures (setup at global route +0.073 ns
+       against -0.023 ns, crossbar's longest net 761 against 837 um)
+   * - D2
+     - ``signoff lock`` on the copy commit; README
+     - the locked limits of the derivative were copied alone in commit
+       d931b9a, whose lock check passes; the README's release table names
+       the commit from which each release signs off again
+   * - D3
+     - the strip's stage digests at 8 threads on each flow change; CI
+     - one make variable, LEVEL, selects the settings, outline table,
+       start DEF and folders, and the floorplan and clock checks read the
+       level's rules; after each flow change (commits afbd46f, fccc012,
+       1c30d9d and 2a3faf0) the strip's eight stage files were made again
+       at 8 threads from a copy of the tree and equalled
+       flow/settings/base_2v0.sha256; CI runs the derivative's floorplan,
+       placement and early checks (``make ci-2x1``)
+   * - D4
+     - ``make LEVEL=cce_2x1 handoff handoff-check``
+     - the full set, a pin table file included, in a folder of its own
+       (``build/handoff_2x1``) from the derivative's own sign-off folder
+       and limits; its read-back passed (4 slack figures), as did the
+       strip's; the derivative's datasheet has generated tables of its
+       own and the strip's stay as released (run record 17, section 7)
+   * - D5
+     - a clean full clone's ``make base LEVEL=cce_2x1``
+     - the derivative's base is release 2.1's layout from commit 01f78b3
+       with its own digests (flow/settings_2x1/base_2v1.sha256); a clean
+       full clone made it stage by stage with every SHA-256 as released
+       in 13 minutes, once the strip's synthesis was made first in the
+       base's own folder (commit 8d42e53 fixed the first attempt, which
+       stopped at synthesis)
+   * - D6
+     - the derivative's sign-off at 10.0 ns
+     - 10.0 ns met on the derivative: setup +0.309 ns at ss, hold
+       +0.084 ns, SIGNOFF PASS (run 17); the shared SDC keeps 10.0 ns,
+       and nothing is pending
+   * - D7
+     - release run log (run record 17)
+     - the sign-offs ran one after the other in run 17 (the strip 20:21
+       to 21:50 UTC, its DRC 4,593 s; the derivative 22:02 to 23:18, its
+       DRC 4,302 s), after both layouts were made side by side
+   * - D8
+     - ``make eco-release ECO_DIR=eco/none`` on the 2.0 base
+     - the ECO stages took an empty change after four fixes (commit
+       be26381) and kept every cell (407,373), net (68,291) with its
+       wires, and all 54 mask layers; the GDS equals the base's byte for
+       byte; the path and clock reports are not made for a change without
+       pin changes (run record 17, section 6)

@@ -963,6 +963,51 @@ layout and parasitics.
    setup scan_lockup_3_2 -> g_bank[1].u_bank.cap0[32]$_DFF_P_: none
    hold  g_bank[1].u_bank.cap0[32]$_DFF_P_ -> scan_lockup_3_2: none
 
+6.8 The 2:1 derivative
+----------------------
+
+Release 2.1's derivative (run 17, commit 01f78b3, level ``cce_2x1``)
+meets every slack item at 10.0 ns: setup +0.309 ns at ss and hold
++0.084 ns at ff, against the strip's +0.274 ns and +0.073 ns in the same
+run. Its sign-off clock skew figure is 0.552 ns at ss, from the falling
+edge at the lockup latch ``scan_lockup_0_3`` (2.688 ns) to the late read
+capture register ``g_bank[1].u_bank.cap0[24]`` (3.240 ns), again with no
+timed path between them (``scripts/clock_skew_pairs.py`` on run 17's
+folder). Without the lockup latches the spread is 0.436 ns, without them
+and the planned 0.15 ns lateness 0.361 ns. The own check reads a skew of
+0.405 ns and a spread of 0.480 ns over every sink at ss. Both figures are
+lower than the strip's (0.708 and 0.507 ns) because the derivative's
+capture branches are 0.10 ns less late. The table below gives both
+levels.
+
+.. list-table:: Clock skew at ss, clk (the strip read on run 16's folder, the same layout as run 17's)
+   :header-rows: 1
+
+   * - figure
+     - strip
+     - 2:1 derivative
+   * - sign-off ``clock_skew_ns``
+     - 0.708 ns
+     - 0.552 ns
+   * - earliest pin, latency
+     - ``scan_lockup_3_2/GATE_N``, falling edge, 2.619 ns
+     - ``scan_lockup_0_3/GATE_N``, falling edge, 2.688 ns
+   * - latest pin, latency
+     - ``g_bank[1].u_bank.cap0[32]``, late branch, 3.327 ns
+     - ``g_bank[1].u_bank.cap0[24]``, late branch, 3.240 ns
+   * - without lockup latches
+     - 0.507 ns
+     - 0.436 ns
+   * - without lockup latches and late branches
+     - 0.363 ns
+     - 0.361 ns
+   * - own check, spread of every sink
+     - 0.507 ns
+     - 0.480 ns
+   * - own check, skew with the planned lateness
+     - 0.363 ns (0.25 ns late)
+     - 0.405 ns (0.15 ns late)
+
 7. Commands
 ===========
 

@@ -160,5 +160,16 @@ cell and macro area from the layout tool's report, without fill.
      - 0 (KLayout deck)
      - cells 655,908 (macros apart), 1,760 spares
 
-Records 07, 09, 11, 12, 14, 15 and 16 are whole sign-off runs; their slack is sign-off's, with
+   * - 17 release 2.1 sign-off, the strip as in 2.0 and the 2:1
+       derivative from the RTL (commit 01f78b3)
+     - sign-off
+     - strip +0.274, derivative +0.309 (sign-off, all modes and corners,
+       10.0 ns)
+     - 0.000
+     - strip +0.073, derivative +0.084
+     - none left at detailed route
+     - 0 (KLayout deck), both levels
+     - cells 655,908 and 648,341 (macros apart), 1,760 and 1,880 spares
+
+Records 07, 09, 11, 12, 14, 15, 16 and 17 are whole sign-off runs; their slack is sign-off's, with
 extracted parasitics at every mode and corner.
