@@ -160,7 +160,7 @@ module cce_tb_ring (
     endfunction
 
     function automatic bit read_data_byte(input int id, input int pos);
-        return answer_byte(id, pos) && pos != 7;
+        return answer_byte(id, pos) && pos != 7 && frame_in[id % FRAMES][2] == REG_MEM_DATA;
     endfunction
 
     always @(negedge ring_clk) begin
@@ -184,8 +184,9 @@ module cce_tb_ring (
             if (ring_rst_n !== 1'b1 && id >= 0 && frame_class[id % FRAMES] != DROPPED)
                 frame_class[id % FRAMES] = CUT;
 
-            // Read data may be unknown where it comes from a memory word
-            // never written; the frame bit and every other byte may not.
+            // Read data of the memory window may be unknown where it comes
+            // from a word never written; the frame bit and every other byte,
+            // and every other register's read data, may not.
             idle_out = (ring_out_frame === 1'b0 && ring_out_data === 8'h00);
             if ($isunknown(ring_out_frame) ||
                 ($isunknown(ring_out_data) && !(in_frame[slot] && read_data_byte(id, pos)))) begin
