@@ -204,7 +204,8 @@ def rotation(x, y, z):
 
 def coefficient(value):
     rounded = (value + 128) >> 8
-    return max(-(1 << 16), min(1 << 16, rounded))
+    limited = max(-(1 << 16), min(1 << 16, rounded))
+    return limited, limited != rounded
 
 
 def pivot_rotation(app, aqq, apq):
@@ -242,20 +243,26 @@ def pivot_rotation(app, aqq, apq):
     sigma_re, sigma_im, _ = rotation(x, 0, z)
     c24 = 2 * scale(cg, HALF_GAIN_TERMS)
 
-    mag = min((mag4 + 2) >> 2, (1 << 32) - 1)
+    # Every clamp of a result is a saturation (sat_other once taken)
+    mag_full = (mag4 + 2) >> 2
+    mag = min(mag_full, (1 << 32) - 1)
     total = app + aqq
     diag_p = (4 * total + sign * p4 + 4) >> 3
     diag_q = total - diag_p
-    diag_p, _ = clamp(diag_p, 32)
-    diag_q, _ = clamp(diag_q, 32)
-    coef_c = (min((c24 + 128) >> 8, 1 << 16), 0)
-    coef_s = (coefficient(sigma_re), coefficient(sigma_im))
+    diag_p, sat_p = clamp(diag_p, 32)
+    diag_q, sat_q = clamp(diag_q, 32)
+    c_full = (c24 + 128) >> 8
+    coef_c = (min(c_full, 1 << 16), 0)
+    s_re, sat_re = coefficient(sigma_re)
+    s_im, sat_im = coefficient(sigma_im)
+    sat = sat_p or sat_q or mag != mag_full or coef_c[0] != c_full or sat_re or sat_im
     return {
         'coef_c': coef_c,
-        'coef_s': coef_s,
+        'coef_s': (s_re, s_im),
         'diag_p': diag_p,
         'diag_q': diag_q,
         'mag': mag,
+        'sat': int(sat),
     }
 
 
@@ -554,6 +561,7 @@ class Job:
         u[p][p] = (result['diag_p'], 0)
         u[q][q] = (result['diag_q'], 0)
         u[p][q] = (0, 0)
+        self.status['sat_other'] |= result['sat']
 
     def select(self):
         taken = []

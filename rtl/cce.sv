@@ -170,6 +170,7 @@ module cce
     logic [31:0]            piv_diag_p;
     logic [31:0]            piv_diag_q;
     logic [31:0]            piv_mag;
+    logic                   piv_sat;
     logic [17:0]            piv_rsq_mant;
     logic [5:0]             piv_rsq_shift;
 
@@ -246,6 +247,7 @@ module cce
         .piv_diag_p    (piv_diag_p),
         .piv_diag_q    (piv_diag_q),
         .piv_mag       (piv_mag),
+        .piv_sat       (piv_sat),
         .piv_rsq_mant  (piv_rsq_mant),
         .piv_rsq_shift (piv_rsq_shift),
         .word_valid    (word_valid),
@@ -405,6 +407,7 @@ module cce
         .diag_p      (piv_diag_p),
         .diag_q      (piv_diag_q),
         .mag         (piv_mag),
+        .sat         (piv_sat),
         .rsq_mant    (piv_rsq_mant),
         .rsq_shift   (piv_rsq_shift),
         .rsq_bad     ()

@@ -19,6 +19,7 @@ module cce_pivot (
     output logic [31:0] diag_p,
     output logic [31:0] diag_q,
     output logic [31:0] mag,
+    output logic        sat,
     output logic [17:0] rsq_mant,
     output logic [5:0]  rsq_shift,
     output logic        rsq_bad
@@ -267,6 +268,16 @@ module cce_pivot (
     assign s_re_rounded = (x_q + 38'sd128) >>> 8;
     assign s_im_rounded = (y_q + 38'sd128) >>> 8;
 
+    logic c_over;
+    logic s_re_over;
+    logic s_im_over;
+    logic diag_p_over;
+    logic diag_q_over;
+
+    function automatic logic coefficient_over(input logic signed [W-1:0] value);
+        return value > 38'sd65536 || value < -38'sd65536;
+    endfunction
+
     function automatic logic [17:0] coefficient(input logic signed [W-1:0] value);
         if (value > 38'sd65536)
             return 18'sd65536;
@@ -274,6 +285,10 @@ module cce_pivot (
             return -18'sd65536;
         else
             return value[17:0];
+    endfunction
+
+    function automatic logic over32(input logic signed [W-1:0] value);
+        return value > 38'sd2147483647 || value < -38'sd2147483648;
     endfunction
 
     function automatic logic [31:0] saturate32(input logic signed [W-1:0] value);
@@ -290,6 +305,13 @@ module cce_pivot (
     assign s_im_word   = coefficient(s_im_rounded);
     assign diag_p_word = saturate32(diag_p_full);
     assign diag_q_word = saturate32(diag_q_full);
+
+    // Clamped results
+    assign c_over      = coefficient_over(c_rounded);
+    assign s_re_over   = coefficient_over(s_re_rounded);
+    assign s_im_over   = coefficient_over(s_im_rounded);
+    assign diag_p_over = over32(diag_p_full);
+    assign diag_q_over = over32(diag_q_full);
 
     // ------------------------------------------------------------------------
     // Reciprocal square root datapath
@@ -506,7 +528,9 @@ module cce_pivot (
         term_last_q  <= decode_last;
     end
 
-    // Set-up values and results: each operation loads only its own
+    // Set-up values and results: each operation loads only its own. sat
+    // collects every clamp of a rotation's results and is cleared at its
+    // start.
     always_ff @(posedge hold_clk) begin
         case (state_q)
             S_V2_SETUP: begin
@@ -517,6 +541,7 @@ module cce_pivot (
             S_R1_SETUP: begin
                 scale_value_q <= x_q;
                 mag           <= mag_over ? 32'hFFFF_FFFF : mag_rounded[31:0];
+                sat           <= sat | mag_over;
             end
             S_R2_SETUP: begin
                 diag_sum_q    <= diag_sum;
@@ -525,14 +550,17 @@ module cce_pivot (
             S_R2: begin
                 diag_p <= diag_p_word;
                 diag_q <= diag_q_word;
+                sat    <= sat | diag_p_over | diag_q_over;
             end
             S_FINISH: begin
                 coef_c <= {18'd0, c_word};
                 coef_s <= {s_im_word, s_re_word};
+                sat    <= sat | c_over | s_re_over | s_im_over;
             end
             default: begin
                 sum_q         <= start_sum;
                 scale_value_q <= start_diff;
+                sat           <= 1'b0;
             end
         endcase
     end

@@ -79,6 +79,7 @@ module cce_seq
     input  logic [31:0]              piv_diag_p,
     input  logic [31:0]              piv_diag_q,
     input  logic [31:0]              piv_mag,
+    input  logic                     piv_sat,
     input  logic [17:0]              piv_rsq_mant,
     input  logic [5:0]               piv_rsq_shift,
 
@@ -502,8 +503,9 @@ module cce_seq
     assign peek_sel    = side3.peek_sel;
 
     // The ingest swaps halves at the edge that ends a release, after the
-    // last sample read of the old vector.
-    assign vec_release = side2.vec_last;
+    // last sample read of the old vector. A stop empties the ingest, so a
+    // release still in the side pipeline is held back.
+    assign vec_release = side2.vec_last & ~stopping;
 
     // Direct writes. Every field of a direct write is zero without its
     // valid bit.
@@ -2298,6 +2300,8 @@ module cce_seq
             if (accumulating && sat_seen)
                 sat_accum <= 1'b1;
             if (sat_keep && sat_seen)
+                sat_other <= 1'b1;
+            if (phase == PH_JACOBI && jr_rotating && jr_time == T_PIVOT_END && piv_sat)
                 sat_other <= 1'b1;
             if (phase == PH_WHITEN && wh_state == WH_Z_RUN && !ce_run && quiet
                     && wh_sat && wh_scale_z == 5'd19)
