@@ -8,8 +8,10 @@ Chilkat-CCE ports and registers
 The block takes 32-coil sample vectors on the sample link (south edge),
 computes the coil compression matrix and sends it on the compression link
 (north edge). It is configured, started and watched through a node on the
-register ring (west to east). The core runs on ``clk`` (80 MHz). The ring
-node runs on ``ring_clk`` (20 MHz), which is asynchronous to ``clk``.
+register ring (west to east). The core runs on ``clk``, at 80 MHz or
+100 MHz by speed grade ("Chilkat-CCE function and numbers", section 8.7).
+The ring node runs on ``ring_clk`` (20 MHz), which is asynchronous to
+``clk``.
 
 2. Ports
 ========
@@ -30,7 +32,7 @@ change at the rising edge of the clock named in the table.
      - in
      - 1
      - 
-     - core clock, 12.5 ns (50 ns in scan shift)
+     - core clock, 12.5 ns or 10.0 ns by grade (50 ns in scan shift)
    * - ``rst_n``
      - in
      - 1
@@ -192,9 +194,11 @@ node the node replaces bytes as follows and passes the rest unchanged:
 A frame of another length passes with its own length and the same latency.
 Bytes after the eighth pass unchanged. In a shorter frame for this node, a
 read is issued once its ADDRESS byte has arrived and a write once its DATA0
-byte has arrived, and the answer is lost with the missing bytes. No register
-has a side effect on read other than MEM_DATA (section 4), so a cut read
-frame changes nothing else.
+byte has arrived. The DATA bytes that a shorter read frame has carry their
+bytes of the answer as in a full frame, and the rest of the answer, STATUS
+included, is lost with the missing bytes. No register has a side effect on
+read other than MEM_DATA (section 4), so a cut read frame changes nothing
+else.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -298,12 +302,13 @@ values in the table at core reset.
      - JACOBI_CYCLES
      - R
      - 0
-     - clk cycles spent in the Jacobi phase of the last job
+     - clk cycles spent in the Jacobi phase of the last job, halted cycles
+       not counted; cleared by START
    * - ``0x05``
      - ROTATIONS
      - R
      - 0
-     - bits 15:0: rotations applied in the last job
+     - bits 15:0: rotations applied in the last job; cleared by START
    * - ``0x06``
      - OUT_STALLS
      - R
@@ -373,8 +378,8 @@ first value of the table below whose event holds.
 The count therefore covers the stalls since the last accepted START. It
 stays readable after DONE, ERROR or an abort until the next START, and a
 refused START leaves it unchanged. A ring reset does not touch it. The
-count saturates after 65,535 stalled cycles (0.82 ms at 80 MHz). Bits
-31:16 read 0.
+count saturates after 65,535 stalled cycles (0.82 ms at 80 MHz, 0.66 ms
+at 100 MHz). Bits 31:16 read 0.
 
 The fields of JOB_CONFIG are listed below. Their arithmetic meaning is
 given in the specification.
@@ -436,7 +441,9 @@ come from the same ``clk`` cycle.
    * - STATUS
      - 5
      - SAT_OTHER
-     - a result saturated in any other phase; sticky, cleared by START
+     - a result saturated in any other phase, a clamped rotation result
+       of the pivot unit included ("Chilkat-CCE function and numbers",
+       section 7); sticky, cleared by START
    * - STATUS
      - 11:8
      - PHASE
@@ -446,27 +453,35 @@ come from the same ``clk`` cycle.
      - 15:12
      - ERR_CODE
      - 0 none, 1 N_noise below 32, 2 pivot rejected, 3 aborted,
-       4 bad configuration, 5 sample framing
+       4 bad configuration, 5 sample framing; reads 0 while BUSY
    * - STATUS
      - 20:16
      - OUT_SHIFT
-     - output exponent of the last job: T = word x 2^-(44 - OUT_SHIFT)
+     - output exponent of the last job: T = word x 2^-(44 - OUT_SHIFT);
+       cleared by START, set when the measuring pass of the output phase
+       ends
    * - PROGRESS
      - 7:0
      - SWEEPS
-     - Jacobi sweeps completed
+     - Jacobi sweeps completed; kept from the last job until the next
+       job's whitening phase
    * - PROGRESS
      - 12:8
      - ROUND
-     - Jacobi round within the sweep (0 to 30)
+     - Jacobi round within the sweep (0 to 30); 0 outside the Jacobi phase
    * - PROGRESS
      - 20:16
      - SCALE
-     - scale exponent of the output matrix
+     - whitening scale s modulo 32 (s reaches 38, "Chilkat-CCE function
+       and numbers", section 5.4); cleared by START, set when the
+       whitening phase ends
    * - PROGRESS
      - 28:24
      - PIVOT_INDEX
      - index of the last Cholesky pivot taken, or of the rejected one
+
+While the job is halted, SWEEPS and ROUND give the next round to run, so
+after round 30 SWEEPS has counted the finished sweep and ROUND reads 0.
 
 5. Register access rules
 ========================
@@ -544,12 +559,16 @@ core reset, and after every beat transferred with ``samp_last`` high, the
 next beat is beat 0.
 
 The noise phase takes N_noise vectors and the calibration phase N_cal
-vectors, each starting from a beat 0 transferred in that phase; beats of a
-vector begun before the phase started are discarded. While a phase takes
-vectors, ``samp_ready`` is low whenever the double-buffered store is full.
-At all other times, in other phases and between jobs, ``samp_ready`` is high
-and beats are discarded. The source therefore starts the calibration lines
-once STATUS shows the calibration phase.
+vectors, each starting from a beat 0 transferred in that phase. Beats of a
+vector begun before the phase started are discarded, but their framing is
+checked (section 8.2). While a phase takes vectors, ``samp_ready`` is low
+whenever the double-buffered store is full. After the phase's last vector
+the store goes on taking the beats of the following vectors until it is
+full, and then holds ``samp_ready`` low. The beats that it holds are
+dropped when the phase ends. At all other times, in other phases and
+between jobs, ``samp_ready`` is high and beats are discarded. The source
+therefore starts the calibration lines once STATUS shows the calibration
+phase.
 
 ``samp_ready`` is low during core reset.
 
@@ -615,13 +634,22 @@ The job reacts to each event as the table below gives.
    * - ABORT in the Cholesky, whitening or Jacobi phase, or while halted
      - the pipeline drains and the job ends with ERR_CODE 3 and PHASE 8
    * - ABORT in the output phase
-     - the skid buffer is emptied and ``cmp_valid`` falls, whether or not the
-       word offered was taken; no ``cmp_last`` is sent; the job ends with
-       ERR_CODE 3
-   * - ``samp_last`` early (on a beat below 15) or late (low on beat 15), in
-       an accumulation phase
-     - the job ends with ERR_CODE 5; the link goes on discarding beats
-   * - a saturated sum or result
+     - the skid buffer is emptied and ``cmp_valid`` falls at the second
+       ``clk`` edge after the abort pulse, so a word offered until that
+       edge may be taken. The job ends with ERR_CODE 3
+   * - abort pulse in the cycle of the last word's transfer or in the cycle
+       before
+     - the whole matrix has gone out with ``cmp_last``, and the job still
+       ends with ERR_CODE 3
+   * - ``samp_last`` early (on a beat below 15) or late (low on beat 15), on
+       a beat transferred while PHASE reads 1 or 3, in any vector (also one
+       begun before the phase or sent after its last vector)
+     - the job ends with ERR_CODE 5, and the link goes on discarding beats.
+       A beat transferred at the edge that ends the phase is not checked
+   * - an ABORT and an error (pivot rejection or framing error)
+     - the first to act sets ERR_CODE, and the ABORT wins in the same cycle
+   * - a saturated sum or result, a clamped rotation result of the pivot
+       unit included
      - the value is clamped, SAT_ACCUM or SAT_OTHER is set, and the job
        continues
    * - a Cholesky pivot below its original diagonal times 2^-m
@@ -634,9 +662,17 @@ The job reacts to each event as the table below gives.
    * - RESUME while not halted
      - no effect
 
-After an abort or an error BUSY is low within 256 ``clk`` cycles of the
-pulse, which is before the next frame can read STATUS. An abort never sends
-a partial matrix that ends with ``cmp_last``.
+After an abort or an error the job stops once no operation has been
+issued for 20 cycles and the pivot unit is idle. BUSY is therefore low at
+most 78 ``clk`` cycles after the abort pulse or the error, which covers a
+rotation of 76 cycles that the pivot unit began in the cycle of the pulse.
+The abort pulse comes at the third or fourth ``clk`` edge after the ring
+node issues the write. A read in the next frame is issued 20 ``ring_clk``
+cycles (1 us, 80 or 100 ``clk`` cycles) after the write and returns STATUS
+as it is after the second ``clk`` edge from its own issue at the earliest.
+At the nominal periods that read therefore shows BUSY low in both grades,
+with 20 cycles to spare at 100 MHz and none at 80 MHz. An abort never
+sends a partial matrix that ends with ``cmp_last``.
 
 9. Resets
 =========

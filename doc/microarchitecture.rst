@@ -290,6 +290,7 @@ Operand formatting is done where an operand leaves its source, exactly:
        output logic [35:0] coef_s,      // {Im, Re}, Q2.16
        output logic [31:0] diag_p, diag_q,
        output logic [31:0] mag,         // |apq|, unsigned
+       output logic        sat,         // a rotation result was clamped
        output logic [17:0] rsq_mant,    // Q1.16
        output logic [5:0]  rsq_shift,   // product shift to use with rsq_mant
        output logic        rsq_bad      // operand below 2^12, zero or negative
@@ -297,10 +298,15 @@ Operand formatting is done where an operand leaves its source, exactly:
 
 The specification ("Chilkat-CCE function and numbers", section 6) gives
 the algorithm, iteration count, widths and rounding of each result, and
-the rotation convention; the reference model implements it bit for bit. ``mag`` feeds the convergence test. A
-result is ready in at most 110 cycles from ``start`` (76 for a rotation),
-so the next rotation's coefficients are ready before the lanes finish the
-current one. The operands are sampled with ``start``. The unit gates its
+the rotation convention; the reference model implements it bit for bit.
+``mag`` feeds the convergence test. ``sat`` is cleared when a rotation
+starts. It is valid with ``done``, high if any of the rotation's results
+was clamped, and holds until the next rotation starts. A reciprocal square
+root leaves it unchanged. The sequencer adds it to ``sat_other`` when it
+takes the rotation's results, at the start of the rotation that applies
+them. A result is ready in at most 110 cycles from ``start`` (76 for a
+rotation), so the next rotation's coefficients are ready before the lanes
+finish the current one. The operands are sampled with ``start``. The unit gates its
 own register groups from ``clk`` (section 11). ``unit_enable`` is high in
 the Cholesky and Jacobi phases and while the unit is busy, and every gate
 of the unit opens only while it is high.
@@ -498,7 +504,7 @@ both set.
        input  logic [63:0]          samp_data,
        output logic                 samp_ready,
        input  logic                 take,                // a job phase wants vectors
-       input  logic                 clear,               // start or abort: drop every stored beat
+       input  logic                 clear,               // start, stop or phase end: drop every stored beat
        output logic                 vec_ready,           // a whole vector waits in the read half
        input  logic                 vec_release,         // the sequencer is done with it
        input  logic [PORTS*5-1:0]   rd_coil,             // per port: coil index
@@ -508,6 +514,10 @@ both set.
 
 While ``take`` is low the link is ready and beats are discarded, so samples
 offered between jobs never enter a later job. ``clear`` empties both halves.
+A stop (an abort or an error) clears the store while the last
+accumulation step of a vector can still be in the sequencer's side
+pipeline. The sequencer therefore holds ``vec_release`` low while it is
+stopping, and the release of a dropped vector never reaches the ingest.
 The link side runs on ``clk``. Only the store runs on ``store_clk``, whose
 gate in the top level opens on ``store_enable`` in the cycle after a beat
 is staged for it.
@@ -592,8 +602,8 @@ The table below gives the clock and gate ports of each unit.
      - ``pivot_gate`` (out) to the pivot unit's ``unit_enable``
 
 The design has 57 clock gates. The table below lists them with the
-register bits behind each, both as declared in the RTL and as counted in
-the synthesized netlist of the release 2.0 RTL. A row of ``cce_lane`` or
+register bits behind each, both as declared in the release 2.0 RTL and
+as counted in its synthesized netlist. A row of ``cce_lane`` or
 ``cce_bank`` stands for each of the two lanes or four banks, and the
 counts of the three crossbar operand gates are given in the order 0, 1, 2.
 A memory counts bit by bit. The counts come from
@@ -895,12 +905,12 @@ the request synchronizer), 2 in the crossbar (``late_valid``) and 2 in
 the core reset synchronizer. The register ring node's 267 run on
 ``ring_clk``, which has no gate.
 
-The RTL declares 8,891 bits, 7,871 of them behind a gate and 753 on
-``clk`` without one. Synthesis removes the other 142 because they drive
-nothing: no logic reads them, or only an assertion does. The table below
-lists them. The lanes lose 17 bits each, the sequencer 34, the pivot unit
-6 and the crossbar 68. Each bank also holds 180 registers of read history
-that only its schedule assertions read. Synthesis removes them as well,
+The release 2.0 RTL declares 8,891 bits, 7,871 of them behind a gate
+and 753 on ``clk`` without one. Synthesis removes the other 142 because
+they drive nothing: no logic reads them, or only an assertion does. The
+table below lists them. The lanes lose 17 bits each, the sequencer 34,
+the pivot unit 6 and the crossbar 68. Each bank also holds 180 registers
+of read history that only its schedule assertions read. Synthesis removes them as well,
 and they are left out of both figures.
 
 .. list-table:: Register bits removed by synthesis

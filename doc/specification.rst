@@ -354,13 +354,18 @@ The pivot d of step k is rejected when any of these holds:
   m is ``rank_margin``.
 
 The margin rule catches a rank-deficient R (fewer independent noise vectors
-than coils, or two equal coils), whose last pivots are a few units of
-rounding residue that would otherwise make noise the dominant eigenvector.
-When R(k,k) / 2^m rounds to zero, the first rule still rejects a zero
-pivot, so a quiet coil whose products all round to zero (R(k,k) = 0) aborts
-for any m. The pivot floor keeps ``rsq_shift`` non-negative: below 2^12 the
-column operation would need a left shift (section 8.2). Note that m = 0
-rejects every job at k = 0.
+than coils, or two equal coils), whose last pivots are rounding residue
+that would otherwise make noise the dominant eigenvector. With ``ELEMB``
+keeping about 16 bits of L, the last pivot of a repeated coil was 400 to
+14,000 units, 2^-12.6 to 2^-17.5 of its diagonal, in 80 draws of the
+reference model at 512 and 2048 RMS. The margin therefore catches two
+equal coils for m up to about 12 to 14, depending on the level, and with
+m of 16 most pass it. A residue below 2^12 is rejected by the pivot floor
+for any m. When R(k,k) / 2^m rounds to zero, the first rule still rejects
+a zero pivot, so a quiet coil whose products all round to zero
+(R(k,k) = 0) aborts for any m. The pivot floor keeps ``rsq_shift``
+non-negative: below 2^12 the column operation would need a left shift
+(section 8.2). Note that m = 0 rejects every job at k = 0.
 
 5.3 Calibration accumulation
 ----------------------------
@@ -606,8 +611,11 @@ Rotation (p, q):
      - 0
      - 24, 16
 
-c and sigma are ``COEF`` operands and -sigma is ``COEFN``. Saturation sets
-``sat_other``.
+c and sigma are ``COEF`` operands and -sigma is ``COEFN``. Saturation of
+these operations sets ``sat_other``, and so does a rotation whose pivot
+results were clamped (section 6.1). The sequencer takes that flag with the
+results at the start of the rotation that applies them, so a pivot
+computed ahead for a rotation that never runs counts nothing.
 
 5.5.1 Convergence
 ^^^^^^^^^^^^^^^^^
@@ -767,11 +775,30 @@ Results:
    coef_s  = clamp((sigma_re + 128) >> 8) + j clamp((sigma_im + 128) >> 8),
              clamp to -2^16 .. 2^16
    diag_p, diag_q saturate to 32 bits signed
+   sat     = 1 if any of these five results was clamped, else 0
 
 The factor 4 keeps two guard bits. ``diag_q`` is formed from ``diag_p`` so
 that a rotation keeps the trace exactly. theta lies in -pi/4 to pi/4, so c
-is at least 0.7071 and every coefficient part stays within 2^16, which the
-Q2.16 operands hold without wrapping at full-scale elements.
+is at least 0.7071. The exception is w = 0 with a = b: both vectoring runs
+then start from a zero vector, z collects the sum of the atan_i, and the
+rotation turns by about 50 degrees (c about 0.64, abs(sigma) about 0.77).
+In both cases every coefficient part stays within 2^16, which the Q2.16
+operands hold without wrapping at full-scale elements.
+
+Every clamp of a result sets the unit's saturation flag ``sat``, which
+becomes ``sat_other`` once the sequencer takes the rotation's results
+(section 5.5). For legal operands only the diagonal clamps can act, for
+example where saturated calibration sums leave W indefinite and section
+8.3 no longer bounds the diagonal values. ``mag`` cannot be clamped,
+because the 32-bit signed parts of w give abs(w) <= sqrt(2) x 2^31, which
+is 29 % below 2^32, and the CORDIC runs and the gain constant err by far
+less. The coefficient clamps are not expected to act either. abs(sigma)
+is abs(sin(theta)), at most about 0.77, which leaves the parts of
+``coef_s`` far from 2^16, and with c <= 1 ``coef_c`` is clamped only if
+the error of c24 above 2^24 reaches 128 units. This is an argument, not a
+proof. In 20,000 random operand draws of the reference model no
+coefficient was clamped, and the raw c24 lay between 10,797,336 and
+2^24 + 6, against the clamp at 2^24 + 128.
 
 6.2 Reciprocal square root
 --------------------------
@@ -788,8 +815,10 @@ For d = ``app``:
                  rsq_bad   = 0
 
 so 1/sqrt(d) = rsq_mant x 2^-(23 + rsq_shift) to within one unit of
-rsq_mant. For a valid pivot n is at most 9. ``isqrt`` is the integer
-square root (floor).
+rsq_mant. The bound at 2^17 - 1 acts only where dn = 2^30 (isqrt gives
+2^17) and moves the result by one unit within that accuracy, so it is not
+a saturation and sets no flag. For a valid pivot n is at most 9.
+``isqrt`` is the integer square root (floor).
 
 6.3 Timing
 ----------
@@ -833,7 +862,8 @@ The status fields of ``status_t`` that this chapter defines are these.
      - a saturation in 5.1 or 5.3
    * - ``sat_other``
      - a saturation in 5.2, an accepted pass of 5.4, 5.5 or the output
-       pass of 5.7
+       pass of 5.7, or a clamped rotation result of the pivot unit in 5.5
+       (section 6.1)
 
 Beside the job's status, the output unit counts the ``clk`` cycles in
 which the compression link offers a word that is not taken (``cmp_valid``
@@ -929,18 +959,20 @@ leave out pipeline fill and pivot latency.
      - about 3,300
    * - one rotation
      - 120 + 128 = 248
-     - 124, at most 135 with overhead
+     - 124 (127 in the design), at most 135 with overhead
    * - one sweep
      - 496 rotations
-     - about 65,000
+     - about 63,000
    * - back substitution, one rank and pass
      - 32 + 496 + 32 = 560, and 32 words in the output pass
      - about 300, more where a chain waits for its last input
 
 A job with 32 noise and 32 calibration vectors, K = 4, one sweep and no
-whitening repeat takes about 105,000 cycles (17,000 accumulation, 5,000
-factorization, 12,500 whitening, 65,000 Jacobi, 2,500 output), each further
-sweep about 65,000, and K = 16 adds about 7,000.
+whitening repeat takes about 113,800 cycles from the issue of its START to
+the STATUS read that shows DONE: about 16,900 in the two accumulation
+phases, 63,600 in the Jacobi phase and 33,000 in the factorization,
+whitening and output together. Each further sweep adds about 63,000,
+and K = 16 adds about 7,000.
 
 8.6 Cells
 ---------
@@ -1055,9 +1087,9 @@ its test enable. The synthesized netlist of the release 2.0 RTL, counted
 with ``scripts/count_registers.py``, holds 8,749 register bits. Of these,
 7,733 are behind a gate, 749 stay on the root clock without one (624 of
 them in the sequencer, whose other 725 are behind 16 gates, and the 16 of
-the link stall counter) and 267 run on the ring clock. The RTL declares
-8,891 bits (7,871 gated, 753 on the root clock and 267 on the ring
-clock). Synthesis removes the other 142 because they drive nothing or
+the link stall counter) and 267 run on the ring clock. That RTL
+declares 8,891 bits (7,871 gated, 753 on the root clock and 267 on the
+ring clock). Synthesis removes the other 142 because they drive nothing or
 only assertions read them: 17 in each lane, 34 in the sequencer, 6 in the
 pivot unit and 68 in the crossbar. "Chilkat-CCE microarchitecture and
 unit ports", section 11, lists the gates with their registers, enables
