@@ -24,6 +24,7 @@ module cce_pivot_tb;
     logic [31:0] diag_p;
     logic [31:0] diag_q;
     logic [31:0] mag;
+    logic        sat;
     logic [17:0] rsq_mant;
     logic [5:0]  rsq_shift;
     logic        rsq_bad;
@@ -53,6 +54,7 @@ module cce_pivot_tb;
         .diag_p    (diag_p),
         .diag_q    (diag_q),
         .mag       (mag),
+        .sat       (sat),
         .rsq_mant  (rsq_mant),
         .rsq_shift (rsq_shift),
         .rsq_bad   (rsq_bad)
@@ -86,6 +88,7 @@ module cce_pivot_tb;
     int errors;
     int checked_rotations;
     int checked_roots;
+    int checked_clamps;
     int longest_rotation;
     int longest_root;
 
@@ -96,7 +99,7 @@ module cce_pivot_tb;
             $display("MISMATCH vector %0d %s: got %h, expected %h", index, what, got, want);
     endtask
 
-    logic [199:0] rotation_held;
+    logic [200:0] rotation_held;
     logic [24:0]  root_held;
     logic         rotation_seen;
     logic         root_seen;
@@ -104,7 +107,7 @@ module cce_pivot_tb;
     task automatic run_vector(input int index, input logic [343:0] v);
         int cycles;
         int busy_start;
-        logic [199:0] rotation_now;
+        logic [200:0] rotation_now;
 
         op_rsqrt = op_of(v) == 4'd1;
         app      = v[339:308];
@@ -136,7 +139,7 @@ module cce_pivot_tb;
             return;
         end
 
-        rotation_now = {coef_c, coef_s, diag_p, diag_q, mag};
+        rotation_now = {coef_c, coef_s, diag_p, diag_q, mag, sat};
         if (op_of(v) == 4'd1) begin
             checked_roots++;
             if (cycles > longest_root)
@@ -166,6 +169,10 @@ module cce_pivot_tb;
                 mismatch(index, "diag_q", 64'(diag_q), 64'(v[107:76]));
             if (mag !== v[75:44])
                 mismatch(index, "mag", 64'(mag), 64'(v[75:44]));
+            if (sat !== v[0])
+                mismatch(index, "sat", 64'(sat), 64'(v[0]));
+            if (v[0])
+                checked_clamps++;
             if (root_seen && {rsq_mant, rsq_shift, rsq_bad} !== root_held)
                 mismatch(index, "reciprocal results changed by a rotation",
                          64'({rsq_mant, rsq_shift, rsq_bad}), 64'(root_held));
@@ -192,6 +199,7 @@ module cce_pivot_tb;
         errors = 0;
         checked_rotations = 0;
         checked_roots = 0;
+        checked_clamps = 0;
         longest_rotation = 0;
         longest_root = 0;
         rotation_seen = 1'b0;
@@ -225,10 +233,12 @@ module cce_pivot_tb;
             index++;
         end
 
-        $display("pivot: %0d rotations (longest %0d cycles), %0d reciprocals (longest %0d cycles), %0d mismatches",
-                 checked_rotations, longest_rotation, checked_roots, longest_root, errors);
+        $display("pivot: %0d rotations (longest %0d cycles, %0d clamped), %0d reciprocals (longest %0d cycles), %0d mismatches",
+                 checked_rotations, longest_rotation, checked_clamps, checked_roots, longest_root, errors);
         if (checked_rotations == 0 || checked_roots == 0)
             $fatal(1, "FAIL: no vectors read from %s", path);
+        if (checked_clamps == 0)
+            $fatal(1, "FAIL: no rotation in %s clamps a result", path);
         if (errors != 0)
             $fatal(1, "FAIL: %0d mismatches", errors);
         $display("PASS");

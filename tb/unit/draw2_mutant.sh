@@ -139,7 +139,7 @@ case $number in
     verdict "$out/run.log" '^PASS cce_bank_tb'
     ;;
 28)
-    python3 model/gen_pivot_vectors.py "$out/pivot_vectors.hex"
+    python3 "$here/cce_pivot_vectors.py" "$out/pivot_vectors.hex"
     build cce_pivot_tb "$rtl/cce_pivot.sv" "$here/cce_clkgate_model.sv" "$here/cce_pivot_tb.sv"
     "$out/obj/Vcce_pivot_tb" +seed=1 "+vectors=$out/pivot_vectors.hex" > "$out/run.log" 2>&1
     verdict "$out/run.log" '^PASS'

@@ -5,7 +5,8 @@
 # Usage: tb/unit/run.sh [BENCH ..], with SEED from the environment (default 1).
 # Without BENCH it also runs the bank bench, the sequencer bench on the
 # job_k4 case with the checks of the seed 2 draw, on the z_retry case and
-# on the two cases of the output peak's sources.
+# on the two cases of the output peak's sources, and the top-level unit
+# bench on the pivot clamp case and the stops.
 
 set -euo pipefail
 
@@ -44,4 +45,6 @@ fi
 if [ $sequencer -eq 1 ]; then
     echo "== cce_seq_tb peak sources: verilator"
     "$here/seq_peak.sh"
+    echo "== cce_top_tb pivot clamp case and stops: both simulators"
+    "$here/run_top.sh"
 fi

@@ -8,5 +8,5 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-python3 model/gen_pivot_vectors.py build/pivot/pivot_vectors.hex
+python3 tb/unit/cce_pivot_vectors.py build/pivot/pivot_vectors.hex
 tools/unit_sim.sh cce_pivot_tb "${SEED:-1}"

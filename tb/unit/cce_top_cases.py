@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+# ============================================================================
+# cce_top_cases.py   model case with a clamped pivot diagonal
+# ============================================================================
+"""Writes the case pivot_clamp in the format of tests/cases into
+OUTPUT_FOLDER, with memory.hex added: every word of the U, L and V regions
+and of the reciprocal table after the job, one {MEM_ADDRESS[11:0], word}
+a line. Usage: cce_top_cases.py OUTPUT_FOLDER [FIRST_DRAW]
+
+The data are drawn, from FIRST_DRAW on (default 1), until the model's
+Jacobi phase clamps diag_p or diag_q while no lane result that counts in
+SAT_OTHER saturates. Whitening passes that saturate and are taken again at
+a larger scale do not count, and every draw has them."""
+
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
+
+import cce_model as model
+import gen_cases
+
+COILS = model.COILS
+NAME = 'pivot_clamp'
+DRAWS = 200
+
+
+# ----------------------------------------------------------------------------
+# Job that takes no saturation from the pivot unit
+# ----------------------------------------------------------------------------
+
+class LaneJob(model.Job):
+    """sat_other as the lanes alone set it; clamps lists the rotations that
+    clamp a diagonal."""
+
+    def __init__(self, *arguments, **options):
+        super().__init__(*arguments, **options)
+        self.clamps = []
+
+    def rotate(self, p, q, result):
+        limits = (-(1 << 31), (1 << 31) - 1)
+        if result['diag_p'] in limits or result['diag_q'] in limits:
+            self.clamps.append((self.status['rotations'], p, q, result['diag_p'], result['diag_q']))
+        super().rotate(p, q, dict(result, sat=0))
+
+
+# ----------------------------------------------------------------------------
+# Samples
+# ----------------------------------------------------------------------------
+
+def draw(number):
+    generator = random.Random(number)
+    gains = [0.5 + generator.random() for _ in range(COILS)]
+    deviation = 2048.0 / math.sqrt(2.0)
+    noise = [[gen_cases.sample(complex(generator.gauss(0, deviation), generator.gauss(0, deviation))
+                               * gains[c]) for c in range(COILS)] for _ in range(32)]
+    n_cal = generator.randint(2, 10)
+    cal = [[(-32768, generator.choice((-32768, 32767))) for _ in range(COILS)]
+           for _ in range(n_cal)]
+    cfg = gen_cases.config(n_cal=n_cal, prod_shift=0, rank_margin=14, k=4, max_sweeps=1,
+                           threshold=0)
+    return cfg, noise, cal
+
+
+# ----------------------------------------------------------------------------
+# Memory words after the job
+# ----------------------------------------------------------------------------
+
+def address(bank, macro, word):
+    return (bank << 10) | (macro << 9) | word
+
+
+def offset_u(m, bank):
+    return m * (bank + 1) + 2 * m * (m - 1)
+
+
+def offset_l(m, bank):
+    return m * (32 - bank) - 2 * m * (m - 1)
+
+
+def memory_words(job):
+    words = {}
+    for j in range(COILS):
+        bank, m = j % 4, j // 4
+        for i in range(j + 1):
+            for macro in (0, 1):
+                words[address(bank, macro, offset_u(m, bank) + i)] = job.upper[i][j][macro]
+        for i in range(j, COILS):
+            for macro in (0, 1):
+                place = 120 + 8 * bank + offset_l(m, bank) + i - j
+                words[address(bank, macro, place)] = job.factor[i][j][macro]
+        for r in range(COILS):
+            words[address(bank, r // 16, 264 + 16 * m + r % 16)] = gen_cases.packed(job.vectors[r][j])
+    for k in range(COILS):
+        mant, shift = job.recip[k]
+        words[address(k % 4, 0, 480 + k // 4)] = (shift << 18) | mant
+    return ['%03x%08x' % (place, value & 0xFFFFFFFF) for place, value in sorted(words.items())]
+
+
+# ----------------------------------------------------------------------------
+# Search and files
+# ----------------------------------------------------------------------------
+
+def main():
+    folder = sys.argv[1]
+    first = int(sys.argv[2]) if len(sys.argv) > 2 else 1
+    for number in range(first, first + DRAWS):
+        cfg, noise, cal = draw(number)
+        lanes = LaneJob(cfg, noise, cal, snapshot_rounds=0)
+        lanes.run()
+        if lanes.status['done'] and lanes.clamps and not lanes.status['sat_other']:
+            break
+    else:
+        sys.exit('no draw from %d to %d clamps a diagonal without a lane saturation after '
+                 'the accumulation phases' % (first, first + DRAWS - 1))
+
+    # SAT_OTHER comes from the pivot unit alone
+    job = model.run_job(cfg, noise, cal, snapshot_rounds=0)
+    assert job.status['sat_accum'] and job.status['sat_other'], job.status
+    assert job.words == lanes.words and job.upper == lanes.upper
+    gen_cases.ROOT = folder
+    gen_cases.HEADER = '// generated by tb/unit/cce_top_cases.py from model/cce_model.py'
+    gen_cases.write_case(NAME, NAME, cfg, noise, cal, job)
+    gen_cases.write_lines(os.path.join(folder, NAME, 'memory.hex'), memory_words(job))
+    rotation, p, q, diag_p, diag_q = lanes.clamps[0]
+    print('%s: draw %d, N_cal %d, %d rotations clamp a diagonal, the first rotation %d '
+          '(p %d, q %d, diag_p %08x, diag_q %08x); out_shift %d'
+          % (NAME, number, cfg['n_cal'], len(lanes.clamps), rotation, p, q,
+             diag_p & 0xFFFFFFFF, diag_q & 0xFFFFFFFF, job.status['out_shift']))
+
+
+if __name__ == '__main__':
+    main()
