@@ -38,14 +38,17 @@ set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sk
 set cts_balance_tolerance 0.20    ;# ns between group means
 set cts_balance_rounds   4
 
-# The capture registers of the SRAMs' read data are balanced 0.25 ns after
+# The capture registers of the SRAMs' read data are balanced 0.15 ns after
 # the latest group, in the tree stage and in the ECO stage's balance, so
 # that the read keeps its setup with the kit model's 3 ns clock-to-output
 # scaled to ss ("Chilkat-CCE sky130 SRAM read timing", sections 5 and 6).
-# At 0.30 ns their branches reached 3.508 ns at ss, past the 3.5 ns
-# insertion budget; the read hold keeps about 0.4 ns.
+# The latest group on extracted wires is the bank 1 channel tap's, whose
+# 526 registers need three leaf levels and came out at 3.38 ns. At 0.25 ns
+# the capture branches then reached 3.617 ns at ss, past the 3.5 ns
+# insertion budget. At 0.15 ns the insertion reads 3.462 ns, the read meets
+# the scaled model by +0.089 ns and its hold keeps 0.557 ns.
 set clock_late_gates     {*u_cap0_gate* *u_cap1_gate*}
-set clock_late_offset    0.25     ;# ns
+set clock_late_offset    0.15     ;# ns
 set cts_setup_margin     0.05
 set cts_hold_margin      0.10
 

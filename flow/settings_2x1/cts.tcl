@@ -19,8 +19,8 @@ set cts_gate_hub_span    250.0
 set cts_root_at_pin      1
 set cts_trunk_spacing    1100.0
 
-# Read capture branches: on the derivative's layout with the strip's
-# 0.25 ns, the kit model's 3 ns scaled to ss met by +0.353 ns and the own
-# check's insertion read 3.516 ns. With 0.15 ns the read meets by
-# +0.137 ns (the strip: +0.257 ns) and the insertion reads 3.402 ns.
+# Read capture branches, held here apart from the strip's value: at
+# 0.25 ns the derivative's own check read 3.516 ns of insertion. At 0.15 ns
+# the read meets the kit model's 3 ns scaled to ss by +0.077 ns, its hold
+# keeps 0.372 ns, and the insertion reads 3.466 ns.
 set clock_late_offset    0.15     ;# ns
