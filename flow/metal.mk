@@ -12,7 +12,10 @@
 # ECO_DIR still holds release 1.3's change, which both bases already have:
 # on them it is refused at the difference stage, eco/none is the empty
 # change, and the next metal-only change puts its own patch logic in a
-# folder of its own.
+# folder of its own. From commit 9ad4b57 on, the RTL holds the issue 31
+# mend, which both levels took by a new layout, not by metal: no patch
+# logic was written for it, so the ECO stages run as released at commit
+# 3c3bb07, the last with release 2.1's RTL.
 BASE_THREADS  := 8
 ifeq ($(LEVEL),cce_2x1)
 BASE_COMMIT   := 01f78b34a1b0fb44173895189a8a42af5d0c5bd7
