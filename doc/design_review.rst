@@ -561,3 +561,80 @@ of release 2.1 that covers it, and the outcome.
        wires, and all 54 mask layers; the GDS equals the base's byte for
        byte; the path and clock reports are not made for a change without
        pin changes (run record 17, section 6)
+
+11. Release 2.2 order (SRAM views)
+==================================
+
+The order of the SRAM macro's timing views was reviewed before it was
+filed ("Chilkat-CCE architecture plan: design review", section "Release
+2.2 order"). None of its findings is covered yet, because no order has
+been filed and the level ``cce_sram`` has no configuration in this
+project. Its limits file (signoff/cce_sram.limits.toml) is present as
+locked. The table below names each finding with its fix and the test or
+run that is to cover it.
+
+.. list-table:: Release 2.2 order and its coverage
+   :header-rows: 1
+   :widths: 5 30 30 20 15
+
+   * - ID
+     - finding
+     - fix
+     - to be covered by
+     - outcome
+   * - V1
+     - The kit holds the macro at tt alone, in an analytical view that
+       the kit's own model contradicts, and a locked tt corner would tie
+       sign-off's reference check to that view.
+     - The lock keeps ss and ff. A tt corner is the project's to add,
+       once characterized figures decide it.
+     - the ``cce_sram`` configuration and its sign-off run
+     - not covered
+   * - V2
+     - Sign-off would simulate the characterized netlist one bus bit at
+       a time, about 840 transients a corner and over 400 h for the
+       whole array.
+     - A timed run picks the netlist. A reduced netlist is named and
+       shown within 2% of the whole extraction at each corner's binding
+       points, and ``cce_sram`` signs off first in ``make signoff``.
+     - the timed run, the reduction table and the release run
+     - not covered
+   * - V3
+     - scripts/check_macro_hold.py takes the hold from the model's
+       arbitrary T_HOLD (1 ns) at every corner, and a minimum on the
+       falling-edge arc is timed half a cycle from the edge that causes
+       the change.
+     - The earliest change is an arc from its own edge, and the own
+       check reads its limit per corner from the views and fails where
+       a view gives none.
+     - sign-off's hold at ff and a failing run of the own check
+     - not covered
+   * - V4
+     - Index ranges sized from what the layouts present are circular,
+       and scripts/macro_views.py removes every max_transition.
+     - The indexes reach the SDC's 1.0 ns data and 0.5 ns clock slew
+       and the largest dout load, max_transition stays, the new views
+       bypass the stripping and the 40 ps exception goes.
+     - sign-off's electrical group
+     - not covered
+   * - V5
+     - Calibration cells run on plain SPICE are judged against the 25%
+       bar, and a wrong-corner fault is too coarse to prove the check.
+     - Calibration goes through the macro's extraction path with a 10%
+       bar, and a method fault near the bar is seen to fail.
+     - the reference check and its planted fault
+     - not covered
+   * - V6
+     - Synthesis reads the macro's Liberty, so new views change the
+       synthesized netlist.
+     - The netlist may change and is proved equivalent as before, and
+       the derivative still takes the strip's.
+     - equivalence in the flow
+     - not covered
+
+The review worked from the read figures of releases 2.0 and 2.1: margins
+of +0.257 ns on the strip and +0.137 ns on the derivative over the kit
+model's 3 ns scaled to ss, with the capture branches 0.25 and 0.15 ns
+late. On the release 2.1.1 layouts the margins are +0.089 ns and
++0.077 ns, with the branches 0.15 ns late on both levels ("Chilkat-CCE
+sky130 SRAM read timing", section 6.3).

@@ -120,9 +120,11 @@ cycle. At ss and 12.5 ns, 6.25 - 0.58 (0.529 ns with the 10% derate) -
 0.4 - setup - skew leaves about 4.3 ns from dout to the capture register;
 at 10.0 ns the half cycle is 5.0 ns and about 3.0 ns remain. dout may
 load no more than 27.5 fF. The Liberty's clock-to-output is a formula
-estimate, and the kit's model gives 3 ns. In release 2.0 the capture
-registers' branches are therefore balanced 0.25 ns after the latest clock
-group (section 6.1), as "Chilkat-CCE sky130 SRAM read timing" derives. After the first global placement every capture
+estimate, and the kit's model gives 3 ns. The capture registers'
+branches are therefore balanced after the latest clock group (section
+6.1), as "Chilkat-CCE sky130 SRAM read timing" derives, by 0.15 ns on
+both levels since release 2.1.1 (section 14). Release 2.0 used 0.25 ns
+(section 12.1). After the first global placement every capture
 register is moved to the first row outside the macro's halo, centred on
 its data pin, and fixed there. The read data then leaves the macro on a
 wire of a few microns, and the register's output carries the crossbar
@@ -766,16 +768,17 @@ leave them out.
 
 The capture registers of the SRAM read data (the banks' ``cap0`` and
 ``cap1`` gates and their copies, 512 registers and the lockup latches on
-their branches) are balanced 0.25 ns after the latest clock group, in the
-tree stage and again in the ECO stage's balance on extracted wires
-(``clock_late_gates`` and ``clock_late_offset`` in
+their branches) are balanced after the latest clock group by an offset,
+in the tree stage and again in the ECO stage's balance on extracted
+wires (``clock_late_gates`` and ``clock_late_offset`` in
 flow/settings/cts.tcl). This gives the read the margin that "Chilkat-CCE
 sky130 SRAM read timing" asks for when the kit model's 3 ns
-clock-to-output is scaled to ss. An offset of 0.30 ns put those branches
-at 3.508 ns of insertion at ss, past the 3.5 ns budget, so 0.25 ns is
-used. The own clock check marks every sink behind these gates by walking
-the tree, and lets them lie up to the offset after the rest at the late
-end of the skew. At the early end they count as they are. The spread
+clock-to-output is scaled to ss. Release 2.0 used 0.25 ns, because an
+offset of 0.30 ns put those branches at 3.508 ns of insertion at ss,
+past the 3.5 ns budget. Since release 2.1.1 both levels use 0.15 ns
+(section 14). The own clock check marks every sink behind these gates by
+walking the tree, and lets them lie up to the offset after the rest at
+the late end of the skew. At the early end they count as they are. The spread
 over all sinks is reported beside it.
 
 The table below gives the own check's figures on the release 2.0 layout
@@ -915,7 +918,7 @@ overflow there.
 The derivative keeps the strip's tree (section 6): a root, a centre
 inverter at the middle of the channel, hubs, taps, gate hubs, clustered
 leaf trees and the balance of every group to the latest, with the read
-capture branches 0.25 ns after it (section 12.1). Its spans differ. The
+capture branches late behind it (section 12.1). Its spans differ. The
 root lies 873 um below the channel's middle instead of 620 um, and the
 logic spreads over about 2,200 um of the channel instead of the strip's
 1,100 um centre region. The tree was planned against a budget of 3.5 ns
@@ -951,18 +954,20 @@ clock paths of its latest groups:
 With that tree the own clock check read an insertion of 3.461 ns at ss on
 the extracted layout. Holding the input ports' buffers through repair
 (section 13.5) moved the placement, and the insertion rose to 3.516 ns,
-set by the read capture branches, which lie 0.25 ns after the latest
-group. The lateness was derived for the strip: there the kit model's
-3 ns scaled to ss missed by 0.111 ns without it ("Chilkat-CCE sky130 SRAM
-read timing", section 6). On the derivative's layout with 0.25 ns the
-same read met by +0.353 ns, so the derivative takes 0.15 ns
-(``clock_late_offset`` in flow/settings_2x1/cts.tcl). The read then meets
-by +0.137 ns (break-even clock-to-output 3.910 ns), less than the strip's
-+0.257 ns, and the read hold at the capturing edge rises to 0.371 ns at
-ss (scripts/sram_read.py on the release layout). The own clock check reads
-an insertion of 3.402 ns, a skew of 0.405 ns (spread 0.480 ns) and a
-tree slew of 0.436 ns at ss, every corner and mode passing, with 98 ps of
-margin on the insertion against the strip's 6 ps.
+set by the read capture branches, which then lay 0.25 ns after the
+latest group. The lateness was derived for the strip: there the kit
+model's 3 ns scaled to ss missed by 0.111 ns without it ("Chilkat-CCE
+sky130 SRAM read timing", section 6). On the derivative's layout with
+0.25 ns the same read met by +0.353 ns, so the derivative took 0.15 ns
+(``clock_late_offset`` in flow/settings_2x1/cts.tcl). On the release 2.1
+layout the read then met by +0.137 ns (break-even clock-to-output
+3.910 ns), less than the strip's +0.257 ns, and the read hold at the
+capturing edge was 0.371 ns at ss (scripts/sram_read.py on the release
+layout). The own clock check read an insertion of 3.402 ns, a skew of
+0.405 ns (spread 0.480 ns) and a tree slew of 0.436 ns at ss, every
+corner and mode passing, with 98 ps of margin on the insertion against
+the strip's 6 ps. Section 14 gives the figures of the release 2.1.1
+layout.
 
 13.5 Grid, ports, spares, ring node and scan
 --------------------------------------------
@@ -985,3 +990,99 @@ through every later repair (``pl_hold_port_buffers`` in
 flow/settings_2x1/place.tcl). Output buffers stay free: held, the buffer
 of ``ring_out_data[0]`` could not be moved or sized toward its pin and
 left 1.59 ns of slew there.
+
+14. Clock tree of the release 2.1.1 layouts
+===========================================
+
+Release 2.1.1 lays out both levels again from the RTL of issue 31, at
+8 threads, with the floorplan, trunk and tap plan of sections 6, 12 and
+13 unchanged. On the strip the new placement puts 526 registers of the
+sequencer on the bank 1 channel tap, against 326 in release 2.0, and
+their tree needs three leaf levels. The tree stage balanced that group
+on estimated wires, but on extracted wires it is the latest group, with
+a mean of 3.380 ns at the ECO stage's balance against 3.234 ns in
+release 2.0. The capture branches, 0.25 ns after it, then reached
+3.617 ns of insertion at ss, at ``g_bank[1].u_bank.cap0[41]``, and the
+own clock check failed its 3.5 ns budget.
+
+Two changes were tried from the same placement. The table below gives
+the tree stage's and the ECO stage's latest group and the own check at
+ss for each.
+
+.. list-table:: Strip trials on the release 2.1.1 placement, at ss
+   :header-rows: 1
+
+   * - capture offset
+     - balance tolerance
+     - latest group, tree stage
+     - latest group, ECO stage
+     - insertion
+     - skew
+     - spread
+     - own check
+   * - 0.25 ns
+     - 0.20 ns
+     - 3.102 ns
+     - 3.380 ns
+     - 3.617 ns
+     - 0.443 ns
+     - 0.556 ns
+     - fails
+   * - 0.25 ns
+     - 0.40 ns
+     - 3.111 ns
+     - 3.335 ns
+     - 3.520 ns
+     - 0.393 ns
+     - 0.481 ns
+     - fails
+   * - 0.15 ns
+     - 0.20 ns
+     - 3.102 ns
+     - 3.339 ns
+     - 3.462 ns
+     - 0.431 ns
+     - 0.439 ns
+     - passes
+
+A wider balance tolerance leaves fewer delay cells in front of the early
+groups but does not move the latest group far enough. The strip
+therefore takes 0.15 ns, the derivative's offset since release 2.1
+(``clock_late_offset`` in flow/settings/cts.tcl), and keeps the
+tolerance at 0.20 ns. With 0.15 ns the read meets the kit model's 3 ns
+scaled to ss by +0.089 ns on the strip and +0.077 ns on the derivative,
+and the read hold keeps 0.557 and 0.372 ns at ss ("Chilkat-CCE sky130
+SRAM read timing", section 6.3). The derivative's latest group at the
+ECO stage is 3.365 ns.
+
+The own check's figures on both release layouts are given below, in the
+functional mode (the shift mode reads the same). Every corner passes on
+both levels.
+
+.. list-table:: Core clock on the release 2.1.1 layouts, extracted
+   :header-rows: 1
+
+   * - corner
+     - insertion (ns), strip / 2:1
+     - skew (ns), strip / 2:1
+     - spread (ns), strip / 2:1
+     - tree slew (ns), strip / 2:1
+   * - ss_100C_1v60
+     - 3.462 / 3.466
+     - 0.431 / 0.398
+     - 0.439 / 0.471
+     - 0.442 / 0.481
+   * - tt_025C_1v80
+     - 1.971 / 1.944
+     - 0.294 / 0.258
+     - 0.294 / 0.260
+     - 0.278 / 0.285
+   * - ff_n40C_1v95
+     - 1.330 / 1.322
+     - 0.210 / 0.186
+     - 0.210 / 0.186
+     - 0.204 / 0.197
+
+The insertion keeps 38 ps of margin on the strip and 34 ps on the
+derivative. The ring clock reads 1.205 and 1.245 ns of insertion at ss,
+with at most 17 ps of skew.

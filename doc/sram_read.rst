@@ -459,6 +459,90 @@ north band. The margin over the scaled model is about half the strip's,
 and the worst read hold margin is 0.371 ns at
 ``g_bank[1].u_bank.cap0[24]``.
 
+6.3 Release 2.1.1 layouts
+-------------------------
+
+Release 2.1.1 lays out both levels again from the RTL of issue 31, and
+both balance their capture branches 0.15 ns after the latest clock
+group. On the strip, 0.25 ns put the branches over the insertion budget
+("Chilkat-CCE sky130 floorplan and clocking", section 14). The command
+of section 7 was run on each release layout (strip final DEF
+f0eb7af2ac38, derivative final DEF c1fe3d5c203e, each with its sign-off
+ss parasitics, 10.0 ns) without ``--doc``, so the generated tables above
+keep release 1.3's figures. The table below gives the worst capture
+slack of each level.
+
+.. list-table:: Read capture on the release 2.1.1 layouts at ss, 10.0 ns
+   :header-rows: 1
+
+   * - clock-to-output
+     - value (ns)
+     - strip, worst slack (ns)
+     - derivative, worst slack (ns)
+   * - Liberty, as sign-off times it
+     - table x 1.10
+     - +3.427
+     - +3.415
+   * - model as stated
+     - 3.000
+     - +0.862
+     - +0.850
+   * - model with the SDC derate
+     - 3.300
+     - +0.562
+     - +0.550
+   * - model x kit factors, 1/V law
+     - 3.773
+     - +0.089
+     - +0.077
+   * - model x kit factors, linear in V
+     - 3.725
+     - +0.137
+     - +0.125
+   * - model x cells' ss/tt ratio
+     - 5.740
+     - -1.878
+     - -1.890
+   * - break-even, as timed
+     - n/a
+     - 3.862
+     - 3.850
+
+The worst capture is ``g_bank[0].u_bank.cap0[36]`` on the strip and
+``g_bank[3].u_bank.cap0[26]`` on the derivative, both on port 0. Both
+levels meet the model's 3 ns scaled by the kit's factors, with less
+margin than before. The strip had +0.257 ns in release 2.0, with
+branches 0.25 ns late. The derivative had +0.137 ns in release 2.1 at the
+same 0.15 ns, and its new layout gives up 0.060 ns of it. The paths that
+the capture registers launch keep at least +1.108 ns on the strip and
++1.851 ns on the derivative. The reading with the cells' whole step
+still fails on both.
+
+The read hold margins at the capturing edge, from the project's read
+hold check on the same layouts, are listed below.
+
+.. list-table:: Read hold margin on the release 2.1.1 layouts (T_HOLD 1 ns)
+   :header-rows: 1
+
+   * - corner
+     - strip (ns)
+     - derivative (ns)
+   * - ss_100C_1v60
+     - 0.557 at ``g_bank[1].u_bank.cap0[9]``
+     - 0.372 at ``g_bank[1].u_bank.cap1[47]``
+   * - tt_025C_1v80
+     - 0.742
+     - 0.628
+   * - ff_n40C_1v95
+     - 0.819
+     - 0.737
+
+The strip's trial at 0.25 ns (the layout whose own clock check failed)
+met the scaled model by +0.075 ns, less than the release layout at
+0.15 ns. Each trial builds its whole tree again from the same placement,
+and a capture slack depends on the macro's clock pin as much as on the
+register's, so the offset alone does not set the margin.
+
 7. Commands
 ===========
 
@@ -491,9 +575,15 @@ The following were not run or not decided in this note.
   the clock-to-output that the Liberty and the model only estimate.
 * Only the slow corner was timed. Capture setup at tt and ff was not
   checked.
-* The later capture clock was built at 0.25 ns, not the 0.30 ns
-  proposed in section 6. Sign-off's hold check, including the shift
-  mode's scan inputs, and the own clock check pass on the release 2.0
-  layout (run 16).
-* The generated tables of sections 2 to 6 are release 1.3's figures;
-  section 6.1 gives the release 2.0 layout's.
+* The later capture clock is built at 0.15 ns on both levels since
+  release 2.1.1, not at the 0.30 ns proposed in section 6 (release 2.0
+  built it at 0.25 ns). The margin over the model's 3 ns scaled to ss is
+  +0.089 ns on the strip and +0.077 ns on the derivative (section 6.3).
+  Sign-off's setup, hold and recovery items, including the shift mode's
+  scan inputs, and the own clock check pass on both release 2.1.1
+  layouts. Those sign-off items come from runs of the slack, electrical,
+  clocks and frozen groups alone, and the other checks belong to the
+  release sign-off (run 19).
+* The generated tables of sections 2 to 6 are release 1.3's figures.
+  Section 6.1 gives the release 2.0 layout's, 6.2 the release 2.1
+  derivative's and 6.3 those of both release 2.1.1 layouts.

@@ -1008,6 +1008,146 @@ levels.
      - 0.363 ns (0.25 ns late)
      - 0.405 ns (0.15 ns late)
 
+6.9 Release 2.1.1 layouts
+-------------------------
+
+Release 2.1.1 lays out both levels again from the RTL of commit 9ad4b57,
+which mends the two faults of issue 31 with one flop and a few gates in
+the pivot unit and two AND terms in the sequencer. The change was laid
+out from the RTL at 8 threads, not as a metal-only ECO, and both levels
+now balance their read capture branches 0.15 ns after the latest clock
+group ("Chilkat-CCE sky130 floorplan and clocking", section 14). The
+figures below come from sign-off's slack, clocks, electrical and frozen
+groups run alone on the release layouts (strip final DEF f0eb7af2ac38,
+derivative final DEF c1fe3d5c203e). Every item of the four groups passes
+on both levels. The table gives the worst slack of each check in the
+functional mode.
+
+.. list-table:: Worst slack on the release 2.1.1 layouts at 10.0 ns, functional mode (ns)
+   :header-rows: 1
+
+   * - check
+     - corner
+     - strip
+     - 2:1 derivative
+   * - setup
+     - ss_100C_1v60
+     - +0.119
+     - +0.662
+   * - setup
+     - tt_025C_1v80
+     - +2.093
+     - +2.288
+   * - setup
+     - ff_n40C_1v95
+     - +2.809
+     - +2.928
+   * - hold
+     - ss_100C_1v60
+     - +0.319
+     - +0.480
+   * - hold
+     - tt_025C_1v80
+     - +0.142
+     - +0.190
+   * - hold
+     - ff_n40C_1v95
+     - +0.064
+     - +0.087
+   * - recovery
+     - ss_100C_1v60
+     - +0.036
+     - +2.229
+   * - recovery
+     - tt_025C_1v80
+     - +4.367
+     - +5.609
+   * - recovery
+     - ff_n40C_1v95
+     - +6.171
+     - +7.002
+
+The shift mode reads the same hold and at least +18.9 ns of setup on
+both levels. The strip's worst setup at ss lies in lane 0's complex
+multiply (``u_cmul.sum_im[54]``), and its worst hold at ff is the input
+port ``samp_data[11]`` into ``u_ingest.write_data[11]``. The derivative's
+worst setup at ss is again in a lane's multiply (lane 1,
+``re_sum_r[33]``), and its worst hold at ff a scan input between two
+ingest sample registers.
+
+The strip's thinnest item is the reset's recovery at ss, +0.036 ns into
+the spare flop ``spare_c31_dff1`` (release 2.0: +1.12 ns on the reset's
+recovery, section 6.6). The core reset's synchronizer
+(``u_core_reset.stage[1]``) is placed at the west end of the channel, at
+x = 316 um on the bank 0 channel tap, and its net reaches the spare flop
+of cluster 31 at x = 3,034 um through 33 repair buffers, 8.85 ns from
+the synchronizer's output to the flop's reset pin. The same item reads
++2.229 ns on the derivative, whose core is 1,474 um narrower.
+
+Sign-off's other clock items pass with margin on both levels: port skew
+0.182 ns (strip) and 0.230 ns (derivative) against 0.5 ns at ss, and
+the tree's slew at tt 142 ps and 130 ps against 150 ps. The own clock
+check passes in both modes at every corner. At ss it reads an insertion
+of 3.462 ns on the strip and 3.466 ns on the derivative, against the
+3.5 ns budget.
+
+``make clock-skew-pairs`` (scripts/clock_skew_pairs.py) was run on each
+level's sign-off folder, in the functional mode at ss. On both levels
+the earliest sink is a lockup latch at its falling edge and the latest a
+read capture register behind a late gate, the same register at which the
+read hold margin is smallest ("Chilkat-CCE sky130 SRAM read timing",
+section 6.3), and no timed path joins the two. The derivative's
+sign-off figure is 0.622 ns. Sign-off holds no bar on it, and the own
+check's skew, which the 0.6 ns target applies to, is 0.398 ns. The table
+below gives both levels.
+
+.. list-table:: Clock skew at ss, clk, release 2.1.1 layouts
+   :header-rows: 1
+
+   * - figure
+     - strip
+     - 2:1 derivative
+   * - sign-off ``clock_skew_ns``
+     - 0.556 ns
+     - 0.622 ns
+   * - earliest pin, latency
+     - ``scan_lockup_1_5/GATE_N``, falling edge, 2.742 ns
+     - ``scan_lockup_1_1/GATE_N``, falling edge, 2.678 ns
+   * - latest pin, latency
+     - ``g_bank[1].u_bank.cap0[9]``, late branch, 3.297 ns
+     - ``g_bank[1].u_bank.cap1[47]``, late branch, 3.301 ns
+   * - without lockup latches
+     - 0.439 ns
+     - 0.471 ns
+   * - without late branches
+     - 0.547 ns
+     - 0.549 ns
+   * - without lockup latches and late branches
+     - 0.431 ns
+     - 0.398 ns
+   * - own check, spread of every sink
+     - 0.439 ns
+     - 0.471 ns
+   * - own check, skew with the planned lateness
+     - 0.431 ns (0.15 ns late)
+     - 0.398 ns (0.15 ns late)
+   * - sinks (sign-off, own check)
+     - 8,712, 8,728
+     - 8,720, 8,736
+
+The lines below were printed on the strip's sign-off folder.
+
+.. code-block:: text
+
+   clock_skew_ns   0.555575   clock_latency_ns 3.040802
+   all (the figure)                                       8712   0.5556
+   without lockup latches                                 8655   0.4391
+   without late capture branches                          8193   0.5473
+   without either                                         8143   0.4308
+   late capture gates: 68, 519 clock pins behind them (519 of them among the sinks)
+   setup scan_lockup_1_5 -> g_bank[1].u_bank.cap0[9]$_DFF_P_: none
+   hold  scan_lockup_1_5 -> g_bank[1].u_bank.cap0[9]$_DFF_P_: none
+
 7. Commands
 ===========
 
@@ -1080,3 +1220,9 @@ The following were not changed or not checked in this review.
   a run.
 * Power, IR drop, DRC and the other sign-off checks were not run on the
   base of section 5.
+* The strip's release 2.1.1 layout keeps +0.036 ns of recovery at ss
+  into ``spare_c31_dff1`` (section 6.9). The core reset's net and the
+  place of its synchronizer were not changed.
+* Section 6.9 reads sign-off's slack, clocks, electrical and frozen
+  groups run alone on the release 2.1.1 layouts. The full sign-off of
+  both layouts is run 19's.
