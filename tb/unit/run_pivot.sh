@@ -10,3 +10,4 @@ cd "$root"
 
 python3 tb/unit/cce_pivot_vectors.py build/pivot/pivot_vectors.hex
 tools/unit_sim.sh cce_pivot_tb "${SEED:-1}"
+tools/unit_sim.sh cce_pivot_clamp_tb "${SEED:-1}"
