@@ -893,8 +893,10 @@ values at a clock edge, also in a simulator that starts with the reset
 already low, and the registers without a reset keep the unknown value that
 they had on the free clock.
 
-The synthesized netlist of the release 2.0 RTL holds 8,749 register bits,
-counted with ``scripts/count_registers.py``. Of these, 7,733 are behind a
+The synthesized netlist of the release 2.1.1 RTL holds 8,750 register
+bits, counted with ``scripts/count_registers.py``
+(``doc/generated/registers_2v1v1.rst``): release 2.0's 8,749 and the
+pivot unit's ``sat``, behind its hold gate. Of these, 7,734 are behind a
 gate. The 749 that remain on ``clk`` without a gate are 624 in the
 sequencer (the operation fields of the slots, read enables and port 1
 addresses, and the state of the schedules), 15 in each bank (read
@@ -906,7 +908,8 @@ the core reset synchronizer. The register ring node's 267 run on
 ``ring_clk``, which has no gate.
 
 The release 2.0 RTL declares 8,891 bits, 7,871 of them behind a gate
-and 753 on ``clk`` without one. Synthesis removes the other 142 because
+and 753 on ``clk`` without one (release 2.1.1 adds ``sat``, behind a
+gate). Synthesis removes the other 142 because
 they drive nothing: no logic reads them, or only an assertion does. The
 table below lists them. The lanes lose 17 bits each, the sequencer 34,
 the pivot unit 6 and the crossbar 68. Each bank also holds 180 registers
