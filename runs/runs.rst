@@ -171,5 +171,27 @@ cell and macro area from the layout tool's report, without fill.
      - 0 (KLayout deck), both levels
      - cells 655,908 and 648,341 (macros apart), 1,760 and 1,880 spares
 
-Records 07, 09, 11, 12, 14, 15, 16 and 17 are whole sign-off runs; their slack is sign-off's, with
+   * - 18 top testbench with the restored ring monitor (commits 3c3bb07
+       and 9ad4b57)
+     - simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none; 9 of 9 runs in both simulators and the sign-off bench
+       check, a STATUS reset fault caught
+
+   * - 19 release 2.1.1 sign-off, both levels from the RTL of 9ad4b57
+       (commit 310e0ba)
+     - sign-off
+     - strip +0.036 (recovery; register setup +0.119), derivative
+       +0.662 (sign-off, all modes and corners, 10.0 ns)
+     - 0.000
+     - strip +0.064, derivative +0.087
+     - none left at detailed route
+     - 0 (KLayout deck), both levels
+     - cells 653,337 and 648,045 (macros apart), 1,720 and 1,800 spares
+
+Records 07, 09, 11, 12, 14, 15, 16, 17 and 19 are whole sign-off runs; their slack is sign-off's, with
 extracted parasitics at every mode and corner.
