@@ -110,7 +110,7 @@ does not compare, such as the STATUS polls of ``wait_idle`` and
 run, so that cover was not seen to fail.
 
 On commit 9ad4b57, whose RTL holds the mends of the pivot unit's
-saturation flag and the held vector release, ``tools/bench_sim.sh poppy``
-passed all nine runs with the restored monitor in 28.6 s at 12.5 ns.
-Verilator and the sign-off bench check on that RTL are part of the
-release run that follows.
+saturation flag and the held vector release, ``tools/bench_sim.sh`` passed
+all nine runs with the restored monitor in the team simulator (28.6 s)
+and in Verilator (16.9 s) at 12.5 ns, and the sign-off bench check of
+run 19 passed on both levels (13 of 13 items).
