@@ -7,11 +7,14 @@ Chilkat-CCE integration datasheet (sky130)
 
 ``cce`` is a flat hard block on sky130_fd_sc_hd for the strip between the
 receiver bank to the south and the reconstruction engine to the north. Its
-die is a 4:1 rectangle with eight 512 x 32 SRAM macros inside. Release 2.0
-is the 100 MHz grade: the core runs on ``clk`` at 100 MHz (10.0 ns) and the
-register ring node on ``ring_clk`` at 20 MHz, asynchronous to ``clk``.
-Release 1.3 is the 80 MHz grade of the same RTL, in the same slot, with
-the same ports, registers and ID. Ports, registers and link rules are
+die is a 4:1 rectangle with eight 512 x 32 SRAM macros inside. Release
+2.1.1, the latest of releases 2.x, is the 100 MHz grade: the core runs on
+``clk`` at 100 MHz (10.0 ns) and the register ring node on ``ring_clk`` at
+20 MHz, asynchronous to ``clk``. Release 1.3 is the 80 MHz grade, in the
+same slot, with the same ports, registers and ID. Its RTL predates the
+two mends of release 2.1.1, so a clamped rotation result of the pivot unit
+does not set SAT_OTHER there, and a stop can send the ingest a vector
+release after emptying it. Ports, registers and link rules are
 given in *Chilkat-CCE ports and registers*, and the floorplan, grid and
 clock tree in *Chilkat-CCE sky130 floorplan and clocking*.
 
@@ -21,19 +24,19 @@ by the first digits of the final DEF's SHA-256. The tables are refreshed
 for a new layout with ``make handoff handoff-check handoff-tables``, with
 ``HANDOFF_SIGNOFF`` naming the output folder of the sign-off run that judged
 the layout and ``HANDOFF_IR`` that of the run with the drop check. The
-release 2.0 layout (commit 760e4e0, run 16) is signed off, and the tables
-below come from it. The state of each check is given in *Chilkat-CCE*,
-section 2.
+tables below come from the release 2.1.1 layout, signed off by run 19 on
+commit 310e0ba, and from the hand-off made from that run's build folder.
+The state of each check is given in *Chilkat-CCE*, section 2.
 
 From release 1.2 on, the die, the core and every pin's layer, rectangle
 and place are fixed figures, equal to release 1.1's hand-off, and a new
-release keeps them. Release 2.0 is laid out anew inside them. The layout
-carries 1,760 spare cells in 44 clusters (instances named
-``spare_c<NN>_<kind><K>``, inputs tied, outputs open, flops in the scan
-chains) and one tie cell for each of the ID register's revision bits, so
-that a late change can be made in metal alone (*Chilkat-CCE sky130
-floorplan and clocking*, sections 9, 10 and 12). The spares appear in the
-hand-off netlist.
+release keeps them. Release 2.1.1 is laid out anew inside them from the
+RTL of commit 9ad4b57. The layout carries 1,720 spare cells in 43 clusters
+(instances named ``spare_c<NN>_<kind><K>``, inputs tied, outputs open,
+flops in the scan chains) and one tie cell for each of the ID register's
+revision bits, so that a late change can be made in metal alone
+(*Chilkat-CCE sky130 floorplan and clocking*, sections 9, 10 and 12). The
+spares appear in the hand-off netlist.
 
 The hand-off's SDC gives the core clock at 10.0 ns. The port budgets of
 section 5 are those of release 1.3, because they are the neighbours'
@@ -46,7 +49,7 @@ The outline of the layout is summarized in the table below.
 .. begin generated outline
 .. Written by a script; do not edit by hand.
 
-.. table:: Outline (scripts/pin_map.py, final.def 8e1639fa5c67)
+.. table:: Outline (scripts/pin_map.py, final.def f0eb7af2ac38)
 
    =======================  =====================================================
    figure                   value
@@ -77,30 +80,31 @@ below.
 
 .. table:: Hand-off files (scripts/handoff_tables.py, build/handoff/manifest.txt)
 
-   =============================  ===========================================  =============================================================================
-   file                           content                                      generator
-   =============================  ===========================================  =============================================================================
-   cce.gds                        layout GDS                                   final stage of the flow (flow/final.tcl, flow/gds.py), copied
-   cce.lef                        abstract                                     flow/handoff_views.tcl (write_abstract_lef)
-   cce.v                          gate netlist                                 flow/handoff_views.tcl (write_verilog -remove_cells)
-   cce_ff.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_ff.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
-   cce_func.sdc                   constraints, resolved on the layout          flow/handoff_sdc.tcl (write_sdc)
-   cce_lvs.v                      netlist with every cell and supply, for LVS  flow/handoff_views.tcl (write_verilog -include_pwr_gnd)
-   cce_scan_chains.json           order of every scan chain, scan_in first     scripts/scan_chains.py trace
-   cce_scan_chains.rpt            scan chains of the gate netlist              scripts/scan_chains.py trace
-   cce_shift.sdc                  constraints, resolved on the layout          flow/handoff_sdc.tcl (write_sdc)
-   cce_ss.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_ss.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
-   cce_tt.lib                     timing view, functional mode                 flow/handoff_liberty.tcl (write_timing_model), one corner a session
-   cce_tt.spef                    parasitics                                   sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
-   ihp/cce_ihp.sdc                IHP reference constraints, resolved          flow/handoff_ihp_sdc.tcl (write_sdc)
-   ihp/cce_ihp.v                  IHP reference netlist                        make ihp-synth (tools/synth_ihp.tcl), copied
-   rtl/ihp/cce_clkgate.sv         kit wrapper                                  committed source, copied
-   rtl/ihp/cce_sram_512x32.sv     kit wrapper                                  committed source, copied
-   rtl/sky130/cce_clkgate.sv      kit wrapper                                  committed source, copied
-   rtl/sky130/cce_sram_512x32.sv  kit wrapper                                  committed source, copied
-   =============================  ===========================================  =============================================================================
+   =============================  ==========================================================================  =============================================================================
+   file                           content                                                                     generator
+   =============================  ==========================================================================  =============================================================================
+   cce.gds                        layout GDS                                                                  final stage of the flow (flow/final.tcl, flow/gds.py), copied
+   cce.lef                        abstract                                                                    flow/handoff_views.tcl (write_abstract_lef)
+   cce.v                          gate netlist                                                                flow/handoff_views.tcl (write_verilog -remove_cells)
+   cce_ff.lib                     timing view, functional mode                                                flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_ff.spef                    parasitics                                                                  sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
+   cce_func.sdc                   constraints, resolved on the layout                                         flow/handoff_sdc.tcl (write_sdc)
+   cce_lvs.v                      netlist with every cell and supply, for LVS                                 flow/handoff_views.tcl (write_verilog -include_pwr_gnd)
+   cce_pins.rpt                   pin table: every signal pin's edge, layer and place, and the supply straps  scripts/pin_map.py
+   cce_scan_chains.json           order of every scan chain, scan_in first                                    scripts/scan_chains.py trace
+   cce_scan_chains.rpt            scan chains of the gate netlist                                             scripts/scan_chains.py trace
+   cce_shift.sdc                  constraints, resolved on the layout                                         flow/handoff_sdc.tcl (write_sdc)
+   cce_ss.lib                     timing view, functional mode                                                flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_ss.spef                    parasitics                                                                  sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
+   cce_tt.lib                     timing view, functional mode                                                flow/handoff_liberty.tcl (write_timing_model), one corner a session
+   cce_tt.spef                    parasitics                                                                  sign-off extraction of the same layout (build/signoff/cce/parasitics), copied
+   ihp/cce_ihp.sdc                IHP reference constraints, resolved                                         flow/handoff_ihp_sdc.tcl (write_sdc)
+   ihp/cce_ihp.v                  IHP reference netlist                                                       make ihp-synth (tools/synth_ihp.tcl), copied
+   rtl/ihp/cce_clkgate.sv         kit wrapper                                                                 committed source, copied
+   rtl/ihp/cce_sram_512x32.sv     kit wrapper                                                                 committed source, copied
+   rtl/sky130/cce_clkgate.sv      kit wrapper                                                                 committed source, copied
+   rtl/sky130/cce_sram_512x32.sv  kit wrapper                                                                 committed source, copied
+   =============================  ==========================================================================  =============================================================================
 
 .. end generated files
 
@@ -144,18 +148,22 @@ below.
 .. begin generated readback
 .. Written by a script; do not edit by hand.
 
-.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def 8e1639fa5c67, build/signoff/cce/report.json)
+.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def f0eb7af2ac38, build/signoff/cce/report.json)
 
    =====  ======  =====  ==============  =============  ===============  ======
    mode   corner  check  read-back (ns)  sign-off (ns)  difference (ns)  result
    =====  ======  =====  ==============  =============  ===============  ======
-   func   ss      setup  0.2743          0.2743         -0.0000          pass
-   func   ff      hold   0.0725          0.0725         -0.0000          pass
-   shift  ss      setup  15.8974         15.8974        -0.0000          pass
-   shift  ff      hold   0.0725          0.0725         -0.0000          pass
+   func   ss      setup  0.0364          0.0364         -0.0000          pass
+   func   ff      hold   0.0640          0.0642         -0.0002          pass
+   shift  ss      setup  18.8939         18.8939        -0.0000          pass
+   shift  ff      hold   0.0640          0.0642         -0.0002          pass
    =====  ======  =====  ==============  =============  ===============  ======
 
 .. end generated readback
+
+The functional setup figure at ss is the reset recovery check of a spare
+flop (``spare_c31_dff1``). The worst register setup slack there is
++0.119 ns.
 
 The check has been seen to fail on a bad input. ``make
 handoff-check-faults`` copies the folder with the ss SPEF cut to half its
@@ -175,7 +183,7 @@ south edge carries the core clock, the core reset and the sample link.
 .. begin generated pins-south
 .. Written by a script; do not edit by hand.
 
-.. table:: South edge pins (scripts/pin_map.py, final.def 8e1639fa5c67)
+.. table:: South edge pins (scripts/pin_map.py, final.def f0eb7af2ac38)
 
    =============  ===  =====  ========  ======  ===================
    port           dir  layer  x (um)    y (um)  width x height (um)
@@ -258,7 +266,7 @@ The north edge carries the compression link.
 .. begin generated pins-north
 .. Written by a script; do not edit by hand.
 
-.. table:: North edge pins (scripts/pin_map.py, final.def 8e1639fa5c67)
+.. table:: North edge pins (scripts/pin_map.py, final.def f0eb7af2ac38)
 
    ============  ===  =====  ========  ========  ===================
    port          dir  layer  x (um)    y (um)    width x height (um)
@@ -308,7 +316,7 @@ inputs and the test controls.
 .. begin generated pins-west
 .. Written by a script; do not edit by hand.
 
-.. table:: West edge pins (scripts/pin_map.py, final.def 8e1639fa5c67)
+.. table:: West edge pins (scripts/pin_map.py, final.def f0eb7af2ac38)
 
    ===============  ===  =====  ======  ========  ===================
    port             dir  layer  x (um)  y (um)    width x height (um)
@@ -344,7 +352,7 @@ scan outputs.
 .. begin generated pins-east
 .. Written by a script; do not edit by hand.
 
-.. table:: East edge pins (scripts/pin_map.py, final.def 8e1639fa5c67)
+.. table:: East edge pins (scripts/pin_map.py, final.def f0eb7af2ac38)
 
    ================  ===  =====  ========  =======  ===================
    port              dir  layer  x (um)    y (um)   width x height (um)
@@ -387,17 +395,17 @@ come from the project's clock check (``make check-clocks``).
 .. begin generated clocks
 .. Written by a script; do not edit by hand.
 
-.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def 8e1639fa5c67, build/signoff/cce/report.json)
+.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def f0eb7af2ac38, build/signoff/cce/report.json)
 
    ========  ============  =====  =================  ===================  =========  ==============
    clock     corner        sinks  mean latency (ns)  latest latency (ns)  skew (ns)  tree slew (ns)
    ========  ============  =====  =================  ===================  =========  ==============
-   clk       ss_100C_1v60  8731   3.002              3.494                0.363      0.465
-   clk       tt_025C_1v80  8731   1.670              1.943                0.260      0.283
-   clk       ff_n40C_1v95  8731   1.122              1.309                0.197      0.205
-   ring_clk  ss_100C_1v60  267    1.154              1.218                0.014      0.313
-   ring_clk  tt_025C_1v80  267    0.659              0.697                0.011      0.195
-   ring_clk  ff_n40C_1v95  267    0.452              0.478                0.008      0.139
+   clk       ss_100C_1v60  8728   3.041              3.462                0.431      0.442
+   clk       tt_025C_1v80  8728   1.689              1.971                0.294      0.278
+   clk       ff_n40C_1v95  8728   1.131              1.330                0.210      0.204
+   ring_clk  ss_100C_1v60  267    1.142              1.205                0.011      0.320
+   ring_clk  tt_025C_1v80  267    0.647              0.684                0.008      0.199
+   ring_clk  ff_n40C_1v95  267    0.444              0.469                0.006      0.142
    ========  ============  =====  =================  ===================  =========  ==============
 
 .. end generated clocks
@@ -406,9 +414,9 @@ The chip should balance the registers that drive or capture the sample and
 compression links to the block's mean latency at each corner. The clock
 check's own targets at ss are 3.5 ns of latency and 0.6 ns of skew. The
 capture registers of the SRAM read data, inside the block, are clocked
-up to 0.25 ns later than the rest on purpose, and the skew above leaves
-that planned lateness out; the spread of all register pins at ss is
-0.507 ns.
+up to 0.15 ns later than the rest on purpose. The skew above leaves that
+planned lateness out, and the spread of all register pins at ss is
+0.439 ns.
 
 4.2 Forwarded ring clock
 ------------------------
@@ -426,13 +434,13 @@ sign-off's 5% derate and the SDC's 15 fF load.
 .. begin generated forwarding
 .. Written by a script; do not edit by hand.
 
-.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def 8e1639fa5c67)
+.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def f0eb7af2ac38)
 
    ============  ================================  ==============================  ==================================
    corner        ring_clk_out after ring_clk (ns)  ring_out_* after ring_clk (ns)  ring_out_* after ring_clk_out (ns)
    ============  ================================  ==============================  ==================================
-   ss_100C_1v60  5.24 to 5.79                      7.06 to 16.48                   1.27 to 11.25
-   ff_n40C_1v95  1.95 to 2.15                      2.50 to 5.54                    0.35 to 3.59
+   ss_100C_1v60  5.24 to 5.79                      7.52 to 16.02                   1.73 to 10.78
+   ff_n40C_1v95  1.93 to 2.14                      2.63 to 5.48                    0.49 to 3.55
    ============  ================================  ==============================  ==================================
 
 .. end generated forwarding
@@ -455,7 +463,7 @@ asynchronous resets are bounded from the pin to every register they reach.
 .. begin generated budgets
 .. Written by a script; do not edit by hand.
 
-.. table:: Port budgets (scripts/handoff_tables.py, final.def 8e1639fa5c67)
+.. table:: Port budgets (scripts/handoff_tables.py, final.def f0eb7af2ac38)
 
    ======================================  ==================  ============  =============  ===================  ====================
    ports                                   budget              clock         edge taken at  func min / max (ns)  shift min / max (ns)
@@ -525,7 +533,7 @@ met1 to met4 only. The straps are listed below.
 .. begin generated straps
 .. Written by a script; do not edit by hand.
 
-.. table:: Supply straps (scripts/pin_map.py, final.def 8e1639fa5c67)
+.. table:: Supply straps (scripts/pin_map.py, final.def f0eb7af2ac38)
 
    ===  =====  ======  ==========  =============  ==============  ==========  ===================
    net  layer  straps  width (um)  lowest y (um)  highest y (um)  pitch (um)  reach
@@ -546,20 +554,19 @@ specification's estimate of 4 mW each.
 .. begin generated ir
 .. Written by a script; do not edit by hand.
 
-.. table:: Static drop (scripts/handoff_tables.py, final.def 8e1639fa5c67, build/signoff/cce/report.json)
+.. table:: Static drop (scripts/handoff_tables.py, final.def f0eb7af2ac38, build/signoff/cce/report.json)
 
-   ===  ========  =========  ==============================  =========  ==============  =====================
-   net  drop (%)  drop (mV)  worst point                     limit (%)  share of limit  left for the chip (%)
-   ===  ========  =========  ==============================  =========  ==============  =====================
-   VDD  0.93      16.7       clk_leaf_32 (2638.56, 1052.64)  3          31%             2.07 (37 mV)
-   VSS  0.87      15.6       _049725_ (2631.89, 1011.84)     3          29%             2.13 (38 mV)
-   ===  ========  =========  ==============================  =========  ==============  =====================
+   ===  ========  =========  ======================================  =========  ==============  =====================
+   net  drop (%)  drop (mV)  worst point                             limit (%)  share of limit  left for the chip (%)
+   ===  ========  =========  ======================================  =========  ==============  =====================
+   VDD  0.94      17.0       clk_gate_hub_north_2 (2657.88, 981.92)  3          31%             2.06 (37 mV)
+   VSS  0.88      15.9       clk_leaf_468 (2573.24, 990.08)          3          29%             2.12 (38 mV)
+   ===  ========  =========  ======================================  =========  ==============  =====================
 
 .. end generated ir
 
-The table's title names the layout the drop was measured on. In this
-edition that is the layout of sign-off run 09, after its feed points were
-corrected, and the drop must be measured again on the closure layout.
+The drop was measured by the sign-off of run 19 on the release 2.1.1
+layout, which the table's title names.
 
 7. Resets
 =========
@@ -610,18 +617,18 @@ shifted in.
 .. begin generated scan
 .. Written by a script; do not edit by hand.
 
-.. table:: Scan chains (scripts/handoff_tables.py, final.def 8e1639fa5c67)
+.. table:: Scan chains (scripts/handoff_tables.py, final.def f0eb7af2ac38)
 
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
    chain  input       output       clock     shift (MHz)  flops  lockup latches  scan_out against scan_in
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
    0      scan_in[0]  scan_out[0]  clk       20           1236   11              not inverted
-   1      scan_in[1]  scan_out[1]  clk       20           1237   11              not inverted
-   2      scan_in[2]  scan_out[2]  clk       20           1237   9               not inverted
-   3      scan_in[3]  scan_out[3]  clk       20           1237   12              not inverted
-   4      scan_in[4]  scan_out[4]  clk       20           1237   0               not inverted
-   5      scan_in[5]  scan_out[5]  clk       20           1237   8               not inverted
-   6      scan_in[6]  scan_out[6]  clk       20           1237   6               not inverted
+   1      scan_in[1]  scan_out[1]  clk       20           1236   11              not inverted
+   2      scan_in[2]  scan_out[2]  clk       20           1237   10              not inverted
+   3      scan_in[3]  scan_out[3]  clk       20           1236   15              not inverted
+   4      scan_in[4]  scan_out[4]  clk       20           1237   2               not inverted
+   5      scan_in[5]  scan_out[5]  clk       20           1236   0               not inverted
+   6      scan_in[6]  scan_out[6]  clk       20           1237   8               not inverted
    7      scan_in[7]  scan_out[7]  ring_clk  20           267    0               not inverted
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
 
@@ -670,9 +677,10 @@ no layout. The wrappers are listed below.
   timed with it at every corner, with a 10% derate either way, so those
   figures are estimates.
 - The Liberty's clock-to-output of the SRAM is a formula estimate, and the
-  kit's model gives 3 ns. Release 2.0 meets that 3 ns scaled to ss by the
-  kit's views (+0.257 ns) because its read capture registers are clocked
-  0.25 ns late ("Chilkat-CCE sky130 SRAM read timing", section 6.1).
+  kit's model gives 3 ns. Release 2.1.1 meets that 3 ns scaled to ss by
+  the kit's views (+0.089 ns) because its read capture registers are
+  clocked 0.15 ns late ("Chilkat-CCE sky130 SRAM read timing", section
+  6.3).
 - The Liberty of the SRAM gives only falling-edge arcs on ``dout``. The read
   hold at the capturing rising edge uses the output hold of the macro's
   simulation model, 1.0 ns, a value the model itself calls arbitrary. The
@@ -682,15 +690,15 @@ no layout. The wrappers are listed below.
 .. begin generated macro-hold
 .. Written by a script; do not edit by hand.
 
-.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def 8e1639fa5c67)
+.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def f0eb7af2ac38)
 
-   ============  =================  =================  ===================================  ====================
-   corner        capture registers  worst margin (ns)  worst register                       hold after rise (ns)
-   ============  =================  =================  ===================================  ====================
-   ss_100C_1v60  512                0.432              g_bank[1].u_bank.cap0[33]$_DFF_P_/D  1.0
-   tt_025C_1v80  512                0.681              g_bank[1].u_bank.cap0[32]$_DFF_P_/D  1.0
-   ff_n40C_1v95  512                0.785              g_bank[1].u_bank.cap0[32]$_DFF_P_/D  1.0
-   ============  =================  =================  ===================================  ====================
+   ============  =================  =================  ==================================  ====================
+   corner        capture registers  worst margin (ns)  worst register                      hold after rise (ns)
+   ============  =================  =================  ==================================  ====================
+   ss_100C_1v60  512                0.557              g_bank[1].u_bank.cap0[9]$_DFF_P_/D  1.0
+   tt_025C_1v80  512                0.742              g_bank[1].u_bank.cap0[9]$_DFF_P_/D  1.0
+   ff_n40C_1v95  512                0.819              g_bank[1].u_bank.cap0[9]$_DFF_P_/D  1.0
+   ============  =================  =================  ==================================  ====================
 
 .. end generated macro-hold
 

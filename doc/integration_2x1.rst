@@ -9,8 +9,9 @@ Chilkat-CCE 2:1 derivative integration datasheet (sky130)
 sky130_fd_sc_hd as the strip of *Chilkat-CCE integration datasheet
 (sky130)*, laid out for a slot of the strip's area in a 2:1 shape, between
 the receiver bank to the south and the reconstruction engine to the north,
-with the register ring in on the west and out on the east. It is built
-from the release 2.0 netlist: function, ports, register map, resets, scan
+with the register ring in on the west and out on the east. Both levels
+lay out one synthesized netlist, that of release 2.1.1 from the RTL of
+commit 9ad4b57: function, ports, register map, resets, scan
 ports, kit wrappers and the ID ``0x0CCE0002`` are the strip's, and the
 core runs on ``clk`` at 100 MHz (10.0 ns) and the ring node on
 ``ring_clk`` at 20 MHz, asynchronous to ``clk``. This datasheet gives what
@@ -22,20 +23,21 @@ Every table below marked as written by a script is generated from the
 derivative's layout and its reports, and its title names the generator and
 the layout by the first digits of the final DEF's SHA-256. The tables are
 refreshed with ``make LEVEL=cce_2x1 handoff handoff-check handoff-tables``.
-The tables below come from release 2.1's derivative layout (commit
-01f78b3, run 17), whose sign-off passed, with the hand-off made from that
-run's build folder at commit bb45175 (READBACK PASS).
+The tables below come from release 2.1.1's derivative layout (commit
+310e0ba, run 19), whose sign-off passed, with the hand-off made from that
+run's build folder at the same commit (READBACK PASS).
 The floorplan, macro arrangement and clock tree are described in
 *Chilkat-CCE sky130 floorplan and clocking*, section 13. The state of each
 check is given in *Chilkat-CCE*, section 2.
 
 The die, the core and every pin's layer, rectangle and place are fixed
 for the slot (signoff/outline_2x1.def). Every edge keeps the strip's pins
-in the strip's order and spacing. The layout carries spare cells in grid
-clusters (instances named ``spare_c<NN>_<kind><K>``, inputs tied, outputs
-open, flops in the scan chains) and one tie cell for each of the ID
-register's revision bits, so that a late change can be made in metal
-alone. The hand-off's SDC gives the core clock at 10.0 ns, and the port
+in the strip's order and spacing. The layout carries 1,800 spare cells in
+45 grid clusters (instances named ``spare_c<NN>_<kind><K>``, inputs tied,
+outputs open, flops in the scan chains) and one tie cell for each of the
+ID register's revision bits, so that a late change can be made in metal
+alone. Every register lies within 439 um of a cluster's middle. The
+hand-off's SDC gives the core clock at 10.0 ns, and the port
 budgets of section 5 are the strip's.
 
 The outline of the layout is summarized in the table below.
@@ -43,7 +45,7 @@ The outline of the layout is summarized in the table below.
 .. begin generated outline
 .. Written by a script; do not edit by hand.
 
-.. table:: Outline (scripts/pin_map.py, final.def fd3352c291b3)
+.. table:: Outline (scripts/pin_map.py, final.def c1fe3d5c203e)
 
    =======================  =====================================================
    figure                   value
@@ -74,9 +76,9 @@ below.
 
 .. table:: Hand-off files (scripts/handoff_tables.py, build/handoff_2x1/manifest.txt)
 
-   =============================  ==========================================================================  ==================================================================================================================
+   =============================  ==========================================================================  =================================================================================
    file                           content                                                                     generator
-   =============================  ==========================================================================  ==================================================================================================================
+   =============================  ==========================================================================  =================================================================================
    cce.gds                        layout GDS                                                                  final stage of the flow (flow/final.tcl, flow/gds.py), copied
    cce.lef                        abstract                                                                    flow/handoff_views.tcl (write_abstract_lef)
    cce.v                          gate netlist                                                                flow/handoff_views.tcl (write_verilog -remove_cells)
@@ -98,7 +100,7 @@ below.
    rtl/ihp/cce_sram_512x32.sv     kit wrapper                                                                 committed source, copied
    rtl/sky130/cce_clkgate.sv      kit wrapper                                                                 committed source, copied
    rtl/sky130/cce_sram_512x32.sv  kit wrapper                                                                 committed source, copied
-   =============================  ==========================================================================  ==================================================================================================================
+   =============================  ==========================================================================  =================================================================================
 
 .. end generated files
 
@@ -142,15 +144,15 @@ below.
 .. begin generated readback
 .. Written by a script; do not edit by hand.
 
-.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def fd3352c291b3, build/signoff/cce_2x1/report.json)
+.. table:: Read-back against sign-off (scripts/handoff_tables.py, final.def c1fe3d5c203e, build/signoff/cce_2x1/report.json)
 
    =====  ======  =====  ==============  =============  ===============  ======
    mode   corner  check  read-back (ns)  sign-off (ns)  difference (ns)  result
    =====  ======  =====  ==============  =============  ===============  ======
-   func   ss      setup  0.3093          0.3093         +0.0000          pass
-   func   ff      hold   0.0836          0.0836         +0.0000          pass
-   shift  ss      setup  21.6192         21.6192        -0.0000          pass
-   shift  ff      hold   0.0836          0.0836         +0.0000          pass
+   func   ss      setup  0.6617          0.6617         +0.0000          pass
+   func   ff      hold   0.0875          0.0875         +0.0000          pass
+   shift  ss      setup  21.3321         21.3321        +0.0000          pass
+   shift  ff      hold   0.0875          0.0875         +0.0000          pass
    =====  ======  =====  ==============  =============  ===============  ======
 
 .. end generated readback
@@ -173,7 +175,7 @@ south edge carries the core clock, the core reset and the sample link.
 .. begin generated pins-south
 .. Written by a script; do not edit by hand.
 
-.. table:: South edge pins (scripts/pin_map.py, final.def fd3352c291b3)
+.. table:: South edge pins (scripts/pin_map.py, final.def c1fe3d5c203e)
 
    =============  ===  =====  ========  ======  ===================
    port           dir  layer  x (um)    y (um)  width x height (um)
@@ -256,7 +258,7 @@ The north edge carries the compression link.
 .. begin generated pins-north
 .. Written by a script; do not edit by hand.
 
-.. table:: North edge pins (scripts/pin_map.py, final.def fd3352c291b3)
+.. table:: North edge pins (scripts/pin_map.py, final.def c1fe3d5c203e)
 
    ============  ===  =====  ========  ========  ===================
    port          dir  layer  x (um)    y (um)    width x height (um)
@@ -306,7 +308,7 @@ inputs and the test controls.
 .. begin generated pins-west
 .. Written by a script; do not edit by hand.
 
-.. table:: West edge pins (scripts/pin_map.py, final.def fd3352c291b3)
+.. table:: West edge pins (scripts/pin_map.py, final.def c1fe3d5c203e)
 
    ===============  ===  =====  ======  ========  ===================
    port             dir  layer  x (um)  y (um)    width x height (um)
@@ -342,7 +344,7 @@ scan outputs.
 .. begin generated pins-east
 .. Written by a script; do not edit by hand.
 
-.. table:: East edge pins (scripts/pin_map.py, final.def fd3352c291b3)
+.. table:: East edge pins (scripts/pin_map.py, final.def c1fe3d5c203e)
 
    ================  ===  =====  ========  =======  ===================
    port              dir  layer  x (um)    y (um)   width x height (um)
@@ -385,17 +387,17 @@ come from the project's clock check (``make check-clocks``).
 .. begin generated clocks
 .. Written by a script; do not edit by hand.
 
-.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def fd3352c291b3, build/signoff/cce_2x1/report.json)
+.. table:: Clock latency at the register pins, functional mode (scripts/handoff_tables.py, final.def c1fe3d5c203e, build/signoff/cce_2x1/report.json)
 
    ========  ============  =====  =================  ===================  =========  ==============
    clock     corner        sinks  mean latency (ns)  latest latency (ns)  skew (ns)  tree slew (ns)
    ========  ============  =====  =================  ===================  =========  ==============
-   clk       ss_100C_1v60  8743   3.020              3.402                0.405      0.436
-   clk       tt_025C_1v80  8743   1.696              1.914                0.242      0.271
-   clk       ff_n40C_1v95  8743   1.142              1.286                0.167      0.195
-   ring_clk  ss_100C_1v60  267    1.188              1.252                0.012      0.312
-   ring_clk  tt_025C_1v80  267    0.675              0.712                0.009      0.193
-   ring_clk  ff_n40C_1v95  267    0.460              0.486                0.007      0.133
+   clk       ss_100C_1v60  8736   3.084              3.466                0.398      0.481
+   clk       tt_025C_1v80  8736   1.726              1.944                0.258      0.285
+   clk       ff_n40C_1v95  8736   1.160              1.322                0.186      0.197
+   ring_clk  ss_100C_1v60  267    1.176              1.245                0.017      0.316
+   ring_clk  tt_025C_1v80  267    0.665              0.705                0.012      0.196
+   ring_clk  ff_n40C_1v95  267    0.453              0.480                0.008      0.135
    ========  ============  =====  =================  ===================  =========  ==============
 
 .. end generated clocks
@@ -404,9 +406,9 @@ The chip should balance the registers that drive or capture the sample and
 compression links to the block's mean latency at each corner. The clock
 check's own targets at ss are 3.5 ns of latency and 0.6 ns of skew. The
 capture registers of the SRAM read data, inside the block, are clocked
-up to 0.15 ns later than the rest on purpose (0.25 ns in the strip), and
-the skew above leaves that planned lateness out; the spread of all
-register pins at ss is 0.480 ns.
+up to 0.15 ns later than the rest on purpose, as in the strip. The skew
+above leaves that planned lateness out, and the spread of all register
+pins at ss is 0.471 ns.
 
 4.2 Forwarded ring clock
 ------------------------
@@ -424,13 +426,13 @@ sign-off's 5% derate and the SDC's 15 fF load.
 .. begin generated forwarding
 .. Written by a script; do not edit by hand.
 
-.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def fd3352c291b3)
+.. table:: Forwarded ring clock and ring data at the east pins (scripts/handoff_tables.py, final.def c1fe3d5c203e)
 
    ============  ================================  ==============================  ==================================
    corner        ring_clk_out after ring_clk (ns)  ring_out_* after ring_clk (ns)  ring_out_* after ring_clk_out (ns)
    ============  ================================  ==============================  ==================================
-   ss_100C_1v60  3.98 to 4.40                      5.62 to 10.56                   1.22 to 6.58
-   ff_n40C_1v95  1.47 to 1.63                      1.94 to 3.69                    0.31 to 2.22
+   ss_100C_1v60  3.98 to 4.40                      5.53 to 7.25                    1.13 to 3.27
+   ff_n40C_1v95  1.48 to 1.63                      1.94 to 2.52                    0.31 to 1.04
    ============  ================================  ==============================  ==================================
 
 .. end generated forwarding
@@ -453,7 +455,7 @@ asynchronous resets are bounded from the pin to every register they reach.
 .. begin generated budgets
 .. Written by a script; do not edit by hand.
 
-.. table:: Port budgets (scripts/handoff_tables.py, final.def fd3352c291b3)
+.. table:: Port budgets (scripts/handoff_tables.py, final.def c1fe3d5c203e)
 
    ======================================  ==================  ============  =============  ===================  ====================
    ports                                   budget              clock         edge taken at  func min / max (ns)  shift min / max (ns)
@@ -523,7 +525,7 @@ met1 to met4 only. The straps are listed below.
 .. begin generated straps
 .. Written by a script; do not edit by hand.
 
-.. table:: Supply straps (scripts/pin_map.py, final.def fd3352c291b3)
+.. table:: Supply straps (scripts/pin_map.py, final.def c1fe3d5c203e)
 
    ===  =====  ======  ==========  =============  ==============  ==========  ===================
    net  layer  straps  width (um)  lowest y (um)  highest y (um)  pitch (um)  reach
@@ -544,20 +546,19 @@ specification's estimate of 4 mW each.
 .. begin generated ir
 .. Written by a script; do not edit by hand.
 
-.. table:: Static drop (scripts/handoff_tables.py, final.def fd3352c291b3, build/signoff/cce_2x1/report.json)
+.. table:: Static drop (scripts/handoff_tables.py, final.def c1fe3d5c203e, build/signoff/cce_2x1/report.json)
 
-   ===  ========  =========  ==============================  =========  ==============  =====================
-   net  drop (%)  drop (mV)  worst point                     limit (%)  share of limit  left for the chip (%)
-   ===  ========  =========  ==============================  =========  ==============  =====================
-   VDD  0.52      9.3        clk_centre (1781.12, 894.88)    3          17%             2.48 (45 mV)
-   VSS  0.53      9.5        clk_hub_bank2 (1800.9, 892.16)  3          18%             2.47 (45 mV)
-   ===  ========  =========  ==============================  =========  ==============  =====================
+   ===  ========  =========  ===========================  =========  ==============  =====================
+   net  drop (%)  drop (mV)  worst point                  limit (%)  share of limit  left for the chip (%)
+   ===  ========  =========  ===========================  =========  ==============  =====================
+   VDD  0.53      9.6        clk_centre (1782.5, 889.44)  3          18%             2.47 (44 mV)
+   VSS  0.54      9.6        _071412_ (1800.67, 892.16)   3          18%             2.46 (44 mV)
+   ===  ========  =========  ===========================  =========  ==============  =====================
 
 .. end generated ir
 
-The table's title names the layout the drop was measured on. In this
-edition that is the layout of sign-off run 09, after its feed points were
-corrected, and the drop must be measured again on the closure layout.
+The drop was measured by the sign-off of run 19 on the release 2.1.1
+layout, which the table's title names.
 
 7. Resets
 =========
@@ -608,18 +609,18 @@ shifted in.
 .. begin generated scan
 .. Written by a script; do not edit by hand.
 
-.. table:: Scan chains (scripts/handoff_tables.py, final.def fd3352c291b3)
+.. table:: Scan chains (scripts/handoff_tables.py, final.def c1fe3d5c203e)
 
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
    chain  input       output       clock     shift (MHz)  flops  lockup latches  scan_out against scan_in
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
-   0      scan_in[0]  scan_out[0]  clk       20           1238   12              not inverted
-   1      scan_in[1]  scan_out[1]  clk       20           1239   5               not inverted
-   2      scan_in[2]  scan_out[2]  clk       20           1238   14              not inverted
-   3      scan_in[3]  scan_out[3]  clk       20           1239   14              not inverted
-   4      scan_in[4]  scan_out[4]  clk       20           1238   7               not inverted
-   5      scan_in[5]  scan_out[5]  clk       20           1239   5               not inverted
-   6      scan_in[6]  scan_out[6]  clk       20           1239   0               not inverted
+   0      scan_in[0]  scan_out[0]  clk       20           1237   12              not inverted
+   1      scan_in[1]  scan_out[1]  clk       20           1238   10              not inverted
+   2      scan_in[2]  scan_out[2]  clk       20           1237   14              not inverted
+   3      scan_in[3]  scan_out[3]  clk       20           1238   6               not inverted
+   4      scan_in[4]  scan_out[4]  clk       20           1237   0               not inverted
+   5      scan_in[5]  scan_out[5]  clk       20           1238   9               not inverted
+   6      scan_in[6]  scan_out[6]  clk       20           1238   6               not inverted
    7      scan_in[7]  scan_out[7]  ring_clk  20           267    0               not inverted
    =====  ==========  ===========  ========  ===========  =====  ==============  ========================
 
@@ -669,9 +670,9 @@ no layout. The wrappers are listed below.
   figures are estimates.
 - The Liberty's clock-to-output of the SRAM is a formula estimate, and the
   kit's model gives 3 ns. The derivative meets that 3 ns scaled to ss by
-  the kit's views (+0.137 ns, about half the strip's margin) because its
-  read capture registers are clocked 0.15 ns late ("Chilkat-CCE sky130
-  SRAM read timing", section 6.2).
+  the kit's views (+0.077 ns) because its read capture registers are
+  clocked 0.15 ns late ("Chilkat-CCE sky130 SRAM read timing", section
+  6.3).
 - The Liberty of the SRAM gives only falling-edge arcs on ``dout``. The read
   hold at the capturing rising edge uses the output hold of the macro's
   simulation model, 1.0 ns, a value the model itself calls arbitrary. The
@@ -681,14 +682,14 @@ no layout. The wrappers are listed below.
 .. begin generated macro-hold
 .. Written by a script; do not edit by hand.
 
-.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def fd3352c291b3)
+.. table:: SRAM read hold margin (scripts/handoff_tables.py, final.def c1fe3d5c203e)
 
    ============  =================  =================  ===================================  ====================
    corner        capture registers  worst margin (ns)  worst register                       hold after rise (ns)
    ============  =================  =================  ===================================  ====================
-   ss_100C_1v60  512                0.371              g_bank[1].u_bank.cap0[24]$_DFF_P_/D  1.0
-   tt_025C_1v80  512                0.636              g_bank[1].u_bank.cap0[24]$_DFF_P_/D  1.0
-   ff_n40C_1v95  512                0.743              g_bank[2].u_bank.cap1[16]$_DFF_P_/D  1.0
+   ss_100C_1v60  512                0.372              g_bank[1].u_bank.cap1[47]$_DFF_P_/D  1.0
+   tt_025C_1v80  512                0.628              g_bank[1].u_bank.cap1[55]$_DFF_P_/D  1.0
+   ff_n40C_1v95  512                0.737              g_bank[1].u_bank.cap1[46]$_DFF_P_/D  1.0
    ============  =================  =================  ===================================  ====================
 
 .. end generated macro-hold
