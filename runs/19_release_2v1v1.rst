@@ -228,4 +228,5 @@ CI (``make ci`` on a clean clone of 310e0ba) passed 9 of 9 steps in
   release run.
 - The ECO stages were not run on the release 2.1.1 RTL; no patch logic
   exists for it, and they run as released at commit 3c3bb07.
-- Power by unit (``make power-budget``) was not made for this run.
+- Power by unit (``make power-budget``) was made for the strip
+  (``doc/power.rst``, section 8), not for the derivative.
