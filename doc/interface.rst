@@ -443,7 +443,9 @@ come from the same ``clk`` cycle.
      - SAT_OTHER
      - a result saturated in any other phase, a clamped rotation result
        of the pivot unit included ("Chilkat-CCE function and numbers",
-       section 7); sticky, cleared by START
+       section 7); sticky, cleared by START. In the 80 MHz grade (release
+       1.3) a clamped pivot result does not set it ("Chilkat-CCE
+       function and numbers", section 8.7)
    * - STATUS
      - 11:8
      - PHASE
@@ -651,7 +653,8 @@ The job reacts to each event as the table below gives.
    * - a saturated sum or result, a clamped rotation result of the pivot
        unit included
      - the value is clamped, SAT_ACCUM or SAT_OTHER is set, and the job
-       continues
+       continues. In the 80 MHz grade (release 1.3) a clamped pivot result
+       sets neither ("Chilkat-CCE function and numbers", section 8.7)
    * - a Cholesky pivot below its original diagonal times 2^-m
      - the job ends with ERR_CODE 2, PIVOT_INDEX holding the pivot, and no
        word on the compression link

@@ -1098,10 +1098,18 @@ and both counts, and the removed bits with their reasons.
 8.7 Grades
 ----------
 
-The block is made in two speed grades of one RTL, with the same function,
-register map, ID (0x0CCE0002), outline, pins and pin order. The grade is
+The block is made in two speed grades: release 2.1.1 at 100 MHz and
+release 1.3 at 80 MHz. Both have the same register map and ID
+(0x0CCE0002), and both are laid out in the 4:1 strip's outline with the
+same pins and pin order; release 2.1.1 is also laid out in a 2:1 outline
+(*Chilkat-CCE 2:1 derivative integration datasheet (sky130)*). The grade is
 the core clock at which its layout is signed off, in the functional mode
 at ss 1.60 V 100 C.
+
+Release 1.3's RTL predates the two mends of release 2.1.1. There, a
+clamped rotation result of the pivot unit does not set ``sat_other``
+(section 6.1), and a stop can send the ingest a vector release after
+emptying it. The function is otherwise the same.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -1112,7 +1120,7 @@ at ss 1.60 V 100 C.
    * - 1.3
      - 80 MHz
      - 12.5 ns
-   * - 2.0
+   * - 2.1.1
      - 100 MHz
      - 10.0 ns
 
